@@ -1,0 +1,18 @@
+// Simulation model of the ASAP7 integrated clock gate: latch open while the
+// clock is low, output is the clock ANDed with the latched enable.
+module ICGx1_ASAP7_75t_R (
+    output GCLK,
+    input  ENA,
+    input  SE,
+    input  CLK
+);
+
+  reg enable_latched;
+
+  always @(CLK or ENA or SE)
+    if (!CLK)
+      enable_latched = ENA | SE;
+
+  assign GCLK = CLK & enable_latched;
+
+endmodule
