@@ -1,0 +1,263 @@
+// One IoU lane, from the column read to the IoU and its square. It forms the
+// intersection and union of the row with one column a cycle, divides through
+// the shared reciprocal and squares the result, 17 stages after the column
+// read. The tile folds the stage 18 outputs into the column store.
+module iou_lane (
+    input  logic        clk,
+    input  logic        rst_n,
+
+    // column read in the issue stage
+    input  logic [13:0] column_x1,
+    input  logic [13:0] column_y1,
+    input  logic [13:0] column_x2,
+    input  logic [13:0] column_y2,
+    input  logic [27:0] column_area,
+    input  logic [4:0]  column_index,
+    input  logic        fold_enable,
+
+    // row of the slot, stage 2
+    input  logic [13:0] stage2_row_x1,
+    input  logic [13:0] stage2_row_y1,
+    input  logic [13:0] stage2_row_x2,
+    input  logic [13:0] stage2_row_y2,
+    input  logic [14:0] stage2_row_width,
+    input  logic [14:0] stage2_row_height,
+    input  logic [27:0] stage2_row_area,
+
+    output logic [4:0]  stage17_index,
+    output logic [4:0]  stage18_index,
+    output logic        stage18_enable,
+    output logic [15:0] stage18_iou,
+    output logic [15:0] stage18_square
+);
+
+  // enable and column index travel with every visit
+  logic       stage_enable [2:18];
+  logic [4:0] stage_index [2:18];
+
+  // stage 2: column read
+  logic [13:0] stage2_x1;
+  logic [13:0] stage2_y1;
+  logic [13:0] stage2_x2;
+  logic [13:0] stage2_y2;
+  logic [27:0] stage2_area;
+
+  always_ff @(posedge clk) begin
+    stage2_x1 <= column_x1;
+    stage2_y1 <= column_y1;
+    stage2_x2 <= column_x2;
+    stage2_y2 <= column_y2;
+    stage2_area <= column_area;
+  end
+
+  // stage 3: intersection sides
+  // Each side is min(x2) - max(x1). All four differences are formed while the
+  // corners are compared, so the stage holds one subtractor depth.
+  logic        x2_from_row;
+  logic        x1_from_row;
+  logic        y2_from_row;
+  logic        y1_from_row;
+  logic [14:0] width_row_column;
+  logic [14:0] width_column_row;
+  logic [14:0] width_column;
+  logic [14:0] height_row_column;
+  logic [14:0] height_column_row;
+  logic [14:0] height_column;
+  logic [14:0] width_signed;
+  logic [14:0] height_signed;
+
+  logic [13:0] stage3_width;
+  logic [13:0] stage3_height;
+  logic [28:0] stage3_area_sum;
+
+  assign x2_from_row = stage2_row_x2 <= stage2_x2;
+  assign x1_from_row = stage2_row_x1 >= stage2_x1;
+  assign y2_from_row = stage2_row_y2 <= stage2_y2;
+  assign y1_from_row = stage2_row_y1 >= stage2_y1;
+
+  assign width_row_column = {1'b0, stage2_row_x2} - {1'b0, stage2_x1};
+  assign width_column_row = {1'b0, stage2_x2} - {1'b0, stage2_row_x1};
+  assign width_column = {1'b0, stage2_x2} - {1'b0, stage2_x1};
+  assign height_row_column = {1'b0, stage2_row_y2} - {1'b0, stage2_y1};
+  assign height_column_row = {1'b0, stage2_y2} - {1'b0, stage2_row_y1};
+  assign height_column = {1'b0, stage2_y2} - {1'b0, stage2_y1};
+
+  always_comb begin
+    case ({x2_from_row, x1_from_row})
+      2'b11:   width_signed = stage2_row_width;
+      2'b10:   width_signed = width_row_column;
+      2'b01:   width_signed = width_column_row;
+      default: width_signed = width_column;
+    endcase
+    case ({y2_from_row, y1_from_row})
+      2'b11:   height_signed = stage2_row_height;
+      2'b10:   height_signed = height_row_column;
+      2'b01:   height_signed = height_column_row;
+      default: height_signed = height_column;
+    endcase
+  end
+
+  always_ff @(posedge clk) begin
+    stage3_width <= width_signed[14] ? 14'd0 : width_signed[13:0];
+    stage3_height <= height_signed[14] ? 14'd0 : height_signed[13:0];
+    stage3_area_sum <= {1'b0, stage2_row_area} + {1'b0, stage2_area};
+  end
+
+  // stage 4: intersection area, two partial products
+  logic [20:0] stage4_product_low;
+  logic [20:0] stage4_product_high;
+  logic [28:0] stage4_area_sum;
+  logic        stage4_overlap;
+
+  always_ff @(posedge clk) begin
+    stage4_product_low <= stage3_width * stage3_height[6:0];
+    stage4_product_high <= stage3_width * stage3_height[13:7];
+    stage4_area_sum <= stage3_area_sum;
+    stage4_overlap <= stage3_width != '0 && stage3_height != '0;
+  end
+
+  // stage 5: intersection
+  logic [27:0] stage5_intersection;
+  logic [28:0] stage5_area_sum;
+
+  always_ff @(posedge clk) begin
+    stage5_intersection <= 28'(stage4_product_low + {stage4_product_high, 7'd0});
+    stage5_area_sum <= stage4_area_sum;
+  end
+
+  // stage 6: union
+  logic [27:0] stage6_intersection;
+  logic [28:0] stage6_union;
+
+  always_ff @(posedge clk) begin
+    stage6_intersection <= stage5_intersection;
+    stage6_union <= stage5_area_sum - {1'b0, stage5_intersection};
+  end
+
+  // reciprocal of the union, 7 cycles
+  logic [18:0] union_reciprocal;
+
+  recip #(
+      .D_WIDTH(29)
+  ) u_recip (
+      .clk(clk),
+      .d  (stage6_union),
+      .y  (union_reciprocal),
+      .k  ()
+  );
+
+  // stage 7: leading zeros of the union
+  // The intersection is shifted by the union's leading zeros, so the quotient
+  // rnd(inter * y, k + 2) becomes rnd(aligned * y, 30) with a fixed shift.
+  logic [4:0] union_zeros;
+
+  logic [27:0] stage7_intersection;
+  logic [4:0]  stage7_shift;
+
+  always_comb begin
+    union_zeros = 5'd0;
+    for (int bit_index = 0; bit_index < 29; bit_index++) begin
+      if (stage6_union[bit_index]) begin
+        union_zeros = 5'(28 - bit_index);
+      end
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    stage7_intersection <= stage6_intersection;
+    stage7_shift <= union_zeros;
+  end
+
+  // stages 8 to 13: aligned intersection, waiting for the reciprocal
+  logic [28:0] stage_aligned [8:13];
+
+  always_ff @(posedge clk) begin
+    stage_aligned[8] <= {1'b0, stage7_intersection} << stage7_shift;
+    for (int stage = 9; stage <= 13; stage++) begin
+      stage_aligned[stage] <= stage_aligned[stage-1];
+    end
+  end
+
+  // stage 14: quotient, three partial products
+  logic [34:0] stage14_product0;
+  logic [34:0] stage14_product1;
+  logic [34:0] stage14_product2;
+
+  always_ff @(posedge clk) begin
+    stage14_product0 <= stage_aligned[13] * union_reciprocal[5:0];
+    stage14_product1 <= stage_aligned[13] * union_reciprocal[11:6];
+    stage14_product2 <= stage_aligned[13] * union_reciprocal[17:12];
+  end
+
+  // stage 15: first two partial products added
+  // Bits below 12 cannot carry into the rounding position once product2 is
+  // added, so only the upper bits are kept.
+  logic [40:0] quotient_partial;
+
+  logic [40:12] stage15_partial;
+  logic [34:0]  stage15_product2;
+
+  assign quotient_partial = {6'd0, stage14_product0} + {stage14_product1, 6'd0};
+
+  always_ff @(posedge clk) begin
+    stage15_partial <= quotient_partial[40:12];
+    stage15_product2 <= stage14_product2;
+  end
+
+  // stage 16: rounded and saturated IoU
+  logic [46:12] quotient_sum;
+
+  logic [15:0] stage16_iou;
+
+  assign quotient_sum = {6'd0, stage15_partial} + stage15_product2 + {18'd1, 17'd0};
+
+  always_ff @(posedge clk) begin
+    stage16_iou <= quotient_sum[46] ? 16'hFFFF : quotient_sum[45:30];
+  end
+
+  // stage 17: square, three partial products
+  logic [21:0] stage17_square0;
+  logic [21:0] stage17_square1;
+  logic [19:0] stage17_square2;
+  logic [15:0] stage17_iou;
+
+  always_ff @(posedge clk) begin
+    stage17_square0 <= stage16_iou * stage16_iou[5:0];
+    stage17_square1 <= stage16_iou * stage16_iou[11:6];
+    stage17_square2 <= stage16_iou * stage16_iou[15:12];
+    stage17_iou <= stage16_iou;
+  end
+
+  // stage 18: rounded square
+  logic [31:0] square_sum;
+
+  assign square_sum = {10'd0, stage17_square0}
+                    + {4'd0, stage17_square1, 6'd0}
+                    + {stage17_square2, 12'd0}
+                    + 32'h0000_8000;
+
+  always_ff @(posedge clk) begin
+    stage18_square <= square_sum[31:16];
+    stage18_iou <= stage17_iou;
+  end
+
+  // visit control, cleared by reset so that no stale fold follows it
+  always_ff @(posedge clk) begin
+    stage_enable[2] <= rst_n && fold_enable;
+    stage_enable[3] <= rst_n && stage_enable[2];
+    stage_enable[4] <= rst_n && stage_enable[3];
+    stage_enable[5] <= rst_n && stage_enable[4] && stage4_overlap;
+    for (int stage = 6; stage <= 18; stage++) begin
+      stage_enable[stage] <= rst_n && stage_enable[stage-1];
+    end
+    stage_index[2] <= column_index;
+    for (int stage = 3; stage <= 18; stage++) begin
+      stage_index[stage] <= stage_index[stage-1];
+    end
+  end
+
+  assign stage17_index = stage_index[17];
+  assign stage18_index = stage_index[18];
+  assign stage18_enable = stage_enable[18];
+
+endmodule
