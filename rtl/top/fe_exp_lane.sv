@@ -1,0 +1,156 @@
+// One exponential lane of the box decoder. Each cycle it takes one bin of a
+// side, forms 2^-((bmax - bin) * box_k) and accumulates the sum and the
+// index-weighted sum of the side. After the side's last bin both sums are held
+// for the reciprocal, with done high for one cycle.
+module fe_exp_lane (
+    input  logic        clk,
+    input  logic        rst_n,
+
+    input  logic        in_valid,
+    input  logic        in_last,
+    input  logic [3:0]  in_index,
+    input  logic [7:0]  in_bin,
+    input  logic [7:0]  in_bmax,
+    input  logic [16:0] in_box_k,
+    input  logic        in_slot,
+    input  logic        in_side,
+
+    output logic        active,
+    output logic        done,
+    output logic [20:0] sum,
+    output logic [23:0] weighted,
+    output logic        done_slot,
+    output logic        done_side
+);
+
+  localparam int EXP_LATENCY = 7;
+  localparam int DEPTH = EXP_LATENCY + 4;
+
+  // tags beside the data: valid, last, index, slot, side
+  typedef struct packed {
+    logic       valid;
+    logic       last;
+    logic [3:0] index;
+    logic       slot;
+    logic       side;
+  } tag_t;
+
+  tag_t tags [DEPTH];
+
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      for (int i = 0; i < DEPTH; i++) begin
+        tags[i].valid <= 1'b0;
+      end
+    end else begin
+      tags[0].valid <= in_valid;
+      for (int i = 1; i < DEPTH; i++) begin
+        tags[i].valid <= tags[i-1].valid;
+      end
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    tags[0].last <= in_last;
+    tags[0].index <= in_index;
+    tags[0].slot <= in_slot;
+    tags[0].side <= in_side;
+    for (int i = 1; i < DEPTH; i++) begin
+      tags[i].last <= tags[i-1].last;
+      tags[i].index <= tags[i-1].index;
+      tags[i].slot <= tags[i-1].slot;
+      tags[i].side <= tags[i-1].side;
+    end
+  end
+
+  always_comb begin
+    active = in_valid;
+    for (int i = 0; i < DEPTH; i++) begin
+      active = active | tags[i].valid;
+    end
+  end
+
+  // stage 0: distance below the side's largest bin
+  logic [7:0]  stage0_difference;
+  logic [16:0] stage0_box_k;
+
+  always_ff @(posedge clk) begin
+    stage0_difference <= 8'($signed(in_bmax) - $signed(in_bin));
+    stage0_box_k <= in_box_k;
+  end
+
+  // stage 1: difference times each half of box_k
+  logic [16:0] stage1_low;
+  logic [15:0] stage1_high;
+
+  always_ff @(posedge clk) begin
+    stage1_low <= stage0_difference * stage0_box_k[8:0];
+    stage1_high <= stage0_difference * stage0_box_k[16:9];
+  end
+
+  // stage 2: exponent rnd(difference * box_k, 2)
+  logic [24:0] scaled;
+  logic [22:0] stage2_exponent;
+
+  assign scaled = {8'd0, stage1_low} + {stage1_high, 9'd0} + 25'd2;
+
+  always_ff @(posedge clk) begin
+    stage2_exponent <= scaled[24:2];
+  end
+
+  // stages 3 to 9: exponential
+  logic [16:0] exponential;
+
+  exp2_neg #(
+      .A_WIDTH(23)
+  ) u_exp2_neg (
+      .clk   (clk),
+      .a     (stage2_exponent),
+      .result(exponential)
+  );
+
+  // stage 10: sum and weighted term
+  // The first bin of a side follows the last bin of the previous side
+  // directly, so the finished sum is copied out as the accumulator restarts.
+  tag_t        sum_tag;
+  tag_t        weight_tag;
+  logic        sum_first;
+  logic [20:0] sum_next;
+  logic [20:0] accumulator;
+  logic [20:0] stage10_term;
+
+  assign sum_tag = tags[DEPTH-2];
+  assign weight_tag = tags[DEPTH-1];
+  assign sum_first = sum_tag.index == 4'd0;
+  assign sum_next = (sum_first ? 21'd0 : accumulator) + 21'(exponential);
+
+  always_ff @(posedge clk) begin
+    if (sum_tag.valid) begin
+      accumulator <= sum_next;
+      stage10_term <= exponential * sum_tag.index;
+    end
+    if (sum_tag.valid && sum_tag.last) begin
+      sum <= sum_next;
+    end
+  end
+
+  // stage 11: weighted sum
+  logic [23:0] weighted_accumulator;
+  logic [23:0] weighted_next;
+
+  assign weighted_next = (weight_tag.index == 4'd0 ? 24'd0 : weighted_accumulator) + 24'(stage10_term);
+
+  always_ff @(posedge clk) begin
+    if (weight_tag.valid) begin
+      weighted_accumulator <= weighted_next;
+    end
+    if (weight_tag.valid && weight_tag.last) begin
+      weighted <= weighted_next;
+      done_slot <= weight_tag.slot;
+      done_side <= weight_tag.side;
+    end
+  end
+
+  assign done = weight_tag.valid && weight_tag.last;
+
+endmodule
