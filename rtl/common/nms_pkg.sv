@@ -2,7 +2,7 @@
 package nms_pkg;
 
   // IoU lanes per tile, chosen after the first synthesis
-  localparam int IOU_LANES = 2;
+  localparam int IOU_LANES = 1;
   localparam int SLOT_CYCLES = 32 / IOU_LANES;
 
   localparam int CANDIDATES = 256;
