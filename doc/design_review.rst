@@ -1,0 +1,143 @@
+Design review
+=============
+
+The plan was reviewed before design work by readers who had only the
+requirements and the plan. Each finding below has a failing case worked through
+the plan, and the fix now in the specification. The last column names the bench
+run, unit test or flow run that covers it. Bench runs are the ``+test=`` names
+of ``tb/nms_top_tb.sv``.
+
+First review
+------------
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 35 8 30 22
+
+   * - id
+     - failing case
+     - severity
+     - fix
+     - covered by
+   * - R1
+     - Slot r finishes column r+1, so column 0 was never decayed and the output
+       waited on it. Row 0 used the ``cmax^2`` left by the previous frame, so a
+       duplicate at IoU 0.8 after a frame whose candidate 254 had cmax 0.9 was
+       not suppressed.
+     - high
+     - At load every tile clears both ``cmax^2`` registers; the decay unit
+       writes candidate 0 unchanged before slot 0; slots run 0 to N-2.
+     - bench ``review``; tile unit test
+   * - R2
+     - One active configuration served the frame being rescored and the frame
+       being decoded, so one of them got a mix of settings.
+     - high
+     - Snapshot at a frame's first beat; sigma, output threshold and camera
+       travel with the end marker into the back end.
+     - bench ``config``
+   * - R3
+     - A write soon after an apply changed the source before the core loaded
+       it; a register-domain reset could flip the apply toggle; an apply during
+       a core reset was lost.
+     - high
+     - Staging set frozen until the four-phase acknowledgment; reload after
+       every core reset; apply during a core reset refused with
+       ``APPLY_REFUSED``.
+     - bench ``config``, ``cfg_reset``; reg_block unit test
+   * - R4
+     - After a core reset during beat 1, that beat was taken as beat 0 for the
+       rest of the frame; an output frame cut by reset had no ``tlast``.
+     - high
+     - Beats are discarded after a core reset until ``s_axis_tuser``;
+       ``m_axis_tuser`` marks each output frame's first beat.
+     - bench ``core_reset``
+   * - R5
+     - From a random start a closed clock gate kept its flops out of the
+       synchronous reset.
+     - medium
+     - The synchronized reset is ORed into every clock-gate enable; minimum
+       reset length derived in :doc:`plan`.
+     - bench ``core_reset`` at minimum length; gate-level simulation from
+       random starts; four-state reset simulation
+   * - R6
+     - Q0.16 fields could not hold 1.0: equal boxes or a saturated sigmoid
+       truncated to 0.
+     - medium
+     - Every Q0.16 result saturates at 0xFFFF; the decay factor is Q1.16.
+     - model tests; bench ``review``
+   * - R7
+     - "Detections leave in score order" was false after decay.
+     - medium
+     - The order is the sorted pre-decay order; each beat carries ``s'``.
+     - model tests; bench ``review``
+   * - R8
+     - The tile area left out the scan flops (half of the area), so the core
+       was 64% full, not 58%.
+     - high
+     - Flops counted separately; die about 650 um by 130 um.
+     - tile synthesis and placement runs (``runs/``)
+   * - R9
+     - The west region was the leftover width and ran 80% full beside 578
+       SRAM pins.
+     - medium
+     - Region sized from its contents, about 101 um wide.
+     - top placement density and global route (``runs/``)
+   * - R10
+     - An 8 um spine carried about 250 wires at its centre on about 290
+       tracks.
+     - medium
+     - 14 um spine; returns ORed at each tile's tap, one bus per side.
+     - top global route at the spine's centre (``runs/``)
+
+Second review
+-------------
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 35 8 30 22
+
+   * - id
+     - failing case
+     - severity
+     - fix
+     - covered by
+   * - S1
+     - Frame N's last survivor still waits in the decoder's buffer while frame
+       N+1's first beat is accepted and replaces the front-end snapshot, so the
+       survivor decodes with the next camera's scale and stride. A frame
+       without survivors could let a third frame overwrite its settings.
+     - high
+     - After a ``tlast`` beat, ``s_axis_tready`` stays low until that frame's
+       end marker has entered the stores.
+     - bench ``config`` (apply between back-to-back frames); front-end unit
+       test
+   * - S2
+     - A frame presented right after a core reset was snapshotted before the
+       reload arrived, and ran with reset values.
+     - high
+     - ``s_axis_tready`` stays low after a core reset until the reload has
+       completed.
+     - bench ``core_reset``
+   * - S3
+     - The reset synchronizer's output fell at any point of the cycle into
+       synchronous logic, so part of a staging load could be cleared while the
+       request flop was not.
+     - medium
+     - Each synchronizer is followed by two plain flops, which drive every
+       synchronous reset and gate enable; both edges are timed.
+     - bench ``resets``; timing of the reset paths at sign-off
+   * - S4
+     - An apply that met a reload in progress had no defined outcome, nor did
+       the source of the reload.
+     - medium
+     - A reload restores the last applied set; an apply that finds the
+       staging set busy is refused with ``APPLY_REFUSED``.
+     - bench ``config``, ``core_reset``; reg_block unit test
+   * - S5
+     - A core reset of minimum length could fall between two ``cfg_clk``
+       edges and clear a counter snapshot while it was being read.
+     - medium
+     - Minimum reset length of four ``cfg_clk`` periods; the register domain
+       checks the synchronized reset status again before acknowledging a
+       counter read.
+     - bench ``resets``; reg_block unit test
