@@ -1,7 +1,8 @@
-// One IoU lane, from the column read to the IoU and its square. It forms the
-// intersection and union of the row with one column a cycle, divides through
-// the shared reciprocal and squares the result, 17 stages after the column
-// read. The tile folds the stage 18 outputs into the column store.
+// One IoU lane, from the column read to the fold. It forms the intersection
+// and union of the row with one column a cycle, divides through the reciprocal
+// and squares the result, 17 stages after the column read. Stage 18 compares
+// the IoU and iou^2 - cmax_r^2 with the column's maxima, read in stage 17, and
+// stage 19 holds what the tile writes back into the column store.
 module iou_lane (
     input  logic        clk,
     input  logic        rst_n,
@@ -24,16 +25,26 @@ module iou_lane (
     input  logic [14:0] stage2_row_height,
     input  logic [27:0] stage2_row_area,
 
+    // column maxima read in stage 17, row cmax^2 in stage 18
+    input  logic [15:0] read_cmax,
+    input  logic [15:0] read_dmax,
+    input  logic [15:0] row_square,
+
+    output logic [4:0]  stage16_index,
     output logic [4:0]  stage17_index,
+    output logic [15:0] fold_cmax,
+    output logic [15:0] fold_dmax,
     output logic [4:0]  stage18_index,
-    output logic        stage18_enable,
-    output logic [15:0] stage18_iou,
-    output logic [15:0] stage18_square
+    output logic [4:0]  stage19_index,
+    output logic        stage19_cmax_update,
+    output logic        stage19_dmax_update,
+    output logic [15:0] stage19_iou,
+    output logic [15:0] stage19_difference
 );
 
   // enable and column index travel with every visit
   logic       stage_enable [2:18];
-  logic [4:0] stage_index [2:18];
+  logic [4:0] stage_index [2:19];
 
   // stage 2: column read
   logic [13:0] stage2_x1;
@@ -228,8 +239,13 @@ module iou_lane (
     stage17_iou <= stage16_iou;
   end
 
-  // stage 18: rounded square
+  // stage 18: rounded square, column maxima
   logic [31:0] square_sum;
+
+  logic [15:0] stage18_square;
+  logic [15:0] stage18_iou;
+  logic [15:0] stage18_cmax;
+  logic [15:0] stage18_dmax;
 
   assign square_sum = {10'd0, stage17_square0}
                     + {4'd0, stage17_square1, 6'd0}
@@ -239,6 +255,29 @@ module iou_lane (
   always_ff @(posedge clk) begin
     stage18_square <= square_sum[31:16];
     stage18_iou <= stage17_iou;
+    stage18_cmax <= read_cmax;
+    stage18_dmax <= read_dmax;
+  end
+
+  // stage 19: fold decisions and write data
+  // The maxima are read one stage ahead of the compare and written one stage
+  // after it, so a column must not be visited again within 3 cycles. Slots
+  // revisit a column 15 cycles later at the earliest.
+  logic [16:0] difference;
+  logic        cmax_update;
+  logic        dmax_update;
+
+  assign difference = {1'b0, stage18_square} - {1'b0, row_square};
+  assign cmax_update = stage_enable[18] && stage18_iou > stage18_cmax;
+  assign dmax_update = stage_enable[18] && !difference[16] && difference[15:0] > stage18_dmax;
+  assign fold_cmax = cmax_update ? stage18_iou : stage18_cmax;
+  assign fold_dmax = dmax_update ? difference[15:0] : stage18_dmax;
+
+  always_ff @(posedge clk) begin
+    stage19_cmax_update <= rst_n && cmax_update;
+    stage19_dmax_update <= rst_n && dmax_update;
+    stage19_iou <= stage18_iou;
+    stage19_difference <= difference[15:0];
   end
 
   // visit control, cleared by reset so that no stale fold follows it
@@ -251,13 +290,14 @@ module iou_lane (
       stage_enable[stage] <= rst_n && stage_enable[stage-1];
     end
     stage_index[2] <= column_index;
-    for (int stage = 3; stage <= 18; stage++) begin
+    for (int stage = 3; stage <= 19; stage++) begin
       stage_index[stage] <= stage_index[stage-1];
     end
   end
 
+  assign stage16_index = stage_index[16];
   assign stage17_index = stage_index[17];
   assign stage18_index = stage_index[18];
-  assign stage18_enable = stage_enable[18];
+  assign stage19_index = stage_index[19];
 
 endmodule

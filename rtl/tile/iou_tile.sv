@@ -4,6 +4,8 @@
 // candidate r + 1 folds it first and returns its cmax^2 and decay maximum two
 // cycles after that fold. Columns are read and written in banks of
 // 32 / IOU_LANES (column index mod IOU_LANES), one bank per lane each cycle.
+// The reset is registered at the edge like every other port, so the tile
+// leaves reset one cycle after rst_n rises, together with its port registers.
 module iou_tile #(
     parameter int IOU_LANES = nms_pkg::IOU_LANES
 ) (
@@ -34,11 +36,12 @@ module iou_tile #(
   localparam int BANK_COLUMNS = COLUMNS / IOU_LANES;
   localparam int SLOT_CYCLES = COLUMNS / IOU_LANES;
   localparam int COUNT_WIDTH = $clog2(SLOT_CYCLES);
-  localparam int LANE_DRAIN = 17;
+  localparam int LANE_DRAIN = 18;
 
   assign scan_out = '0;
 
   // input registers
+  logic        port_reset_n;
   logic [1:0]  port_op;
   logic [7:0]  port_index;
   logic [13:0] port_x1;
@@ -53,6 +56,7 @@ module iou_tile #(
   logic [15:0] port_cmax_square;
 
   always_ff @(posedge clk) begin
+    port_reset_n <= rst_n;
     port_op <= rst_n ? row_op : nms_pkg::ROW_IDLE;
     port_index <= row_index;
     port_x1 <= row_box[13:0];
@@ -71,7 +75,7 @@ module iou_tile #(
   logic load_here;
   logic slot_start;
 
-  assign clear_or_reset = port_op == nms_pkg::ROW_CLEAR || !rst_n;
+  assign clear_or_reset = port_op == nms_pkg::ROW_CLEAR || !port_reset_n;
   assign load_here = port_op == nms_pkg::ROW_LOAD && port_index[7:5] == port_tile;
   assign slot_start = port_op == nms_pkg::ROW_SLOT;
 
@@ -88,7 +92,7 @@ module iou_tile #(
 
   clock_gate u_slot_gate (
       .clk      (clk),
-      .enable   (slot_start || !rst_n),
+      .enable   (slot_start || !port_reset_n),
       .scan_en  (scan_en),
       .gated_clk(slot_clock)
   );
@@ -114,7 +118,8 @@ module iou_tile #(
   logic [15:0] column_cmax [COLUMNS];
   logic [15:0] column_dmax [COLUMNS];
 
-  logic [COLUMNS-1:0] stage18_select;
+  logic [COLUMNS-1:0] stage17_select;
+  logic [COLUMNS-1:0] stage19_select;
   logic [15:0]        bank_cmax_write [IOU_LANES];
   logic [15:0]        bank_dmax_write [IOU_LANES];
   logic               bank_cmax_update [IOU_LANES];
@@ -136,14 +141,14 @@ module iou_tile #(
 
     clock_gate u_cmax_gate (
         .clk      (clk),
-        .enable   ((stage18_select[column] && bank_cmax_update[BANK]) || clear_or_reset),
+        .enable   ((stage19_select[column] && bank_cmax_update[BANK]) || clear_or_reset),
         .scan_en  (scan_en),
         .gated_clk(cmax_clock)
     );
 
     clock_gate u_dmax_gate (
         .clk      (clk),
-        .enable   ((stage18_select[column] && bank_dmax_update[BANK]) || clear_or_reset),
+        .enable   ((stage19_select[column] && bank_dmax_update[BANK]) || clear_or_reset),
         .scan_en  (scan_en),
         .gated_clk(dmax_clock)
     );
@@ -156,7 +161,7 @@ module iou_tile #(
       column_y2[column] <= port_y2;
       column_area[column] <= port_area;
       column_class[column] <= port_class;
-      column_valid[column] <= rst_n && port_op == nms_pkg::ROW_LOAD;
+      column_valid[column] <= port_reset_n && port_op == nms_pkg::ROW_LOAD;
     end
 
     always_ff @(posedge cmax_clock) begin
@@ -174,7 +179,7 @@ module iou_tile #(
   logic                   issue_active;
 
   always_ff @(posedge clk) begin
-    if (!rst_n) begin
+    if (!port_reset_n) begin
       lane_drain <= '0;
     end else if (issue_active) begin
       lane_drain <= 5'(LANE_DRAIN);
@@ -185,7 +190,7 @@ module iou_tile #(
 
   clock_gate u_lane_gate (
       .clk      (clk),
-      .enable   (slot_start || issue_active || lane_drain != '0 || !rst_n),
+      .enable   (slot_start || issue_active || lane_drain != '0 || !port_reset_n),
       .scan_en  (scan_en),
       .gated_clk(lane_clock)
   );
@@ -207,7 +212,7 @@ module iou_tile #(
   end
 
   always_ff @(posedge lane_clock) begin
-    if (!rst_n) begin
+    if (!port_reset_n) begin
       issue_active <= 1'b0;
     end else if (slot_start) begin
       issue_active <= 1'b1;
@@ -283,11 +288,18 @@ module iou_tile #(
   assign stage2_row_height = {1'b0, stage2_row_y2} - {1'b0, stage2_row_y1};
 
   // lanes
+  logic [15:0] fold_row_square;
+  logic [31:0] bank_maxima [IOU_LANES];
+  logic [4:0]  stage16_index [IOU_LANES];
   logic [4:0]  stage17_index [IOU_LANES];
+  logic [15:0] fold_cmax [IOU_LANES];
+  logic [15:0] fold_dmax [IOU_LANES];
   logic [4:0]  stage18_index [IOU_LANES];
-  logic        stage18_enable [IOU_LANES];
-  logic [15:0] stage18_iou [IOU_LANES];
-  logic [15:0] stage18_square [IOU_LANES];
+  logic [4:0]  stage19_index [IOU_LANES];
+  logic        stage19_cmax_update [IOU_LANES];
+  logic        stage19_dmax_update [IOU_LANES];
+  logic [15:0] stage19_iou [IOU_LANES];
+  logic [15:0] stage19_difference [IOU_LANES];
 
   for (genvar lane = 0; lane < IOU_LANES; lane++) begin : gen_lane
     logic [13:0] read_x1;
@@ -298,35 +310,46 @@ module iou_tile #(
     logic [3:0]  read_class;
     logic        read_valid;
     logic        read_later;
+    logic [15:0] read_cmax;
+    logic [15:0] read_dmax;
 
     assign lane_record[lane] = bank_record[int'(issue_index[lane]) % IOU_LANES];
     assign {read_x1, read_y1, read_x2, read_y2, read_area, read_class, read_valid} = lane_record[lane];
 
     // the column's candidate index is {tile, column}
     assign read_later = {port_tile, issue_index[lane]} > slot_index;
+    assign {read_cmax, read_dmax} = bank_maxima[int'(stage17_index[lane]) % IOU_LANES];
 
     iou_lane u_lane (
-        .clk              (lane_clock),
-        .rst_n            (rst_n),
-        .column_x1        (read_x1),
-        .column_y1        (read_y1),
-        .column_x2        (read_x2),
-        .column_y2        (read_y2),
-        .column_area      (read_area),
-        .column_index     (issue_index[lane]),
-        .fold_enable      (issue_active && read_valid && read_later && read_class == slot_class),
-        .stage2_row_x1    (stage2_row_x1),
-        .stage2_row_y1    (stage2_row_y1),
-        .stage2_row_x2    (stage2_row_x2),
-        .stage2_row_y2    (stage2_row_y2),
-        .stage2_row_width (stage2_row_width),
-        .stage2_row_height(stage2_row_height),
-        .stage2_row_area  (stage2_row_area),
-        .stage17_index    (stage17_index[lane]),
-        .stage18_index    (stage18_index[lane]),
-        .stage18_enable   (stage18_enable[lane]),
-        .stage18_iou      (stage18_iou[lane]),
-        .stage18_square   (stage18_square[lane])
+        .clk                (lane_clock),
+        .rst_n              (port_reset_n),
+        .column_x1          (read_x1),
+        .column_y1          (read_y1),
+        .column_x2          (read_x2),
+        .column_y2          (read_y2),
+        .column_area        (read_area),
+        .column_index       (issue_index[lane]),
+        .fold_enable        (issue_active && read_valid && read_later && read_class == slot_class),
+        .stage2_row_x1      (stage2_row_x1),
+        .stage2_row_y1      (stage2_row_y1),
+        .stage2_row_x2      (stage2_row_x2),
+        .stage2_row_y2      (stage2_row_y2),
+        .stage2_row_width   (stage2_row_width),
+        .stage2_row_height  (stage2_row_height),
+        .stage2_row_area    (stage2_row_area),
+        .read_cmax          (read_cmax),
+        .read_dmax          (read_dmax),
+        .row_square         (fold_row_square),
+        .stage16_index      (stage16_index[lane]),
+        .stage17_index      (stage17_index[lane]),
+        .fold_cmax          (fold_cmax[lane]),
+        .fold_dmax          (fold_dmax[lane]),
+        .stage18_index      (stage18_index[lane]),
+        .stage19_index      (stage19_index[lane]),
+        .stage19_cmax_update(stage19_cmax_update[lane]),
+        .stage19_dmax_update(stage19_dmax_update[lane]),
+        .stage19_iou        (stage19_iou[lane]),
+        .stage19_difference (stage19_difference[lane])
     );
   end
 
@@ -340,17 +363,20 @@ module iou_tile #(
 
   always_ff @(posedge lane_clock) begin
     stage_parity[2] <= issue_parity;
-    stage_finish[2] <= rst_n && issue_finish;
+    stage_finish[2] <= port_reset_n && issue_finish;
     for (int stage = 3; stage <= 18; stage++) begin
       stage_parity[stage] <= stage_parity[stage-1];
-      stage_finish[stage] <= rst_n && stage_finish[stage-1];
+      stage_finish[stage] <= port_reset_n && stage_finish[stage-1];
     end
   end
 
+  // one-hot columns of the maxima read and of the write-back
   always_ff @(posedge lane_clock) begin
-    stage18_select <= '0;
+    stage17_select <= '0;
+    stage19_select <= '0;
     for (int lane = 0; lane < IOU_LANES; lane++) begin
-      stage18_select[stage17_index[lane]] <= 1'b1;
+      stage17_select[stage16_index[lane]] <= 1'b1;
+      stage19_select[stage18_index[lane]] <= 1'b1;
     end
   end
 
@@ -372,36 +398,18 @@ module iou_tile #(
     end
   end
 
-  // fold: read and write cmax and dmax in one stage
-  logic [31:0] bank_maxima [IOU_LANES];
-  logic [15:0] lane_cmax [IOU_LANES];
-  logic [15:0] lane_dmax [IOU_LANES];
-  logic [16:0] lane_difference [IOU_LANES];
-  logic        lane_cmax_update [IOU_LANES];
-  logic        lane_dmax_update [IOU_LANES];
-  logic [15:0] fold_row_square;
-
+  // fold: maxima read in stage 17, compared in stage 18, written in stage 19
   assign fold_row_square = row_square[stage_parity[18]];
 
   always_comb begin
     for (int bank = 0; bank < IOU_LANES; bank++) begin
       bank_maxima[bank] = '0;
       for (int entry = 0; entry < BANK_COLUMNS; entry++) begin
-        if (stage18_select[bank+IOU_LANES*entry]) begin
+        if (stage17_select[bank+IOU_LANES*entry]) begin
           bank_maxima[bank] = bank_maxima[bank] | {column_cmax[bank+IOU_LANES*entry],
                                                    column_dmax[bank+IOU_LANES*entry]};
         end
       end
-    end
-  end
-
-  always_comb begin
-    for (int lane = 0; lane < IOU_LANES; lane++) begin
-      {lane_cmax[lane], lane_dmax[lane]} = bank_maxima[int'(stage18_index[lane]) % IOU_LANES];
-      lane_difference[lane] = {1'b0, stage18_square[lane]} - {1'b0, fold_row_square};
-      lane_cmax_update[lane] = stage18_enable[lane] && stage18_iou[lane] > lane_cmax[lane];
-      lane_dmax_update[lane] = stage18_enable[lane] && !lane_difference[lane][16]
-                            && lane_difference[lane][15:0] > lane_dmax[lane];
     end
   end
 
@@ -412,11 +420,11 @@ module iou_tile #(
       bank_cmax_update[bank] = 1'b0;
       bank_dmax_update[bank] = 1'b0;
       for (int lane = 0; lane < IOU_LANES; lane++) begin
-        if (int'(stage18_index[lane]) % IOU_LANES == bank) begin
-          bank_cmax_write[bank] = stage18_iou[lane];
-          bank_dmax_write[bank] = lane_difference[lane][15:0];
-          bank_cmax_update[bank] = lane_cmax_update[lane];
-          bank_dmax_update[bank] = lane_dmax_update[lane];
+        if (int'(stage19_index[lane]) % IOU_LANES == bank) begin
+          bank_cmax_write[bank] = stage19_iou[lane];
+          bank_dmax_write[bank] = stage19_difference[lane];
+          bank_cmax_update[bank] = stage19_cmax_update[lane];
+          bank_dmax_update[bank] = stage19_dmax_update[lane];
         end
       end
       if (clear_or_reset) begin
@@ -436,15 +444,16 @@ module iou_tile #(
   logic [19:0] square_product2;
   logic [15:0] square_dmax;
   logic [31:0] square_sum;
+  logic        return_valid;
 
   always_ff @(posedge clk) begin
-    finish_valid <= rst_n && stage_finish[18];
-    finish_cmax <= lane_cmax_update[0] ? stage18_iou[0] : lane_cmax[0];
-    finish_dmax <= lane_dmax_update[0] ? lane_difference[0][15:0] : lane_dmax[0];
+    finish_valid <= port_reset_n && stage_finish[18];
+    finish_cmax <= fold_cmax[0];
+    finish_dmax <= fold_dmax[0];
   end
 
   always_ff @(posedge clk) begin
-    square_valid <= rst_n && finish_valid;
+    square_valid <= port_reset_n && finish_valid;
     square_product0 <= finish_cmax * finish_cmax[5:0];
     square_product1 <= finish_cmax * finish_cmax[11:6];
     square_product2 <= finish_cmax * finish_cmax[15:12];
@@ -456,10 +465,14 @@ module iou_tile #(
                     + {square_product2, 12'd0}
                     + 32'h0000_8000;
 
+  // A return in flight when rst_n falls is dropped at the port and not one
+  // cycle later, when the registered reset reaches the squarer.
+  assign return_valid = rst_n && port_reset_n && square_valid;
+
   always_ff @(posedge clk) begin
-    ret_valid <= rst_n && square_valid;
-    ret_csq <= rst_n && square_valid ? square_sum[31:16] : 16'd0;
-    ret_dmax <= rst_n && square_valid ? square_dmax : 16'd0;
+    ret_valid <= return_valid;
+    ret_csq <= return_valid ? square_sum[31:16] : 16'd0;
+    ret_dmax <= return_valid ? square_dmax : 16'd0;
   end
 
 endmodule
