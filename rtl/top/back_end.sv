@@ -214,6 +214,7 @@ module back_end (
   output_unit u_output_unit (
       .clk           (clk),
       .rst_n         (rst_n),
+      .scan_en       (scan_en),
       .run_start     (run_start),
       .candidates    (candidates),
       .out_thresh    (frame_out_thresh),

@@ -30,7 +30,7 @@ module decay_unit (
 
   // Set to the stated latency of exp2_neg: the exponent is held while the
   // result is waited for.
-  localparam int EXP_CYCLES = 7;
+  localparam int EXP_CYCLES = 9;
 
   logic busy;
   logic decay_clock;
@@ -53,20 +53,29 @@ module decay_unit (
   logic [22:0] decay_k_triple;
   logic [22:0] exponent_addend;
 
-  // The frame's decay_k is fixed before the first return.
+  // The frame's decay_k is held by the store control for the whole run, and
+  // the first return comes long after run_start, so the multiple needs no load
+  // enable.
   always_ff @(posedge decay_clock) begin
-    if (run_start) begin
-      decay_k_triple <= {2'b00, decay_k} + {1'b0, decay_k, 1'b0};
-    end
+    decay_k_triple <= {2'b00, decay_k} + {1'b0, decay_k, 1'b0};
   end
 
-  always_comb begin
-    case (exponent_multiplier[1:0])
-      2'd0: exponent_addend = '0;
-      2'd1: exponent_addend = {2'b00, decay_k};
-      2'd2: exponent_addend = {1'b0, decay_k, 1'b0};
-      default: exponent_addend = decay_k_triple;
-    endcase
+  // The addend of each step is selected a cycle ahead from the multiplier
+  // bits that the step will use, which keeps the selection out of the
+  // accumulator loop.
+  logic [1:0] exponent_bits;
+
+  assign exponent_bits = dmax_valid ? dmax[1:0] : exponent_multiplier[3:2];
+
+  always_ff @(posedge decay_clock) begin
+    if (dmax_valid || exponent_active) begin
+      case (exponent_bits)
+        2'd0: exponent_addend <= '0;
+        2'd1: exponent_addend <= {2'b00, decay_k};
+        2'd2: exponent_addend <= {1'b0, decay_k, 1'b0};
+        default: exponent_addend <= decay_k_triple;
+      endcase
+    end
   end
 
   assign exponent_sum = {2'b00, exponent_high} + exponent_addend;
@@ -186,13 +195,19 @@ module decay_unit (
     factor_triple <= {2'b00, factor} + {1'b0, factor, 1'b0};
   end
 
-  always_comb begin
-    case (score_multiplier[1:0])
-      2'd0: score_addend = '0;
-      2'd1: score_addend = {2'b00, factor};
-      2'd2: score_addend = {1'b0, factor, 1'b0};
-      default: score_addend = factor_triple;
-    endcase
+  logic [1:0] score_bits;
+
+  assign score_bits = key_arrive ? key_rdata[17:16] : score_multiplier[3:2];
+
+  always_ff @(posedge decay_clock) begin
+    if (key_arrive || score_active) begin
+      case (score_bits)
+        2'd0: score_addend <= '0;
+        2'd1: score_addend <= {2'b00, factor};
+        2'd2: score_addend <= {1'b0, factor, 1'b0};
+        default: score_addend <= factor_triple;
+      endcase
+    end
   end
 
   assign score_sum = {2'b00, score_high} + score_addend;

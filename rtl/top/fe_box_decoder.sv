@@ -98,6 +98,7 @@ module fe_box_decoder #(
   logic [7:0]  context_stride;
   logic        context_slot;
   logic        centre_load;
+  logic        centre_write;
 
   always_ff @(posedge clk) begin
     if (start) begin
@@ -111,8 +112,10 @@ module fe_box_decoder #(
   always_ff @(posedge clk) begin
     if (!rst_n) begin
       centre_load <= 1'b0;
+      centre_write <= 1'b0;
     end else begin
       centre_load <= start;
+      centre_write <= centre_load;
     end
   end
 
@@ -154,8 +157,9 @@ module fe_box_decoder #(
       .gated_clk(lane_clock)
   );
 
+  // bins from 15 down to 0, the order the lanes' weighted sums expect
   assign second_side = counter[4];
-  assign bin_index = counter[3:0];
+  assign bin_index = ~counter[3:0];
   assign lane0_bin = second_side ? head[256 + 8*bin_index +: 8] : head[8*bin_index +: 8];
   assign lane1_bin = second_side ? head[384 + 8*bin_index +: 8] : head[128 + 8*bin_index +: 8];
   assign lane0_bmax = second_side ? right_max : head[LEFT_MAX+:8];
@@ -171,7 +175,7 @@ module fe_box_decoder #(
       .clk      (lane_clock),
       .rst_n    (rst_n),
       .in_valid (busy),
-      .in_last  (bin_index == 4'd15),
+      .in_last  (bin_index == 4'd0),
       .in_index (bin_index),
       .in_bin   (lane0_bin),
       .in_bmax  (lane0_bmax),
@@ -190,7 +194,7 @@ module fe_box_decoder #(
       .clk      (lane_clock),
       .rst_n    (rst_n),
       .in_valid (busy),
-      .in_last  (bin_index == 4'd15),
+      .in_last  (bin_index == 4'd0),
       .in_index (bin_index),
       .in_bin   (lane1_bin),
       .in_bmax  (lane1_bmax),
@@ -366,33 +370,42 @@ module fe_box_decoder #(
     quotient2_shift <= quotient1_shift;
   end
 
-  // quotient stage 3: sum with the rounding bit
-  logic [41:0] quotient_sum;
+  // quotient stage 3: low two byte products with the rounding bit, which lies
+  // at bit 29 at most (k + 10 - 1)
   tag_t        quotient3_tag;
-  logic [41:0] quotient3_sum;
+  logic [34:0] quotient3_low;
+  logic [25:0] quotient3_high;
   logic [4:0]  quotient3_shift;
-
-  assign quotient_sum = {16'd0, quotient2_product[0]}
-                      + {8'd0, quotient2_product[1], 8'd0}
-                      + {quotient2_product[2], 16'd0}
-                      + (42'd1 << (quotient2_shift - 5'd1));
 
   always_ff @(posedge clk) begin
     quotient3_tag <= quotient2_tag;
-    quotient3_sum <= quotient_sum;
+    quotient3_low <= 35'(quotient2_product[0]) + {1'b0, quotient2_product[1], 8'd0}
+                   + (35'd1 << (quotient2_shift - 5'd1));
+    quotient3_high <= quotient2_product[2];
     quotient3_shift <= quotient2_shift;
   end
 
-  // quotient stage 4: shift
-  logic [41:0] quotient_shifted;
+  // quotient stage 4: sum
   tag_t        quotient4_tag;
-  logic [16:0] quotient4_value;
-
-  assign quotient_shifted = quotient3_sum >> quotient3_shift;
+  logic [41:0] quotient4_sum;
+  logic [4:0]  quotient4_shift;
 
   always_ff @(posedge clk) begin
     quotient4_tag <= quotient3_tag;
-    quotient4_value <= quotient_shifted[16:0];
+    quotient4_sum <= 42'(quotient3_low) + {quotient3_high, 16'd0};
+    quotient4_shift <= quotient3_shift;
+  end
+
+  // quotient stage 5: shift
+  logic [41:0] quotient_shifted;
+  tag_t        quotient5_tag;
+  logic [16:0] quotient5_value;
+
+  assign quotient_shifted = quotient4_sum >> quotient4_shift;
+
+  always_ff @(posedge clk) begin
+    quotient5_tag <= quotient4_tag;
+    quotient5_value <= quotient_shifted[16:0];
   end
 
   // result slots
@@ -406,66 +419,90 @@ module fe_box_decoder #(
   logic [1:0][13:0] slot_x2;
   logic [1:0][13:0] slot_y2;
 
-  // anchor centre (2 col + 1) * stride * 2 in Q.2 pixels
-  logic [20:0] centre_x;
-  logic [20:0] centre_y;
+  // anchor centre (2 col + 1) * stride * 2 in Q.2 pixels, from two partial
+  // products by the stride's nibbles
+  logic [16:0] centre_x_low;
+  logic [16:0] centre_x_high;
+  logic [16:0] centre_y_low;
+  logic [16:0] centre_y_high;
 
-  assign centre_x = {8'd0, context_column, 1'b1} * {13'd0, context_stride};
-  assign centre_y = {8'd0, context_row, 1'b1} * {13'd0, context_stride};
+  always_ff @(posedge clk) begin
+    if (centre_load) begin
+      centre_x_low <= {context_column, 1'b1} * context_stride[3:0];
+      centre_x_high <= {context_column, 1'b1} * context_stride[7:4];
+      centre_y_low <= {context_row, 1'b1} * context_stride[3:0];
+      centre_y_high <= {context_row, 1'b1} * context_stride[7:4];
+    end
+  end
 
   always_ff @(posedge clk) begin
     if (start) begin
       slot_stride[start_slot] <= next_entry[STRIDE+:8];
       slot_class[start_slot] <= next_entry[CLASS+:4];
     end
-    if (centre_load) begin
-      slot_centre_x[context_slot] <= {centre_x, 1'b0};
-      slot_centre_y[context_slot] <= {centre_y, 1'b0};
+    if (centre_write) begin
+      slot_centre_x[context_slot] <= {21'(centre_x_low) + {centre_x_high, 4'd0}, 1'b0};
+      slot_centre_y[context_slot] <= {21'(centre_y_low) + {centre_y_high, 4'd0}, 1'b0};
     end
   end
 
-  // pixel stage 5: dist * stride, score saturation
-  tag_t        pixel5_tag;
+  // pixel stage 6: dist * stride as two partial products by the stride's
+  // nibbles, score saturation
+  tag_t        pixel6_tag;
+  logic [15:0] pixel6_low;
+  logic [15:0] pixel6_high;
+  logic [7:0]  quotient_stride;
+
+  assign quotient_stride = slot_stride[quotient5_tag.slot];
+
+  always_ff @(posedge clk) begin
+    pixel6_tag <= quotient5_tag;
+    pixel6_low <= quotient5_value[11:0] * quotient_stride[3:0];
+    pixel6_high <= quotient5_value[11:0] * quotient_stride[7:4];
+  end
+
+  // pixel stage 7: rnd(dist * stride, 6), centre of the side
+  tag_t        pixel7_tag;
   logic [19:0] pixel_scaled;
-  logic [13:0] pixel5_distance;
+  logic [13:0] pixel7_distance;
+  logic [21:0] pixel7_centre;
 
-  assign pixel_scaled = quotient4_value[11:0] * slot_stride[quotient4_tag.slot] + 20'd32;
+  assign pixel_scaled = 20'(pixel6_low) + {pixel6_high, 4'd0} + 20'd32;
 
   always_ff @(posedge clk) begin
-    pixel5_tag <= quotient4_tag;
-    pixel5_distance <= pixel_scaled[19:6];
+    pixel7_tag <= pixel6_tag;
+    pixel7_distance <= pixel_scaled[19:6];
+    pixel7_centre <= pixel6_tag.source == SOURCE_LANE0 ? slot_centre_x[pixel6_tag.slot]
+                                                       : slot_centre_y[pixel6_tag.slot];
   end
 
   always_ff @(posedge clk) begin
-    if (quotient4_tag.valid && quotient4_tag.source == SOURCE_SIGMOID) begin
-      slot_score[quotient4_tag.slot] <= quotient4_value[16] ? 16'hFFFF : quotient4_value[15:0];
+    if (quotient5_tag.valid && quotient5_tag.source == SOURCE_SIGMOID) begin
+      slot_score[quotient5_tag.slot] <= quotient5_value[16] ? 16'hFFFF : quotient5_value[15:0];
     end
   end
 
-  // pixel stage 6: corner from the centre, clamped to Q12.2
-  logic [21:0] pixel_centre;
+  // pixel stage 8: corner from the centre, clamped to Q12.2
   logic [22:0] corner;
   logic [13:0] corner_clamped;
 
-  assign pixel_centre = pixel5_tag.source == SOURCE_LANE0 ? slot_centre_x[pixel5_tag.slot]
-                                                           : slot_centre_y[pixel5_tag.slot];
-  assign corner = pixel5_tag.side ? {1'b0, pixel_centre} + 23'(pixel5_distance)
-                                  : {1'b0, pixel_centre} - 23'(pixel5_distance);
+  assign corner = pixel7_tag.side ? {1'b0, pixel7_centre} + 23'(pixel7_distance)
+                                  : {1'b0, pixel7_centre} - 23'(pixel7_distance);
   assign corner_clamped = corner[22] ? 14'd0 : corner[21:14] != 8'd0 ? 14'h3FFF : corner[13:0];
 
   always_ff @(posedge clk) begin
-    if (pixel5_tag.valid && pixel5_tag.source == SOURCE_LANE0) begin
-      if (pixel5_tag.side) begin
-        slot_x2[pixel5_tag.slot] <= corner_clamped;
+    if (pixel7_tag.valid && pixel7_tag.source == SOURCE_LANE0) begin
+      if (pixel7_tag.side) begin
+        slot_x2[pixel7_tag.slot] <= corner_clamped;
       end else begin
-        slot_x1[pixel5_tag.slot] <= corner_clamped;
+        slot_x1[pixel7_tag.slot] <= corner_clamped;
       end
     end
-    if (pixel5_tag.valid && pixel5_tag.source == SOURCE_LANE1) begin
-      if (pixel5_tag.side) begin
-        slot_y2[pixel5_tag.slot] <= corner_clamped;
+    if (pixel7_tag.valid && pixel7_tag.source == SOURCE_LANE1) begin
+      if (pixel7_tag.side) begin
+        slot_y2[pixel7_tag.slot] <= corner_clamped;
       end else begin
-        slot_y1[pixel5_tag.slot] <= corner_clamped;
+        slot_y1[pixel7_tag.slot] <= corner_clamped;
       end
     end
   end
@@ -478,7 +515,7 @@ module fe_box_decoder #(
   logic move;
   logic out_closing;
 
-  assign bottom_written = pixel5_tag.valid && pixel5_tag.source == SOURCE_LANE1 && pixel5_tag.side;
+  assign bottom_written = pixel7_tag.valid && pixel7_tag.source == SOURCE_LANE1 && pixel7_tag.side;
   assign output_free = !fe_valid || fe_ready;
   assign move = slot_done[out_pointer] && output_free;
   assign end_accepted = fe_valid && fe_ready && fe_last && out_closing;
@@ -496,7 +533,7 @@ module fe_box_decoder #(
         end else if (move && out_pointer == 1'(s)) begin
           slot_busy[s] <= 1'b0;
         end
-        if (bottom_written && pixel5_tag.slot == 1'(s)) begin
+        if (bottom_written && pixel7_tag.slot == 1'(s)) begin
           slot_done[s] <= 1'b1;
         end else if (move && out_pointer == 1'(s)) begin
           slot_done[s] <= 1'b0;

@@ -1,6 +1,6 @@
 // One exponential lane of the box decoder. Each cycle it takes one bin of a
-// side, forms 2^-((bmax - bin) * box_k) and accumulates the sum and the
-// index-weighted sum of the side. After the side's last bin both sums are held
+// side, from bin 15 down to bin 0, forms 2^-((bmax - bin) * box_k) and
+// accumulates the sum and the index-weighted sum of the side. After the side's last bin both sums are held
 // for the reciprocal, with done high for one cycle.
 module fe_exp_lane (
     input  logic        clk,
@@ -23,14 +23,14 @@ module fe_exp_lane (
     output logic        done_side
 );
 
-  localparam int EXP_LATENCY = 7;
-  localparam int DEPTH = EXP_LATENCY + 4;
+  localparam int EXP_LATENCY = 9;
+  localparam int DEPTH = EXP_LATENCY + 3;
 
-  // tags beside the data: valid, last, index, slot, side
+  // tags beside the data: valid, first, last, slot, side
   typedef struct packed {
     logic       valid;
+    logic       first;
     logic       last;
-    logic [3:0] index;
     logic       slot;
     logic       side;
   } tag_t;
@@ -51,13 +51,13 @@ module fe_exp_lane (
   end
 
   always_ff @(posedge clk) begin
+    tags[0].first <= in_index == 4'd15;
     tags[0].last <= in_last;
-    tags[0].index <= in_index;
     tags[0].slot <= in_slot;
     tags[0].side <= in_side;
     for (int i = 1; i < DEPTH; i++) begin
+      tags[i].first <= tags[i-1].first;
       tags[i].last <= tags[i-1].last;
-      tags[i].index <= tags[i-1].index;
       tags[i].slot <= tags[i-1].slot;
       tags[i].side <= tags[i-1].side;
     end
@@ -98,7 +98,7 @@ module fe_exp_lane (
     stage2_exponent <= scaled[24:2];
   end
 
-  // stages 3 to 9: exponential
+  // stages 3 to 11: exponential
   logic [16:0] exponential;
 
   exp2_neg #(
@@ -109,48 +109,34 @@ module fe_exp_lane (
       .result(exponential)
   );
 
-  // stage 10: sum and weighted term
-  // The first bin of a side follows the last bin of the previous side
-  // directly, so the finished sum is copied out as the accumulator restarts.
+  // stage 12: sum and weighted sum
+  // Bins arrive from 15 down to 0, so the index-weighted sum is the sum of the
+  // running sums before each bin, and it needs no multiply. The first bin of a
+  // side follows the last bin of the previous side directly, so the finished
+  // sums are copied out as the accumulators restart.
   tag_t        sum_tag;
-  tag_t        weight_tag;
-  logic        sum_first;
   logic [20:0] sum_next;
   logic [20:0] accumulator;
-  logic [20:0] stage10_term;
+  logic [23:0] weighted_next;
+  logic [23:0] weighted_accumulator;
 
-  assign sum_tag = tags[DEPTH-2];
-  assign weight_tag = tags[DEPTH-1];
-  assign sum_first = sum_tag.index == 4'd0;
-  assign sum_next = (sum_first ? 21'd0 : accumulator) + 21'(exponential);
+  assign sum_tag = tags[DEPTH-1];
+  assign sum_next = (sum_tag.first ? 21'd0 : accumulator) + 21'(exponential);
+  assign weighted_next = sum_tag.first ? 24'd0 : weighted_accumulator + 24'(accumulator);
 
   always_ff @(posedge clk) begin
     if (sum_tag.valid) begin
       accumulator <= sum_next;
-      stage10_term <= exponential * sum_tag.index;
+      weighted_accumulator <= weighted_next;
     end
     if (sum_tag.valid && sum_tag.last) begin
       sum <= sum_next;
-    end
-  end
-
-  // stage 11: weighted sum
-  logic [23:0] weighted_accumulator;
-  logic [23:0] weighted_next;
-
-  assign weighted_next = (weight_tag.index == 4'd0 ? 24'd0 : weighted_accumulator) + 24'(stage10_term);
-
-  always_ff @(posedge clk) begin
-    if (weight_tag.valid) begin
-      weighted_accumulator <= weighted_next;
-    end
-    if (weight_tag.valid && weight_tag.last) begin
       weighted <= weighted_next;
-      done_slot <= weight_tag.slot;
-      done_side <= weight_tag.side;
+      done_slot <= sum_tag.slot;
+      done_side <= sum_tag.side;
     end
   end
 
-  assign done = weight_tag.valid && weight_tag.last;
+  assign done = sum_tag.valid && sum_tag.last;
 
 endmodule

@@ -16,8 +16,8 @@ module fe_sigmoid (
     output logic        slot
 );
 
-  localparam int EXP_LATENCY = 7;
-  localparam int DEPTH = EXP_LATENCY + 3;
+  localparam int EXP_LATENCY = 9;
+  localparam int DEPTH = EXP_LATENCY + 4;
 
   logic [DEPTH-1:0] valid;
   logic             positive [DEPTH];
@@ -49,33 +49,46 @@ module fe_sigmoid (
     stage0_cls_k <= in_cls_k;
   end
 
-  // stage 1: magnitude times each half of cls_k
-  logic [16:0] stage1_low;
-  logic [15:0] stage1_high;
+  // stage 1: each magnitude nibble times each half of cls_k
+  logic [12:0] stage1_low_low;
+  logic [12:0] stage1_high_low;
+  logic [11:0] stage1_low_high;
+  logic [11:0] stage1_high_high;
 
   always_ff @(posedge clk) begin
-    stage1_low <= stage0_magnitude * stage0_cls_k[8:0];
-    stage1_high <= stage0_magnitude * stage0_cls_k[16:9];
+    stage1_low_low <= stage0_magnitude[3:0] * stage0_cls_k[8:0];
+    stage1_high_low <= stage0_magnitude[7:4] * stage0_cls_k[8:0];
+    stage1_low_high <= stage0_magnitude[3:0] * stage0_cls_k[16:9];
+    stage1_high_high <= stage0_magnitude[7:4] * stage0_cls_k[16:9];
   end
 
-  // stage 2: exponent rnd(|m| * cls_k, 2)
+  // stage 2: magnitude times each half of cls_k
+  logic [16:0] stage2_low;
+  logic [15:0] stage2_high;
+
+  always_ff @(posedge clk) begin
+    stage2_low <= 17'(stage1_low_low) + {stage1_high_low, 4'd0};
+    stage2_high <= 16'(stage1_low_high) + {stage1_high_high, 4'd0};
+  end
+
+  // stage 3: exponent rnd(|m| * cls_k, 2)
   logic [24:0] scaled;
-  logic [21:0] stage2_exponent;
+  logic [21:0] stage3_exponent;
 
-  assign scaled = {8'd0, stage1_low} + {stage1_high, 9'd0} + 25'd2;
+  assign scaled = {8'd0, stage2_low} + {stage2_high, 9'd0} + 25'd2;
 
   always_ff @(posedge clk) begin
-    stage2_exponent <= 22'(scaled[24:2]);
+    stage3_exponent <= 22'(scaled[24:2]);
   end
 
-  // stages 3 to 9: exponential
+  // stages 4 to 12: exponential
   logic [16:0] exponential;
 
   exp2_neg #(
       .A_WIDTH(22)
   ) u_exp2_neg (
       .clk   (clk),
-      .a     (stage2_exponent),
+      .a     (stage3_exponent),
       .result(exponential)
   );
 

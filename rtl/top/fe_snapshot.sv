@@ -4,6 +4,7 @@
 module fe_snapshot (
     input  logic        clk,
     input  logic        rst_n,
+    input  logic        scan_en,
 
     input  logic        frame_start,
     input  logic        camera_load,
@@ -27,30 +28,46 @@ module fe_snapshot (
 );
 
   logic [15:0] frame_count;
+  logic [15:0] frame_count_next;
   logic [15:0] frame;
   logic [2:0]  camera;
   logic [15:0] out_thresh;
   logic [20:0] decay_k;
 
-  always_ff @(posedge clk) begin
+  // The snapshot loads through a clock gate, because frame_start comes from
+  // the stream input ports and would otherwise select on about 200 flops.
+  logic snapshot_clock;
+
+  clock_gate u_snapshot_gate (
+      .clk      (clk),
+      .enable   (frame_start || !rst_n),
+      .scan_en  (scan_en),
+      .gated_clk(snapshot_clock)
+  );
+
+  // The next count is held ready, so that frame_start drives only the load
+  // and not the incrementer.
+  always_ff @(posedge snapshot_clock) begin
     if (!rst_n) begin
       frame_count <= 16'd0;
-    end else if (frame_start) begin
-      frame_count <= frame_count + 16'd1;
+      frame_count_next <= 16'd1;
+    end else begin
+      frame_count <= frame_count_next;
+      frame_count_next <= frame_count_next + 16'd1;
     end
   end
 
-  always_ff @(posedge clk) begin
-    if (frame_start) begin
-      score_thresh <= act_score_thresh;
-      out_thresh <= act_out_thresh;
-      cls_k <= act_cls_k;
-      box_k <= act_box_k;
-      decay_k <= act_decay_k;
-      strides <= act_strides;
-      frame <= frame_count;
-      marker_old <= marker;
-    end
+  // Loads in reset are harmless: every field is read only after the frame's
+  // first beat has loaded it again.
+  always_ff @(posedge snapshot_clock) begin
+    score_thresh <= act_score_thresh;
+    out_thresh <= act_out_thresh;
+    cls_k <= act_cls_k;
+    box_k <= act_box_k;
+    decay_k <= act_decay_k;
+    strides <= act_strides;
+    frame <= frame_count;
+    marker_old <= marker;
   end
 
   // camera of the first complete anchor, 0 for a frame without one

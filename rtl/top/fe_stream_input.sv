@@ -162,6 +162,15 @@ module fe_stream_input (
 
   assign survivor_found = anchor_done && survive;
 
+  // The incremented count is kept ready a cycle ahead, which holds because
+  // survivors are at least three beats apart. It keeps the incrementer out of
+  // the path from the stream input ports.
+  logic [9:0] kept_next;
+
+  always_ff @(posedge clk) begin
+    kept_next <= kept + 10'd1;
+  end
+
   always_ff @(posedge clk) begin
     if (!rst_n) begin
       kept <= 10'd0;
@@ -173,7 +182,7 @@ module fe_stream_input (
       if (frame_start) begin
         kept <= 10'd0;
       end else if (survivor_found && !kept[9]) begin
-        kept <= kept + 10'd1;
+        kept <= kept_next;
       end
       push_survivor <= survivor_found && !kept[9];
       ev_anchor <= anchor_done;
@@ -214,15 +223,20 @@ module fe_stream_input (
   end
 
   // dropped beats, one pulse a beat
+  // The count of lost beats is registered first, which keeps the stream input
+  // ports out of the accounting, so the pulses follow a cycle later.
+  logic [1:0] lost_beats;
   logic [2:0] dropped_total;
 
-  assign dropped_total = 3'(dropped_pending) + 3'(beats_lost);
+  assign dropped_total = 3'(dropped_pending) + 3'(lost_beats);
 
   always_ff @(posedge clk) begin
     if (!rst_n) begin
+      lost_beats <= 2'd0;
       dropped_pending <= 2'd0;
       ev_dropped_beat <= 1'b0;
     end else begin
+      lost_beats <= beats_lost;
       ev_dropped_beat <= dropped_total != 3'd0;
       dropped_pending <= 2'(dropped_total - 3'(dropped_total != 3'd0));
     end

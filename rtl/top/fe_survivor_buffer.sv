@@ -1,4 +1,7 @@
 // Two-entry survivor buffer in front of the decoder
+// The entries shift towards the head, so head and second come straight from
+// flops. A read pointer in their place selected all 608 bits of both outputs
+// and its buffer tree led every decoder path.
 module fe_survivor_buffer #(
     parameter int WIDTH = 608
 ) (
@@ -13,44 +16,48 @@ module fe_survivor_buffer #(
     output logic [WIDTH-1:0] second
 );
 
-  logic [WIDTH-1:0] entry0;
-  logic [WIDTH-1:0] entry1;
-  logic             write_pointer;
-  logic             read_pointer;
-
   always_ff @(posedge clk) begin
     if (!rst_n) begin
-      write_pointer <= 1'b0;
-      read_pointer <= 1'b0;
       count <= 2'd0;
     end else begin
-      write_pointer <= write_pointer ^ push;
-      read_pointer <= read_pointer ^ pop;
       count <= count + 2'(push) - 2'(pop);
     end
   end
 
+  // head takes the second entry on a pop from a full buffer, else the pushed
+  // entry when it lands at the front
+  logic head_load;
+  logic second_load;
+  logic shift;
+
+  assign shift = pop && count == 2'd2;
+  assign head_load = shift || (push && (count == 2'd0 || (count == 2'd1 && pop)));
+  assign second_load = push && ((count == 2'd1 && !pop) || shift);
+
   // one clock gate an entry in place of a hold multiplexer on every bit
-  logic [1:0] entry_clock;
+  logic head_clock;
+  logic second_clock;
 
-  for (genvar i = 0; i < 2; i++) begin : g_entry_gate
-    clock_gate u_entry_gate (
-        .clk      (clk),
-        .enable   ((push && write_pointer == 1'(i)) || !rst_n),
-        .scan_en  (scan_en),
-        .gated_clk(entry_clock[i])
-    );
+  clock_gate u_head_gate (
+      .clk      (clk),
+      .enable   (head_load || !rst_n),
+      .scan_en  (scan_en),
+      .gated_clk(head_clock)
+  );
+
+  clock_gate u_second_gate (
+      .clk      (clk),
+      .enable   (second_load || !rst_n),
+      .scan_en  (scan_en),
+      .gated_clk(second_clock)
+  );
+
+  always_ff @(posedge head_clock) begin
+    head <= count[1] ? second : push_data;
   end
 
-  always_ff @(posedge entry_clock[0]) begin
-    entry0 <= push_data;
+  always_ff @(posedge second_clock) begin
+    second <= push_data;
   end
-
-  always_ff @(posedge entry_clock[1]) begin
-    entry1 <= push_data;
-  end
-
-  assign head = read_pointer ? entry1 : entry0;
-  assign second = read_pointer ? entry0 : entry1;
 
 endmodule

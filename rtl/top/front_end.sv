@@ -96,6 +96,7 @@ module front_end (
   fe_snapshot u_snapshot (
       .clk             (clk),
       .rst_n           (rst_n),
+      .scan_en         (scan_en),
       .frame_start     (frame_start),
       .camera_load     (camera_load),
       .camera_in       (s_axis_tdata[170:168]),

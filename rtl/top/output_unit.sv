@@ -6,6 +6,7 @@
 module output_unit (
     input  logic         clk,
     input  logic         rst_n,
+    input  logic         scan_en,
 
     input  logic         run_start,
     input  logic [8:0]   candidates,
@@ -171,7 +172,8 @@ module output_unit (
 
   // Beat queue, entry 0 drives m_axis. The last flag of the newest entry is
   // set at the end of the scan, because it is not known when the beat enters.
-  logic [BEAT_WIDTH-1:0] entry [2];
+  logic [BEAT_WIDTH-2:0] entry_data [2];
+  logic [1:0]            entry_last;
   logic                  push;
   logic                  pop;
   logic                  mark_last;
@@ -180,10 +182,10 @@ module output_unit (
   assign push = box_arrive || (scan_end && !frame_hits);
   assign mark_last = scan_end && frame_hits;
   assign push_entry = {!box_arrive, first, beat};
-  assign m_axis_tvalid = queue_count != 2'd0 && (entry[0][BEAT_WIDTH-1] || queue_count == 2'd2);
-  assign m_axis_tlast = queue_count != 2'd0 && entry[0][BEAT_WIDTH-1];
-  assign m_axis_tuser = queue_count != 2'd0 && entry[0][BEAT_WIDTH-2];
-  assign m_axis_tdata = entry[0][127:0];
+  assign m_axis_tvalid = queue_count != 2'd0 && (entry_last[0] || queue_count == 2'd2);
+  assign m_axis_tlast = queue_count != 2'd0 && entry_last[0];
+  assign m_axis_tuser = queue_count != 2'd0 && entry_data[0][BEAT_WIDTH-2];
+  assign m_axis_tdata = entry_data[0][127:0];
   assign pop = m_axis_tvalid && m_axis_tready;
 
   always_ff @(posedge clk) begin
@@ -196,21 +198,47 @@ module output_unit (
 
   always_ff @(posedge clk) begin
     if (pop) begin
-      entry[0] <= entry[1];
+      entry_last[0] <= entry_last[1];
       if (mark_last && queue_count == 2'd2) begin
-        entry[0][BEAT_WIDTH-1] <= 1'b1;
+        entry_last[0] <= 1'b1;
       end
     end else if (mark_last && queue_count == 2'd1) begin
-      entry[0][BEAT_WIDTH-1] <= 1'b1;
+      entry_last[0] <= 1'b1;
     end else if (mark_last && queue_count == 2'd2) begin
-      entry[1][BEAT_WIDTH-1] <= 1'b1;
+      entry_last[1] <= 1'b1;
     end
     if (push) begin
       if (queue_count == 2'd0 || (queue_count == 2'd1 && pop)) begin
-        entry[0] <= push_entry;
+        entry_last[0] <= push_entry[BEAT_WIDTH-1];
       end else begin
-        entry[1] <= push_entry;
+        entry_last[1] <= push_entry[BEAT_WIDTH-1];
       end
+    end
+  end
+
+  // Entry 0's data loads through its own clock gate with a select that does
+  // not depend on m_axis_tready, so the port drives one gate enable instead
+  // of 129 flop enables. Entry 1 takes every push, because a push that lands
+  // in entry 0 leaves entry 1 unused.
+  logic entry0_load;
+  logic entry0_clock;
+
+  assign entry0_load = pop || (push && queue_count == 2'd0);
+
+  clock_gate u_entry0_gate (
+      .clk      (clk),
+      .enable   (entry0_load || !rst_n),
+      .scan_en  (scan_en),
+      .gated_clk(entry0_clock)
+  );
+
+  always_ff @(posedge entry0_clock) begin
+    entry_data[0] <= queue_count == 2'd2 ? entry_data[1] : push_entry[BEAT_WIDTH-2:0];
+  end
+
+  always_ff @(posedge clk) begin
+    if (push) begin
+      entry_data[1] <= push_entry[BEAT_WIDTH-2:0];
     end
   end
 

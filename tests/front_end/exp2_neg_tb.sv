@@ -3,7 +3,7 @@ module exp2_neg_tb;
 
   parameter int A_WIDTH = 24;
   parameter string VECTORS = "exp2.vec";
-  localparam int LATENCY = 7;
+  localparam int LATENCY = 9;
   localparam int MAX_VECTORS = 1 << 20;
 
   logic               clk = 1'b0;

@@ -295,6 +295,11 @@ module front_end_tb;
              survivor_cycles.size(), gap_min, gap_max, survivor_cycles[0] - first_push_cycle);
     $display("records %0d, anchors %0d, survivors %0d, dropped survivors %0d, dropped beats %0d",
              expected_index, events[0], events[1], events[2], events[3]);
+    // The decoder takes a survivor every 32 cycles, and a longer gap in the
+    // back-to-back run means its pipeline outgrew the two result slots.
+    if (survivor_cycles.size() < 2 || gap_max != 32) begin
+      error($sformatf("back-to-back survivors %0d to %0d cycles apart, expected 32", gap_min, gap_max));
+    end
     if (errors != 0) begin
       $fatal(1, "FAIL front_end errors=%0d", errors);
     end
