@@ -125,7 +125,8 @@ Second review
      - medium
      - Each synchronizer is followed by two plain flops, which drive every
        synchronous reset and gate enable; both edges are timed.
-     - bench ``resets``; timing of the reset paths at sign-off
+     - bench ``resets_apply``, ``resets_reload``, ``resets_read``; timing of
+       the reset paths at sign-off
    * - S4
      - An apply that met a reload in progress had no defined outcome, nor did
        the source of the reload.
@@ -140,4 +141,4 @@ Second review
      - Minimum reset length of four ``cfg_clk`` periods; the register domain
        checks the synchronized reset status again before acknowledging a
        counter read.
-     - bench ``resets``; reg_block unit test
+     - bench ``resets_read``; reg_block unit test

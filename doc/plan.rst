@@ -11,7 +11,277 @@ The block has two levels. The top, ``nms_top``, holds the front end, the stores,
 the sorter, the feeder, the spine and the decay and output units. The IoU array
 is eight copies of the hardened tile ``iou_tile`` in one row. Each tile owns 32
 of the 256 candidates as columns. What is seen at the ports is in
-:doc:`interface`.
+:doc:`interface`, and what the chip team needs to place and close the block is
+in :doc:`integration`.
+
+Data flow
+---------
+
+A frame passes through five phases. The front end turns anchors into survivors
+(a score and a box), the stores keep the first 512, the sorter orders them by
+score, and the feeder loads the best 256 into the tiles as columns and then
+broadcasts them one by one as rows. For every row the tiles fold the IoU with
+each later column into per-column maxima, the owner of the next column returns
+it along the spine, and the decay unit rescores that candidate. The output unit
+streams the rescored candidates in sorted order.
+
+Only one frame is in the back end at a time. The next frame may enter the front
+end, but its records wait at the stores until the output unit has issued the
+last box read of the frame before. The front end holds only a few survivors
+(two in the buffer and a few in the decoder), so in practice
+frames follow each other at about their ingest time plus their back-end time.
+
+Costs at one lane (``IOU_LANES = 1``) for a frame of ``N`` candidates and
+``K`` kept survivors:
+
+.. list-table::
+   :header-rows: 1
+
+   * - phase
+     - unit
+     - cycles
+     - 256 candidates
+   * - ingest
+     - stream input, score filter, sigmoid, box decoder
+     - 3 an anchor, 32 a survivor, 62 from push to output
+     - 8,192 for 256 survivors
+   * - sort
+     - radix sorter
+     - 4 passes of about K + 21
+     - 1,109
+   * - load
+     - feeder
+     - N + 1 (a clear, then one column a cycle)
+     - 257
+   * - rescore
+     - tiles, spine, decay unit
+     - (N - 1) slots of 32
+     - 8,160
+   * - output
+     - output unit
+     - about 4 a rejected candidate, 6 a detection
+     - overlaps the rescore
+
+As an example, a frame of 256 survivors takes 8,192 cycles to decode and then
+occupies the back end for at least 9,526 cycles (8.5 us): 1,109 to sort, 257 to
+load and 8,160 to rescore.
+
+Lane count
+~~~~~~~~~~
+
+``IOU_LANES`` is 1. The flow's synthesis of the tile gave 24,639 cells at one
+lane and 38,709 at two. One lane comes nearest the planned 26,000 cells a tile,
+and the requirements accept one or two lanes. A slot is then 32 cycles, a
+rescore of 256 candidates is 255 slots or 8,160 cycles, and the bench's
+``rescore_cycles * iou_lanes`` is 8,160 against the limit of 8,192.
+
+Units and pipelines
+-------------------
+
+Front end
+~~~~~~~~~
+
+The stream input takes one 256-bit beat a cycle. Its beat registers load on
+``s_axis_tvalid`` alone, which keeps ``s_axis_tready`` out of their clock-gate
+enables. A beat that is not yet accepted is written again when it is. The score
+filter works on the anchor as it is assembled. Its verdict (any logit at or
+above ``SCORE_THRESH``) is registered one cycle after beat 0 is held, the class
+maximum and its class two cycles after, so the survivor is pushed into the
+buffer in the cycle after beat 2.
+
+A buffer entry is 608 bits: the 64 bins, the frame's ``box_k``, ``cls_k`` and
+stride, the grid position, class, logit, the largest left and top bins, and two
+flags that mark an end marker and whether it closes the current frame. An end
+marker carries its fields in the bits of the left bins.
+
+``s_axis_tready`` falls when the buffer's entries, a push under way and a
+pending end marker add up to two, so it can fall one cycle before the buffer is
+literally full. It is also low from the cycle after a ``tlast`` beat until that
+frame's closing end marker has entered the stores, and after a core reset until
+the configuration reload has completed.
+
+The decoder runs one survivor at a time through two exponential lanes, left
+then right in lane 0 and top then bottom in lane 1, one bin a lane each cycle.
+Each finished side and the sigmoid take the shared reciprocal in turn, and a
+common quotient pipeline writes them into one of two result slots. A survivor
+starts only when its slot is free, and an end marker waits until both slots are
+empty, so records leave in arrival order.
+
+.. list-table::
+   :header-rows: 1
+
+   * - pipeline
+     - stages
+     - contents
+   * - exponential lane
+     - 12
+     - distance below the side's largest bin, two product halves with
+       ``box_k``, exponent rounding, ``exp2_neg`` (7), sum, weighted sum
+   * - sigmoid
+     - 10
+     - magnitude, two product halves with ``cls_k``, exponent rounding,
+       ``exp2_neg`` (7)
+   * - ``exp2_neg``
+     - 7
+     - split of ``-a``, linear term and square of the remainder, rounding of
+       both, polynomial and table entry, two partial products, mantissa with the
+       rounding bit, shift by ``20 + s``
+   * - ``recip``
+     - 7
+     - coarse normalization (16, 8), fine normalization (4, 2, 1), seed lookup,
+       three partial products of ``X * Y0``, Newton term, two partial products
+       of ``Y0 * t``, ``Y``
+   * - quotient and pixels
+     - 7
+     - numerator and shift, six partial products, byte products, sum with the
+       rounding bit, shift, ``dist * stride`` and score saturation, corner and
+       clamp
+   * - output register
+     - 1
+     - record to the stores
+
+``exp2_neg`` and ``recip`` take a new argument every cycle. With the decoder
+idle, a survivor reaches the stores 62 cycles after its push. A survivor
+occupies the lanes for 32 cycles, so the front end sustains one survivor every
+32 cycles and an anchor every 3 cycles while the buffer has room.
+
+Stores and sorter
+~~~~~~~~~~~~~~~~~
+
+Store control writes each record one cycle after it accepts it: the box into
+the box store at the arrival index (bank ``index[8]``, address ``index[7:0]``),
+the key into sort pair A. While keys are written it counts all four digit
+histograms, 64 bins of 10 bits with a clock gate each. The end marker's settings
+go into the frame registers, and the phase moves from ingest to sort.
+
+Each sorter pass first turns its digit's histogram into running positions,
+largest digit first, then reads the source pair in order and writes
+every key at its digit's running position, one key a cycle. A pass takes
+about ``K + 21`` cycles: 533 for 512 keys, and 1,109 cycles in all for a frame
+of 256 keys. The last pass writes only positions below 256.
+
+Feeder and spine
+~~~~~~~~~~~~~~~~
+
+The feeder sends a clear op, then the ``N`` load ops one a cycle, then slot ops
+0 to ``N - 2`` every 32 cycles, starting the cycle after the last load. Every op
+passes through one fetch pipeline, so it reaches the row bus a fixed 8 cycles
+after it is issued: key read, key data, box read, box data, width and height,
+four partial products of the area, two sums, and the row register with the
+area's last add. The feeder has priority on every memory port it uses, so its
+schedule never slips.
+
+The spine carries the row bus through a register in the west half and one at
+the centre of the tile row, and then one register on each side feeds four tiles,
+so every tile sees an op in the same cycle. Returns are ORed tile by tile
+toward the centre, with a halfway register for tiles 0, 1, 6 and 7 and the
+merge register at the centre. A toggle, restarted by the clear op, gives the
+parity of each returned candidate. The merged ``cmax^2`` goes back through one
+register on each side to every tile's ``cmax_`` port, and the decay maximum
+goes west to the decay unit through two registers.
+
+IoU tile
+~~~~~~~~
+
+Every tile input and output is registered at the tile edge, ``tile_id``
+included. The column store holds, for each of the 32 columns, the box
+(4 x 14 bits), area (28), class (4), valid, ``cmax`` (16) and ``dmax`` (16).
+A column's candidate index is ``{tile_id, column}``, so no index is stored.
+Each column has three clock gates (data, ``cmax`` and ``dmax``).
+
+In slot ``r`` the lane visits one column a cycle, starting with local column
+``(r + 1) mod 32``, so the owner of candidate ``r + 1`` folds it first. A visit
+is skipped for an invalid column, for an index not above ``r``, for another
+class, and for a zero intersection (which is the model's result too, since an
+IoU of 0 changes neither maximum). The lane has 18 register stages:
+
+.. list-table::
+   :header-rows: 1
+
+   * - stage
+     - contents
+   * - 1
+     - issue: rotation counter and 32:1 column read
+   * - 2
+     - column registers, row differences for width and height
+   * - 3
+     - intersection sides, ``min(x2) - max(x1)`` with all four differences
+       formed during the compares
+   * - 4 to 5
+     - intersection area from two partial products
+   * - 6
+     - union
+   * - 7
+     - leading zeros of the union, reciprocal issued (7 cycles, stages 7 to 13)
+   * - 8 to 13
+     - intersection shifted by the union's leading zeros, waiting for the
+       reciprocal
+   * - 14 to 16
+     - quotient from three partial products, rounding and saturation to the IoU
+   * - 17 to 18
+     - square from three partial products, rounded
+
+Shifting the intersection by the union's leading zeros gives the same value as
+``rnd(inter * Y, k + 2)`` with a fixed final shift. The fold follows stage 18.
+It reads the column's maxima, compares them with the IoU and with
+``iou^2 - cmax_r^2``, and writes them back within three cycles. At one lane a
+slot revisits a column 32 cycles later, so every visit sees the last update.
+
+The owner of candidate ``r + 1`` returns it three registers after its fold: the
+fold edge captures the finished column, one register squares ``cmax``, and the
+``ret_`` register drives the port. A ``cmax_`` broadcast passes the input
+register and then the parity register ahead of the fold. Squares need no
+saturation, since ``rnd(65535^2, 16)`` is 0xFFFE.
+
+Decay and output
+~~~~~~~~~~~~~~~~
+
+The decay unit copies candidate 0 unchanged into pair B the cycle before the
+feeder's first key read. For each returned column it forms
+``rnd(dmax * decay_k, 18)`` with a serial multiplier (two bits a cycle, eight
+steps and a rounding step), waits the 7 cycles of ``exp2_neg``, reads the sorted
+score from pair A and forms ``rnd(s * f, 16)`` in the same way. The rescored key
+``{s', class, arrival, 000}`` is written to pair B about 30 cycles after the
+return, far within the 32-cycle slot. Decay writes are in order, so a ready
+count tells the output unit how far it may read.
+
+The output unit reads each candidate's sorted key from pair A and its rescored
+key from pair B in the same cycle, keeps those with ``s' >= OUT_THRESH`` and
+reads their boxes. A beat waits in a two-entry queue until the next beat or the
+end of the scan shows whether it is the last, and ``m_axis_tvalid`` rises only
+then. The unit checks a rejected candidate in about 4 cycles and sends a
+detection in about 6, well ahead of one candidate a slot. Once it has checked
+every candidate and issued every box read, it releases the stores for the next
+frame (registered one cycle later), which also clears the histograms.
+
+Port priorities in the run phase, where requests can meet on one memory:
+
+.. list-table::
+   :header-rows: 1
+
+   * - memory
+     - order
+   * - pair A bank 0
+     - feeder, decay unit, output unit
+   * - pair B bank 0
+     - decay write, output read
+   * - box store
+     - feeder, output unit
+
+A losing request is held until it is granted. The feeder always wins, and the
+``cmax`` loop fits in a slot, so a started slot is never held and the back
+end's stall count is 0 by construction.
+
+Register block
+~~~~~~~~~~~~~~
+
+The register port decodes a transfer in the first ``cfg_clk`` cycle that it
+sees ``reg_req`` and answers with a one-cycle ``reg_ack``. A counter read goes
+to the core as a request and comes back as a held snapshot (see "Crossings"). An
+apply copies the programmed registers into the staging set, and the core derives
+``cls_k`` and ``box_k`` with two serial multipliers and ``decay_k`` with a
+serial divider in 22 steps. The raw fields and the derived values then enter the
+active copy in one cycle.
 
 Numerics
 --------
@@ -70,7 +340,8 @@ remainder, which a short polynomial covers.
 5. Result ``rnd(m, 20 + s)`` in units of 2^-16 (Q1.16, 65536 for a = 0).
 
 In two's complement, ``rr`` is bits 7:0 of ``X``, ``j`` bits 13:8 and ``M`` the
-bits above, so the hardware needs no division. For ``s >= 19`` the result is 0.
+bits above, so the hardware needs no division. Since ``m`` stays below 2^37, the
+result is 0 for every ``s >= 18``, that is from ``a = 278,529`` on.
 
 Reciprocal
 ~~~~~~~~~~
@@ -87,7 +358,8 @@ the same paper (section on reciprocal and division).
 4. ``P = rnd(X * Y0, 13)`` (Q1.20), ``t = 2^21 - P``.
 5. ``Y = rnd(Y0 * t, 12)`` (Q1.18).
 
-A quotient ``A / D`` in Q0.F is then ``rnd(A * Y, 18 + k - F)``.
+A quotient ``A / D`` in Q0.F is then ``rnd(A * Y, 18 + k - F)``. ``Y`` stays
+below 2^18 for every divisor.
 
 Derived configuration
 ~~~~~~~~~~~~~~~~~~~~~
@@ -100,6 +372,9 @@ When the core loads its active copy it computes, from the register values:
   ``SG = max(SIGMA, 256)``, which is log2(e)/sigma in units of 2^-16, rounded
   (at most 21 bits).
 
+The reset values give ``cls_k = 8864``, ``box_k = 5909`` and
+``decay_k = 189096``.
+
 Sigmoid
 ~~~~~~~
 
@@ -109,6 +384,9 @@ For the largest class logit ``m`` (signed):
 2. ``e = exp2neg(a)``, ``den = 65536 + e``, ``(Y, k) = recip(den)``.
 3. ``num = 65536`` if ``m >= 0``, else ``e``.
 4. ``s = min(0xFFFF, rnd(num * Y, k + 2))``.
+
+The sigmoid peaks at exactly 65535, because ``recip(65536)`` gives
+``Y = 262140``, so its saturation never acts.
 
 Box decoder
 ~~~~~~~~~~~
@@ -143,7 +421,8 @@ difference is negative, 28 bits). For row ``r`` and column ``j > r``:
 
 ``cmax`` and ``dmax`` start at zero for every column. The finished column
 returns ``csq_j = rnd(cmax_j * cmax_j, 16)`` and ``dmax_j``. Candidate 0 has
-``csq_0 = 0``.
+``csq_0 = 0``. Two equal boxes give a quotient of 65536, so the IoU saturation
+is needed.
 
 Decay
 ~~~~~
@@ -159,7 +438,41 @@ A key is 32 bits: score (31:16), class (15:12), arrival index (11:3) and zero
 (2:0). The sorter makes four LSD passes of radix 16 over the score, descending,
 from pair A to B, B to A, A to B and B to A. Each pass reads its source in
 order and writes the digit's running prefix, so equal scores keep arrival order.
-The last pass writes only positions below 256.
+The last pass writes only positions below 256. A rescored key in pair B has the
+same layout with ``s'`` in place of the score.
+
+Accuracy
+~~~~~~~~
+
+The model's tests measure these errors against floating point:
+
+.. list-table::
+   :header-rows: 1
+
+   * - quantity
+     - range tested
+     - worst error
+   * - ``exp2neg``
+     - a = 0 to 315,000
+     - 0.78 LSB of Q1.16
+   * - ``recip``
+     - every 24-bit mantissa and 1M random D up to 2^29
+     - relative -2.01e-5 to +4.25e-6 (about 2^-15.6)
+   * - sigmoid
+     - every logit and scale, against the rounded ``cls_k``
+     - 1.88 LSB
+   * - sigmoid
+     - ``CLS_SCALE >= 0x0400``, against the exact scale
+     - 5.8 LSB, mostly the rounding of ``cls_k`` to 2^-16
+   * - decoded distance
+     - random sides
+     - 0.72 LSB of Q4.8
+   * - box side
+     - strides 8 to 32, and 255
+     - 0.15 to 0.21 px, and 0.8 px
+   * - rescored score
+     - three random frames of 256 candidates, against float matrix NMS
+     - 3 LSB
 
 Internal interfaces
 -------------------
@@ -201,7 +514,7 @@ The front end hands the stores one record a transfer (valid and ready):
      - end marker: ``decay_k`` of the frame's snapshot
 
 Survivors arrive in arrival order, then one end marker. The stores accept a
-frame's first record only once the output unit has read the last box of the
+frame's first record only once the output unit has released them after the
 frame before.
 
 Tile ports
@@ -285,15 +598,587 @@ All ``ret_`` outputs are zero when ``ret_valid`` is low, so the spine can OR the
 returns of all tiles.
 
 * Clear (op 1) at the start of a frame's load clears every column's valid bit,
-  ``cmax`` and ``dmax``, and both ``cmax^2`` registers.
+  ``cmax`` and ``dmax``, and both ``cmax^2`` registers. The feeder sends it for
+  every frame, including a frame without candidates.
 * Load (op 2) writes column ``row_index[4:0]`` in the tile whose ``tile_id``
   equals ``row_index[7:5]``, and sets its valid bit.
 * Slot start (op 3) with row ``r``: over the next ``32 / IOU_LANES`` cycles lane
-  ``l`` in cycle ``c`` visits local column ``(r + 1 + c * IOU_LANES + l) mod 32``
-  and folds it if it is valid and its candidate index is greater than ``r``.
-  Slot starts follow each other every ``32 / IOU_LANES`` cycles.
+  ``l`` in cycle ``c`` visits local column ``(r + 1 + c * IOU_LANES + l) mod
+  32`` and folds it if it is valid and its candidate index is greater than
+  ``r``. Slot starts follow each other every ``32 / IOU_LANES`` cycles.
 * The feeder runs slots 0 to N-2 for N candidates (none for N below 2). The
   owner of candidate ``r + 1`` returns it on ``ret_`` once its fold in slot
   ``r`` is done, so every slot returns exactly one column.
 * The tile takes a ``cmax_`` broadcast into the register of its parity. The fold
   of row ``r`` reads the register of parity ``r & 1``.
+
+Sizes and margins
+-----------------
+
+Cells
+~~~~~
+
+Every unit came out larger than the architecture's first estimate. The tile at
+one lane stays under its planned 26,000 cells only because the estimate was for
+two lanes. The top is more than twice its planned 18,000 cells, so the block
+comes to about 240,000 cells before placement against the planned 226,000.
+The top's figures come from each unit's own synthesis.
+
+.. list-table::
+   :header-rows: 1
+
+   * - unit
+     - first estimate
+     - measured
+   * - IoU tile, one lane
+     - 26,000 (two lanes)
+     - 24,639
+   * - IoU tile, two lanes
+     - 26,000
+     - 38,709
+   * - stream input and score filter
+     - 2,000
+     - 2,751 (788 and 1,963)
+   * - sigmoid
+     - 1,500
+     - 3,301
+   * - box decoder (two lanes, reciprocal, survivor buffer)
+     - 7,000
+     - about 20,200 (lanes 2 x 4,059, reciprocal 2,306, buffer 4,278,
+       quotient, pixels and output about 5,500)
+   * - store control, sorter, histograms
+     - 2,500
+     - 4,943 (2,964 and 1,979)
+   * - feeder, spine, merge
+     - 1,500
+     - 2,625 (2,020 and 605)
+   * - decay and output units
+     - 2,000
+     - 4,957 (3,563 with 2,360 in ``exp2_neg``, and 1,394)
+   * - configuration snapshot
+     - 500
+     - 753
+   * - register block
+     - 1,500
+     - 3,568 (839 flops)
+   * - top in all
+     - 18,500
+     - about 43,200
+   * - block (eight tiles and the top)
+     - 226,000
+     - about 240,000
+
+Tile outline
+~~~~~~~~~~~~
+
+The tile's outline follows the lane count in the tile's flow settings. Its core
+has a 1.08 um margin on every side and is sized for 58% utilization.
+
+.. list-table::
+   :header-rows: 1
+
+   * - figure
+     - one lane
+     - two lanes
+   * - cell area (synthesis, with scan flops)
+     - 4,048 um2
+     - 5,907 um2
+   * - cell area placed and repaired, with taps
+     - not yet placed
+     - 6,690 um2
+   * - die
+     - 64.152 x 114.21 um
+     - 82.944 x 145.26 um
+   * - core
+     - 61.992 x 112.05 um = 6,946 um2
+     - 80.784 x 143.10 um = 11,560 um2
+   * - utilization
+     - 58.3% from synthesis
+     - 58.2% placed
+
+The one-lane figures come from the trial synthesis (run ``tile-01``, 23,990
+cells on an earlier RTL), the two-lane ones from the placement runs
+``tile-03`` and ``tile-04``. At two lanes, timing-driven placement and repair
+added 7,700 cells and 12% of area. The same growth would put the one-lane tile
+near 65%, above the 54 to 62% that the floorplan check allows, so the one-lane
+outline must be set again from its placed area at RTL freeze.
+
+Top outline
+~~~~~~~~~~~
+
+The top's floorplan script derives the outline from the tile. The height is the
+tile plus the 14.04 um spine, in whole rows of 0.27 um, plus the margins. The
+width follows from the 5:1 outline. The tiles sit in one row against the east
+end with 5.184 um channels, and the west region takes what is left. At one lane
+this gives:
+
+.. list-table::
+   :header-rows: 1
+
+   * - figure
+     - value
+     - derivation
+   * - die height
+     - 130.41 um
+     - 114.21 + 14.04 = 128.25 (475 rows), plus 2 x 1.08
+   * - die width
+     - 651.888 um
+     - 5 x 130.41 on the 0.432 um grid
+   * - tile row
+     - 549.504 um
+     - 8 x 64.152 + 7 x 5.184
+   * - west region
+     - 100.008 x 128.25 um = 12,826 um2
+     - 651.888 - 2 x 1.08 - 549.504, on the grid
+   * - SRAM block
+     - 54.5 x 84 um = 4,578 um2
+     - three columns of two macros with 7.02 um pin channels
+   * - west region beside the SRAMs
+     - 8,248 um2
+     - 12,826 - 4,578
+
+The last top run (``nms_top_01``) used the two-lane tile on a stand-in netlist
+and came out at 764.208 x 152.82 um with the same 100.008 um west region. Its
+stand-in cells averaged 0.125 um2. At that mean, the top's measured 43,200 cells
+need about 5,400 um2, which is 66% of the west region's free area before scan
+and repair. That is short of the 55% that the region was planned at, so the west
+region needs more room at RTL freeze. A taller outline gives it room at the
+5:1 ratio, because the width grows five times as fast as the height.
+
+Spine
+~~~~~
+
+The spine is 14.04 um tall, which holds 292 M4 and 219 M6 tracks (and 390 on
+M2). Just west of the centre it can carry the row bus twice (98 bits to the
+centre and 98 back to the west side's register), one merged return bus (33), the
+``cmax^2`` broadcast (18) and the decay maxima going west (17), up to 264 wires
+against 511 M4 and M6 tracks. The stand-in run routed with no overflow, its
+busiest cut (between tiles 0 and 1) carrying 92, 124 and 93 nets on M2, M4 and
+M6.
+
+cmax loop
+~~~~~~~~~
+
+A finished column's ``cmax^2`` must reach every tile's fold within 10 cycles.
+The loop was measured in simulation:
+
+.. list-table::
+   :header-rows: 1
+
+   * - step
+     - cycles
+   * - fold edge captures the finished column in its owner
+     - 1
+   * - squarer register
+     - 1
+   * - ``ret_`` register at the tile edge
+     - 1
+   * - halfway register on the spine (tiles 0, 1, 6 and 7 only)
+     - 1
+   * - merge register at the centre
+     - 1
+   * - broadcast register, one per side
+     - 1
+   * - tile ``cmax_`` input register
+     - 1
+   * - parity register ahead of the fold
+     - 1
+   * - total (limit 10)
+     - 8 (7 for tiles 2 to 5)
+
+Column ``r + 1`` is folded first in slot ``r``, and row ``r + 1`` needs its
+``cmax^2`` one slot later. At one lane the loop has 24 cycles of slack, at two
+lanes it would have 8.
+
+Tile port budgets
+~~~~~~~~~~~~~~~~~
+
+Each tile port has a tile edge register on one side and a spine register on the
+other, so one period is shared between them from the mean clock arrival. The
+spine side has up to four tiles of wire (about 330 um, 200 to 250 ps) and the
+OR taps, so it gets 70% and the tile keeps 30%:
+
+.. list-table::
+   :header-rows: 1
+
+   * - ports
+     - func
+     - shift
+   * - ``row_*``, ``cmax_*``, ``rst_n`` in, ``ret_*`` out
+     - 622.3 ps
+     - 7,000 ps
+   * - ``scan_in``, ``scan_out``
+     - 355.6 ps
+     - 4,000 ps
+   * - ``tile_id``
+     - 0
+     - 0
+   * - ``scan_en``
+     - held at 0
+     - 4,000 ps
+
+Floorplan
+---------
+
+.. code-block:: text
+
+     north edge: NPU pins over the west third
+    +-----------------+--------------------------------------------------------+
+    | front end,      | spine: row bus east, returns to the centre, cmax^2     |
+    | output and      +--------+ +--------+ +--------+ +--------+ +--------+   |
+    | register logic  | tile 0 | | tile 1 | | tile 2 | | tile 3 | | tile 4 |...|
+    +--------+        |        | |        | |        | |        | |        |   |
+    | SRAMs  | logic  |        | |        | |        | |        | |        |   |
+    | 2 x 3  |        |        | |        | |        | |        | |        |   |
+    +--------+--------+--------+-+--------+-+--------+-+--------+-+--------+---+
+     west edge: m_axis_, reg_, clocks, resets, scan (no pins east or south)
+
+The outline is 5:1, with the north edge against the NPU cluster and the south
+edge against the ISP. All eight tiles stand in one row on the south edge of the
+core, west to east by index, unrotated, with their pins on the north edge
+under the spine. The spine runs along the north edge above the tile row and
+holds the spine registers and repeaters in its own rows. M7 is vertical in
+ASAP7, so the top cannot run east-west wires over the tiles, and every wire to
+the tiles runs in the spine on M4 and M6.
+
+The west region holds the top's logic and the six SRAMs. The SRAMs stand in two
+tiers of three on its south edge, each tier west to east: sort pair A (key
+store), sort pair B, box store, so the box store is nearest the feeder. All six
+are mirrored (MY), so their pins face east into a 7.02 um channel of their
+own. The front end sits along the north edge under the NPU pins, and the output
+and register logic in the north-west corner. Hard blockages cover the channels
+between tiles, and soft ones the SRAM pin channels.
+
+Pins
+~~~~
+
+.. list-table::
+   :header-rows: 1
+
+   * - edge
+     - pins
+     - layer
+     - contents
+   * - north, west third
+     - 260
+     - M5
+     - ``s_axis_`` (256 data, valid, ready, last, user)
+   * - west, above the SRAMs
+     - 229
+     - M4
+     - from the north-west corner down: ``reg_``, ``cfg_clk`` and
+       ``cfg_rst_n`` (77), ``m_axis_`` (132), ``clk`` and ``rst_n`` (2),
+       ``scan_`` (18)
+   * - east, south
+     - 0
+     -
+     -
+   * - tile, north
+     - 163
+     - M5
+     - from the west: ``row_`` (98), ``clk`` and ``rst_n``, ``cmax_`` (18),
+       ``ret_`` (33), ``scan_`` and ``tile_id`` (12)
+
+On the one-lane outline the west pins share the 41 um between the SRAM block and
+the north-west corner at about 0.18 um, against a minimum spacing of 0.096 um.
+
+Layers and power
+~~~~~~~~~~~~~~~~
+
+Tiles route signals on M1 to M6 and the top on M2 to M7, with M1 for cell pins
+only. M8 and M9 carry power.
+
+.. list-table::
+   :header-rows: 1
+
+   * - level
+     - layer
+     - use
+   * - both
+     - M1, M2
+     - rails on every row, 0.54 um pitch
+   * - tile
+     - M5
+     - straps 0.12 um wide, 5.4 um pitch
+   * - tile
+     - M6
+     - straps 0.288 um wide, 5.4 um pitch, the tile's supply pins
+   * - top
+     - M7
+     - straps 0.544 um wide, a pair every 5.4 um, so both supplies cross
+       every SRAM (8.36 um wide); joined to the tiles' M6 and the SRAMs' M4
+   * - top
+     - M8
+     - straps 1.6 um wide, a pair every 20 um
+   * - top
+     - M9
+     - straps 1.6 um wide, a pair every 40 um, with the bumps
+
+Power enters at bump sites on M9, 40 um apart in both directions for each rail,
+with a 16 um pad. On the one-lane die that is three rows and one column on each
+M9 strap of the rail. The static IR-drop limit of 2% is shared as 0.5% inside
+the tile and 1.5% at the top, since the drops add. At the SS corner's 0.63 V
+that is about 3 mV and 9 mV. For IR each 256x64 SRAM counts 2.0 mW and each
+256x32 1.2 mW, active every cycle, 8.8 mW for the six.
+
+SLVT is at most 32% of the cells at each level. Repair keeps it under 28% at
+placement, which leaves room for the clock-tree stage.
+
+Bit slices
+~~~~~~~~~~
+
+A placement script puts the tile's column store and lane pipeline registers in
+bit slices. Slice ``k`` is a band of rows that holds bit ``k`` of every column
+field and every lane stage, band 0 at the south edge, each band as tall as its
+share of the registers. Inside a band the registers run west to east with the
+data. The rest of the logic is placed around them, and after routing every
+scripted register of all eight instances must lie within one row and 2 um of
+its slot.
+
+Clocks, resets and test
+-----------------------
+
+Clocks
+~~~~~~
+
+.. list-table::
+   :header-rows: 1
+
+   * - clock
+     - period
+     - domain
+   * - ``clk``
+     - 0.889 ns
+     - core, both levels
+   * - ``cfg_clk``
+     - 5.0 ns
+     - register port, top only, asynchronous to ``clk``
+
+The sign-off modes are ``func`` and ``shift``. In ``shift`` both clocks run at
+10 ns, ``scan_mode`` is 1 and ``scan_en`` is free, so the scan-enable tree is
+timed there. In ``func`` both test inputs are held at 0. Setup is met at SS
+(0.63 V, 100 C) and hold at FF, with 5% OCV, 27 ps of setup and 8 ps of hold
+uncertainty.
+
+Clock gates sit behind the ``clock_gate`` wrapper around ICGx1, with SE on
+``scan_en``. Every enable ORs in the unit's synchronized reset, so a gated flop
+sees clock edges while in reset:
+
+.. list-table::
+   :header-rows: 1
+
+   * - unit
+     - gates
+   * - IoU tile
+     - three per column (data, ``cmax``, ``dmax``), the slot row, the lanes,
+       the two ``cmax^2`` registers
+   * - stream input
+     - one per beat register (3)
+   * - survivor buffer
+     - one per entry (2)
+   * - box decoder
+     - the exponential lanes
+   * - store control
+     - the record registers, and one per histogram bin (64)
+   * - sorter, decay unit
+     - one each
+
+Resets
+~~~~~~
+
+``rst_n`` resets the core and ``cfg_rst_n`` the register domain. Each enters a
+``reset_sync``: two synchronizer stages that clear asynchronously and release on
+the domain's clock, followed by two plain stages. Every other flop that needs a
+reset takes it synchronously from the second plain stage, because ASAP7's scan
+flops have no asynchronous reset. The plain stages put both edges of the
+internal reset on a clock edge, so no flop or gate enable sees the reset change
+in mid-cycle. They
+also mean that the logic sees the reset from the second edge of its clock after
+the port falls and clears at the third, so a port can still complete a transfer
+at any of those first three edges.
+
+The logic leaves reset on the fourth edge of its clock after the port rises
+(two synchronizer and two plain stages). Each tile registers the reset at its
+edge like every other input, so the tiles leave reset one cycle after the rest
+of the core. In scan mode each ``reset_sync`` passes its port straight through.
+
+A core reset alone:
+
+* clears the stream framing, so the input discards beats until the next
+  ``s_axis_tuser``, and every frame in flight is lost;
+* cuts an open output frame without ``m_axis_tlast``;
+* clears the counters and restarts the frame number at 0;
+* sets the active copy to the reset values (``cls_k`` 8864, ``box_k`` 5909,
+  ``decay_k`` 189096) and clears ``cfg_loaded``, which holds ``s_axis_tready``
+  low until the reload.
+
+The register domain sees ``cfg_loaded`` low and requests the reload at once,
+even while the core is still in reset, so ``APPLY_BUSY`` reads 1 during a core
+reset. The reload sends the unchanged staging set, which holds the last applied
+set. The programmed registers and the staging set are kept. ``cfg_loaded`` rises
+23.6 to 24.9 ns after ``rst_n`` rises at the port.
+
+A register-domain reset alone returns the programmed registers, the staging set
+and the status bits to their reset values and drops any request in progress.
+The core keeps its active copy and its traffic. A load that the reset
+interrupts is abandoned by the core when its request falls, so the active copy
+is always the old set or the applied one, never a mixture. The staging set is
+cleared one cycle after the request has fallen, never in the same cycle, and the
+core drops a load within three core cycles of the request falling. An
+interrupted reload is followed by a reload of the reset values.
+
+Minimum reset length
+~~~~~~~~~~~~~~~~~~~~
+
+Each reset must stay low at its port until its own domain has been reset
+through every stage without help from the synchronizer's release, and until the
+other domain has seen it where it must. The two sums below set one figure of
+20 ns (four ``cfg_clk`` periods, 23 ``clk`` periods) for both:
+
+.. list-table::
+   :header-rows: 1
+
+   * - step
+     - ``cfg_rst_n``
+     - ``rst_n``
+   * - synchronizer stages, cleared asynchronously
+     - 0
+     - 0
+   * - two plain stages to the logic
+     - 10 ns (2 ``cfg_clk``)
+     - 1.78 ns (2 ``clk``)
+   * - first reset edge, gated flops through their enables
+     - 5 ns
+     - 0.89 ns
+   * - port registers (tile edge register)
+     - none
+     - 0.89 ns
+   * - crossing: staging set cleared one cycle after the load request falls
+     - 5 ns
+     -
+   * - crossing: core-reset status register
+     -
+     - 0.89 ns
+   * - crossing: status held over one whole ``cfg_clk`` period, so one edge
+       samples it cleanly
+     -
+     - 5 ns
+   * - crossing: two synchronizer stages, so the apply and counter-read checks
+       see it while it lasts
+     -
+     - 10 ns
+   * - total
+     - 20 ns
+     - 19.45 ns
+
+The bench applies every reset at exactly 20 ns, alone and together.
+
+Crossings
+~~~~~~~~~
+
+Every crossing is a synchronized qualifier in front of a bus that is held
+stable, and every qualifier passes a ``sync_2ff``. The synchronizer stages have
+no reset, because every reset is longer than the two stages and flushes them
+from the source's reset value before anything reads them. The buses are bounded
+at one core period (889 ps) across the domains.
+
+.. list-table::
+   :header-rows: 1
+
+   * - crossing
+     - direction
+     - protocol
+     - timing
+   * - apply and reload
+     - ``cfg_clk`` to ``clk``
+     - four-phase ``load_req`` and ``load_ack`` around the frozen staging set
+     - active copy about 25 ``clk`` cycles after the apply write,
+       ``APPLY_BUSY`` clear 10 to 11 ``cfg_clk`` cycles after it
+   * - ``cfg_loaded``
+     - ``clk`` to ``cfg_clk``
+     - level
+     - a reload is requested when it is seen low
+   * - core-reset status
+     - ``clk`` to ``cfg_clk``
+     - registered level
+     - ``STATUS.CORE_RESET``, the apply and counter-read checks
+   * - counter read
+     - ``cfg_clk`` to ``clk`` and back
+     - four-phase ``count_req`` and ``count_ack`` around a held snapshot, the
+       counter selected by a held index
+     - 7 to 8 ``cfg_clk`` cycles, up to 11 just after a core reset
+
+An apply is taken only when the staging set is idle (its request and the
+returning acknowledge both low) and the core is not seen in reset. Otherwise it
+is refused and ``APPLY_REFUSED`` is set. An apply written in the cycle in which
+a reload falls due is accepted and serves as the reload. The staging set must
+not change for 5 ns after its request falls, and the core stops using it within
+about 3.6 ns.
+
+A counter read is refused with zero if the core-reset status shows reset in any
+cycle from the request until three cycles after the snapshot is captured. That
+window covers the status's own synchronizer delay, so a core reset that could
+have touched the snapshot is always seen. A refused read still completes its
+handshake in the background, and the next counter read waits for it.
+
+Frame configuration
+~~~~~~~~~~~~~~~~~~~
+
+Each frame carries its own settings, so two frames in flight never share them.
+The front end takes a snapshot of the active copy when it accepts a frame's
+first beat:
+
+.. list-table::
+   :header-rows: 1
+
+   * - setting
+     - taken at
+     - travels in
+   * - ``SCORE_THRESH``
+     - first beat
+     - stays in the front end for the filter
+   * - ``cls_k``, ``box_k``, stride
+     - first beat
+     - each survivor's buffer entry
+   * - ``OUT_THRESH``, ``decay_k``
+     - first beat
+     - the end marker, into the stores
+   * - frame number
+     - first beat
+     - the end marker
+   * - camera
+     - first complete anchor (0 if there is none)
+     - the end marker
+
+A frame cut by a new ``tuser`` keeps its end-marker fields in a copy, so the new
+frame can take its snapshot before the old end marker is pushed.
+
+Rules from the second review
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+* After a ``tlast`` beat, ``s_axis_tready`` stays low until that frame's end
+  marker has entered the stores, so the next frame's snapshot never replaces
+  settings that the last survivors still need.
+* After a core reset, ``s_axis_tready`` stays low until the reload has
+  completed, so no frame is taken with the reset values.
+* Each reset synchronizer is followed by two plain stages, which drive every
+  synchronous reset and gate enable.
+* A reload restores the last applied set, and an apply that finds the staging
+  set busy is refused with ``APPLY_REFUSED``.
+* A counter read is checked against the synchronized core-reset status after
+  its synchronizer delay, and the minimum reset length includes the crossings.
+
+Scan
+~~~~
+
+Scan is full muxed-D scan. The flow swaps every flop for SDFHx1 after the power
+grid and stitches the chains after placement, each chain in one clock domain.
+The shift path inverts at every stage (SI to QN), which the stitching and the
+shift simulation take into account. The four asynchronous synchronizer stages
+(two per ``reset_sync``) have no scan twin in the kit and stay out of the
+chains.
+
+Each tile has four chains. At the top they run through the eight tiles in order,
+from ``scan_in[3:0]`` to ``scan_out[3:0]``. The top's own flops take chains 4 to
+7, with the ``cfg_clk`` flops in a chain of their own. ``scan_out`` is 0 in the
+RTL until the chains are stitched.
