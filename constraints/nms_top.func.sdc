@@ -1,0 +1,79 @@
+# nms_top functional mode (ps, fF)
+source /opt/signoff/sdc.tcl
+
+set period 889
+set cfg_period 5000
+
+# clocks
+create_clock -name clk -period $period [get_ports clk]
+create_clock -name cfg_clk -period $cfg_period [get_ports cfg_clk]
+set_clock_uncertainty -setup 27 [get_clocks {clk cfg_clk}]
+set_clock_uncertainty -hold 8 [get_clocks {clk cfg_clk}]
+
+# on-chip variation
+set_timing_derate -early 0.95 -cell_delay
+set_timing_derate -late 1.05 -cell_delay
+set_timing_derate -early 0.95 -net_delay
+set_timing_derate -late 1.05 -net_delay
+
+# typical-only SRAM views
+# The macros have one typical Liberty view, so their arcs get 10% both ways.
+set_timing_derate -early 0.90 -cell_delay [get_lib_cells {*/fakeram_256x64 */fakeram7_256x32}]
+set_timing_derate -late 1.10 -cell_delay [get_lib_cells {*/fakeram_256x64 */fakeram7_256x32}]
+
+# test held off
+# Shift is timed in its own mode at 10 ns, where scan_mode is set and
+# scan_en is free.
+set_case_analysis 0 [get_ports {scan_mode scan_en}]
+
+# drivers and loads
+set_driving_cell -lib_cell BUFx4_ASAP7_75t_R -pin Y [all_inputs]
+set_load 4 [get_ports s_axis_* -filter {direction == output}]
+set_load 10 [get_ports {m_axis_* reg_* scan_*} -filter {direction == output}]
+
+set core [at_mean_arrival clk]
+set config [at_mean_arrival cfg_clk]
+
+# NPU stream
+set_input_delay {*}$core -max 310 [get_ports s_axis_* -filter {direction == input}]
+set_input_delay {*}$core -min 0 [get_ports s_axis_* -filter {direction == input}]
+set_output_delay {*}$core -max 310 [get_ports s_axis_* -filter {direction == output}]
+set_output_delay {*}$core -min 0 [get_ports s_axis_* -filter {direction == output}]
+
+# detection stream
+set_input_delay {*}$core -max 440 [get_ports m_axis_* -filter {direction == input}]
+set_input_delay {*}$core -min 0 [get_ports m_axis_* -filter {direction == input}]
+set_output_delay {*}$core -max 440 [get_ports m_axis_* -filter {direction == output}]
+set_output_delay {*}$core -min 0 [get_ports m_axis_* -filter {direction == output}]
+
+# scan chains
+set scan_share [expr {0.40 * $period}]
+set_input_delay {*}$core -max $scan_share [get_ports scan_in*]
+set_input_delay {*}$core -min 0 [get_ports scan_in*]
+set_output_delay {*}$core -max $scan_share [get_ports scan_out*]
+set_output_delay {*}$core -min 0 [get_ports scan_out*]
+
+# register port
+set_input_delay {*}$config -max 2250 [get_ports reg_* -filter {direction == input}]
+set_input_delay {*}$config -min 0 [get_ports reg_* -filter {direction == input}]
+set_output_delay {*}$config -max 2250 [get_ports reg_* -filter {direction == output}]
+set_output_delay {*}$config -min 0 [get_ports reg_* -filter {direction == output}]
+
+# asynchronous resets
+# Each reset is asserted asynchronously into its synchronizer. The bound keeps
+# the assertion within one period of the clock it resets; removal is
+# synchronized, so no hold check applies.
+set_max_delay -ignore_clock_latency -from [get_ports rst_n] $period
+set_false_path -hold -from [get_ports rst_n]
+set_max_delay -ignore_clock_latency -from [get_ports cfg_rst_n] $cfg_period
+set_false_path -hold -from [get_ports cfg_rst_n]
+
+# clock domain crossings
+# Both directions pass through synchronizers or a staging set that is held
+# until the other side acknowledges. The bound of one core period keeps every
+# bit of a qualified bus within one sampling edge; hold does not apply across
+# asynchronous clocks.
+set_max_delay -ignore_clock_latency -from [get_clocks clk] -to [get_clocks cfg_clk] $period
+set_false_path -hold -from [get_clocks clk] -to [get_clocks cfg_clk]
+set_max_delay -ignore_clock_latency -from [get_clocks cfg_clk] -to [get_clocks clk] $period
+set_false_path -hold -from [get_clocks cfg_clk] -to [get_clocks clk]

@@ -1,0 +1,72 @@
+# nms_top scan shift mode (ps, fF)
+source /opt/signoff/sdc.tcl
+
+set period 10000
+
+# shift clocks
+create_clock -name clk -period $period [get_ports clk]
+create_clock -name cfg_clk -period $period [get_ports cfg_clk]
+set_clock_uncertainty -setup 27 [get_clocks {clk cfg_clk}]
+set_clock_uncertainty -hold 8 [get_clocks {clk cfg_clk}]
+
+# on-chip variation
+set_timing_derate -early 0.95 -cell_delay
+set_timing_derate -late 1.05 -cell_delay
+set_timing_derate -early 0.95 -net_delay
+set_timing_derate -late 1.05 -net_delay
+
+# typical-only SRAM views
+# The macros have one typical Liberty view, so their arcs get 10% both ways.
+set_timing_derate -early 0.90 -cell_delay [get_lib_cells {*/fakeram_256x64 */fakeram7_256x32}]
+set_timing_derate -late 1.10 -cell_delay [get_lib_cells {*/fakeram_256x64 */fakeram7_256x32}]
+
+# scan mode
+# Scan mode takes both resets straight from their ports, past the synchronizers.
+set_case_analysis 1 [get_ports scan_mode]
+
+# drivers and loads
+set_driving_cell -lib_cell BUFx4_ASAP7_75t_R -pin Y [all_inputs]
+set_load 4 [get_ports s_axis_* -filter {direction == output}]
+set_load 10 [get_ports {m_axis_* reg_* scan_*} -filter {direction == output}]
+
+set core [at_mean_arrival clk]
+set config [at_mean_arrival cfg_clk]
+
+# scan chains and enable
+set scan_share [expr {0.40 * $period}]
+set_input_delay {*}$core -max $scan_share [get_ports {scan_en scan_in*}]
+set_input_delay {*}$core -min 0 [get_ports {scan_en scan_in*}]
+set_output_delay {*}$core -max $scan_share [get_ports scan_out*]
+set_output_delay {*}$core -min 0 [get_ports scan_out*]
+
+# resets from the tester
+set_input_delay {*}$core -max $scan_share [get_ports rst_n]
+set_input_delay {*}$core -min 0 [get_ports rst_n]
+set_input_delay {*}$config -max $scan_share [get_ports cfg_rst_n]
+set_input_delay {*}$config -min 0 [get_ports cfg_rst_n]
+
+# NPU stream
+set_input_delay {*}$core -max 310 [get_ports s_axis_* -filter {direction == input}]
+set_input_delay {*}$core -min 0 [get_ports s_axis_* -filter {direction == input}]
+set_output_delay {*}$core -max 310 [get_ports s_axis_* -filter {direction == output}]
+set_output_delay {*}$core -min 0 [get_ports s_axis_* -filter {direction == output}]
+
+# detection stream
+set_input_delay {*}$core -max 440 [get_ports m_axis_* -filter {direction == input}]
+set_input_delay {*}$core -min 0 [get_ports m_axis_* -filter {direction == input}]
+set_output_delay {*}$core -max 440 [get_ports m_axis_* -filter {direction == output}]
+set_output_delay {*}$core -min 0 [get_ports m_axis_* -filter {direction == output}]
+
+# register port
+set_input_delay {*}$config -max 2250 [get_ports reg_* -filter {direction == input}]
+set_input_delay {*}$config -min 0 [get_ports reg_* -filter {direction == input}]
+set_output_delay {*}$config -max 2250 [get_ports reg_* -filter {direction == output}]
+set_output_delay {*}$config -min 0 [get_ports reg_* -filter {direction == output}]
+
+# clock domain crossings
+# The clocks stay asynchronous in shift. Every chain keeps to one clock, so
+# only the functional crossings remain, bounded as in the functional mode.
+set_max_delay -ignore_clock_latency -from [get_clocks clk] -to [get_clocks cfg_clk] 889
+set_false_path -hold -from [get_clocks clk] -to [get_clocks cfg_clk]
+set_max_delay -ignore_clock_latency -from [get_clocks cfg_clk] -to [get_clocks clk] 889
+set_false_path -hold -from [get_clocks cfg_clk] -to [get_clocks clk]

@@ -1,0 +1,126 @@
+# Physical design flow, one level at a time: make -f flow/Makefile LEVEL=iou_tile place
+#
+# Stages run in the repository root and write their checkpoints to
+# build/LEVEL/. Each stage depends on a stamp that holds a hash of its
+# inputs' content, so a fresh checkout over an old build/ reruns only what
+# changed.
+
+ROOT := $(abspath $(dir $(lastword $(MAKEFILE_LIST)))/..)
+LEVEL ?= iou_tile
+NUM_THREADS ?= 4
+BUILD_DIR := $(ROOT)/build/$(LEVEL)
+FLOW := $(ROOT)/flow
+PLATFORM_DIR ?= $(FLOW_HOME)/platforms/asap7
+
+include $(FLOW)/common/platform.mk
+# A level may keep its settings in its own section of this file instead.
+-include $(FLOW)/$(LEVEL)/config.mk
+
+export LEVEL NUM_THREADS BUILD_DIR FLOW ROOT PLATFORM_DIR
+export TOP RTL_FILES SDC_FUNC SDC_SHIFT
+
+YOSYS ?= yosys
+OPENROAD ?= openroad
+OPENROAD_RUN = $(OPENROAD) -no_init -no_splash -threads $(NUM_THREADS) -exit
+
+.PHONY: synth floorplan pdn scan global_place place abstract ci image check_floorplan clean_level FORCE
+.DELETE_ON_ERROR:
+
+synth: $(BUILD_DIR)/1_synth.v
+floorplan: $(BUILD_DIR)/2_floorplan.odb
+pdn: $(BUILD_DIR)/3_pdn.odb
+scan: $(BUILD_DIR)/4_scan.odb
+global_place: $(BUILD_DIR)/5_1_global_place.odb
+place: $(BUILD_DIR)/5_place.odb
+abstract: $(BUILD_DIR)/abstract/$(TOP).lef
+
+# Content stamps
+# A stamp is rewritten only when the hash of its inputs changes, so its date
+# moves with the content and not with the checkout.
+define stamp_rule
+$(BUILD_DIR)/stamps/$(1): FORCE
+	@mkdir -p $$(dir $$@)
+	@{ cd $(ROOT) && sha256sum $$(sort $(2)) && echo '$(3)'; } | sha256sum > $$@.new
+	@if cmp -s $$@.new $$@; then rm -f $$@.new; else mv $$@.new $$@; echo "stamp $(1) changed"; fi
+endef
+
+COMMON_TCL := $(FLOW)/common/libraries.tcl $(FLOW)/common/reports.tcl $(FLOW)/common/platform.mk
+
+$(eval $(call stamp_rule,synth,$(RTL_FILES) $(FLOW)/common/synth.tcl $(FLOW)/common/abc.script $(FLOW)/common/platform.mk,$(SYNTH_SETTINGS)))
+$(eval $(call stamp_rule,floorplan,$(COMMON_TCL) $(FLOORPLAN_INPUTS) $(FLOW)/common/floorplan.tcl $(SDC_FUNC),$(FLOORPLAN_SETTINGS)))
+$(eval $(call stamp_rule,pdn,$(COMMON_TCL) $(FLOW)/common/pdn.tcl $(PDN_INPUTS),))
+$(eval $(call stamp_rule,scan,$(COMMON_TCL) $(FLOW)/common/scan_swap.tcl,))
+$(eval $(call stamp_rule,global_place,$(COMMON_TCL) $(FLOW)/common/global_place.tcl $(SDC_FUNC),$(PLACE_SETTINGS)))
+$(eval $(call stamp_rule,place,$(COMMON_TCL) $(FLOW)/common/place.tcl $(PLACE_INPUTS) $(SDC_FUNC),$(PLACE_SETTINGS)))
+$(eval $(call stamp_rule,abstract,$(COMMON_TCL) $(FLOW)/common/abstract.tcl $(SDC_FUNC),$(ABSTRACT_CORNERS)))
+
+# Run-time copy of the kit's Liberty, unpacked once
+$(ROOT)/build/flow/stamps/lib: FORCE
+	@mkdir -p $(dir $@)
+	@echo '$(KIT_LIB_FILES)' | sha256sum > $@.new
+	@if cmp -s $@.new $@; then rm -f $@.new; else mv $@.new $@; fi
+
+$(ROOT)/build/flow/lib/.done: $(ROOT)/build/flow/stamps/lib
+	@mkdir -p $(dir $@)
+	@for f in $(KIT_LIB_FILES); do \
+	  base=$$(basename $$f .gz); \
+	  case $$f in *.gz) gzip -dc $$f > $(dir $@)$$base ;; *) cp $$f $(dir $@)$$base ;; esac; \
+	done
+	touch $@
+
+$(BUILD_DIR)/1_synth.v: $(BUILD_DIR)/stamps/synth $(ROOT)/build/flow/lib/.done
+	@mkdir -p $(BUILD_DIR)/logs $(BUILD_DIR)/reports
+	cd $(ROOT) && $(YOSYS) -q -l $(BUILD_DIR)/logs/1_synth.log -c $(FLOW)/common/synth.tcl
+	@tail -n 4 $(BUILD_DIR)/reports/1_synth.txt
+
+$(BUILD_DIR)/2_floorplan.odb: $(BUILD_DIR)/stamps/floorplan $(BUILD_DIR)/1_synth.v
+	cd $(ROOT) && $(OPENROAD_RUN) $(FLOW)/common/floorplan.tcl 2>&1 | tee $(BUILD_DIR)/logs/2_floorplan.log | grep -E "ERROR|^(wns|tns|util|cells)" ; test -f $@
+
+$(BUILD_DIR)/3_pdn.odb: $(BUILD_DIR)/stamps/pdn $(BUILD_DIR)/2_floorplan.odb
+	cd $(ROOT) && $(OPENROAD_RUN) $(FLOW)/common/pdn.tcl 2>&1 | tee $(BUILD_DIR)/logs/3_pdn.log | grep -E "ERROR|^(wns|tns|util|cells)" ; test -f $@
+
+$(BUILD_DIR)/4_scan.odb: $(BUILD_DIR)/stamps/scan $(BUILD_DIR)/3_pdn.odb
+	cd $(ROOT) && $(OPENROAD_RUN) $(FLOW)/common/scan_swap.tcl 2>&1 | tee $(BUILD_DIR)/logs/4_scan.log | grep -E "ERROR|^(swapped|cells|util)" ; test -f $@
+
+$(BUILD_DIR)/5_1_global_place.odb: $(BUILD_DIR)/stamps/global_place $(BUILD_DIR)/4_scan.odb
+	cd $(ROOT) && $(OPENROAD_RUN) $(FLOW)/common/global_place.tcl 2>&1 | tee $(BUILD_DIR)/logs/5_1_global_place.log | grep -E "ERROR|^(wns|tns|hold|util|cells|slvt)" ; test -f $@
+
+$(BUILD_DIR)/5_place.odb: $(BUILD_DIR)/stamps/place $(BUILD_DIR)/5_1_global_place.odb
+	cd $(ROOT) && $(OPENROAD_RUN) $(FLOW)/common/place.tcl 2>&1 | tee $(BUILD_DIR)/logs/5_place.log | grep -E "ERROR|^(wns|tns|hold|util|cells|slvt|slots|repair pass)" ; test -f $@
+
+# Abstract for the level above: one session for each corner, so that no view
+# takes another corner's clock to output
+$(BUILD_DIR)/abstract/$(TOP).lef: $(BUILD_DIR)/stamps/abstract $(BUILD_DIR)/5_place.odb
+	@mkdir -p $(BUILD_DIR)/abstract
+	cd $(ROOT) && for corner in $(ABSTRACT_CORNERS); do \
+	  CORNERS=$$corner ABSTRACT_SOURCE=5_place ABSTRACT_CORNERS="$(ABSTRACT_CORNERS)" \
+	    $(OPENROAD_RUN) $(FLOW)/common/abstract.tcl > $(BUILD_DIR)/logs/abstract_$$corner.log 2>&1 || exit 1; \
+	done
+	@ls -l $(BUILD_DIR)/abstract
+
+# Continuous integration: the flow through global placement, then the checks
+# that stop a landing
+ci: $(BUILD_DIR)/5_1_global_place.odb
+	@cd $(ROOT) && for sdc in $(SDC_FUNC) $(SDC_SHIFT); do \
+	  log=$(BUILD_DIR)/logs/check_ci_$$(basename $$sdc .sdc).log; \
+	  CHECK_ODB=$(BUILD_DIR)/5_1_global_place.odb CHECK_SDC=$$sdc $(OPENROAD_RUN) $(FLOW)/common/check_ci.tcl > $$log 2>&1; \
+	  status=$$?; grep -E "^(check|FAIL|PASS)" $$log; test $$status = 0 || exit 1; \
+	done
+
+# Picture of the placed level for the documents
+IMAGE ?= $(ROOT)/doc/images/$(TOP)_placed.png
+image: $(BUILD_DIR)/5_place.odb
+	cd $(ROOT) && $(OPENROAD) -no_init -no_splash -exit $(FLOW)/common/write_def.tcl > $(BUILD_DIR)/logs/image.log 2>&1
+	cd $(ROOT) && klayout -zz -rd def_file=$(BUILD_DIR)/5_place.def -rd slot_file=$(SLOT_TABLE) \
+	  -rd png_file=$(IMAGE) -r $(FLOW)/$(LEVEL)/image.py
+
+check_floorplan:
+	cd $(ROOT) && CHECK_ODB=$(or $(CHECK_ODB),$(BUILD_DIR)/5_place.odb) $(OPENROAD_RUN) $(FLOW)/check_floorplan.tcl
+
+clean_level:
+	rm -rf $(BUILD_DIR)
+
+# Top-level flow (nms_top) targets follow below this line.
+
+# nms_top: the top's settings, stage rules and checks (top_* targets)
+include $(FLOW)/nms_top/top.mk

@@ -1,0 +1,100 @@
+# nms_top settings and stages: make -f flow/Makefile top_place
+#
+# The top keeps its own variable names (TOP_*), so that these rules sit
+# beside the level flow above without touching the tile's settings.
+
+TOP_BUILD ?= $(ROOT)/build/nms_top
+
+# tile views from the tile's abstract target
+TILE_VIEWS ?= $(ROOT)/build/iou_tile/abstract
+TOP_SRAMS := fakeram_256x64 fakeram7_256x32
+TOP_MACRO_LEFS := $(foreach sram,$(TOP_SRAMS),$(PLATFORM_DIR)/lef/$(sram).lef) $(TILE_VIEWS)/iou_tile.lef
+TOP_MACRO_LIBS_SS := $(foreach sram,$(TOP_SRAMS),$(PLATFORM_DIR)/lib/NLDM/$(sram).lib) $(TILE_VIEWS)/iou_tile_SS.lib
+TOP_MACRO_LIBS_FF := $(foreach sram,$(TOP_SRAMS),$(PLATFORM_DIR)/lib/NLDM/$(sram).lib) $(TILE_VIEWS)/iou_tile_FF.lib
+
+# RTL: the top's own modules, with the tile and the SRAMs as black boxes.
+# TOP_EXTRA_RTL stands in for modules that are not written yet.
+TOP_EXTRA_RTL ?=
+TOP_RTL_FILES := rtl/common/nms_pkg.sv \
+    $(filter-out rtl/common/nms_pkg.sv,$(patsubst $(ROOT)/%,%,$(sort $(wildcard $(ROOT)/rtl/common/*.sv $(ROOT)/rtl/top/*.sv)))) \
+    $(TOP_EXTRA_RTL)
+TILE_RTL_FILES := rtl/common/nms_pkg.sv \
+    $(filter-out rtl/common/nms_pkg.sv rtl/common/sram_%,$(patsubst $(ROOT)/%,%,$(sort $(wildcard $(ROOT)/rtl/common/*.sv $(ROOT)/rtl/tile/*.sv))))
+TOP_SDC_FUNC := constraints/nms_top.func.sdc
+
+# floorplan
+# Die height is the tile, the spine and the margins; the width follows from
+# the 5:1 outline. Channels and pitches are multiples of 0.432 um, the grid
+# common to sites and M5 tracks.
+TOP_SPINE_HEIGHT ?= 14.04
+TOP_FLOORPLAN := ASPECT_RATIO=5 SPINE_HEIGHT=$(TOP_SPINE_HEIGHT) TILE_CHANNEL=5.184 SRAM_CHANNEL=7.02 \
+    CORE_MARGIN=1.08 MACRO_HALO=1.08 ROW_MIN_WIDTH=4.32 WEST_DENSITY=0.60
+
+# power grid
+# M7 straps at 5.4 um a pair put both supplies over every SRAM, which is
+# 8.36 um wide; the M9 straps carry the bumps, 40 um apart for each rail.
+TOP_PDN := M7_PITCH=5.4 M8_PITCH=20 M9_PITCH=40 BUMP_PITCH=40 BUMP_SIZE=16
+
+# placement and global route
+# Top signals use M1 to M7, with M1 only for cell pins.
+TOP_PLACE := PLACE_DENSITY=0.60 ROUTING_LAYERS=M2-M7 ROUTING_ADJUSTMENT=0.3
+
+# floorplan targets, held by flow/nms_top/check_floorplan.tcl
+TOP_TARGETS := TILE_CHANNEL_MAX=10
+
+TOP_ENV := TOP=nms_top LEVEL=nms_top PLACE_SCRIPT= BUILD_DIR=$(TOP_BUILD) SDC_FUNC=$(TOP_SDC_FUNC) \
+    EXTRA_LEFS="$(TOP_MACRO_LEFS)" EXTRA_LIBS_SS="$(TOP_MACRO_LIBS_SS)" EXTRA_LIBS_FF="$(TOP_MACRO_LIBS_FF)" \
+    $(TOP_FLOORPLAN) $(TOP_PDN) $(TOP_PLACE) $(TOP_TARGETS)
+TOP_RUN = cd $(ROOT) && env $(TOP_ENV) $(OPENROAD) -no_init -no_splash -threads $(NUM_THREADS) -exit
+TOP_COMMON := $(FLOW)/common/libraries.tcl $(FLOW)/common/reports.tcl $(FLOW)/nms_top/top.mk
+
+.PHONY: top_synth top_floorplan top_pdn top_scan top_place top_route top_check top_image top_bumps
+
+top_synth: $(TOP_BUILD)/1_synth.v
+top_floorplan: $(TOP_BUILD)/2_floorplan.odb
+top_pdn: $(TOP_BUILD)/3_pdn.odb
+top_scan: $(TOP_BUILD)/4_scan.odb
+top_place: $(TOP_BUILD)/5_place.odb
+top_route: $(TOP_BUILD)/6_global_route.odb
+top_bumps: $(TOP_BUILD)/power_sources.toml
+
+$(TOP_BUILD)/blackboxes.v: $(FLOW)/nms_top/blackboxes.tcl $(TILE_RTL_FILES:%=$(ROOT)/%) $(ROOT)/build/flow/lib/.done
+	@mkdir -p $(dir $@)
+	cd $(ROOT) && env BLACKBOX_FILE=$@ TILE_RTL_FILES="$(TILE_RTL_FILES)" $(YOSYS) -q -c $(FLOW)/nms_top/blackboxes.tcl
+
+$(TOP_BUILD)/1_synth.v: $(TOP_BUILD)/blackboxes.v $(FLOW)/common/synth.tcl $(FLOW)/common/abc.script $(TOP_RTL_FILES:%=$(ROOT)/%)
+	@mkdir -p $(TOP_BUILD)/logs $(TOP_BUILD)/reports
+	cd $(ROOT) && env TOP=nms_top BUILD_DIR=$(TOP_BUILD) RTL_FILES="$(TOP_RTL_FILES) $(TOP_BUILD)/blackboxes.v" CLOCK_PERIOD=889 SYNTH_VT="LVT RVT" \
+	  $(YOSYS) -q -l $(TOP_BUILD)/logs/1_synth.log -c $(FLOW)/common/synth.tcl
+	@grep -E "cells$$|Chip area" $(TOP_BUILD)/reports/1_synth.txt
+
+$(TOP_BUILD)/2_floorplan.odb: $(TOP_BUILD)/1_synth.v $(FLOW)/nms_top/floorplan.tcl $(FLOW)/nms_top/pins.tcl $(TOP_COMMON) $(TILE_VIEWS)/iou_tile.lef $(ROOT)/$(TOP_SDC_FUNC)
+	$(TOP_RUN) $(FLOW)/nms_top/floorplan.tcl 2>&1 | tee $(TOP_BUILD)/logs/2_floorplan.log | grep -E "ERROR|^(outline|west|cells|wns|tns|util)" ; test -f $@
+
+$(TOP_BUILD)/3_pdn.odb: $(TOP_BUILD)/2_floorplan.odb $(FLOW)/nms_top/pdn.tcl $(TOP_COMMON)
+	$(TOP_RUN) $(FLOW)/nms_top/pdn.tcl 2>&1 | tee $(TOP_BUILD)/logs/3_pdn.log | grep -E "ERROR|^(bumps|util|cells)" ; test -f $@
+
+$(TOP_BUILD)/power_sources.toml: $(TOP_BUILD)/3_pdn.odb $(FLOW)/nms_top/bumps.tcl
+	$(TOP_RUN) $(FLOW)/nms_top/bumps.tcl 2>&1 | tee $(TOP_BUILD)/logs/bumps.log | grep -E "ERROR|^bumps" ; test -f $@
+
+$(TOP_BUILD)/4_scan.odb: $(TOP_BUILD)/3_pdn.odb $(FLOW)/nms_top/scan.tcl $(FLOW)/common/scan_swap.tcl $(TOP_COMMON)
+	$(TOP_RUN) $(FLOW)/nms_top/scan.tcl 2>&1 | tee $(TOP_BUILD)/logs/4_scan.log | grep -E "ERROR|^(swapped|kept|cells|util)" ; test -f $@
+
+$(TOP_BUILD)/5_1_global_place.odb: $(TOP_BUILD)/4_scan.odb $(FLOW)/common/global_place.tcl $(TOP_COMMON)
+	$(TOP_RUN) $(FLOW)/common/global_place.tcl 2>&1 | tee $(TOP_BUILD)/logs/5_1_global_place.log | grep -E "ERROR|^(wns|tns|hold|util|cells|slvt)" ; test -f $@
+
+$(TOP_BUILD)/5_place.odb: $(TOP_BUILD)/5_1_global_place.odb $(FLOW)/common/place.tcl $(TOP_COMMON)
+	$(TOP_RUN) $(FLOW)/common/place.tcl 2>&1 | tee $(TOP_BUILD)/logs/5_place.log | grep -E "ERROR|^(wns|tns|hold|util|cells|slvt)" ; test -f $@
+
+$(TOP_BUILD)/6_global_route.odb: $(TOP_BUILD)/5_place.odb $(FLOW)/nms_top/global_route.tcl $(TOP_COMMON)
+	$(TOP_RUN) $(FLOW)/nms_top/global_route.tcl 2>&1 | tee $(TOP_BUILD)/logs/6_global_route.log | grep -E "ERROR|^(overflow|spine|west|wns|tns|hold)" ; test -f $@
+
+# floorplan targets on the placed top, or on CHECK_ODB
+top_check:
+	cd $(ROOT) && env $(TOP_ENV) CHECK_ODB=$(or $(CHECK_ODB),$(TOP_BUILD)/5_place.odb) \
+	  $(OPENROAD) -no_init -no_splash -threads $(NUM_THREADS) -exit $(FLOW)/nms_top/check_floorplan.tcl
+
+# picture of the placed top
+top_image: $(TOP_BUILD)/5_place.odb $(FLOW)/nms_top/image.py
+	$(TOP_RUN) $(FLOW)/nms_top/write_def.tcl > $(TOP_BUILD)/logs/image.log 2>&1
+	cd $(ROOT) && env $(TOP_ENV) $(PYTHON_EXE) $(FLOW)/nms_top/image.py $(TOP_BUILD)/5_place.def doc/images/nms_top_placed.png

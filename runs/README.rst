@@ -1,0 +1,73 @@
+Runs
+====
+
+Each row is one run of the flow that decided something. WNS, TNS and hold
+are at the SS corner with parasitics estimated from placement and ideal
+clocks. Hold is not repaired before the clock tree. Overflow and DRC counts
+come with routing.
+
+.. list-table::
+   :header-rows: 1
+
+   * - run
+     - level
+     - stage reached
+     - WNS (ps)
+     - TNS (ns)
+     - hold (ps)
+     - overflow
+     - DRC
+     - cell area (um2)
+     - record
+   * - tile-01
+     - iou_tile
+     - synthesis
+     - \-
+     - \-
+     - \-
+     - \-
+     - \-
+     - 5,418 (38,709 cells)
+     - :doc:`tile-01-trial-synthesis`
+   * - tile-02
+     - iou_tile
+     - placement
+     - -278.4
+     - -719.2
+     - -7.4
+     - \-
+     - \-
+     - 6,592
+     - :doc:`tile-02-scan-enable`
+   * - tile-03
+     - iou_tile
+     - placement
+     - -68.5
+     - -59.8
+     - -7.4
+     - \-
+     - \-
+     - 6,686
+     - :doc:`tile-03-repair-passes`
+   * - tile-04
+     - iou_tile
+     - placement
+     - -72.8
+     - -65.0
+     - -7.3
+     - \-
+     - \-
+     - 6,725
+     - :doc:`tile-04-placed`
+   * - tile-05
+     - iou_tile
+     - placement
+     - -45.0
+     - -1.27
+     - 18.5
+     - \-
+     - \-
+     - 4,607
+     - :doc:`tile-05-one-lane`
+
+The tile's port budgets are derived in :doc:`tile-00-port-budgets`.
