@@ -465,9 +465,10 @@ module iou_tile #(
                     + {square_product2, 12'd0}
                     + 32'h0000_8000;
 
-  // A return in flight when rst_n falls is dropped at the port and not one
-  // cycle later, when the registered reset reaches the squarer.
-  assign return_valid = rst_n && port_reset_n && square_valid;
+  // The return takes the registered reset only: the reset port has too little
+  // of the period left inside the tile. A return that leaves in the first
+  // cycle of a reset meets the spine's own reset and is dropped there.
+  assign return_valid = port_reset_n && square_valid;
 
   always_ff @(posedge clk) begin
     ret_valid <= return_valid;
