@@ -69,5 +69,15 @@ come with routing.
      - \-
      - 4,607
      - :doc:`tile-05-one-lane`
+   * - tile-06
+     - iou_tile
+     - placement
+     - -17.7
+     - -0.046
+     - 18.6
+     - \-
+     - \-
+     - 4,517
+     - :doc:`tile-06-return-reset`
 
 The tile's port budgets are derived in :doc:`tile-00-port-budgets`.
