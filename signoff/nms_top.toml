@@ -26,3 +26,38 @@ hold = { scan_en = 0, scan_mode = 0 }
 ports = ["scan_in*", "scan_out*"]
 stage = "layout"
 reason = "scan chains are stitched by script after placement; scan_out is tied low in the RTL"
+
+
+# Ports that the specification's budgets leave out: clocks, resets and test
+# pins in the functional mode, and the functional pins in the shift mode,
+# where they keep their functional budgets in ns against the 10 ns clocks.
+[[timing.port]]
+name = "scan_*"
+modes = ["func"]
+input_pct = [0, 40]
+output_pct = [0, 40]
+driver = "BUFx4_ASAP7_75t_R"
+load_ff = 10
+
+[[timing.port]]
+name = "s_axis_*"
+modes = ["shift"]
+input_ns = [0.0, 0.310]
+output_ns = [0.0, 0.310]
+driver = "BUFx4_ASAP7_75t_R"
+load_ff = 4
+
+[[timing.port]]
+name = "*"
+input_ns = [0.0, 0.310]
+output_ns = [0.0, 0.310]
+driver = "BUFx4_ASAP7_75t_R"
+load_ff = 10
+
+# The tile as a hardened block; its views come from the tile's own flow
+# (make -f flow/Makefile LEVEL=iou_tile abstract, later the routed views).
+[[macro]]
+name = "iou_tile"
+lef = "build/iou_tile/abstract/iou_tile.lef"
+gds = "build/iou_tile/6_final.gds"
+lib = { slow = "build/iou_tile/abstract/iou_tile_SS.lib", typical = "build/iou_tile/abstract/iou_tile_TT.lib", fast = "build/iou_tile/abstract/iou_tile_FF.lib" }
