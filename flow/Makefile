@@ -120,6 +120,78 @@ check_floorplan:
 clean_level:
 	rm -rf $(BUILD_DIR)
 
+# From placement to GDS and views
+# Not part of ci: these stages run only on request, LEVEL=iou_tile.
+.PHONY: stitch cts global_route route finish gds views
+
+stitch: $(BUILD_DIR)/5_4_stitch.odb
+cts: $(BUILD_DIR)/6_1_cts.odb
+global_route: $(BUILD_DIR)/6_2_global_route.odb
+route: $(BUILD_DIR)/6_3_route.odb
+finish: $(BUILD_DIR)/6_final.odb
+gds: $(BUILD_DIR)/6_final.gds
+views: $(BUILD_DIR)/views/$(TOP).lef
+
+$(eval $(call stamp_rule,stitch,$(COMMON_TCL) $(FLOW)/common/scan_stitch.tcl $(SDC_FUNC),$(SCAN_CHAINS) $(SCAN_PORT_BUFFER)))
+$(eval $(call stamp_rule,cts,$(COMMON_TCL) $(FLOW)/common/cts.tcl $(SDC_FUNC),$(CTS_SETTINGS)))
+$(eval $(call stamp_rule,global_route,$(COMMON_TCL) $(FLOW)/common/global_route.tcl $(SDC_FUNC),$(CTS_SETTINGS) $(ROUTE_SETTINGS)))
+$(eval $(call stamp_rule,route,$(COMMON_TCL) $(FLOW)/common/route.tcl,$(ROUTE_SETTINGS)))
+$(eval $(call stamp_rule,finish,$(COMMON_TCL) $(FLOW)/common/finish.tcl $(SDC_FUNC),$(FILL_CELLS) $(CTS_CORNERS)))
+$(eval $(call stamp_rule,gds,$(KLAYOUT_TECH) $(KIT_GDS_FILES),))
+$(eval $(call stamp_rule,views,$(COMMON_TCL) $(FLOW)/common/views.tcl $(SDC_FUNC),$(VIEW_CORNERS)))
+
+STAGE_LOG = $(BUILD_DIR)/logs/$(basename $(notdir $@)).log
+STAGE_LINES := ERROR|^(wns|tns|hold|util|cells|slvt|chain|\[INFO GRT-0096\]|\[INFO DRT-0199\])
+
+$(BUILD_DIR)/5_4_stitch.odb: $(BUILD_DIR)/stamps/stitch $(BUILD_DIR)/5_place.odb
+	@rm -f $@
+	cd $(ROOT) && $(OPENROAD_RUN) $(FLOW)/common/scan_stitch.tcl 2>&1 | tee $(STAGE_LOG) | grep -E "$(STAGE_LINES)" ; test -f $@
+
+$(BUILD_DIR)/6_1_cts.odb: $(BUILD_DIR)/stamps/cts $(BUILD_DIR)/5_4_stitch.odb
+	@rm -f $@
+	cd $(ROOT) && CORNERS="$(CTS_CORNERS)" $(OPENROAD_RUN) $(FLOW)/common/cts.tcl 2>&1 | tee $(STAGE_LOG) | grep -E "$(STAGE_LINES)" ; test -f $@
+
+$(BUILD_DIR)/6_2_global_route.odb: $(BUILD_DIR)/stamps/global_route $(BUILD_DIR)/6_1_cts.odb
+	@rm -f $@
+	cd $(ROOT) && CORNERS="$(CTS_CORNERS)" $(OPENROAD_RUN) $(FLOW)/common/global_route.tcl 2>&1 | tee $(STAGE_LOG) | grep -E "$(STAGE_LINES)" ; test -f $@
+
+$(BUILD_DIR)/6_3_route.odb: $(BUILD_DIR)/stamps/route $(BUILD_DIR)/6_2_global_route.odb
+	@rm -f $@
+	cd $(ROOT) && $(OPENROAD_RUN) $(FLOW)/common/route.tcl 2>&1 | tee $(STAGE_LOG) | grep -E "$(STAGE_LINES)" ; test -f $@
+
+$(BUILD_DIR)/6_final.odb: $(BUILD_DIR)/stamps/finish $(BUILD_DIR)/6_3_route.odb
+	@rm -f $@
+	cd $(ROOT) && CORNERS="$(CTS_CORNERS)" $(OPENROAD_RUN) $(FLOW)/common/finish.tcl 2>&1 | tee $(STAGE_LOG) | grep -E "$(STAGE_LINES)" ; test -f $@
+
+# GDS by KLayout with the platform's layer map, from a technology file whose
+# LEF paths count from the DEF's folder
+KLAYOUT_TECH := $(PLATFORM_DIR)/KLayout/asap7.lyt
+KIT_GDS_FILES := $(foreach vt,L R SL,$(PLATFORM_DIR)/gds/asap7sc7p5t_28_$(vt)_220121a.gds)
+$(BUILD_DIR)/6_final.gds: $(BUILD_DIR)/stamps/gds $(BUILD_DIR)/6_final.odb
+	@rm -f $@
+	$(PYTHON_EXE) $(FLOW_HOME)/util/generate_klayout_tech.py --template $(KLAYOUT_TECH) \
+	  --output $(BUILD_DIR)/klayout.lyt --lef-files $(TECH_LEF) $(CELL_LEFS) --reference-dir $(BUILD_DIR)
+	cd $(BUILD_DIR) && klayout -zz -rd design_name=$(TOP) -rd in_def=$(BUILD_DIR)/6_final.def \
+	  -rd in_files="$(KIT_GDS_FILES)" -rd seal_file="" -rd out_file=$@.tmp \
+	  -rd tech_file=$(BUILD_DIR)/klayout.lyt -rd layer_map="" \
+	  -r $(FLOW_HOME)/util/def2stream.py > $(BUILD_DIR)/logs/6_gds.log 2>&1 || { tail $(BUILD_DIR)/logs/6_gds.log; exit 1; }
+	@# A via that the streamer cannot find is only a warning, so any warning
+	@# but the usual one on database units stops the stage.
+	@if grep -i "warn" $(BUILD_DIR)/logs/6_gds.log | grep -v "DEF UNITS does not match"; then exit 1; fi
+	mv $@.tmp $@
+
+# Views for the level above: LEF, Liberty for each corner in a session of its
+# own, netlist and parasitics
+$(BUILD_DIR)/views/$(TOP).lef: $(BUILD_DIR)/stamps/views $(BUILD_DIR)/6_final.odb
+	@mkdir -p $(BUILD_DIR)/views
+	cd $(ROOT) && for corner in $(VIEW_CORNERS); do \
+	  CORNERS=$$corner VIEW_CORNERS="$(VIEW_CORNERS)" \
+	    $(OPENROAD_RUN) $(FLOW)/common/views.tcl > $(BUILD_DIR)/logs/views_$$corner.log 2>&1 || exit 1; \
+	done
+	cp $(BUILD_DIR)/6_final.v $(BUILD_DIR)/views/$(TOP).v
+	cp $(BUILD_DIR)/6_final.spef $(BUILD_DIR)/views/$(TOP).spef
+	@ls -l $(BUILD_DIR)/views
+
 # Top-level flow (nms_top) targets follow below this line.
 
 # nms_top: the top's settings, stage rules and checks (top_* targets)

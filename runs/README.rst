@@ -79,5 +79,45 @@ come with routing.
      - \-
      - 4,517
      - :doc:`tile-06-return-reset`
+   * - top-01
+     - nms_top
+     - global route
+     - -466
+     - -5.97
+     - -7.4
+     - 0
+     - \-
+     - 3,548 (25,468 cells, stand-in RTL)
+     - :doc:`top-01-standin-floorplan`
+   * - top-02a
+     - nms_top
+     - placement
+     - -466.7
+     - -305.2
+     - 21.3
+     - \-
+     - \-
+     - 9,114 (66,747 cells)
+     - :doc:`top-02-measured-west-region`
+   * - top-02b
+     - nms_top
+     - global route
+     - -115.9
+     - -4.0
+     - 22.4
+     - 12,854
+     - \-
+     - 9,096 (66,732 cells)
+     - :doc:`top-02-measured-west-region`
+   * - top-03
+     - nms_top
+     - global placement
+     - -1,866.5
+     - -628.2
+     - -186.6
+     - \-
+     - \-
+     - 8,339 (58,109 cells)
+     - :doc:`top-03-one-lane-spine`
 
 The tile's port budgets are derived in :doc:`tile-00-port-budgets`.

@@ -44,6 +44,37 @@ HELD_TEST_PORTS := scan_en
 export HELD_TEST_PORTS
 PLACE_SETTINGS := $(PLACE_DENSITY) $(HELD_TEST_PORTS)
 
+# scan chains, stitched after placement
+SCAN_CHAINS := 4
+SCAN_PORT_BUFFER := BUFx2_ASAP7_75t_L
+export SCAN_CHAINS SCAN_PORT_BUFFER
+
+# clock tree and repair: setup at SS, hold at FF
+# The hold margin covers the 4 to 6 ps that flat timing at the top takes
+# from a block's hold. At the ports it costs setup: every hold buffer
+# adds about 17 ps at FF and 40 ps at SS.
+CTS_CORNERS := SS FF
+CTS_WIRE_LAYER := M5
+CTS_BUFFER := BUFx12_ASAP7_75t_L
+# Larger leaf clusters than the default (a skew of 96 ps against 212 ps,
+# mostly between the lane's gated branch and the free flops)
+CTS_CLUSTER_SIZE := 30
+CTS_CLUSTER_DIAMETER := 40
+HOLD_MARGIN := 5
+export CTS_WIRE_LAYER CTS_BUFFER CTS_CLUSTER_SIZE CTS_CLUSTER_DIAMETER HOLD_MARGIN
+CTS_SETTINGS := $(CTS_CORNERS) $(CTS_WIRE_LAYER) $(CTS_BUFFER) $(CTS_CLUSTER_SIZE) $(CTS_CLUSTER_DIAMETER) $(HOLD_MARGIN) $(HELD_TEST_PORTS)
+
+# routing: signals from M2, M1 only for pin access
+SIGNAL_BOTTOM_LAYER := M2
+ROUTING_ADJUSTMENT := 0.25
+export SIGNAL_BOTTOM_LAYER ROUTING_ADJUSTMENT
+ROUTE_SETTINGS := $(ROUTING_LAYERS) $(SIGNAL_BOTTOM_LAYER) $(ROUTING_ADJUSTMENT)
+
+# fill and views
+FILL_CELLS := FILLER_ASAP7_75t_* FILLERxp5_ASAP7_75t_*
+VIEW_CORNERS := SS TT FF
+export FILL_CELLS
+
 # abstract
 ABSTRACT_CORNERS := SS TT FF
 PLACE_SCRIPT := $(FLOW)/iou_tile/bit_slices.tcl

@@ -84,7 +84,10 @@ set core_y1 [um [$core yMax]]
 # tile row
 # Tiles sit on the south edge of the core, west to east by index, all R0 with
 # their pins on the north edge under the spine.
-set tile_pitch [expr {$tile_width + $channel}]
+# The channel grows to the next grid step, so that every tile, not only the
+# first, lands on the grid.
+set tile_pitch [expr {ceil(($tile_width + $channel) / $grid - 1e-6) * $grid}]
+set channel [expr {$tile_pitch - $tile_width}]
 set tile_x0 [snap_down [expr {$core_x1 - 8 * $tile_width - 7 * $channel}]]
 set index 0
 foreach tile $tiles {

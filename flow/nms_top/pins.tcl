@@ -21,7 +21,9 @@ set die_y1 [um [$die yMax]]
 set corner 2.0
 
 # north edge
-set north_end [format %.3f [expr {$die_x1 / 3.0}]]
+# The stream pins stay over the west region, inside the west third, so that
+# the stream input registers are placed there and not in the spine.
+set north_end [format %.3f [expr {min($die_x1 / 3.0, $tile_x0 - $channel)}]]
 set stream [port_names s_axis_*]
 set_io_pin_constraint -pin_names $stream -region top:$corner-$north_end
 

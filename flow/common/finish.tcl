@@ -1,0 +1,44 @@
+# Fill, final checks, the routed database, netlist and extracted parasitics
+source $::env(FLOW)/common/libraries.tcl
+source $::env(FLOW)/common/reports.tcl
+
+set ::clock_tree_built 1
+load_stage 6_3_route
+
+# Fill cells carry only the rails, so they go in after routing without
+# touching a wire. Decaps are left out because their M1 can meet a route.
+set fill {}
+foreach pattern $::env(FILL_CELLS) {
+    foreach master [get_lib_cells -quiet */$pattern] {
+        lappend fill [get_name $master]
+    }
+}
+filler_placement [lsort -unique $fill]
+global_connect
+check_placement -verbose
+
+check_antennas -report_file $build/reports/6_final_antennas.txt
+foreach net {VDD VSS} {
+    check_power_grid -net $net
+}
+
+set odb $build/6_final.odb
+write_db $odb.tmp
+write_def $build/6_final.def
+write_verilog $build/6_final.v
+write_sdc $build/6_final.sdc
+
+# one set of extraction rules serves every ASAP7 corner
+define_process_corner -ext_model_index 0 X
+extract_parasitics -ext_model_file $::env(PLATFORM_DIR)/rcx_patterns.rules
+write_spef $build/6_final.spef
+foreach corner $corners {
+    read_spef -corner $corner $build/6_final.spef
+}
+set_case_analysis 0 [get_ports scan_en]
+report_checks -path_delay max -group_path_count 20 -format end > $build/reports/6_final_endpoints.txt
+report_checks -path_delay min -group_path_count 20 -format end > $build/reports/6_final_hold.txt
+report_checks -path_delay max -fields {fanout cap slew} -format full_clock_expanded > $build/reports/6_final_paths.txt
+report_clock_skew > $build/reports/6_final_skew.txt
+stage_report 6_final
+file rename -force $odb.tmp $odb

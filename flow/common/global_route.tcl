@@ -1,0 +1,36 @@
+# Global route, then repair with parasitics from the routes
+source $::env(FLOW)/common/libraries.tcl
+source $::env(FLOW)/common/reports.tcl
+
+set ::clock_tree_built 1
+load_stage 6_1_cts
+
+lassign $::env(ROUTING_LAYERS) bottom top_layer
+set_routing_layers -signal $::env(SIGNAL_BOTTOM_LAYER)-$top_layer -clock $::env(SIGNAL_BOTTOM_LAYER)-$top_layer
+set_global_routing_layer_adjustment $::env(SIGNAL_BOTTOM_LAYER)-$top_layer $::env(ROUTING_ADJUSTMENT)
+global_route -congestion_iterations 50 -verbose \
+    -congestion_report_file $build/reports/6_2_congestion.rpt
+estimate_parasitics -global_routing
+stage_report 6_2_global_route_unrepaired
+
+# repair as after the tree, shift paths included
+set held [expr {[info exists ::env(HELD_TEST_PORTS)] ? [get_ports -quiet $::env(HELD_TEST_PORTS)] : {}}]
+if {[llength $held]} {
+    unset_case_analysis $held
+}
+global_route -start_incremental
+repair_design
+repair_timing -setup -repair_tns 100
+repair_timing -hold -hold_margin $::env(HOLD_MARGIN)
+detailed_placement
+global_route -end_incremental -congestion_report_file $build/reports/6_2_congestion_repaired.rpt
+if {[llength $held]} {
+    set_case_analysis 0 $held
+}
+
+check_placement -verbose
+estimate_parasitics -global_routing
+report_checks -path_delay max -group_path_count 20 -format end > $build/reports/6_2_global_route_endpoints.txt
+report_checks -path_delay min -group_path_count 20 -format end > $build/reports/6_2_global_route_hold.txt
+stage_report 6_2_global_route
+checkpoint 6_2_global_route

@@ -1,0 +1,18 @@
+# Detailed route on the global routes of the previous stage
+source $::env(FLOW)/common/libraries.tcl
+source $::env(FLOW)/common/reports.tcl
+
+read_db $build/6_2_global_route.odb
+if {![grt::have_routes]} {
+    error "route: 6_2_global_route.odb holds no global routes"
+}
+
+lassign $::env(ROUTING_LAYERS) bottom top_layer
+set_routing_layers -signal $::env(SIGNAL_BOTTOM_LAYER)-$top_layer -clock $::env(SIGNAL_BOTTOM_LAYER)-$top_layer
+detailed_route \
+    -output_drc $build/reports/6_3_route_drc.rpt \
+    -drc_report_iter_step 5 \
+    -verbose 1
+
+check_antennas -report_file $build/reports/6_3_antennas.txt
+checkpoint 6_3_route
