@@ -94,7 +94,8 @@
  "model": "model/nms_model.py",
  "macros": [
   "fakeram_256x64",
-  "fakeram7_256x32"
+  "fakeram7_256x32",
+  "iou_tile"
  ],
  "platform": "asap7",
  "flow": {

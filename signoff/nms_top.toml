@@ -61,3 +61,13 @@ name = "iou_tile"
 lef = "build/iou_tile/abstract/iou_tile.lef"
 gds = "build/iou_tile/6_final.gds"
 lib = { slow = "build/iou_tile/abstract/iou_tile_SS.lib", typical = "build/iou_tile/abstract/iou_tile_TT.lib", fast = "build/iou_tile/abstract/iou_tile_FF.lib" }
+
+[[coverage.exclude]]
+module = "iou_tile"
+text = ["% IOU_LANES == bank"]
+reason = "with IOU_LANES = 1 every column falls in bank 0, so the bank match is always true; the other arm serves two lanes"
+
+[[coverage.exclude]]
+module = "reset_sync"
+text = ["scan_mode ? rst_n : hold2_q"]
+reason = "the reset bypass acts only in scan test mode; functional runs hold scan_mode at 0"

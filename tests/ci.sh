@@ -43,6 +43,8 @@ step front-end-unit bash tests/front_end/run.sh
 step back-end-unit bash tests/back_end/run.sh
 step reg-block-unit bash tests/reg_block/run.sh
 step cmax-latency bash tests/cmax_latency/run.sh
+step reset-x bash tests/reset_x/run.sh --strict
+step reset-x-bad must_fail bash tests/reset_x/run.sh --strict --bad
 
 # signoff: lock, design, bench and mutants
 step signoff-tile signoff run signoff/iou_tile.toml --only lock,design,bench,mutants --out "$out/signoff-tile"

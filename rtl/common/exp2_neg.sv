@@ -23,12 +23,12 @@ module exp2_neg #(
   localparam int C1 = 45426;
   localparam int C2 = 15743;
 
-  typedef logic [255:0][13:0] fraction_table_t;
+  typedef logic [256*14-1:0] fraction_table_t;
 
   function automatic fraction_table_t fraction_table();
     fraction_table_t values;
     for (int r = 0; r < 256; r++) begin
-      values[r] = 14'(((r * C1 + 512) >> 10) + ((r * r * C2 + (1 << 23)) >> 24));
+      values[r*14+:14] = 14'(((r * C1 + 512) >> 10) + ((r * r * C2 + (1 << 23)) >> 24));
     end
     return values;
   endfunction
@@ -74,7 +74,7 @@ module exp2_neg #(
   );
 
   always_ff @(posedge clk) begin
-    stage2_fraction <= FRACTION[stage1_rest];
+    stage2_fraction <= FRACTION[stage1_rest*14+:14];
     stage2_table <= table_value;
     stage2_shift <= stage1_shift;
     stage2_zero <= stage1_zero;

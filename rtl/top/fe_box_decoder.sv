@@ -293,29 +293,32 @@ module fe_box_decoder #(
       .k  (reciprocal_position)
   );
 
-  tag_t recip_tag [RECIP_LATENCY];
+  logic recip_tag_valid [RECIP_LATENCY];
+  logic [1:0] recip_tag_source [RECIP_LATENCY];
+  logic recip_tag_side [RECIP_LATENCY];
+  logic recip_tag_slot [RECIP_LATENCY];
 
   always_ff @(posedge clk) begin
     if (!rst_n) begin
       for (int i = 0; i < RECIP_LATENCY; i++) begin
-        recip_tag[i].valid <= 1'b0;
+        recip_tag_valid[i] <= 1'b0;
       end
     end else begin
-      recip_tag[0].valid <= divide_tag.valid;
+      recip_tag_valid[0] <= divide_tag.valid;
       for (int i = 1; i < RECIP_LATENCY; i++) begin
-        recip_tag[i].valid <= recip_tag[i-1].valid;
+        recip_tag_valid[i] <= recip_tag_valid[i-1];
       end
     end
   end
 
   always_ff @(posedge clk) begin
-    recip_tag[0].source <= divide_tag.source;
-    recip_tag[0].side <= divide_tag.side;
-    recip_tag[0].slot <= divide_tag.slot;
+    recip_tag_source[0] <= divide_tag.source;
+    recip_tag_side[0] <= divide_tag.side;
+    recip_tag_slot[0] <= divide_tag.slot;
     for (int i = 1; i < RECIP_LATENCY; i++) begin
-      recip_tag[i].source <= recip_tag[i-1].source;
-      recip_tag[i].side <= recip_tag[i-1].side;
-      recip_tag[i].slot <= recip_tag[i-1].slot;
+      recip_tag_source[i] <= recip_tag_source[i-1];
+      recip_tag_side[i] <= recip_tag_side[i-1];
+      recip_tag_slot[i] <= recip_tag_slot[i-1];
     end
   end
 
@@ -329,13 +332,13 @@ module fe_box_decoder #(
   logic [4:0]  quotient0_shift;
   logic        reciprocal_sigmoid;
 
-  assign reciprocal_sigmoid = recip_tag[RECIP_LATENCY-1].source == SOURCE_SIGMOID;
+  assign reciprocal_sigmoid = recip_tag_source[RECIP_LATENCY-1] == SOURCE_SIGMOID;
 
   always_ff @(posedge clk) begin
-    quotient0_tag <= recip_tag[RECIP_LATENCY-1];
+    quotient0_tag <= {recip_tag_valid[RECIP_LATENCY-1], recip_tag_source[RECIP_LATENCY-1], recip_tag_side[RECIP_LATENCY-1], recip_tag_slot[RECIP_LATENCY-1]};
     quotient0_reciprocal <= reciprocal[17:0];
     quotient0_shift <= reciprocal_position + (reciprocal_sigmoid ? 5'd2 : 5'd10);
-    case (recip_tag[RECIP_LATENCY-1].source)
+    case (recip_tag_source[RECIP_LATENCY-1])
       SOURCE_LANE0: quotient0_numerator <= lane_weighted[0];
       SOURCE_LANE1: quotient0_numerator <= lane_weighted[1];
       default:      quotient0_numerator <= 24'(sigmoid_numerator);

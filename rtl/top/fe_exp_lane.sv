@@ -35,38 +35,42 @@ module fe_exp_lane (
     logic       side;
   } tag_t;
 
-  tag_t tags [DEPTH];
+  logic tags_valid [DEPTH];
+  logic tags_first [DEPTH];
+  logic tags_last [DEPTH];
+  logic tags_slot [DEPTH];
+  logic tags_side [DEPTH];
 
   always_ff @(posedge clk) begin
     if (!rst_n) begin
       for (int i = 0; i < DEPTH; i++) begin
-        tags[i].valid <= 1'b0;
+        tags_valid[i] <= 1'b0;
       end
     end else begin
-      tags[0].valid <= in_valid;
+      tags_valid[0] <= in_valid;
       for (int i = 1; i < DEPTH; i++) begin
-        tags[i].valid <= tags[i-1].valid;
+        tags_valid[i] <= tags_valid[i-1];
       end
     end
   end
 
   always_ff @(posedge clk) begin
-    tags[0].first <= in_index == 4'd15;
-    tags[0].last <= in_last;
-    tags[0].slot <= in_slot;
-    tags[0].side <= in_side;
+    tags_first[0] <= in_index == 4'd15;
+    tags_last[0] <= in_last;
+    tags_slot[0] <= in_slot;
+    tags_side[0] <= in_side;
     for (int i = 1; i < DEPTH; i++) begin
-      tags[i].first <= tags[i-1].first;
-      tags[i].last <= tags[i-1].last;
-      tags[i].slot <= tags[i-1].slot;
-      tags[i].side <= tags[i-1].side;
+      tags_first[i] <= tags_first[i-1];
+      tags_last[i] <= tags_last[i-1];
+      tags_slot[i] <= tags_slot[i-1];
+      tags_side[i] <= tags_side[i-1];
     end
   end
 
   always_comb begin
     active = in_valid;
     for (int i = 0; i < DEPTH; i++) begin
-      active = active | tags[i].valid;
+      active = active | tags_valid[i];
     end
   end
 
@@ -120,7 +124,7 @@ module fe_exp_lane (
   logic [23:0] weighted_next;
   logic [23:0] weighted_accumulator;
 
-  assign sum_tag = tags[DEPTH-1];
+  assign sum_tag = {tags_valid[DEPTH-1], tags_first[DEPTH-1], tags_last[DEPTH-1], tags_slot[DEPTH-1], tags_side[DEPTH-1]};
   assign sum_next = (sum_tag.first ? 21'd0 : accumulator) + 21'(exponential);
   assign weighted_next = sum_tag.first ? 24'd0 : weighted_accumulator + 24'(accumulator);
 

@@ -51,6 +51,16 @@ module nms_top (
       .rst_sync_n(cfg_rst_sync_n)
   );
 
+  // The tiles take the core reset two registers later, so that it crosses the
+  // tile row in two cycles instead of one.
+  logic tile_reset_stage_n;
+  logic tile_rst_n;
+
+  always_ff @(posedge clk) begin
+    tile_reset_stage_n <= core_rst_n;
+    tile_rst_n <= tile_reset_stage_n;
+  end
+
   // active configuration
   logic        cfg_loaded;
   logic [7:0]  act_score_thresh;
@@ -179,7 +189,7 @@ module nms_top (
   // IoU tiles, west to east; scan chains run through them in order
   iou_tile u_tile0 (
       .clk        (clk),
-      .rst_n      (core_rst_n),
+      .rst_n      (tile_rst_n),
       .tile_id    (3'd0),
       .row_op     (tile_row[0][1:0]),
       .row_index  (tile_row[0][9:2]),
@@ -198,7 +208,7 @@ module nms_top (
   );
   iou_tile u_tile1 (
       .clk        (clk),
-      .rst_n      (core_rst_n),
+      .rst_n      (tile_rst_n),
       .tile_id    (3'd1),
       .row_op     (tile_row[1][1:0]),
       .row_index  (tile_row[1][9:2]),
@@ -217,7 +227,7 @@ module nms_top (
   );
   iou_tile u_tile2 (
       .clk        (clk),
-      .rst_n      (core_rst_n),
+      .rst_n      (tile_rst_n),
       .tile_id    (3'd2),
       .row_op     (tile_row[2][1:0]),
       .row_index  (tile_row[2][9:2]),
@@ -236,7 +246,7 @@ module nms_top (
   );
   iou_tile u_tile3 (
       .clk        (clk),
-      .rst_n      (core_rst_n),
+      .rst_n      (tile_rst_n),
       .tile_id    (3'd3),
       .row_op     (tile_row[3][1:0]),
       .row_index  (tile_row[3][9:2]),
@@ -255,7 +265,7 @@ module nms_top (
   );
   iou_tile u_tile4 (
       .clk        (clk),
-      .rst_n      (core_rst_n),
+      .rst_n      (tile_rst_n),
       .tile_id    (3'd4),
       .row_op     (tile_row[4][1:0]),
       .row_index  (tile_row[4][9:2]),
@@ -274,7 +284,7 @@ module nms_top (
   );
   iou_tile u_tile5 (
       .clk        (clk),
-      .rst_n      (core_rst_n),
+      .rst_n      (tile_rst_n),
       .tile_id    (3'd5),
       .row_op     (tile_row[5][1:0]),
       .row_index  (tile_row[5][9:2]),
@@ -293,7 +303,7 @@ module nms_top (
   );
   iou_tile u_tile6 (
       .clk        (clk),
-      .rst_n      (core_rst_n),
+      .rst_n      (tile_rst_n),
       .tile_id    (3'd6),
       .row_op     (tile_row[6][1:0]),
       .row_index  (tile_row[6][9:2]),
@@ -312,7 +322,7 @@ module nms_top (
   );
   iou_tile u_tile7 (
       .clk        (clk),
-      .rst_n      (core_rst_n),
+      .rst_n      (tile_rst_n),
       .tile_id    (3'd7),
       .row_op     (tile_row[7][1:0]),
       .row_index  (tile_row[7][9:2]),
