@@ -551,6 +551,29 @@ def review():
                 box_anchor(70, 1, 16, 16, 1, 0, (10, 10, 10, 10)),
                 box_anchor(56, 1, 16, 16, 1, 0, (9, 10, 11, 10))]
     vec.segment(3, [(frame_beats(suppress), c3)])
+
+    # every logit passes, and the scores fill each top nibble three times
+    c4 = vec.add_config(config(score_thresh=0x80, out_thresh=0x0000, cls_scale=0x0800))
+    cls_k = nx.derive_config(0x0800, 0x1000, 0x0800)["cls_k"]
+    by_nibble = {}
+    for logit in range(-128, 128):
+        by_nibble.setdefault(nx.sigmoid(logit, cls_k) >> 12, []).append(logit)
+    if sorted(by_nibble) != list(range(16)):
+        raise SystemExit("scores do not reach every top nibble")
+    spread = []
+    for nibble in range(16):
+        for _ in range(3):
+            best = rng.choice(by_nibble[nibble])
+            spread.append(box_anchor(best, rng.randrange(4), rng.randint(4, 12), rng.randint(4, 10),
+                                     rng.randrange(4), 5, (rng.randint(2, 6), 4, rng.randint(2, 6), 4)))
+    rng.shuffle(spread)
+    vec.segment(4, [(frame_beats(spread), c4)])
+
+    # 4,100 survivors past the 512 kept, so DROPPED_SURVIVORS passes 4,096
+    crowd = random_frame(rng, 2, 512, 0, -128, clusters=40)
+    extra = box_anchor(-90, 6, 7, 7, 0, 2)
+    crowd += [extra] * 4100
+    vec.segment(5, [(frame_beats(crowd), c4)])
     vec.write()
 
 

@@ -754,7 +754,9 @@ module nms_top_tb;
     $readmemh({"tb/vectors/", test, "_seg.hex"}, seg_mem);
     $readmemh({"tb/vectors/", test, "_cfg.hex"}, cfg_mem);
     // outputs are judged from the third clock edge in reset on, because a
-    // random start gives registered outputs any value before that
+    // random start gives registered outputs any value before that; the
+    // register port is judged from its fourth edge, as the reset reaches its
+    // flops only at the third
     #0.1;
     asserted = $realtime;
     rst_n = 1'b0;
@@ -763,7 +765,8 @@ module nms_top_tb;
       @(posedge clk);
     #0.05;
     core_checks_on = 1'b1;
-    @(posedge cfg_clk);
+    repeat (3)
+      @(posedge cfg_clk);
     #0.1;
     checks_on = 1'b1;
     #(asserted + RESET_NS - $realtime);
@@ -1224,6 +1227,14 @@ module nms_top_tb;
     send_segment(3);
     wait_idle();
     check_counters();
+
+    // scores in every top nibble, then a frame that drops 4,100 survivors
+    apply_cfg(4);
+    send_segment(4);
+    wait_idle();
+    send_segment(5);
+    wait_idle();
+    check_counters();
   endtask
 
   // watchdog
@@ -1242,7 +1253,7 @@ module nms_top_tb;
         "resets_apply":  limit = 200;
         "resets_reload": limit = 250;
         "resets_read":   limit = 200;
-        "review":        limit = 50;
+        "review":        limit = 100;
         default:         limit = 200;
       endcase
     end
