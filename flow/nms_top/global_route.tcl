@@ -1,5 +1,5 @@
-# Global route of the placed top: overflow, the load on the spine beside each
-# tile channel, and timing with parasitics from the routes
+# Global route of the placed top, repair with parasitics from the routes,
+# then the load on the spine beside each tile channel and the overflow
 source $::env(FLOW)/common/libraries.tcl
 source $::env(FLOW)/common/reports.tcl
 
@@ -7,11 +7,42 @@ load_stage 5_place
 set block [ord::get_db_block]
 set dbu [$block getDbUnitsPerMicron]
 
+# M2 and M3 carry 2.5 to 4 times the resistance of M6 and M7, and the long
+# spine nets landed there while M5 to M7 stayed nearly empty. Lower layers
+# therefore give up more of their capacity, which moves long nets up.
 set_routing_layers -signal $::env(ROUTING_LAYERS)
-foreach layer {M2 M3 M4 M5 M6 M7} {
-    set_global_routing_layer_adjustment $layer $::env(ROUTING_ADJUSTMENT)
+foreach {layer adjustment} $::env(ROUTING_ADJUSTMENTS) {
+    set_global_routing_layer_adjustment $layer $adjustment
 }
 global_route -verbose -allow_congestion -congestion_report_file $build/reports/6_congestion.rpt
+estimate_parasitics -global_routing
+stage_report 6_1_global_route
+path_groups_report 6_1_global_route
+
+# repair with parasitics from the routes
+# Placement repair stops at zero slack on estimates from placement, so the
+# routes' detours and layers are repaired here, each step followed by
+# legalisation and an incremental route of the nets that moved.
+set slvt [get_lib_cells */*_ASAP7_75t_SL]
+set_dont_use $slvt
+repair_design
+unset_dont_use $slvt
+foreach pattern $::env(DONT_USE_CELLS) {
+    set cells [get_lib_cells -quiet */$pattern]
+    if {[llength $cells]} {
+        set_dont_use $cells
+    }
+}
+global_route -start_incremental
+detailed_placement
+global_route -end_incremental -allow_congestion
+estimate_parasitics -global_routing
+
+repair_timing -setup -repair_tns 100
+global_route -start_incremental
+detailed_placement
+global_route -end_incremental -allow_congestion -congestion_report_file $build/reports/6_congestion.rpt
+check_placement
 write_guides $build/6_global_route.guide
 
 # spine load
@@ -95,5 +126,7 @@ if {[file exists $build/reports/6_congestion.rpt]} {
 puts "overflow markers $markers (west region $west_markers, spine $spine_markers)"
 
 estimate_parasitics -global_routing
+report_checks -path_delay max -group_path_count 10 -endpoint_path_count 1 -fields {fanout cap slew} -format full > $build/reports/6_global_route_paths.txt
+path_groups_report 6_global_route
 stage_report 6_global_route
 checkpoint 6_global_route

@@ -26,7 +26,7 @@ TOP_SDC_FUNC := constraints/nms_top.func.sdc
 # Die height is the tile, the spine and the margins; the width follows from
 # the 5:1 outline. Channels and pitches are multiples of 0.432 um, the grid
 # common to sites and M5 tracks.
-TOP_SPINE_HEIGHT ?= 14.04
+TOP_SPINE_HEIGHT ?= 21.33
 TOP_FLOORPLAN := ASPECT_RATIO=5 SPINE_HEIGHT=$(TOP_SPINE_HEIGHT) TILE_CHANNEL=5.184 SRAM_CHANNEL=7.02 \
     CORE_MARGIN=1.08 MACRO_HALO=1.08 ROW_MIN_WIDTH=4.32 WEST_DENSITY=0.60
 
@@ -36,8 +36,10 @@ TOP_FLOORPLAN := ASPECT_RATIO=5 SPINE_HEIGHT=$(TOP_SPINE_HEIGHT) TILE_CHANNEL=5.
 TOP_PDN := M7_PITCH=5.4 M8_PITCH=20 M9_PITCH=40 BUMP_PITCH=40 BUMP_SIZE=16
 
 # placement and global route
-# Top signals use M1 to M7, with M1 only for cell pins.
-TOP_PLACE := PLACE_DENSITY=0.60 ROUTING_LAYERS=M2-M7 ROUTING_ADJUSTMENT=0.3
+# Top signals use M1 to M7, with M1 only for cell pins. The adjustments fall
+# with the layers' resistance and are set in the global-route stage only.
+TOP_PLACE := PLACE_DENSITY=0.60 ROUTING_LAYERS=M2-M7 \
+    ROUTING_ADJUSTMENTS="M2 0.5 M3 0.4 M4 0.3 M5 0.15 M6 0.15 M7 0.15"
 
 # floorplan targets, held by flow/nms_top/check_floorplan.tcl
 TOP_TARGETS := TILE_CHANNEL_MAX=10
@@ -80,8 +82,8 @@ $(TOP_BUILD)/power_sources.toml: $(TOP_BUILD)/3_pdn.odb $(FLOW)/nms_top/bumps.tc
 $(TOP_BUILD)/4_scan.odb: $(TOP_BUILD)/3_pdn.odb $(FLOW)/nms_top/scan.tcl $(FLOW)/common/scan_swap.tcl $(TOP_COMMON)
 	$(TOP_RUN) $(FLOW)/nms_top/scan.tcl 2>&1 | tee $(TOP_BUILD)/logs/4_scan.log | grep -E "ERROR|^(swapped|kept|cells|util)" ; test -f $@
 
-$(TOP_BUILD)/5_1_global_place.odb: $(TOP_BUILD)/4_scan.odb $(FLOW)/common/global_place.tcl $(TOP_COMMON)
-	$(TOP_RUN) $(FLOW)/common/global_place.tcl 2>&1 | tee $(TOP_BUILD)/logs/5_1_global_place.log | grep -E "ERROR|^(wns|tns|hold|util|cells|slvt)" ; test -f $@
+$(TOP_BUILD)/5_1_global_place.odb: $(TOP_BUILD)/4_scan.odb $(FLOW)/nms_top/global_place.tcl $(TOP_COMMON)
+	$(TOP_RUN) $(FLOW)/nms_top/global_place.tcl 2>&1 | tee $(TOP_BUILD)/logs/5_1_global_place.log | grep -E "ERROR|^(wns|tns|hold|util|cells|slvt)" ; test -f $@
 
 $(TOP_BUILD)/5_place.odb: $(TOP_BUILD)/5_1_global_place.odb $(FLOW)/common/place.tcl $(TOP_COMMON)
 	$(TOP_RUN) $(FLOW)/common/place.tcl 2>&1 | tee $(TOP_BUILD)/logs/5_place.log | grep -E "ERROR|^(wns|tns|hold|util|cells|slvt)" ; test -f $@
