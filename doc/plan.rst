@@ -699,62 +699,56 @@ has a 1.08 um margin on every side and is sized for 58% utilization.
 The one-lane figures come from the trial synthesis (run ``tile-01``, 23,990
 cells on an earlier RTL), the two-lane ones from the placement runs
 ``tile-03`` and ``tile-04``. At two lanes, timing-driven placement and repair
-added 7,700 cells and 12% of area. The same growth would put the one-lane tile
-near 65%, above the 54 to 62% that the floorplan check allows, so the one-lane
-outline must be set again from its placed area at RTL freeze.
+added 7,700 cells and 12% of area. The one-lane outline of 68.04 x 121.5 um
+was set from a placed run, and run ``tile-06`` placed the one-lane tile at
+57.4%.
 
 Top outline
 ~~~~~~~~~~~
 
-The top's floorplan script derives the outline from the tile. The height is the
-tile plus the 14.04 um spine, in whole rows of 0.27 um, plus the margins. The
-width follows from the 5:1 outline. The tiles sit in one row against the east
-end with 5.184 um channels, and the west region takes what is left. At one lane
-this gives:
+The top's floorplan script derives the outline from the tile and the west
+region's measured contents. The height is the tile plus the spine, in whole
+rows of 0.27 um, plus the margins. The width follows from the 5:1 outline. The
+tiles sit in one row against the east end with 5.4 um channels, and the west
+region takes what is left.
+
+The first cut planned a 14.04 um spine and a top of about 18,000 cells. The
+measured top is 57,986 cells (7,529 um2) after synthesis (run ``top-04``), so
+under a 14.04 um spine the west region would be 91% full. The floorplan script
+checks the west region's density and sizes the spine to keep it near 50%,
+which gives 21.33 um. Because the width grows five times as fast as the height
+at 5:1, the taller outline gives the west region the room it needs. With the
+one-lane tile (68.04 x 121.5 um, run ``tile-06``):
 
 .. list-table::
    :header-rows: 1
 
    * - figure
      - value
-     - derivation
-   * - die height
-     - 130.41 um
-     - 114.21 + 14.04 = 128.25 (475 rows), plus 2 x 1.08
-   * - die width
-     - 651.888 um
-     - 5 x 130.41 on the 0.432 um grid
-   * - tile row
-     - 549.504 um
-     - 8 x 64.152 + 7 x 5.184
-   * - west region
-     - 100.008 x 128.25 um = 12,826 um2
-     - 651.888 - 2 x 1.08 - 549.504, on the grid
+   * - die
+     - 724.9 x 145.0 um (5.00:1)
+   * - spine height
+     - 21.33 um
+   * - channels between tiles
+     - 5.4 um
+   * - west region use after synthesis
+     - 49%
    * - SRAM block
-     - 54.5 x 84 um = 4,578 um2
-     - three columns of two macros with 7.02 um pin channels
-   * - west region beside the SRAMs
-     - 8,248 um2
-     - 12,826 - 4,578
+     - two tiers of three, south-west corner, pins facing east
 
-The last top run (``nms_top_01``) used the two-lane tile on a stand-in netlist
-and came out at 764.208 x 152.82 um with the same 100.008 um west region. Its
-stand-in cells averaged 0.125 um2. At that mean, the top's measured 43,200 cells
-need about 5,400 um2, which is 66% of the west region's free area before scan
-and repair. That is short of the 55% that the region was planned at, so the west
-region needs more room at RTL freeze. A taller outline gives it room at the
-5:1 ratio, because the width grows five times as fast as the height.
+These are the figures of runs ``top-04`` and ``top-05``; they are set again
+from the routed tile at RTL freeze.
 
 Spine
 ~~~~~
 
-The spine is 14.04 um tall, which holds 292 M4 and 219 M6 tracks (and 390 on
-M2). Just west of the centre it can carry the row bus twice (98 bits to the
-centre and 98 back to the west side's register), one merged return bus (33), the
-``cmax^2`` broadcast (18) and the decay maxima going west (17), up to 264 wires
-against 511 M4 and M6 tracks. The stand-in run routed with no overflow, its
-busiest cut (between tiles 0 and 1) carrying 92, 124 and 93 nets on M2, M4 and
-M6.
+The spine carries the row bus east with its pipeline registers, the returns to
+the centre, the ``cmax^2`` broadcast back and the decay maxima west. In run
+``top-04`` global route had no overflow; the busiest cut is the first one east
+of the west region (375 nets), not the centre (236 nets on 1,352 tracks beside
+it). The long spine nets route best on the upper layers, so the global-route
+stage lowers the usable capacity of M2 to M4 in proportion to their resistance
+(run ``top-05``).
 
 cmax loop
 ~~~~~~~~~

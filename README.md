@@ -16,17 +16,20 @@ copies of the hardened IoU tile `iou_tile` in one row. The specification is
 [doc/interface.rst](doc/interface.rst), and the chip team's notes are in
 [doc/integration.rst](doc/integration.rst).
 
-<img src="doc/images/iou_tile_placed.png" width="200" alt="iou_tile after placement: bit slices of the column store and lane registers">
+<img src="doc/images/nms_top_placed.png" width="800" alt="nms_top after placement: west region with the SRAM tiers, spine along the north edge, eight tiles">
 
-*`iou_tile` after placement (run tile-06), 68.04 x 121.5 um; the coloured bands
-are the bit slices of the column store and the lane pipeline.*
+*`nms_top` after placement (run top-05), 724.9 x 145.0 um: the top's logic and
+the two SRAM tiers in the west region, the spine along the north edge, and the
+eight tiles in one row. The tile's own placement, with its bit slices, is in
+[doc/images/iou_tile_placed.png](doc/images/iou_tile_placed.png).*
 
 ## Status
 
 The design is **not signed off**. RTL, model, testbench, constraints and the
 flow through placement exist for both levels. The tile is placed within the
-timing target; the top is placed but not closed. No level has been routed, and
-no full `signoff run` has been made yet.
+timing target at placement, and the top at placement and global route. No
+clock tree is built and no level is detail-routed on the landed flow, and no
+full `signoff run` has passed.
 
 Closed:
 - Bit-exact Python model of the whole block, with its table generator and 49
@@ -41,9 +44,12 @@ Closed:
   content-hash stages, bit-slice placement, scan swap and the tile's abstract.
 
 Open:
-- The top's placement misses the timing and routability targets (see runs/),
-  and its cell count (about 58,000) is over three times the architecture's
-  first estimate, which forced a taller spine.
+- The top's cell count (about 58,000) is over three times the architecture's
+  first estimate, which made the spine 21.33 um tall instead of 14 um. Three
+  RTL paths close at about zero slack and need margin before the clock tree:
+  the spine registers' reset (one cycle across the die), the box decoder's
+  counter decode, and two reciprocal product stages in the decoder (run
+  top-05).
 - Scan stitching, clock trees, routing, GDS, hand-off views, IR drop, DRC and
   LVS, and the full `signoff run` at each level.
 - Flat timing across the hierarchy and the scan shift simulation.
@@ -57,15 +63,15 @@ signoff/pending lists every check that is known to miss, with its figure.
 | target | specification | measured | from |
 |---|---|---|---|
 | core clock, tile placed at SS (5% OCV, 27 ps uncertainty, scan flops) | WNS within 45 ps of 889 ps | WNS -17.7 ps, TNS -0.046 ns | run tile-06 |
-| core clock, top placed at SS | WNS within 45 ps of 889 ps | not met, see runs/README.rst | runs top-02 to top-04 (estimates: SRAM views are typical-only) |
+| core clock, top placed at SS | WNS within 45 ps of 889 ps | WNS +0.2 ps placed; +0.01 ps after repair at global route, 0 overflow | runs top-04, top-05 (estimates: SRAM views are typical-only) |
 | rescore cycles x IoU lanes | at most 8,192 | 8,160 x 1 | bench `+test=workload`, `FIGURE rescore_cycles 8160`, `FIGURE iou_lanes 1` |
 | cmax latency | at most 10 cycles | 8 | tests/cmax_latency |
 | tile utilization | 58% | 57.4% | run tile-06 |
-| SLVT share | at most 32% of cells | tile 13.9% | run tile-06 |
+| SLVT share | at most 32% of cells | tile 13.9%, top 0.4% | runs tile-06, top-05 |
 | outline | 5:1 | 5.00:1 (724.9 x 145.0 um) | run top-03 |
 | channels between tiles | at most 10 um | 5.4 um | run top-03 |
 | tile cells | about 26,000 | 24,639 after synthesis, 27,948 placed | tile synthesis, run tile-06 |
-| top cells | about 18,000 | about 58,000 after synthesis | run top-03 |
+| top cells | about 18,000 | 57,986 after synthesis | run top-04 |
 | bit slices | every scripted register within one row and 2 um of its slot after routing | 5,156 registers on their slots after placement; not routed | run tile-06 |
 | static IR drop | 0.5% tile, 1.5% top | not run | |
 | SIGNOFF PASS, both levels | | not run | |
@@ -96,12 +102,11 @@ stages rebuild from the content of their inputs.
 The bench (tb/) checks every output beat against the model under sustained
 traffic, backpressure, frame shapes, configuration changes and every reset
 alone and together at the minimum length, swept across the clock-crossing
-handshakes. Mutants: both levels pass the bars. Survivors at the time of
-writing are an inverted reset value of the framing flag `first_anchor`, the
-enable of one histogram bin that no bench score reaches, bit 12 of the
-dropped-survivor counter, and four in the tile (a clock-gate clock pin, the
-lane drain enable, the finish-valid reset and the load decode); they are
-being answered with better tests.
+handshakes. Mutants: nms_top 29 of 30 and 20 of 20 in control logic, iou_tile
+28 of 30 and 18 of 20. The five survivors that remain cannot be reached from
+nms_top's ports; tb/README.rst gives the reason for each. Coverage of the RTL
+by the bench is 100% of lines and 99.7% of branches before the two stated
+exclusions (signoff --only coverage, not yet in CI).
 
 ## Repository
 
