@@ -121,7 +121,9 @@ clean_level:
 	rm -rf $(BUILD_DIR)
 
 # From placement to GDS and views
-# Not part of ci: these stages run only on request, LEVEL=iou_tile.
+# Not part of ci: these stages run only on request, LEVEL=iou_tile. Stitching,
+# the tree and global routing have run; detailed routing has not yet
+# converged, so finish, gds and views have not yet run to the end.
 .PHONY: stitch cts global_route route finish gds views
 
 stitch: $(BUILD_DIR)/5_4_stitch.odb

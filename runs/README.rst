@@ -1,10 +1,11 @@
 Runs
 ====
 
-Each row is one run of the flow that decided something. WNS, TNS and hold
-are at the SS corner with parasitics estimated from placement and ideal
-clocks. Hold is not repaired before the clock tree. Overflow and DRC counts
-come with routing.
+Each row is one run of the flow that decided something. Up to placement,
+WNS, TNS and hold are at the SS corner with parasitics estimated from
+placement and ideal clocks, and hold is not repaired. From the clock tree on,
+clocks are propagated, WNS and TNS are at SS and hold is the worst of SS and
+FF. Overflow and DRC counts come with routing.
 
 .. list-table::
    :header-rows: 1
@@ -79,6 +80,36 @@ come with routing.
      - \-
      - 4,517
      - :doc:`tile-06-return-reset`
+   * - tile-07
+     - iou_tile
+     - clock tree, before repair
+     - -59.6
+     - -2.37
+     - -55.6 (SS)
+     - \-
+     - \-
+     - 4,690
+     - :doc:`tile-07-scan-and-tree`
+   * - tile-08
+     - iou_tile
+     - clock tree, repaired
+     - -20.9
+     - -0.371
+     - 4.9
+     - \-
+     - \-
+     - 4,859
+     - :doc:`tile-08-hold-margin`
+   * - tile-09
+     - iou_tile
+     - detailed route, stopped in its second pass
+     - -53.5 (global route)
+     - -1.650
+     - -3.9
+     - 0
+     - 16,465
+     - 4,913
+     - :doc:`tile-09-first-route`
    * - top-01
      - nms_top
      - global route
@@ -119,5 +150,25 @@ come with routing.
      - \-
      - 8,339 (58,109 cells)
      - :doc:`top-03-one-lane-spine`
+   * - top-04
+     - nms_top
+     - global route
+     - -73.1 (+0.2 placed)
+     - -3.44 (0 placed)
+     - 30.5
+     - 0
+     - \-
+     - 8,378 (58,232 cells)
+     - :doc:`top-04-measured-spine`
+   * - top-05
+     - nms_top
+     - global route, repaired
+     - +0.01 (-44.8 unrepaired)
+     - 0 (-1.92 unrepaired)
+     - 30.5
+     - 0
+     - \-
+     - 8,381 (58,243 cells)
+     - :doc:`top-05-route-layers`
 
 The tile's port budgets are derived in :doc:`tile-00-port-budgets`.

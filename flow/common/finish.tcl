@@ -8,10 +8,17 @@ load_stage 6_3_route
 # Fill cells carry only the rails, so they go in after routing without
 # touching a wire. Decaps are left out because their M1 can meet a route.
 set fill {}
-foreach pattern $::env(FILL_CELLS) {
-    foreach master [get_lib_cells -quiet */$pattern] {
-        lappend fill [get_name $master]
+foreach lib [[ord::get_db] getLibs] {
+    foreach master [$lib getMasters] {
+        foreach pattern $::env(FILL_CELLS) {
+            if {[string match $pattern [$master getName]]} {
+                lappend fill [$master getName]
+            }
+        }
     }
+}
+if {![llength $fill]} {
+    error "finish: no master matches $::env(FILL_CELLS)"
 }
 filler_placement [lsort -unique $fill]
 global_connect
