@@ -27,9 +27,10 @@ eight tiles in one row. The tile's own placement, with its bit slices, is in
 
 The design is **not signed off**. RTL, model, testbench, constraints and the
 flow through placement exist for both levels. The tile is placed within the
-timing target at placement, and the top at placement and global route. No
-clock tree is built and no level is detail-routed on the landed flow, and no
-full `signoff run` has passed.
+timing target at placement, and the top at placement and global route. The
+tile also has its scan chains stitched, a clock tree and a global route (runs
+tile-07 to tile-09), but its detailed routing has not converged yet, so no
+level has a routed database or GDS and no whole `signoff run` has been made.
 
 Closed:
 - Bit-exact Python model of the whole block, with its table generator and 49
@@ -50,8 +51,10 @@ Open:
   the spine registers' reset (one cycle across the die), the box decoder's
   counter decode, and two reciprocal product stages in the decoder (run
   top-05).
-- Scan stitching, clock trees, routing, GDS, hand-off views, IR drop, DRC and
-  LVS, and the full `signoff run` at each level.
+- The tile's detailed routing (16,465 violations after the first pass, run
+  tile-09) and its setup at global route (-53.5 ps, the lane's quotient
+  product); the top's scan stitching and clock tree; routing, GDS, hand-off
+  views, IR drop, DRC and LVS, and the whole `signoff run` at each level.
 - Flat timing across the hierarchy and the scan shift simulation.
 - RTL freeze and coverage in CI.
 - Surviving mutants listed under "Verification".
@@ -73,6 +76,7 @@ signoff/pending lists every check that is known to miss, with its figure.
 | tile cells | about 26,000 | 24,639 after synthesis, 27,948 placed | tile synthesis, run tile-06 |
 | top cells | about 18,000 | 57,986 after synthesis | run top-04 |
 | bit slices | every scripted register within one row and 2 um of its slot after routing | 5,156 registers on their slots after placement; not routed | run tile-06 |
+| tile after clock tree and global route | WNS within 45 ps, hold met at FF | WNS -53.5 ps, hold -3.9 ps on some scan inputs, skew 96 ps | runs tile-08, tile-09 |
 | static IR drop | 0.5% tile, 1.5% top | not run | |
 | SIGNOFF PASS, both levels | | not run | |
 
