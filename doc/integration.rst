@@ -83,7 +83,7 @@ independent, and neither order nor overlap is required.
      - 3rd ``clk`` edge
      - 3rd ``cfg_clk`` edge
    * - logic leaves reset after the rise
-     - 4th ``clk`` edge (tiles one cycle later)
+     - 4th ``clk`` edge (spine one or two cycles later, tiles three)
      - 4th ``cfg_clk`` edge
    * - stream input ready after the rise
      - after the configuration reload, 23.6 to 24.9 ns
@@ -95,9 +95,10 @@ independent, and neither order nor overlap is required.
 Both minimums come to four ``cfg_clk`` periods. For ``cfg_rst_n`` that is the
 two plain stages, the first reset edge and the clearing of the staging set one
 cycle after its request falls. For ``rst_n`` it is the plain stages, the reset
-edge, the tile edge register and the core-reset status, which must be seen
-clean at one ``cfg_clk`` edge and pass the register domain's two synchronizer
-stages. :doc:`plan` gives the sums.
+edge and the core-reset status, which must be seen clean at one ``cfg_clk``
+edge and pass the register domain's two synchronizer stages. The core's own
+deepest stage, the tile logic behind three reset registers, is reached well
+within that. :doc:`plan` gives the sums.
 
 The stream input needs a running register domain to leave a core reset, since
 it waits for the reload from it. If ``cfg_rst_n`` is held, ``s_axis_tready``

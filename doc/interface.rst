@@ -523,8 +523,9 @@ A core reset during a counter read gives either the counter or zero with
 
 Minimum reset length: each reset must be held low for at least 20 ns, which is
 four ``cfg_clk`` cycles or 23 ``clk`` cycles at the nominal clocks. This covers
-the reset synchronizers of both domains, the clock-gate enables, the port
-registers and the handshakes between the domains (see :doc:`plan`).
+the reset synchronizers of both domains, the reset registers along the tile
+row, the clock-gate enables, the port registers and the handshakes between the
+domains (see :doc:`plan`).
 
 No port accepts a transfer while the logic behind it is in reset.
 ``s_axis_tready``, ``m_axis_tvalid`` and ``reg_ack`` are low from the third

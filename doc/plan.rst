@@ -193,7 +193,7 @@ In slot ``r`` the lane visits one column a cycle, starting with local column
 ``(r + 1) mod 32``, so the owner of candidate ``r + 1`` folds it first. A visit
 is skipped for an invalid column, for an index not above ``r``, for another
 class, and for a zero intersection (which is the model's result too, since an
-IoU of 0 changes neither maximum). The lane has 18 register stages:
+IoU of 0 changes neither maximum). The lane has 19 register stages:
 
 .. list-table::
    :header-rows: 1
@@ -205,8 +205,8 @@ IoU of 0 changes neither maximum). The lane has 18 register stages:
    * - 2
      - column registers, row differences for width and height
    * - 3
-     - intersection sides, ``min(x2) - max(x1)`` with all four differences
-       formed during the compares
+     - intersection sides, ``min(x2) - max(x1)``, with all four differences
+       formed and clamped at zero during the compares
    * - 4 to 5
      - intersection area from two partial products
    * - 6
@@ -216,16 +216,21 @@ IoU of 0 changes neither maximum). The lane has 18 register stages:
    * - 8 to 13
      - intersection shifted by the union's leading zeros, waiting for the
        reciprocal
-   * - 14 to 16
-     - quotient from three partial products, rounding and saturation to the IoU
-   * - 17 to 18
+   * - 14
+     - quotient, six partial products of three reciprocal bits each
+   * - 15
+     - partial products added in pairs to three of six bits
+   * - 16 to 17
+     - sum of the three products, rounding and saturation to the IoU
+   * - 18 to 19
      - square from three partial products, rounded
 
 Shifting the intersection by the union's leading zeros gives the same value as
-``rnd(inter * Y, k + 2)`` with a fixed final shift. The fold follows stage 18.
+``rnd(inter * Y, k + 2)`` with a fixed final shift. The fold follows stage 19.
 It reads the column's maxima, compares them with the IoU and with
-``iou^2 - cmax_r^2``, and writes them back within three cycles. At one lane a
-slot revisits a column 32 cycles later, so every visit sees the last update.
+``iou^2 - cmax_r^2``, and writes them back within three cycles. The slot
+schedule revisits a column 31 cycles later at the earliest with one lane, and
+15 cycles later with two, so every visit sees the last update.
 
 The owner of candidate ``r + 1`` returns it three registers after its fold: the
 fold edge captures the finished column, one register squares ``cmax``, and the
@@ -992,9 +997,25 @@ the port falls and clears at the third, so a port can still complete a transfer
 at any of those first three edges.
 
 The logic leaves reset on the fourth edge of its clock after the port rises
-(two synchronizer and two plain stages). Each tile registers the reset at its
-edge like every other input, so the tiles leave reset one cycle after the rest
-of the core. In scan mode each ``reset_sync`` passes its port straight through.
+(two synchronizer and two plain stages). In scan mode each ``reset_sync``
+passes its port straight through.
+
+The core reset reaches the tile row through registers, so that no reset net
+crosses more than about half the die in one cycle. The spine takes it through a
+register at the centre of the tile row and then one register per half, so its
+centre enters and leaves reset one cycle after the rest of the core and its
+halves two cycles after. The tiles take it through two registers in the top and
+their own edge register, three cycles after the rest of the core.
+
+The spine enters reset at least one cycle before the tiles. The last return
+that a tile sends before its reset takes effect reaches a spine register that
+has been in reset for a cycle or more, and is dropped there with the rest of
+the frame. A row op or ``cmax^2`` broadcast still on the spine is refused at
+the tile port, which samples its reset input with the data, and a decay
+maximum still on its way is ignored by the decay unit, whose own reset takes
+priority. Nothing is lost at the release, because every stage has left reset
+long before the feeder issues its first op, which needs a stored and sorted
+frame.
 
 A core reset alone:
 
@@ -1025,45 +1046,70 @@ Minimum reset length
 ~~~~~~~~~~~~~~~~~~~~
 
 Each reset must stay low at its port until its own domain has been reset
-through every stage without help from the synchronizer's release, and until the
-other domain has seen it where it must. The two sums below set one figure of
-20 ns (four ``cfg_clk`` periods, 23 ``clk`` periods) for both:
+through every stage without help from the synchronizer's release, and until
+the other domain has seen it where it must. Both chains start when the port
+falls and run side by side, so the longer one sets the length. One figure of
+20 ns (four ``cfg_clk`` periods, 23 ``clk`` periods) covers both resets.
+
+For ``cfg_rst_n`` the crossing is the longer chain, at exactly 20 ns:
 
 .. list-table::
    :header-rows: 1
 
    * - step
-     - ``cfg_rst_n``
-     - ``rst_n``
+     - own domain
+     - crossing
    * - synchronizer stages, cleared asynchronously
      - 0
      - 0
-   * - two plain stages to the logic
-     - 10 ns (2 ``cfg_clk``)
-     - 1.78 ns (2 ``clk``)
-   * - first reset edge, gated flops through their enables
+   * - two plain stages to the logic (2 ``cfg_clk``)
+     - 10 ns
+     - 10 ns
+   * - first reset edge, gated flops through their enables and the load
+       request
      - 5 ns
-     - 0.89 ns
-   * - port registers (tile edge register)
-     - none
-     - 0.89 ns
-   * - crossing: staging set cleared one cycle after the load request falls
      - 5 ns
-     -
-   * - crossing: core-reset status register
-     -
-     - 0.89 ns
-   * - crossing: status held over one whole ``cfg_clk`` period, so one edge
-       samples it cleanly
+   * - staging set cleared one cycle after the load request falls
      -
      - 5 ns
-   * - crossing: two synchronizer stages, so the apply and counter-read checks
-       see it while it lasts
+   * - total
+     - 15 ns
+     - 20 ns
+
+For ``rst_n`` the crossing is again the longer chain. The deepest stage of the
+core is the tile logic behind three reset registers, and the spine's halves are
+one register shallower:
+
+.. list-table::
+   :header-rows: 1
+
+   * - step
+     - own domain
+     - crossing
+   * - synchronizer stages, cleared asynchronously
+     - 0
+     - 0
+   * - two plain stages to the logic (2 ``clk``)
+     - 1.78 ns
+     - 1.78 ns
+   * - two tile reset registers in the top and the tile edge register
+     - 2.67 ns
+     -
+   * - first reset edge, gated flops through their enables and the
+       core-reset status register
+     - 0.89 ns
+     - 0.89 ns
+   * - status held over one whole ``cfg_clk`` period, so one edge samples it
+       cleanly
+     -
+     - 5 ns
+   * - two synchronizer stages, so the apply and counter-read checks see it
+       while it lasts
      -
      - 10 ns
    * - total
-     - 20 ns
-     - 19.45 ns
+     - 5.33 ns
+     - 17.67 ns
 
 The bench applies every reset at exactly 20 ns, alone and together.
 

@@ -1,8 +1,8 @@
 // One IoU lane, from the column read to the fold. It forms the intersection
 // and union of the row with one column a cycle, divides through the reciprocal
-// and squares the result, 17 stages after the column read. Stage 18 compares
-// the IoU and iou^2 - cmax_r^2 with the column's maxima, read in stage 17, and
-// stage 19 holds what the tile writes back into the column store.
+// and squares the result, 18 stages after the column read. Stage 19 compares
+// the IoU and iou^2 - cmax_r^2 with the column's maxima, read in stage 18, and
+// stage 20 holds what the tile writes back into the column store.
 module iou_lane (
     input  logic        clk,
     input  logic        rst_n,
@@ -25,26 +25,26 @@ module iou_lane (
     input  logic [14:0] stage2_row_height,
     input  logic [27:0] stage2_row_area,
 
-    // column maxima read in stage 17, row cmax^2 in stage 18
+    // column maxima read in stage 18, row cmax^2 in stage 19
     input  logic [15:0] read_cmax,
     input  logic [15:0] read_dmax,
     input  logic [15:0] row_square,
 
-    output logic [4:0]  stage16_index,
     output logic [4:0]  stage17_index,
+    output logic [4:0]  stage18_index,
     output logic [15:0] fold_cmax,
     output logic [15:0] fold_dmax,
-    output logic [4:0]  stage18_index,
     output logic [4:0]  stage19_index,
-    output logic        stage19_cmax_update,
-    output logic        stage19_dmax_update,
-    output logic [15:0] stage19_iou,
-    output logic [15:0] stage19_difference
+    output logic [4:0]  stage20_index,
+    output logic        stage20_cmax_update,
+    output logic        stage20_dmax_update,
+    output logic [15:0] stage20_iou,
+    output logic [15:0] stage20_difference
 );
 
   // enable and column index travel with every visit
-  logic       stage_enable [2:18];
-  logic [4:0] stage_index [2:19];
+  logic       stage_enable [2:19];
+  logic [4:0] stage_index [2:20];
 
   // stage 2: column read
   logic [13:0] stage2_x1;
@@ -62,8 +62,9 @@ module iou_lane (
   end
 
   // stage 3: intersection sides
-  // Each side is min(x2) - max(x1). All four differences are formed while the
-  // corners are compared, so the stage holds one subtractor depth.
+  // Each side is min(x2) - max(x1), zero when negative. All four differences
+  // are formed and clamped while the corners are compared, so the select is
+  // the last step before the register.
   logic        x2_from_row;
   logic        x1_from_row;
   logic        y2_from_row;
@@ -74,8 +75,16 @@ module iou_lane (
   logic [14:0] height_row_column;
   logic [14:0] height_column_row;
   logic [14:0] height_column;
-  logic [14:0] width_signed;
-  logic [14:0] height_signed;
+  logic [13:0] width_row_clamped;
+  logic [13:0] width_row_column_clamped;
+  logic [13:0] width_column_row_clamped;
+  logic [13:0] width_column_clamped;
+  logic [13:0] height_row_clamped;
+  logic [13:0] height_row_column_clamped;
+  logic [13:0] height_column_row_clamped;
+  logic [13:0] height_column_clamped;
+  logic [13:0] width;
+  logic [13:0] height;
 
   logic [13:0] stage3_width;
   logic [13:0] stage3_height;
@@ -93,24 +102,33 @@ module iou_lane (
   assign height_column_row = {1'b0, stage2_y2} - {1'b0, stage2_row_y1};
   assign height_column = {1'b0, stage2_y2} - {1'b0, stage2_y1};
 
+  assign width_row_clamped = stage2_row_width[14] ? 14'd0 : stage2_row_width[13:0];
+  assign width_row_column_clamped = width_row_column[14] ? 14'd0 : width_row_column[13:0];
+  assign width_column_row_clamped = width_column_row[14] ? 14'd0 : width_column_row[13:0];
+  assign width_column_clamped = width_column[14] ? 14'd0 : width_column[13:0];
+  assign height_row_clamped = stage2_row_height[14] ? 14'd0 : stage2_row_height[13:0];
+  assign height_row_column_clamped = height_row_column[14] ? 14'd0 : height_row_column[13:0];
+  assign height_column_row_clamped = height_column_row[14] ? 14'd0 : height_column_row[13:0];
+  assign height_column_clamped = height_column[14] ? 14'd0 : height_column[13:0];
+
   always_comb begin
     case ({x2_from_row, x1_from_row})
-      2'b11:   width_signed = stage2_row_width;
-      2'b10:   width_signed = width_row_column;
-      2'b01:   width_signed = width_column_row;
-      default: width_signed = width_column;
+      2'b11:   width = width_row_clamped;
+      2'b10:   width = width_row_column_clamped;
+      2'b01:   width = width_column_row_clamped;
+      default: width = width_column_clamped;
     endcase
     case ({y2_from_row, y1_from_row})
-      2'b11:   height_signed = stage2_row_height;
-      2'b10:   height_signed = height_row_column;
-      2'b01:   height_signed = height_column_row;
-      default: height_signed = height_column;
+      2'b11:   height = height_row_clamped;
+      2'b10:   height = height_row_column_clamped;
+      2'b01:   height = height_column_row_clamped;
+      default: height = height_column_clamped;
     endcase
   end
 
   always_ff @(posedge clk) begin
-    stage3_width <= width_signed[14] ? 14'd0 : width_signed[13:0];
-    stage3_height <= height_signed[14] ? 14'd0 : height_signed[13:0];
+    stage3_width <= width;
+    stage3_height <= height;
     stage3_area_sum <= {1'b0, stage2_row_area} + {1'b0, stage2_area};
   end
 
@@ -189,95 +207,113 @@ module iou_lane (
     end
   end
 
-  // stage 14: quotient, three partial products
-  logic [34:0] stage14_product0;
-  logic [34:0] stage14_product1;
-  logic [34:0] stage14_product2;
+  // stage 14: quotient, six partial products of three reciprocal bits
+  logic [31:0] stage14_partial0;
+  logic [31:0] stage14_partial1;
+  logic [31:0] stage14_partial2;
+  logic [31:0] stage14_partial3;
+  logic [31:0] stage14_partial4;
+  logic [31:0] stage14_partial5;
 
   always_ff @(posedge clk) begin
-    stage14_product0 <= stage_aligned[13] * union_reciprocal[5:0];
-    stage14_product1 <= stage_aligned[13] * union_reciprocal[11:6];
-    stage14_product2 <= stage_aligned[13] * union_reciprocal[17:12];
+    stage14_partial0 <= stage_aligned[13] * union_reciprocal[2:0];
+    stage14_partial1 <= stage_aligned[13] * union_reciprocal[5:3];
+    stage14_partial2 <= stage_aligned[13] * union_reciprocal[8:6];
+    stage14_partial3 <= stage_aligned[13] * union_reciprocal[11:9];
+    stage14_partial4 <= stage_aligned[13] * union_reciprocal[14:12];
+    stage14_partial5 <= stage_aligned[13] * union_reciprocal[17:15];
   end
 
-  // stage 15: first two partial products added
+  // stage 15: partial products paired into three of six bits
+  logic [34:0] stage15_product0;
+  logic [34:0] stage15_product1;
+  logic [34:0] stage15_product2;
+
+  always_ff @(posedge clk) begin
+    stage15_product0 <= {3'd0, stage14_partial0} + {stage14_partial1, 3'd0};
+    stage15_product1 <= {3'd0, stage14_partial2} + {stage14_partial3, 3'd0};
+    stage15_product2 <= {3'd0, stage14_partial4} + {stage14_partial5, 3'd0};
+  end
+
+  // stage 16: first two products added
   // Bits below 12 cannot carry into the rounding position once product2 is
   // added, so only the upper bits are kept.
   logic [40:0] quotient_partial;
 
-  logic [40:12] stage15_partial;
-  logic [34:0]  stage15_product2;
+  logic [40:12] stage16_partial;
+  logic [34:0]  stage16_product2;
 
-  assign quotient_partial = {6'd0, stage14_product0} + {stage14_product1, 6'd0};
+  assign quotient_partial = {6'd0, stage15_product0} + {stage15_product1, 6'd0};
 
   always_ff @(posedge clk) begin
-    stage15_partial <= quotient_partial[40:12];
-    stage15_product2 <= stage14_product2;
+    stage16_partial <= quotient_partial[40:12];
+    stage16_product2 <= stage15_product2;
   end
 
-  // stage 16: rounded and saturated IoU
+  // stage 17: rounded and saturated IoU
   logic [46:12] quotient_sum;
 
-  logic [15:0] stage16_iou;
-
-  assign quotient_sum = {6'd0, stage15_partial} + stage15_product2 + {18'd1, 17'd0};
-
-  always_ff @(posedge clk) begin
-    stage16_iou <= quotient_sum[46] ? 16'hFFFF : quotient_sum[45:30];
-  end
-
-  // stage 17: square, three partial products
-  logic [21:0] stage17_square0;
-  logic [21:0] stage17_square1;
-  logic [19:0] stage17_square2;
   logic [15:0] stage17_iou;
 
+  assign quotient_sum = {6'd0, stage16_partial} + stage16_product2 + {18'd1, 17'd0};
+
   always_ff @(posedge clk) begin
-    stage17_square0 <= stage16_iou * stage16_iou[5:0];
-    stage17_square1 <= stage16_iou * stage16_iou[11:6];
-    stage17_square2 <= stage16_iou * stage16_iou[15:12];
-    stage17_iou <= stage16_iou;
+    stage17_iou <= quotient_sum[46] ? 16'hFFFF : quotient_sum[45:30];
   end
 
-  // stage 18: rounded square, column maxima
+  // stage 18: square, three partial products
+  logic [21:0] stage18_square0;
+  logic [21:0] stage18_square1;
+  logic [19:0] stage18_square2;
+  logic [15:0] stage18_iou;
+
+  always_ff @(posedge clk) begin
+    stage18_square0 <= stage17_iou * stage17_iou[5:0];
+    stage18_square1 <= stage17_iou * stage17_iou[11:6];
+    stage18_square2 <= stage17_iou * stage17_iou[15:12];
+    stage18_iou <= stage17_iou;
+  end
+
+  // stage 19: rounded square, column maxima
   logic [31:0] square_sum;
 
-  logic [15:0] stage18_square;
-  logic [15:0] stage18_iou;
-  logic [15:0] stage18_cmax;
-  logic [15:0] stage18_dmax;
+  logic [15:0] stage19_square;
+  logic [15:0] stage19_iou;
+  logic [15:0] stage19_cmax;
+  logic [15:0] stage19_dmax;
 
-  assign square_sum = {10'd0, stage17_square0}
-                    + {4'd0, stage17_square1, 6'd0}
-                    + {stage17_square2, 12'd0}
+  assign square_sum = {10'd0, stage18_square0}
+                    + {4'd0, stage18_square1, 6'd0}
+                    + {stage18_square2, 12'd0}
                     + 32'h0000_8000;
 
   always_ff @(posedge clk) begin
-    stage18_square <= square_sum[31:16];
-    stage18_iou <= stage17_iou;
-    stage18_cmax <= read_cmax;
-    stage18_dmax <= read_dmax;
+    stage19_square <= square_sum[31:16];
+    stage19_iou <= stage18_iou;
+    stage19_cmax <= read_cmax;
+    stage19_dmax <= read_dmax;
   end
 
-  // stage 19: fold decisions and write data
+  // stage 20: fold decisions and write data
   // The maxima are read one stage ahead of the compare and written one stage
-  // after it, so a column must not be visited again within 3 cycles. Slots
-  // revisit a column 15 cycles later at the earliest.
+  // after it, so a column must not be visited again within 3 cycles. The slot
+  // schedule revisits a column 31 cycles later at the earliest with one lane,
+  // and 15 cycles later with two.
   logic [16:0] difference;
   logic        cmax_update;
   logic        dmax_update;
 
-  assign difference = {1'b0, stage18_square} - {1'b0, row_square};
-  assign cmax_update = stage_enable[18] && stage18_iou > stage18_cmax;
-  assign dmax_update = stage_enable[18] && !difference[16] && difference[15:0] > stage18_dmax;
-  assign fold_cmax = cmax_update ? stage18_iou : stage18_cmax;
-  assign fold_dmax = dmax_update ? difference[15:0] : stage18_dmax;
+  assign difference = {1'b0, stage19_square} - {1'b0, row_square};
+  assign cmax_update = stage_enable[19] && stage19_iou > stage19_cmax;
+  assign dmax_update = stage_enable[19] && !difference[16] && difference[15:0] > stage19_dmax;
+  assign fold_cmax = cmax_update ? stage19_iou : stage19_cmax;
+  assign fold_dmax = dmax_update ? difference[15:0] : stage19_dmax;
 
   always_ff @(posedge clk) begin
-    stage19_cmax_update <= rst_n && cmax_update;
-    stage19_dmax_update <= rst_n && dmax_update;
-    stage19_iou <= stage18_iou;
-    stage19_difference <= difference[15:0];
+    stage20_cmax_update <= rst_n && cmax_update;
+    stage20_dmax_update <= rst_n && dmax_update;
+    stage20_iou <= stage19_iou;
+    stage20_difference <= difference[15:0];
   end
 
   // visit control, cleared by reset so that no stale fold follows it
@@ -286,18 +322,18 @@ module iou_lane (
     stage_enable[3] <= rst_n && stage_enable[2];
     stage_enable[4] <= rst_n && stage_enable[3];
     stage_enable[5] <= rst_n && stage_enable[4] && stage4_overlap;
-    for (int stage = 6; stage <= 18; stage++) begin
+    for (int stage = 6; stage <= 19; stage++) begin
       stage_enable[stage] <= rst_n && stage_enable[stage-1];
     end
     stage_index[2] <= column_index;
-    for (int stage = 3; stage <= 19; stage++) begin
+    for (int stage = 3; stage <= 20; stage++) begin
       stage_index[stage] <= stage_index[stage-1];
     end
   end
 
-  assign stage16_index = stage_index[16];
   assign stage17_index = stage_index[17];
   assign stage18_index = stage_index[18];
   assign stage19_index = stage_index[19];
+  assign stage20_index = stage_index[20];
 
 endmodule

@@ -36,7 +36,7 @@ module iou_tile #(
   localparam int BANK_COLUMNS = COLUMNS / IOU_LANES;
   localparam int SLOT_CYCLES = COLUMNS / IOU_LANES;
   localparam int COUNT_WIDTH = $clog2(SLOT_CYCLES);
-  localparam int LANE_DRAIN = 18;
+  localparam int LANE_DRAIN = 19;
 
   assign scan_out = '0;
 
@@ -118,8 +118,8 @@ module iou_tile #(
   logic [15:0] column_cmax [COLUMNS];
   logic [15:0] column_dmax [COLUMNS];
 
-  logic [COLUMNS-1:0] stage17_select;
-  logic [COLUMNS-1:0] stage19_select;
+  logic [COLUMNS-1:0] stage18_select;
+  logic [COLUMNS-1:0] stage20_select;
   logic [15:0]        bank_cmax_write [IOU_LANES];
   logic [15:0]        bank_dmax_write [IOU_LANES];
   logic               bank_cmax_update [IOU_LANES];
@@ -141,14 +141,14 @@ module iou_tile #(
 
     clock_gate u_cmax_gate (
         .clk      (clk),
-        .enable   ((stage19_select[column] && bank_cmax_update[BANK]) || clear_or_reset),
+        .enable   ((stage20_select[column] && bank_cmax_update[BANK]) || clear_or_reset),
         .scan_en  (scan_en),
         .gated_clk(cmax_clock)
     );
 
     clock_gate u_dmax_gate (
         .clk      (clk),
-        .enable   ((stage19_select[column] && bank_dmax_update[BANK]) || clear_or_reset),
+        .enable   ((stage20_select[column] && bank_dmax_update[BANK]) || clear_or_reset),
         .scan_en  (scan_en),
         .gated_clk(dmax_clock)
     );
@@ -290,16 +290,16 @@ module iou_tile #(
   // lanes
   logic [15:0] fold_row_square;
   logic [31:0] bank_maxima [IOU_LANES];
-  logic [4:0]  stage16_index [IOU_LANES];
   logic [4:0]  stage17_index [IOU_LANES];
+  logic [4:0]  stage18_index [IOU_LANES];
   logic [15:0] fold_cmax [IOU_LANES];
   logic [15:0] fold_dmax [IOU_LANES];
-  logic [4:0]  stage18_index [IOU_LANES];
   logic [4:0]  stage19_index [IOU_LANES];
-  logic        stage19_cmax_update [IOU_LANES];
-  logic        stage19_dmax_update [IOU_LANES];
-  logic [15:0] stage19_iou [IOU_LANES];
-  logic [15:0] stage19_difference [IOU_LANES];
+  logic [4:0]  stage20_index [IOU_LANES];
+  logic        stage20_cmax_update [IOU_LANES];
+  logic        stage20_dmax_update [IOU_LANES];
+  logic [15:0] stage20_iou [IOU_LANES];
+  logic [15:0] stage20_difference [IOU_LANES];
 
   for (genvar lane = 0; lane < IOU_LANES; lane++) begin : gen_lane
     logic [13:0] read_x1;
@@ -318,7 +318,7 @@ module iou_tile #(
 
     // the column's candidate index is {tile, column}
     assign read_later = {port_tile, issue_index[lane]} > slot_index;
-    assign {read_cmax, read_dmax} = bank_maxima[int'(stage17_index[lane]) % IOU_LANES];
+    assign {read_cmax, read_dmax} = bank_maxima[int'(stage18_index[lane]) % IOU_LANES];
 
     iou_lane u_lane (
         .clk                (lane_clock),
@@ -340,22 +340,22 @@ module iou_tile #(
         .read_cmax          (read_cmax),
         .read_dmax          (read_dmax),
         .row_square         (fold_row_square),
-        .stage16_index      (stage16_index[lane]),
         .stage17_index      (stage17_index[lane]),
+        .stage18_index      (stage18_index[lane]),
         .fold_cmax          (fold_cmax[lane]),
         .fold_dmax          (fold_dmax[lane]),
-        .stage18_index      (stage18_index[lane]),
         .stage19_index      (stage19_index[lane]),
-        .stage19_cmax_update(stage19_cmax_update[lane]),
-        .stage19_dmax_update(stage19_dmax_update[lane]),
-        .stage19_iou        (stage19_iou[lane]),
-        .stage19_difference (stage19_difference[lane])
+        .stage20_index      (stage20_index[lane]),
+        .stage20_cmax_update(stage20_cmax_update[lane]),
+        .stage20_dmax_update(stage20_dmax_update[lane]),
+        .stage20_iou        (stage20_iou[lane]),
+        .stage20_difference (stage20_difference[lane])
     );
   end
 
   // slot parity and the owner's first visit travel beside the lanes
-  logic stage_parity [2:18];
-  logic stage_finish [2:18];
+  logic stage_parity [2:19];
+  logic stage_finish [2:19];
   logic issue_finish;
 
   assign issue_finish = issue_active && issue_first
@@ -364,7 +364,7 @@ module iou_tile #(
   always_ff @(posedge lane_clock) begin
     stage_parity[2] <= issue_parity;
     stage_finish[2] <= port_reset_n && issue_finish;
-    for (int stage = 3; stage <= 18; stage++) begin
+    for (int stage = 3; stage <= 19; stage++) begin
       stage_parity[stage] <= stage_parity[stage-1];
       stage_finish[stage] <= port_reset_n && stage_finish[stage-1];
     end
@@ -372,11 +372,11 @@ module iou_tile #(
 
   // one-hot columns of the maxima read and of the write-back
   always_ff @(posedge lane_clock) begin
-    stage17_select <= '0;
-    stage19_select <= '0;
+    stage18_select <= '0;
+    stage20_select <= '0;
     for (int lane = 0; lane < IOU_LANES; lane++) begin
-      stage17_select[stage16_index[lane]] <= 1'b1;
-      stage19_select[stage18_index[lane]] <= 1'b1;
+      stage18_select[stage17_index[lane]] <= 1'b1;
+      stage20_select[stage19_index[lane]] <= 1'b1;
     end
   end
 
@@ -398,14 +398,14 @@ module iou_tile #(
     end
   end
 
-  // fold: maxima read in stage 17, compared in stage 18, written in stage 19
-  assign fold_row_square = row_square[stage_parity[18]];
+  // fold: maxima read in stage 18, compared in stage 19, written in stage 20
+  assign fold_row_square = row_square[stage_parity[19]];
 
   always_comb begin
     for (int bank = 0; bank < IOU_LANES; bank++) begin
       bank_maxima[bank] = '0;
       for (int entry = 0; entry < BANK_COLUMNS; entry++) begin
-        if (stage17_select[bank+IOU_LANES*entry]) begin
+        if (stage18_select[bank+IOU_LANES*entry]) begin
           bank_maxima[bank] = bank_maxima[bank] | {column_cmax[bank+IOU_LANES*entry],
                                                    column_dmax[bank+IOU_LANES*entry]};
         end
@@ -420,11 +420,11 @@ module iou_tile #(
       bank_cmax_update[bank] = 1'b0;
       bank_dmax_update[bank] = 1'b0;
       for (int lane = 0; lane < IOU_LANES; lane++) begin
-        if (int'(stage19_index[lane]) % IOU_LANES == bank) begin
-          bank_cmax_write[bank] = stage19_iou[lane];
-          bank_dmax_write[bank] = stage19_difference[lane];
-          bank_cmax_update[bank] = stage19_cmax_update[lane];
-          bank_dmax_update[bank] = stage19_dmax_update[lane];
+        if (int'(stage20_index[lane]) % IOU_LANES == bank) begin
+          bank_cmax_write[bank] = stage20_iou[lane];
+          bank_dmax_write[bank] = stage20_difference[lane];
+          bank_cmax_update[bank] = stage20_cmax_update[lane];
+          bank_dmax_update[bank] = stage20_dmax_update[lane];
         end
       end
       if (clear_or_reset) begin
@@ -447,7 +447,7 @@ module iou_tile #(
   logic        return_valid;
 
   always_ff @(posedge clk) begin
-    finish_valid <= port_reset_n && stage_finish[18];
+    finish_valid <= port_reset_n && stage_finish[19];
     finish_cmax <= fold_cmax[0];
     finish_dmax <= fold_dmax[0];
   end

@@ -52,6 +52,7 @@ module fe_box_decoder #(
   // survivor sequencer
   logic       busy;
   logic [4:0] counter;
+  logic       last_cycle;
   logic       lane_slot;
   logic       start_slot;
   logic [1:0] slot_busy;
@@ -64,7 +65,7 @@ module fe_box_decoder #(
   logic             start;
   logic             marker_load;
 
-  assign pop_survivor = busy && counter == 5'd31;
+  assign pop_survivor = last_cycle;
   assign next_entry = pop_survivor ? second : head;
   assign next_present = pop_survivor ? count == 2'd2 : !busy && count != 2'd0;
   assign start = next_present && !next_entry[MARKER] && !slot_busy[start_slot];
@@ -89,6 +90,16 @@ module fe_box_decoder #(
         end
         counter <= counter + 5'(busy);
       end
+    end
+  end
+
+  // last_cycle is busy && counter == 31, decoded a cycle ahead so that pop and
+  // start leave a flop. A start never falls on count 30, which is mid-survivor.
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      last_cycle <= 1'b0;
+    end else begin
+      last_cycle <= busy && counter == 5'd30;
     end
   end
 

@@ -87,7 +87,7 @@ module tb_cmax_latency;
   logic [7:0] square_write;
 
   for (genvar tile = 0; tile < 8; tile++) begin : gen_probe
-    assign last_fold[tile] = gen_tile[tile].u_tile.stage_finish[18];
+    assign last_fold[tile] = gen_tile[tile].u_tile.stage_finish[19];
     assign square_write[tile] = gen_tile[tile].u_tile.port_cmax_valid;
   end
 
