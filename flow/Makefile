@@ -114,6 +114,12 @@ image: $(BUILD_DIR)/5_place.odb
 	cd $(ROOT) && klayout -zz -rd def_file=$(BUILD_DIR)/5_place.def -rd slot_file=$(SLOT_TABLE) \
 	  -rd png_file=$(IMAGE) -r $(FLOW)/$(LEVEL)/image.py
 
+# targets that signoff does not measure, on the final database
+.PHONY: check_targets
+check_targets:
+	cd $(ROOT) && CHECK_ODB=$(or $(CHECK_ODB),$(BUILD_DIR)/6_final.odb) CHECK_SPEF=$(or $(CHECK_SPEF),$(BUILD_DIR)/6_final.spef) \
+	  $(OPENROAD_RUN) $(FLOW)/common/check_targets.tcl
+
 check_floorplan:
 	cd $(ROOT) && CHECK_ODB=$(or $(CHECK_ODB),$(BUILD_DIR)/5_place.odb) $(OPENROAD_RUN) $(FLOW)/check_floorplan.tcl
 
@@ -121,15 +127,16 @@ clean_level:
 	rm -rf $(BUILD_DIR)
 
 # From placement to GDS and views
-# Not part of ci: these stages run only on request, LEVEL=iou_tile. Stitching,
-# the tree and global routing have run; detailed routing has not yet
-# converged, so finish, gds and views have not yet run to the end.
-.PHONY: stitch cts global_route route finish gds views
+# Not part of ci: these stages run only on request (make signoff runs them all).
+# The ECO stage repairs what the routes' parasitics show and routes again only
+# the nets it touched.
+.PHONY: stitch cts global_route route eco finish gds views
 
 stitch: $(BUILD_DIR)/5_4_stitch.odb
 cts: $(BUILD_DIR)/6_1_cts.odb
 global_route: $(BUILD_DIR)/6_2_global_route.odb
 route: $(BUILD_DIR)/6_3_route.odb
+eco: $(BUILD_DIR)/6_4_eco.odb
 finish: $(BUILD_DIR)/6_final.odb
 gds: $(BUILD_DIR)/6_final.gds
 views: $(BUILD_DIR)/views/$(TOP).lef
@@ -138,6 +145,7 @@ $(eval $(call stamp_rule,stitch,$(COMMON_TCL) $(FLOW)/common/scan_stitch.tcl $(S
 $(eval $(call stamp_rule,cts,$(COMMON_TCL) $(FLOW)/common/cts.tcl $(SDC_FUNC),$(CTS_SETTINGS)))
 $(eval $(call stamp_rule,global_route,$(COMMON_TCL) $(FLOW)/common/global_route.tcl $(SDC_FUNC),$(CTS_SETTINGS) $(ROUTE_SETTINGS)))
 $(eval $(call stamp_rule,route,$(COMMON_TCL) $(FLOW)/common/route.tcl,$(ROUTE_SETTINGS)))
+$(eval $(call stamp_rule,eco,$(COMMON_TCL) $(FLOW)/common/eco.tcl $(SDC_FUNC),$(CTS_CORNERS) $(HOLD_MARGIN) $(HELD_TEST_PORTS) $(ROUTE_SETTINGS)))
 $(eval $(call stamp_rule,finish,$(COMMON_TCL) $(FLOW)/common/finish.tcl $(SDC_FUNC),$(FILL_CELLS) $(CTS_CORNERS)))
 $(eval $(call stamp_rule,gds,$(KLAYOUT_TECH) $(KIT_GDS_FILES),))
 $(eval $(call stamp_rule,views,$(COMMON_TCL) $(FLOW)/common/views.tcl $(SDC_FUNC),$(VIEW_CORNERS)))
@@ -161,7 +169,11 @@ $(BUILD_DIR)/6_3_route.odb: $(BUILD_DIR)/stamps/route $(BUILD_DIR)/6_2_global_ro
 	@rm -f $@
 	cd $(ROOT) && $(OPENROAD_RUN) $(FLOW)/common/route.tcl 2>&1 | tee $(STAGE_LOG) | grep -E "$(STAGE_LINES)" ; test -f $@
 
-$(BUILD_DIR)/6_final.odb: $(BUILD_DIR)/stamps/finish $(BUILD_DIR)/6_3_route.odb
+$(BUILD_DIR)/6_4_eco.odb: $(BUILD_DIR)/stamps/eco $(BUILD_DIR)/6_3_route.odb
+	@rm -f $@
+	cd $(ROOT) && CORNERS="$(CTS_CORNERS)" $(OPENROAD_RUN) $(FLOW)/common/eco.tcl 2>&1 | tee $(STAGE_LOG) | grep -E "$(STAGE_LINES)|^eco" ; test -f $@
+
+$(BUILD_DIR)/6_final.odb: $(BUILD_DIR)/stamps/finish $(BUILD_DIR)/6_4_eco.odb
 	@rm -f $@
 	cd $(ROOT) && CORNERS="$(CTS_CORNERS)" $(OPENROAD_RUN) $(FLOW)/common/finish.tcl 2>&1 | tee $(STAGE_LOG) | grep -E "$(STAGE_LINES)" ; test -f $@
 

@@ -30,10 +30,12 @@ foreach have $die_um want $::env(DIE_AREA) {
     }
 }
 
-# utilisation of the core by cells, taps and macros
+# utilisation of the core by cells, taps and macros; fill is left out, so
+# that the check reads the same before and after routing
 set area 0.0
 foreach inst [$block getInsts] {
     set master [$inst getMaster]
+    if {[string match FILLER* [$master getName]]} continue
     set area [expr {$area + double([$master getWidth]) * [$master getHeight]}]
 }
 set utilisation [expr {100.0 * $area / ([$core dx] * double([$core dy]))}]

@@ -1,6 +1,11 @@
-include = "signoff/nms_top.limits.toml"
+include = ["signoff/nms_top.limits.toml", "signoff/nms_top.power.toml"]
 design = "designs/nms_top.json"
 patience = 4
+
+# The tile's routed views; CI, which has only the placed tile, passes
+# -D tile_views=build/iou_tile/abstract.
+[vars]
+tile_views = "build/iou_tile/views"
 
 [files]
 synth = "build/nms_top/1_synth.v"
@@ -54,13 +59,12 @@ output_ns = [0.0, 0.310]
 driver = "BUFx4_ASAP7_75t_R"
 load_ff = 10
 
-# The tile as a hardened block; its views come from the tile's own flow
-# (make -f flow/Makefile LEVEL=iou_tile abstract, later the routed views).
+# The tile as a hardened block, with the views of its own flow
 [[macro]]
 name = "iou_tile"
-lef = "build/iou_tile/abstract/iou_tile.lef"
+lef = "$tile_views/iou_tile.lef"
 gds = "build/iou_tile/6_final.gds"
-lib = { slow = "build/iou_tile/abstract/iou_tile_SS.lib", typical = "build/iou_tile/abstract/iou_tile_TT.lib", fast = "build/iou_tile/abstract/iou_tile_FF.lib" }
+lib = { slow = "$tile_views/iou_tile_SS.lib", typical = "$tile_views/iou_tile_TT.lib", fast = "$tile_views/iou_tile_FF.lib" }
 
 [[coverage.exclude]]
 module = "iou_tile"

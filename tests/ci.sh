@@ -47,8 +47,8 @@ step reset-x bash tests/reset_x/run.sh --strict
 step reset-x-bad must_fail bash tests/reset_x/run.sh --strict --bad
 
 # signoff: lock, design, bench and mutants
-step signoff-tile signoff run signoff/iou_tile.toml --only lock,design,bench,mutants --out "$out/signoff-tile"
-step signoff-top signoff run signoff/nms_top.toml --only lock,design,bench,mutants --out "$out/signoff-top"
+step signoff-tile signoff run signoff/iou_tile.toml --only lock,design,bench,coverage,mutants --out "$out/signoff-tile"
+step signoff-top signoff run signoff/nms_top.toml -D tile_views=build/iou_tile/abstract --only lock,design,bench,coverage,mutants --out "$out/signoff-top"
 
 # tile flow through global placement, with its own checks
 step tile-flow make -f flow/Makefile LEVEL=iou_tile NUM_THREADS="$threads" ci
@@ -59,7 +59,7 @@ step tile-early signoff run signoff/iou_tile.toml --early build/iou_tile/5_place
 
 # top: synthesized netlist against its constraints
 step top-synth make -f flow/Makefile LEVEL=nms_top NUM_THREADS="$threads" synth
-step top-early signoff run signoff/nms_top.toml --early build/nms_top/1_synth.v --out "$out/early-top"
+step top-early signoff run signoff/nms_top.toml -D tile_views=build/iou_tile/abstract --early build/nms_top/1_synth.v --out "$out/early-top"
 
 for name in "${failures[@]}"; do
     echo "failed: $name"

@@ -3,7 +3,7 @@ source $::env(FLOW)/common/libraries.tcl
 source $::env(FLOW)/common/reports.tcl
 
 set ::clock_tree_built 1
-load_stage 6_3_route
+load_stage 6_4_eco
 
 # Fill cells carry only the rails, so they go in after routing without
 # touching a wire. Decaps are left out because their M1 can meet a route.

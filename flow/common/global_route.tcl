@@ -7,7 +7,9 @@ load_stage 6_1_cts
 
 lassign $::env(ROUTING_LAYERS) bottom top_layer
 set_routing_layers -signal $::env(SIGNAL_BOTTOM_LAYER)-$top_layer -clock $::env(SIGNAL_BOTTOM_LAYER)-$top_layer
-set_global_routing_layer_adjustment $::env(SIGNAL_BOTTOM_LAYER)-$top_layer $::env(ROUTING_ADJUSTMENT)
+foreach {layer adjustment} $::env(ROUTING_ADJUSTMENTS) {
+    set_global_routing_layer_adjustment $layer $adjustment
+}
 global_route -congestion_iterations 50 -verbose \
     -congestion_report_file $build/reports/6_2_congestion.rpt
 estimate_parasitics -global_routing

@@ -290,7 +290,7 @@ set west_x [[[lindex $tiles 0] getBBox] xMin]
 set areas {west 0.0 spine 0.0}
 foreach inst [$block getInsts] {
     set box [$inst getBBox]
-    if {[[$inst getMaster] isBlock]} continue
+    if {[[$inst getMaster] isBlock] || [string match FILLER* [[$inst getMaster] getName]]} continue
     set region [expr {[$box xMin] + [$box xMax] < 2 * $west_x ? "west" : "spine"}]
     dict set areas $region [expr {[dict get $areas $region] + [um [$box getDX]] * [um [$box getDY]]}]
 }

@@ -1,9 +1,11 @@
-# Global route of the placed top, repair with parasitics from the routes,
-# then the load on the spine beside each tile channel and the overflow
+# Global route of the top after its clock tree, repair with parasitics from
+# the routes, then the load on the spine beside each tile channel and the
+# overflow
 source $::env(FLOW)/common/libraries.tcl
 source $::env(FLOW)/common/reports.tcl
 
-load_stage 5_place
+set ::clock_tree_built 1
+load_stage 6_1_cts
 set block [ord::get_db_block]
 set dbu [$block getDbUnitsPerMicron]
 
@@ -16,8 +18,8 @@ foreach {layer adjustment} $::env(ROUTING_ADJUSTMENTS) {
 }
 global_route -verbose -allow_congestion -congestion_report_file $build/reports/6_congestion.rpt
 estimate_parasitics -global_routing
-stage_report 6_1_global_route
-path_groups_report 6_1_global_route
+stage_report 6_2_global_route_unrepaired
+path_groups_report 6_2_global_route_unrepaired
 
 # repair with parasitics from the routes
 # Placement repair stops at zero slack on estimates from placement, so the
@@ -38,12 +40,21 @@ detailed_placement
 global_route -end_incremental -allow_congestion
 estimate_parasitics -global_routing
 
-repair_timing -setup -repair_tns 100
+# Hold is repaired with scan_en free, as after the tree.
+set held [get_ports -quiet $::env(HELD_TEST_PORTS)]
+if {[llength $held]} {
+    unset_case_analysis $held
+}
 global_route -start_incremental
+repair_timing -setup -repair_tns 100
+repair_timing -hold -hold_margin $::env(HOLD_MARGIN)
 detailed_placement
 global_route -end_incremental -allow_congestion -congestion_report_file $build/reports/6_congestion.rpt
+if {[llength $held]} {
+    set_case_analysis 0 $held
+}
 check_placement
-write_guides $build/6_global_route.guide
+write_guides $build/6_2_global_route.guide
 
 # spine load
 # At each cut between two tiles, count the nets whose guides cross the cut
@@ -65,7 +76,7 @@ for {set index 1} {$index < [llength $tiles]} {incr index} {
 }
 
 set crossings {}
-set handle [open $build/6_global_route.guide]
+set handle [open $build/6_2_global_route.guide]
 set net ""
 while {[gets $handle line] >= 0} {
     if {$line eq "(" || $line eq ")"} continue
@@ -126,7 +137,8 @@ if {[file exists $build/reports/6_congestion.rpt]} {
 puts "overflow markers $markers (west region $west_markers, spine $spine_markers)"
 
 estimate_parasitics -global_routing
-report_checks -path_delay max -group_path_count 10 -endpoint_path_count 1 -fields {fanout cap slew} -format full > $build/reports/6_global_route_paths.txt
-path_groups_report 6_global_route
-stage_report 6_global_route
-checkpoint 6_global_route
+report_checks -path_delay max -group_path_count 10 -endpoint_path_count 1 -fields {fanout cap slew} -format full > $build/reports/6_2_global_route_paths.txt
+report_checks -path_delay min -group_path_count 20 -format end > $build/reports/6_2_global_route_hold.txt
+path_groups_report 6_2_global_route
+stage_report 6_2_global_route
+checkpoint 6_2_global_route

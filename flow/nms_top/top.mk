@@ -5,12 +5,13 @@
 
 TOP_BUILD ?= $(ROOT)/build/nms_top
 
-# tile views from the tile's abstract target
-TILE_VIEWS ?= $(ROOT)/build/iou_tile/abstract
+# tile views from the routed tile (make -f flow/Makefile LEVEL=iou_tile views)
+TILE_VIEWS ?= $(ROOT)/build/iou_tile/views
 TOP_SRAMS := fakeram_256x64 fakeram7_256x32
 TOP_MACRO_LEFS := $(foreach sram,$(TOP_SRAMS),$(PLATFORM_DIR)/lef/$(sram).lef) $(TILE_VIEWS)/iou_tile.lef
 TOP_MACRO_LIBS_SS := $(foreach sram,$(TOP_SRAMS),$(PLATFORM_DIR)/lib/NLDM/$(sram).lib) $(TILE_VIEWS)/iou_tile_SS.lib
 TOP_MACRO_LIBS_FF := $(foreach sram,$(TOP_SRAMS),$(PLATFORM_DIR)/lib/NLDM/$(sram).lib) $(TILE_VIEWS)/iou_tile_FF.lib
+TOP_MACRO_LIBS_TT := $(foreach sram,$(TOP_SRAMS),$(PLATFORM_DIR)/lib/NLDM/$(sram).lib) $(TILE_VIEWS)/iou_tile_TT.lib
 
 # RTL: the top's own modules, with the tile and the SRAMs as black boxes.
 # TOP_EXTRA_RTL stands in for modules that are not written yet.
@@ -50,14 +51,20 @@ TOP_ENV := TOP=nms_top LEVEL=nms_top PLACE_SCRIPT= BUILD_DIR=$(TOP_BUILD) SDC_FU
 TOP_RUN = cd $(ROOT) && env $(TOP_ENV) $(OPENROAD) -no_init -no_splash -threads $(NUM_THREADS) -exit
 TOP_COMMON := $(FLOW)/common/libraries.tcl $(FLOW)/common/reports.tcl $(FLOW)/nms_top/top.mk
 
-.PHONY: top_synth top_floorplan top_pdn top_scan top_place top_route top_check top_image top_bumps
+.PHONY: top_synth top_floorplan top_pdn top_scan top_place top_stitch top_cts top_global_route top_route top_finish top_gds top_views top_check top_image top_bumps
 
 top_synth: $(TOP_BUILD)/1_synth.v
 top_floorplan: $(TOP_BUILD)/2_floorplan.odb
 top_pdn: $(TOP_BUILD)/3_pdn.odb
 top_scan: $(TOP_BUILD)/4_scan.odb
 top_place: $(TOP_BUILD)/5_place.odb
-top_route: $(TOP_BUILD)/6_global_route.odb
+top_stitch: $(TOP_BUILD)/5_4_stitch.odb
+top_cts: $(TOP_BUILD)/6_1_cts.odb
+top_global_route: $(TOP_BUILD)/6_2_global_route.odb
+top_route: $(TOP_BUILD)/6_3_route.odb
+top_finish: $(TOP_BUILD)/6_final.odb
+top_gds: $(TOP_BUILD)/6_final.gds
+top_views: $(TOP_BUILD)/views/nms_top.lef
 top_bumps: $(TOP_BUILD)/power_sources.toml
 
 $(TOP_BUILD)/blackboxes.v: $(FLOW)/nms_top/blackboxes.tcl $(TILE_RTL_FILES:%=$(ROOT)/%) $(ROOT)/build/flow/lib/.done
@@ -88,8 +95,69 @@ $(TOP_BUILD)/5_1_global_place.odb: $(TOP_BUILD)/4_scan.odb $(FLOW)/nms_top/globa
 $(TOP_BUILD)/5_place.odb: $(TOP_BUILD)/5_1_global_place.odb $(FLOW)/common/place.tcl $(TOP_COMMON)
 	$(TOP_RUN) $(FLOW)/common/place.tcl 2>&1 | tee $(TOP_BUILD)/logs/5_place.log | grep -E "ERROR|^(wns|tns|hold|util|cells|slvt)" ; test -f $@
 
-$(TOP_BUILD)/6_global_route.odb: $(TOP_BUILD)/5_place.odb $(FLOW)/nms_top/global_route.tcl $(TOP_COMMON)
-	$(TOP_RUN) $(FLOW)/nms_top/global_route.tcl 2>&1 | tee $(TOP_BUILD)/logs/6_global_route.log | grep -E "ERROR|^(overflow|spine|west|wns|tns|hold)" ; test -f $@
+# scan: chains 0 to 3 run through the tiles in the RTL; the top's own flops
+# take chains 4 to 7, the configuration clock's flops chain 7
+TOP_SCAN := SCAN_CHAINS=4 SCAN_FIRST_CHAIN=4 SCAN_CHAIN_CLOCKS="clk clk clk cfg_clk" SCAN_PORT_BUFFER=BUFx2_ASAP7_75t_L
+
+$(TOP_BUILD)/5_4_stitch.odb: $(TOP_BUILD)/5_place.odb $(FLOW)/common/scan_stitch.tcl $(TOP_COMMON)
+	@rm -f $@
+	cd $(ROOT) && env $(TOP_ENV) $(TOP_SCAN) $(OPENROAD) -no_init -no_splash -threads $(NUM_THREADS) -exit $(FLOW)/common/scan_stitch.tcl 2>&1 \
+	  | tee $(TOP_BUILD)/logs/5_4_stitch.log | grep -E "ERROR|^(chain|wns|tns|util|cells)" ; test -f $@
+
+# clock tree: the same buffer and wire as in the tile; the SRAMs hang on the
+# register tree, the tiles stay on the builder's macro tree
+TOP_CTS := CTS_CORNERS="SS FF" CORNERS="SS FF" CTS_WIRE_LAYER=M5 CTS_BUFFER=BUFx12_ASAP7_75t_L \
+    CTS_CLUSTER_SIZE=30 CTS_CLUSTER_DIAMETER=40 HOLD_MARGIN=5 HELD_TEST_PORTS=scan_en CTS_HUNG_MACROS="fakeram*"
+
+$(TOP_BUILD)/6_1_cts.odb: $(TOP_BUILD)/5_4_stitch.odb $(FLOW)/common/cts.tcl $(TOP_COMMON)
+	@rm -f $@
+	cd $(ROOT) && env $(TOP_ENV) $(TOP_CTS) $(OPENROAD) -no_init -no_splash -threads $(NUM_THREADS) -exit $(FLOW)/common/cts.tcl 2>&1 \
+	  | tee $(TOP_BUILD)/logs/6_1_cts.log | grep -E "ERROR|^(hung|wns|tns|hold|util|cells|slvt)" ; test -f $@
+
+$(TOP_BUILD)/6_2_global_route.odb: $(TOP_BUILD)/6_1_cts.odb $(FLOW)/nms_top/global_route.tcl $(TOP_COMMON)
+	@rm -f $@
+	cd $(ROOT) && env $(TOP_ENV) $(TOP_CTS) $(OPENROAD) -no_init -no_splash -threads $(NUM_THREADS) -exit $(FLOW)/nms_top/global_route.tcl 2>&1 \
+	  | tee $(TOP_BUILD)/logs/6_2_global_route.log | grep -E "ERROR|^(overflow|spine|west|wns|tns|hold|util|cells|slvt)" ; test -f $@
+
+# detailed route on M2 to M7, M1 for pin access
+TOP_ROUTE := ROUTING_LAYERS="M1 M7" SIGNAL_BOTTOM_LAYER=M2
+
+$(TOP_BUILD)/6_3_route.odb: $(TOP_BUILD)/6_2_global_route.odb $(FLOW)/common/route.tcl $(TOP_COMMON)
+	@rm -f $@
+	cd $(ROOT) && env $(TOP_ENV) $(TOP_ROUTE) $(OPENROAD) -no_init -no_splash -threads $(NUM_THREADS) -exit $(FLOW)/common/route.tcl 2>&1 \
+	  | tee $(TOP_BUILD)/logs/6_3_route.log | grep -E "ERROR|DRT-0199|DRT-0267" ; test -f $@
+
+$(TOP_BUILD)/6_4_eco.odb: $(TOP_BUILD)/6_3_route.odb $(FLOW)/common/eco.tcl $(TOP_COMMON)
+	@rm -f $@
+	cd $(ROOT) && env $(TOP_ENV) $(TOP_CTS) $(TOP_ROUTE) $(OPENROAD) -no_init -no_splash -threads $(NUM_THREADS) -exit $(FLOW)/common/eco.tcl 2>&1 \
+	  | tee $(TOP_BUILD)/logs/6_4_eco.log | grep -E "ERROR|DRT-0199|^(eco|wns|tns|hold|util|cells|slvt)" ; test -f $@
+
+$(TOP_BUILD)/6_final.odb: $(TOP_BUILD)/6_4_eco.odb $(FLOW)/common/finish.tcl $(TOP_COMMON)
+	@rm -f $@
+	cd $(ROOT) && env $(TOP_ENV) $(TOP_CTS) FILL_CELLS="$(FILL_CELLS)" $(OPENROAD) -no_init -no_splash -threads $(NUM_THREADS) -exit $(FLOW)/common/finish.tcl 2>&1 \
+	  | tee $(TOP_BUILD)/logs/6_final.log | grep -E "ERROR|^(wns|tns|hold|util|cells|slvt)" ; test -f $@
+
+# GDS with the tile's own GDS; the SRAMs have only abstract views in the kit
+$(TOP_BUILD)/6_final.gds: $(TOP_BUILD)/6_final.odb $(ROOT)/build/iou_tile/6_final.gds
+	@rm -f $@
+	$(PYTHON_EXE) $(FLOW_HOME)/util/generate_klayout_tech.py --template $(KLAYOUT_TECH) \
+	  --output $(TOP_BUILD)/klayout.lyt --lef-files $(TECH_LEF) $(CELL_LEFS) $(TOP_MACRO_LEFS) --reference-dir $(TOP_BUILD)
+	cd $(TOP_BUILD) && GDS_ALLOW_EMPTY='fakeram.*' klayout -zz -rd design_name=nms_top -rd in_def=$(TOP_BUILD)/6_final.def \
+	  -rd in_files="$(KIT_GDS_FILES) $(ROOT)/build/iou_tile/6_final.gds" -rd seal_file="" -rd out_file=$@.tmp \
+	  -rd tech_file=$(TOP_BUILD)/klayout.lyt -rd layer_map="" \
+	  -r $(FLOW_HOME)/util/def2stream.py > $(TOP_BUILD)/logs/6_gds.log 2>&1 || { tail $(TOP_BUILD)/logs/6_gds.log; exit 1; }
+	@if grep -i "warn" $(TOP_BUILD)/logs/6_gds.log | grep -v "DEF UNITS does not match" | grep -v "fakeram"; then exit 1; fi
+	mv $@.tmp $@
+
+$(TOP_BUILD)/views/nms_top.lef: $(TOP_BUILD)/6_final.odb $(FLOW)/common/views.tcl
+	@mkdir -p $(TOP_BUILD)/views
+	cd $(ROOT) && for corner in SS TT FF; do \
+	  env $(TOP_ENV) CORNERS=$$corner VIEW_CORNERS="SS TT FF" EXTRA_LIBS_TT="$(TOP_MACRO_LIBS_TT)" \
+	    $(OPENROAD) -no_init -no_splash -threads $(NUM_THREADS) -exit $(FLOW)/common/views.tcl > $(TOP_BUILD)/logs/views_$$corner.log 2>&1 || exit 1; \
+	done
+	cp $(TOP_BUILD)/6_final.v $(TOP_BUILD)/views/nms_top.v
+	cp $(TOP_BUILD)/6_final.spef $(TOP_BUILD)/views/nms_top.spef
+	cp $(ROOT)/$(TOP_SDC_FUNC) $(ROOT)/constraints/nms_top.shift.sdc $(TOP_BUILD)/views/
 
 # floorplan targets on the placed top, or on CHECK_ODB
 top_check:
@@ -100,3 +168,17 @@ top_check:
 top_image: $(TOP_BUILD)/5_place.odb $(FLOW)/nms_top/image.py
 	$(TOP_RUN) $(FLOW)/nms_top/write_def.tcl > $(TOP_BUILD)/logs/image.log 2>&1
 	cd $(ROOT) && env $(TOP_ENV) $(PYTHON_EXE) $(FLOW)/nms_top/image.py $(TOP_BUILD)/5_place.def doc/images/nms_top_placed.png
+
+# bump feed points as signoff's power sources, a generated file kept in
+# signoff/ beside the configuration that includes it
+top_power_sources: $(TOP_BUILD)/power_sources.toml
+	{ echo "# generated by flow/nms_top/bumps.tcl (make -f flow/Makefile top_power_sources): bump feed points on the M9 straps"; \
+	  tail -n +2 $<; } > $(ROOT)/signoff/nms_top.power.toml
+
+# targets that signoff does not measure, and flat timing across the levels
+.PHONY: top_targets top_flat_timing
+top_targets:
+	cd $(ROOT) && env $(TOP_ENV) CHECK_ODB=$(or $(CHECK_ODB),$(TOP_BUILD)/6_final.odb) CHECK_SPEF=$(or $(CHECK_SPEF),$(TOP_BUILD)/6_final.spef) \
+	  $(OPENROAD) -no_init -no_splash -threads $(NUM_THREADS) -exit $(FLOW)/common/check_targets.tcl
+top_flat_timing:
+	cd $(ROOT) && bash tests/flat_timing/run.sh nms_top

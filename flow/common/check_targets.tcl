@@ -1,0 +1,141 @@
+# Targets held on a level's routed database: SLVT share, clock skew and insertion delay at SS
+#
+#   make -f flow/Makefile LEVEL=iou_tile check_targets CHECK_ODB=... CHECK_SPEF=...
+source $::env(FLOW)/common/libraries.tcl
+
+set odb [expr {[info exists ::env(CHECK_ODB)] ? $::env(CHECK_ODB) : "$build/6_final.odb"}]
+set spef [expr {[info exists ::env(CHECK_SPEF)] ? $::env(CHECK_SPEF) : "$build/6_final.spef"}]
+set reports [expr {[info exists ::env(REPORT_DIR)] ? $::env(REPORT_DIR) : "build/check_targets/$top"}]
+set failures 0
+
+proc fail {message} {
+    incr ::failures
+    puts "FAIL $message"
+}
+
+foreach file [list $odb $spef $::env(SDC_FUNC)] {
+    if {![file isfile $file] || [file size $file] == 0} {
+        fail "missing $file"
+    }
+}
+if {$failures} {
+    puts "FAIL targets of $top: $failures findings"
+    exit 1
+}
+file mkdir $reports
+
+read_db $odb
+set block [ord::get_db_block]
+
+# CHECK_BAD=slvt: half of the cells take their SLVT twins in memory, which
+# must fail.
+if {[info exists ::env(CHECK_BAD)] && $::env(CHECK_BAD) eq "slvt"} {
+    set swapped 0
+    foreach inst [$block getInsts] {
+        set name [[$inst getMaster] getName]
+        if {![regexp {^(.*_ASAP7_75t_)(L|R)$} $name -> stem]} continue
+        if {[regexp {^(TAPCELL|FILLER|DECAP)} $name]} continue
+        if {[incr seen] % 2} continue
+        set twin [[ord::get_db] findMaster ${stem}SL]
+        if {$twin ne "NULL" && [$inst swapMaster $twin]} {
+            incr swapped
+        }
+    }
+    puts "bad input: $swapped cells swapped to SLVT in memory"
+}
+
+# SLVT share
+# Macros, and fill, tap and decap cells, which carry no logic, are left out
+# of the count.
+set cells 0
+set slvt 0
+set excluded {}
+foreach inst [$block getInsts] {
+    set master [$inst getMaster]
+    set name [$master getName]
+    if {[$master isBlock]} {
+        dict incr excluded macros
+        continue
+    }
+    if {[regexp {^(TAPCELL|FILLER|DECAP)} $name -> kind]} {
+        dict incr excluded [string tolower $kind]
+        continue
+    }
+    incr cells
+    if {[string match *_ASAP7_75t_SL $name]} {
+        incr slvt
+    }
+}
+set share [expr {$cells ? 100.0 * $slvt / $cells : 0.0}]
+set left_out [join [lmap {kind count} $excluded {string cat "$count $kind"}] ", "]
+puts [format "slvt %.1f %% (%d of %d cells; left out: %s), limit 32 %%" $share $slvt $cells \
+    [expr {$left_out eq "" ? "none" : $left_out}]]
+if {!$cells} {
+    fail "no standard cells in $odb"
+} elseif {$share > 32.0} {
+    fail [format "SLVT share %.1f %% is over the specification's 32 %%" $share]
+}
+
+# clocks at SS on the extracted parasitics
+set ::corners SS
+read_kit_liberty
+read_spef $spef
+set ::clock_tree_built 1
+read_sdc $::env(SDC_FUNC)
+set_propagated_clock [all_clocks]
+
+report_clock_latency -include_internal_latency > $reports/clock_latency.txt
+report_clock_skew -setup > $reports/clock_skew_setup.txt
+report_clock_skew -hold > $reports/clock_skew_hold.txt
+
+# Latency to the registers, as min and max over every register clock pin,
+# from the rising edge. The plan states no budget for skew or insertion
+# delay, so these figures are printed and not judged.
+set clocks {}
+set clock ""
+set edge ""
+set file [open $reports/clock_latency.txt]
+foreach line [split [read $file] \n] {
+    if {[regexp {^Clock (\S+)} $line -> clock]} continue
+    if {[regexp {^(rise|fall) -> } $line -> edge]} continue
+    if {$edge eq "rise" && [regexp {^\s*([-0-9.]+)\s+([-0-9.]+) latency$} $line -> low high]} {
+        dict set clocks $clock latency [list $low $high]
+    }
+    if {$edge eq "rise" && [regexp {^\s*([-0-9.]+) skew$} $line -> skew]} {
+        dict set clocks $clock skew $skew
+    }
+}
+close $file
+foreach check {setup hold} {
+    set clock ""
+    set file [open $reports/clock_skew_$check.txt]
+    foreach line [split [read $file] \n] {
+        regexp {^Clock (\S+)} $line -> clock
+        if {[regexp "^\\s*(\[-0-9.\]+) $check skew" $line -> skew]} {
+            dict set clocks $clock $check $skew
+        }
+    }
+    close $file
+}
+
+foreach clock [lsort [get_full_name [all_clocks]]] {
+    if {![dict exists $clocks $clock latency] || ![dict exists $clocks $clock skew]} {
+        fail "no register latency for clock $clock in $reports/clock_latency.txt"
+        continue
+    }
+    lassign [dict get $clocks $clock latency] low high
+    set line [format "clock %s: insertion delay %.1f to %.1f ps at the registers, skew %.1f ps" \
+        $clock $low $high [dict get $clocks $clock skew]]
+    # report_clock_skew also takes the clock gates' pins and the uncertainty
+    foreach check {setup hold} {
+        if {[dict exists $clocks $clock $check]} {
+            append line [format ", report_clock_skew %s %.1f ps" $check [dict get $clocks $clock $check]]
+        }
+    }
+    puts $line
+}
+if {$failures} {
+    puts "FAIL targets of $top: $failures findings"
+    exit 1
+}
+puts "PASS targets of $top"

@@ -1,0 +1,175 @@
+# Flat timing across the tiles, one corner and mode a session: setup at SS, hold at FF
+#
+#   TOP=nms_top CORNER=SS MODE=func sta -no_init -exit flow/common/flat_timing.tcl
+#
+# NETLIST, SPEF, TILE_NETLIST, TILE_SPEF and SDC take other files than the final ones.
+
+proc setting {name default} {
+    if {[info exists ::env($name)] && $::env($name) ne ""} {
+        return $::env($name)
+    }
+    return $default
+}
+
+set top [setting TOP nms_top]
+set corner [setting CORNER ""]
+set mode [setting MODE ""]
+if {$corner ni {SS FF} || $mode ni {func shift} || $top ni {nms_top iou_tile}} {
+    puts "FAIL flat timing: set TOP to nms_top or iou_tile, CORNER to SS or FF and MODE to func or shift"
+    exit 1
+}
+set check [dict get {SS max FF min} $corner]
+set kind [dict get {max setup min hold} $check]
+set session "$top $mode $corner $kind"
+
+set netlist [setting NETLIST build/$top/6_final.v]
+set spef [setting SPEF build/$top/6_final.spef]
+set tile_netlist [setting TILE_NETLIST build/iou_tile/6_final.v]
+set tile_spef [setting TILE_SPEF build/iou_tile/6_final.spef]
+set sdc [setting SDC constraints/$top.$mode.sdc]
+set lib_dir [setting LIB_DIR build/flow/lib]
+set platform [setting PLATFORM_DIR [setting FLOW_HOME ""]/platforms/asap7]
+set reports [setting REPORT_DIR build/flat_timing]
+file mkdir $reports
+set prefix $reports/${top}_${mode}_$corner
+
+set failures {}
+proc fail {message} {
+    lappend ::failures $message
+    puts "FAIL $message"
+}
+
+proc finish {} {
+    set verdict [expr {[llength $::failures] ? "FAIL" : "PASS"}]
+    set summary $::summary
+    if {$summary eq "not run"} {
+        append summary " ([join $::failures {, }])"
+    }
+    set line "$verdict flat $::session: $summary"
+    set file [open $::prefix.txt w]
+    puts $file $line
+    foreach failure $::failures {
+        puts $file "  $failure"
+    }
+    close $file
+    puts $line
+    exit [expr {[llength $::failures] ? 1 : 0}]
+}
+set summary "not run"
+
+set files [list $netlist $spef $sdc]
+if {$top eq "nms_top"} {
+    lappend files $tile_netlist $tile_spef
+}
+foreach file $files {
+    if {![file isfile $file] || [file size $file] == 0} {
+        fail "missing $file"
+    }
+}
+if {[llength $failures]} {
+    finish
+}
+
+# kit Liberty of this corner, SRAM views
+suppress_msg 1212
+foreach vt {LVT RVT SLVT} {
+    foreach group {AO INVBUF OA SIMPLE SEQ} {
+        set found [glob -nocomplain $lib_dir/asap7sc7p5t_${group}_${vt}_${corner}_nldm_*.lib]
+        if {[llength $found] != 1} {
+            fail "no single $group $vt $corner Liberty in $lib_dir"
+            finish
+        }
+        read_liberty [lindex $found 0]
+    }
+}
+foreach sram {fakeram_256x64 fakeram7_256x32} {
+    read_liberty $platform/lib/NLDM/$sram.lib
+}
+
+# netlists, the tile first so that the top links it as a module
+if {$top eq "nms_top"} {
+    read_verilog $tile_netlist
+}
+read_verilog $netlist
+link_design $top
+
+# parasitics: the level's own nets, then each tile instance's
+read_spef $spef
+set tiles {}
+if {$top eq "nms_top"} {
+    set tiles [get_cells -quiet -filter "ref_name == iou_tile" *]
+    if {[llength $tiles] != 8} {
+        fail "[llength $tiles] instances of iou_tile in $netlist, expected 8"
+    }
+    foreach tile $tiles {
+        read_spef -path [get_full_name $tile] $tile_spef
+    }
+}
+report_parasitic_annotation -report_unannotated > $prefix.parasitics.txt
+
+# A driver without loads has no wire to extract, so only loaded nets count.
+# Past 100 of them the rest are counted as loaded without a look. Nets that
+# lack parasitics on some loads only are counted and not judged, because
+# hierarchical SPEF can leave a tile's port so.
+set unannotated 0
+set unloaded 0
+set partial 0
+set section ""
+set file [open $prefix.parasitics.txt]
+foreach line [split [read $file] \n] {
+    if {[regexp {^Found [0-9]+ (partially )?unannotated} $line -> section]} continue
+    if {![regexp {^ (\S+)$} $line -> name]} continue
+    if {$section ne ""} {
+        incr partial
+    } elseif {$unannotated >= 100} {
+        incr unannotated
+    } else {
+        set pin [get_pins -quiet $name]
+        set net [expr {[llength $pin] ? [get_nets -quiet -of_objects $pin] : [get_nets -quiet $name]}]
+        if {[llength [get_pins -quiet -of_objects $net]] + [llength [get_ports -quiet -of_objects $net]] > 1} {
+            incr unannotated
+        } else {
+            incr unloaded
+        }
+    }
+}
+close $file
+
+# The SDC propagates every clock once it knows the tree is built.
+set ::clock_tree_built 1
+read_sdc $sdc
+set_propagated_clock [all_clocks]
+
+# checks
+check_setup -verbose -unconstrained_endpoints > $prefix.unconstrained.txt
+set unconstrained 0
+set file [open $prefix.unconstrained.txt]
+foreach line [split [read $file] \n] {
+    if {[regexp {^\s+\S} $line]} {
+        incr unconstrained
+    }
+}
+close $file
+
+report_checks -path_delay $check -group_path_count 20 -format end > $prefix.endpoints.txt
+report_checks -path_delay $check -fields {fanout cap slew} -format full_clock_expanded > $prefix.paths.txt
+
+set wns [expr {[sta::worst_slack_cmd $check] * 1e12}]
+set tns [expr {[sta::total_negative_slack_cmd $check] * 1e12}]
+set violations [sta::endpoint_violation_count $check]
+set summary [format "wns %.1f ps, tns %.1f ps, %d violating endpoints, %d unconstrained endpoints, %d tiles, %d loaded nets without parasitics (%d without loads, %d partly)" \
+    $wns $tns $violations $unconstrained [llength $tiles] $unannotated $unloaded $partial]
+
+if {$wns > 1e6} {
+    fail "no constrained $kind paths"
+}
+if {$wns < 0} {
+    fail [format "negative %s slack %.1f ps (%s)" $kind $wns $prefix.endpoints.txt]
+}
+if {$unconstrained} {
+    fail "$unconstrained unconstrained endpoints ($prefix.unconstrained.txt)"
+}
+if {$unannotated} {
+    fail "$unannotated nets without parasitics ($prefix.parasitics.txt)"
+}
+finish
