@@ -47,11 +47,19 @@ set_output_delay {*}$core -max 440 [get_ports m_axis_* -filter {direction == out
 set_output_delay {*}$core -min 0 [get_ports m_axis_* -filter {direction == output}]
 
 # scan chains
+# Chain 7 holds the configuration clock's flops, so its ports take cfg_clk.
 set scan_share [expr {0.40 * $period}]
-set_input_delay {*}$core -max $scan_share [get_ports scan_in*]
-set_input_delay {*}$core -min 0 [get_ports scan_in*]
-set_output_delay {*}$core -max $scan_share [get_ports scan_out*]
-set_output_delay {*}$core -min 0 [get_ports scan_out*]
+set core_scan_in [get_ports {scan_in[0] scan_in[1] scan_in[2] scan_in[3] scan_in[4] scan_in[5] scan_in[6]}]
+set core_scan_out [get_ports {scan_out[0] scan_out[1] scan_out[2] scan_out[3] scan_out[4] scan_out[5] scan_out[6]}]
+set_input_delay {*}$core -max $scan_share $core_scan_in
+set_input_delay {*}$core -min 0 $core_scan_in
+set_output_delay {*}$core -max $scan_share $core_scan_out
+set_output_delay {*}$core -min 0 $core_scan_out
+set config_scan_share [expr {0.40 * $cfg_period}]
+set_input_delay {*}$config -max $config_scan_share [get_ports {scan_in[7]}]
+set_input_delay {*}$config -min 0 [get_ports {scan_in[7]}]
+set_output_delay {*}$config -max $config_scan_share [get_ports {scan_out[7]}]
+set_output_delay {*}$config -min 0 [get_ports {scan_out[7]}]
 
 # register port
 set_input_delay {*}$config -max 2250 [get_ports reg_* -filter {direction == input}]

@@ -33,11 +33,18 @@ set core [at_mean_arrival clk]
 set config [at_mean_arrival cfg_clk]
 
 # scan chains and enable
+# Chain 7 holds the configuration clock's flops, so its ports take cfg_clk.
 set scan_share [expr {0.40 * $period}]
-set_input_delay {*}$core -max $scan_share [get_ports {scan_en scan_in*}]
-set_input_delay {*}$core -min 0 [get_ports {scan_en scan_in*}]
-set_output_delay {*}$core -max $scan_share [get_ports scan_out*]
-set_output_delay {*}$core -min 0 [get_ports scan_out*]
+set core_scan_in [get_ports {scan_en scan_in[0] scan_in[1] scan_in[2] scan_in[3] scan_in[4] scan_in[5] scan_in[6]}]
+set core_scan_out [get_ports {scan_out[0] scan_out[1] scan_out[2] scan_out[3] scan_out[4] scan_out[5] scan_out[6]}]
+set_input_delay {*}$core -max $scan_share $core_scan_in
+set_input_delay {*}$core -min 0 $core_scan_in
+set_output_delay {*}$core -max $scan_share $core_scan_out
+set_output_delay {*}$core -min 0 $core_scan_out
+set_input_delay {*}$config -max $scan_share [get_ports {scan_in[7]}]
+set_input_delay {*}$config -min 0 [get_ports {scan_in[7]}]
+set_output_delay {*}$config -max $scan_share [get_ports {scan_out[7]}]
+set_output_delay {*}$config -min 0 [get_ports {scan_out[7]}]
 
 # resets from the tester
 set_input_delay {*}$core -max $scan_share [get_ports rst_n]

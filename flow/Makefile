@@ -145,7 +145,7 @@ $(eval $(call stamp_rule,stitch,$(COMMON_TCL) $(FLOW)/common/scan_stitch.tcl $(S
 $(eval $(call stamp_rule,cts,$(COMMON_TCL) $(FLOW)/common/cts.tcl $(SDC_FUNC),$(CTS_SETTINGS)))
 $(eval $(call stamp_rule,global_route,$(COMMON_TCL) $(FLOW)/common/global_route.tcl $(SDC_FUNC),$(CTS_SETTINGS) $(ROUTE_SETTINGS)))
 $(eval $(call stamp_rule,route,$(COMMON_TCL) $(FLOW)/common/route.tcl,$(ROUTE_SETTINGS)))
-$(eval $(call stamp_rule,eco,$(COMMON_TCL) $(FLOW)/common/eco.tcl $(SDC_FUNC),$(CTS_CORNERS) $(HOLD_MARGIN) $(HELD_TEST_PORTS) $(ROUTE_SETTINGS)))
+$(eval $(call stamp_rule,eco,$(COMMON_TCL) $(FLOW)/common/eco.tcl $(FLOW)/common/extract.tcl $(SDC_FUNC),$(CTS_CORNERS) $(HOLD_MARGIN) $(HELD_TEST_PORTS) $(ROUTE_SETTINGS)))
 $(eval $(call stamp_rule,finish,$(COMMON_TCL) $(FLOW)/common/finish.tcl $(SDC_FUNC),$(FILL_CELLS) $(CTS_CORNERS)))
 $(eval $(call stamp_rule,gds,$(KLAYOUT_TECH) $(KIT_GDS_FILES),))
 $(eval $(call stamp_rule,views,$(COMMON_TCL) $(FLOW)/common/views.tcl $(SDC_FUNC),$(VIEW_CORNERS)))
@@ -186,13 +186,13 @@ $(BUILD_DIR)/6_final.gds: $(BUILD_DIR)/stamps/gds $(BUILD_DIR)/6_final.odb
 	$(PYTHON_EXE) $(FLOW_HOME)/util/generate_klayout_tech.py --template $(KLAYOUT_TECH) \
 	  --output $(BUILD_DIR)/klayout.lyt --lef-files $(TECH_LEF) $(CELL_LEFS) --reference-dir $(BUILD_DIR)
 	cd $(BUILD_DIR) && klayout -zz -rd design_name=$(TOP) -rd in_def=$(BUILD_DIR)/6_final.def \
-	  -rd in_files="$(KIT_GDS_FILES)" -rd seal_file="" -rd out_file=$@.tmp \
+	  -rd in_files="$(KIT_GDS_FILES)" -rd seal_file="" -rd out_file=$(@:.gds=.tmp.gds) \
 	  -rd tech_file=$(BUILD_DIR)/klayout.lyt -rd layer_map="" \
 	  -r $(FLOW_HOME)/util/def2stream.py > $(BUILD_DIR)/logs/6_gds.log 2>&1 || { tail $(BUILD_DIR)/logs/6_gds.log; exit 1; }
 	@# A via that the streamer cannot find is only a warning, so any warning
 	@# but the usual one on database units stops the stage.
 	@if grep -i "warn" $(BUILD_DIR)/logs/6_gds.log | grep -v "DEF UNITS does not match"; then exit 1; fi
-	mv $@.tmp $@
+	mv $(@:.gds=.tmp.gds) $@
 
 # Views for the level above: LEF, Liberty for each corner in a session of its
 # own, netlist and parasitics

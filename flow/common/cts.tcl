@@ -131,6 +131,17 @@ estimate_parasitics -placement
 repair_design
 repair_timing -setup -repair_tns 100
 repair_timing -hold -hold_margin $::env(HOLD_MARGIN)
+# The functional SDC gives scan_en no input delay, so its paths to the scan
+# enables are repaired for hold under the shift SDC, then the functional one
+# is read again.
+if {[info exists ::env(SDC_SHIFT)] && $::env(SDC_SHIFT) ne ""} {
+    read_sdc $::env(SDC_SHIFT)
+    repair_timing -hold -hold_margin $::env(HOLD_MARGIN)
+    read_sdc $::env(SDC_FUNC)
+    if {[llength $held]} {
+        unset_case_analysis $held
+    }
+}
 detailed_placement
 estimate_parasitics -placement
 report_checks -path_delay min -group_path_count 5 -format end > $build/reports/6_1_cts_hold_endpoints.txt

@@ -48,6 +48,17 @@ if {[llength $held]} {
 global_route -start_incremental
 repair_timing -setup -repair_tns 100
 repair_timing -hold -hold_margin $::env(HOLD_MARGIN)
+# The functional SDC gives scan_en no input delay, so its paths to the scan
+# enables are repaired for hold under the shift SDC, then the functional one
+# is read again.
+if {[info exists ::env(SDC_SHIFT)] && $::env(SDC_SHIFT) ne ""} {
+    read_sdc $::env(SDC_SHIFT)
+    repair_timing -hold -hold_margin $::env(HOLD_MARGIN)
+    read_sdc $::env(SDC_FUNC)
+    if {[llength $held]} {
+        unset_case_analysis $held
+    }
+}
 detailed_placement
 global_route -end_incremental -allow_congestion -congestion_report_file $build/reports/6_congestion.rpt
 if {[llength $held]} {

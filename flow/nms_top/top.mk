@@ -45,7 +45,7 @@ TOP_PLACE := PLACE_DENSITY=0.60 ROUTING_LAYERS=M2-M7 \
 # floorplan targets, held by flow/nms_top/check_floorplan.tcl
 TOP_TARGETS := TILE_CHANNEL_MAX=10
 
-TOP_ENV := TOP=nms_top LEVEL=nms_top PLACE_SCRIPT= BUILD_DIR=$(TOP_BUILD) SDC_FUNC=$(TOP_SDC_FUNC) \
+TOP_ENV := TOP=nms_top LEVEL=nms_top PLACE_SCRIPT= BUILD_DIR=$(TOP_BUILD) SDC_FUNC=$(TOP_SDC_FUNC) SDC_SHIFT=constraints/nms_top.shift.sdc \
     EXTRA_LEFS="$(TOP_MACRO_LEFS)" EXTRA_LIBS_SS="$(TOP_MACRO_LIBS_SS)" EXTRA_LIBS_FF="$(TOP_MACRO_LIBS_FF)" \
     $(TOP_FLOORPLAN) $(TOP_PDN) $(TOP_PLACE) $(TOP_TARGETS)
 TOP_RUN = cd $(ROOT) && env $(TOP_ENV) $(OPENROAD) -no_init -no_splash -threads $(NUM_THREADS) -exit
@@ -143,11 +143,11 @@ $(TOP_BUILD)/6_final.gds: $(TOP_BUILD)/6_final.odb $(ROOT)/build/iou_tile/6_fina
 	$(PYTHON_EXE) $(FLOW_HOME)/util/generate_klayout_tech.py --template $(KLAYOUT_TECH) \
 	  --output $(TOP_BUILD)/klayout.lyt --lef-files $(TECH_LEF) $(CELL_LEFS) $(TOP_MACRO_LEFS) --reference-dir $(TOP_BUILD)
 	cd $(TOP_BUILD) && GDS_ALLOW_EMPTY='fakeram.*' klayout -zz -rd design_name=nms_top -rd in_def=$(TOP_BUILD)/6_final.def \
-	  -rd in_files="$(KIT_GDS_FILES) $(ROOT)/build/iou_tile/6_final.gds" -rd seal_file="" -rd out_file=$@.tmp \
+	  -rd in_files="$(KIT_GDS_FILES) $(ROOT)/build/iou_tile/6_final.gds" -rd seal_file="" -rd out_file=$(@:.gds=.tmp.gds) \
 	  -rd tech_file=$(TOP_BUILD)/klayout.lyt -rd layer_map="" \
 	  -r $(FLOW_HOME)/util/def2stream.py > $(TOP_BUILD)/logs/6_gds.log 2>&1 || { tail $(TOP_BUILD)/logs/6_gds.log; exit 1; }
 	@if grep -i "warn" $(TOP_BUILD)/logs/6_gds.log | grep -v "DEF UNITS does not match" | grep -v "fakeram"; then exit 1; fi
-	mv $@.tmp $@
+	mv $(@:.gds=.tmp.gds) $@
 
 $(TOP_BUILD)/views/nms_top.lef: $(TOP_BUILD)/6_final.odb $(FLOW)/common/views.tcl
 	@mkdir -p $(TOP_BUILD)/views
