@@ -1222,3 +1222,13 @@ Each tile has four chains. At the top they run through the eight tiles in order,
 from ``scan_in[3:0]`` to ``scan_out[3:0]``. The top's own flops take chains 4 to
 7, with the ``cfg_clk`` flops in a chain of their own. ``scan_out`` is 0 in the
 RTL until the chains are stitched.
+
+RTL freeze
+----------
+
+The RTL was frozen at commit 688313e, after the first routed tile and the
+first placed top called for three changes: the lane's quotient product in two
+stages, the spine's reset staged through a centre register and one per half,
+and the box decoder's pop decoded a cycle ahead. Since then an RTL change
+needs a reason from a report, a review or a failing test, and is recorded
+with it in runs/.

@@ -170,5 +170,25 @@ FF. Overflow and DRC counts come with routing.
      - \-
      - 8,381 (58,243 cells)
      - :doc:`top-05-route-layers`
+   * - tile-10
+     - iou_tile
+     - routed, ECO, GDS, whole sign-off run
+     - -5.7 (signoff, func SS)
+     - -0.020 (signoff)
+     - -15.6 (signoff, shift FF)
+     - 0
+     - 0 router, 0 deck
+     - 4,610 (28,081 cells)
+     - :doc:`tile-10-split-and-route`
+   * - top-06
+     - nms_top
+     - clock tree; global route stopped
+     - -432.7 (scan_in[7], SDC fixed since)
+     - -2.81
+     - +4.5 (12,555 hold buffers)
+     - not converged
+     - \-
+     - 71,542 cells
+     - :doc:`top-06-scan-and-tree`
 
 The tile's port budgets are derived in :doc:`tile-00-port-budgets`.

@@ -18,70 +18,86 @@ copies of the hardened IoU tile `iou_tile` in one row. The specification is
 
 <img src="doc/images/nms_top_placed.png" width="800" alt="nms_top after placement: west region with the SRAM tiers, spine along the north edge, eight tiles">
 
-*`nms_top` after placement (run top-05), 724.9 x 145.0 um: the top's logic and
+*`nms_top` after placement (run top-05, before the RTL freeze), 724.9 x 145.0 um: the top's logic and
 the two SRAM tiers in the west region, the spine along the north edge, and the
 eight tiles in one row. The tile's own placement, with its bit slices, is in
 [doc/images/iou_tile_placed.png](doc/images/iou_tile_placed.png).*
 
 ## Status
 
-The design is **not signed off**. RTL, model, testbench, constraints and the
-flow through placement exist for both levels. The tile is placed within the
-timing target at placement, and the top at placement and global route. The
-tile also has its scan chains stitched, a clock tree and a global route (runs
-tile-07 to tile-09), but its detailed routing has not converged yet, so no
-level has a routed database or GDS and no whole `signoff run` has been made.
+The design is **not signed off**. The RTL is frozen at commit 688313e. The
+tile is routed, has its GDS and hand-off views, and has had a whole
+`signoff run` (run tile-10), which misses on 34 open nets, a few picoseconds
+of setup and hold, clock port skew and 22 slew pins. The top has its scan
+chains and a first clock tree, but that tree spreads the register clock by
+267 ps, repair needed 12,555 hold buffers, and global routing then did not
+converge (run top-06). The top has no route, GDS or whole sign-off run yet.
 
 Closed:
 - Bit-exact Python model of the whole block, with its table generator and 49
   tests.
 - Full RTL of both levels at full size (IOU_LANES = 1, chosen after trial
-  synthesis, see doc/plan.rst "Lane count").
-- Top-level testbench of 12 runs written from the specification; it passes on
-  the RTL under `signoff run --only lock,design,bench,mutants` at both levels.
+  synthesis, see doc/plan.rst "Lane count"), frozen at commit 688313e. From
+  there an RTL change needs a reason from a report, a review or a failing
+  test.
+- Top-level testbench of 12 runs written from the specification; signoff's
+  lock, design, bench, coverage and mutants checks pass at both levels in CI.
 - Unit tests of every unit against the model, the cmax latency bench, and a
   four-state reset simulation in Icarus.
-- Constraints for both levels and modes; our own flow through placement with
-  content-hash stages, bit-slice placement, scan swap and the tile's abstract.
+- Constraints for both levels and modes; our own flow from synthesis to GDS
+  and views, with content-hash stages, bit-slice placement, scan stitching by
+  clock, clock tree, routing, a timing ECO by threshold-voltage swaps, fill
+  and GDS.
+- Tile: routed with no router violation, clean under signoff's DRC deck,
+  static IR drop 0.30%, GDS, LEF, Liberty for SS, TT and FF (each written in
+  a session of its own), netlist and SPEF.
+- Own checks, each seen to fail on a bad input: scan shift through every
+  chain (passes on the tile's four chains of 1,471 to 1,472 flops), SLVT share
+  and clock insertion, and the floorplan targets after routing (every one of
+  the 5,351 scripted registers on its slot). Flat timing across the levels
+  (tests/flat_timing) is written but has run only on the tile, since the top
+  has no final netlist.
 
-Open:
-- The top's cell count (about 58,000) is over three times the architecture's
-  first estimate, which made the spine 21.33 um tall instead of 14 um. Three
-  RTL paths close at about zero slack and need margin before the clock tree:
-  the spine registers' reset (one cycle across the die), the box decoder's
-  counter decode, and two reciprocal product stages in the decoder (run
-  top-05).
-- The tile's detailed routing (16,465 violations after the first pass, run
-  tile-09) and its setup at global route (-53.5 ps, the lane's quotient
-  product); the top's scan stitching and clock tree; routing, GDS, hand-off
-  views, IR drop, DRC and LVS, and the whole `signoff run` at each level.
-- Flat timing across the hierarchy and the scan shift simulation.
-- RTL freeze and coverage in CI.
+Open (each with its figure in signoff/pending):
+- Tile: 34 nets left open by the detailed router, setup -5.7 ps and hold
+  -4.8 ps in the functional mode, hold -15.6 ps on scan_en in the shift mode,
+  port-register skew 57.9 ps against 44.45 ps, and 22 pins over the slew
+  limit. The flow now repairs hold under the shift SDC as well, keeps a slew
+  margin at global route and starts detailed routing from a fresh global
+  route; no tile run with those changes has finished yet.
+- Top: a clock tree with balanced taps along the spine and gated branches
+  matched to the free ones, then routing, GDS, views, flat timing, the top's
+  scan shift simulation and its whole sign-off run.
+- The top's cell count (about 58,600 after synthesis) is over three times
+  the architecture's first estimate, which made the spine 21.33 um tall
+  instead of 14 um.
 - Surviving mutants listed under "Verification".
-
-signoff/pending lists every check that is known to miss, with its figure.
 
 ## Targets and measured results
 
 | target | specification | measured | from |
 |---|---|---|---|
-| core clock, tile placed at SS (5% OCV, 27 ps uncertainty, scan flops) | WNS within 45 ps of 889 ps | WNS -17.7 ps, TNS -0.046 ns | run tile-06 |
-| core clock, top placed at SS | WNS within 45 ps of 889 ps | WNS +0.2 ps placed; +0.01 ps after repair at global route, 0 overflow | runs top-04, top-05 (estimates: SRAM views are typical-only) |
-| rescore cycles x IoU lanes | at most 8,192 | 8,160 x 1 | bench `+test=workload`, `FIGURE rescore_cycles 8160`, `FIGURE iou_lanes 1` |
+| tile setup at SS (5% OCV, 27 ps uncertainty), routed | slack at least 0 | -5.7 ps func (6 endpoints) | run tile-10, signoff |
+| tile hold at FF, routed | slack at least 0 | -4.8 ps func, -15.6 ps shift | run tile-10, signoff |
+| top setup and hold | slack at least 0 | not routed; +4.5 ps hold after the tree, only through 12,555 hold buffers | run top-06 |
+| rescore cycles x IoU lanes | at most 8,192 | 8,160 x 1 | bench `+test=workload`, `FIGURE rescore_cycles 8160` |
 | cmax latency | at most 10 cycles | 8 | tests/cmax_latency |
-| tile utilization | 58% | 57.4% | run tile-06 |
-| SLVT share | at most 32% of cells | tile 13.9%, top 0.4% | runs tile-06, top-05 |
-| outline | 5:1 | 5.00:1 (724.9 x 145.0 um) | run top-03 |
-| channels between tiles | at most 10 um | 5.4 um | run top-03 |
-| tile cells | about 26,000 | 24,639 after synthesis, 27,948 placed | tile synthesis, run tile-06 |
-| top cells | about 18,000 | 57,986 after synthesis | run top-04 |
-| bit slices | every scripted register within one row and 2 um of its slot after routing | 5,156 registers on their slots after placement; not routed | run tile-06 |
-| tile after clock tree and global route | WNS within 45 ps, hold met at FF | WNS -53.5 ps, hold -3.9 ps on some scan inputs, skew 96 ps | runs tile-08, tile-09 |
-| static IR drop | 0.5% tile, 1.5% top | not run | |
-| SIGNOFF PASS, both levels | | not run | |
+| tile utilization | 58% | 59.1% routed (54.7% placed) | run tile-10 |
+| SLVT share | at most 32% of cells | tile 3.1% routed, top 0.1% placed | runs tile-10 (check_targets), top-06 |
+| outline | 5:1 | 5.00:1 (724.9 x 145.0 um) | run top-06 |
+| channels between tiles | at most 10 um | 5.4 um | run top-06 |
+| tile cells | about 26,000 | 22,762 after synthesis, 28,081 routed | run tile-10 |
+| top cells | about 18,000 | 58,596 after synthesis | run top-06 |
+| bit slices | every scripted register within one row and 2 um of its slot after routing | 5,351 of 5,351 on their slots in the routed tile, which all eight copies share | run tile-10 (check_floorplan on 6_final.odb) |
+| tile clock | skew and insertion (no budget in the plan) | insertion 258 to 374 ps, skew 116 ps at SS | run tile-10 (check_targets) |
+| static IR drop | 0.5% tile, 1.5% top | tile 0.30%; top not run | run tile-10 |
+| tile power, workload at 889 ps, TT | | 5.42 mW | run tile-10 |
+| SIGNOFF PASS at both levels | | tile SIGNOFF FAIL on the open items above; top not run | run tile-10 |
 
-The figures come from the commit that carries this README and from the runs
-named; each run has a record in [runs/](runs/README.rst).
+The figures come from commit d4bfdf1 and the runs named; each run has a
+record in [runs/](runs/README.rst), and runs/signoff.csv holds the tile's
+whole sign-off run. Figures from the top's runs that involve the SRAMs rest
+on their typical-only views and are estimates.
 
 ## Building and testing
 
@@ -92,10 +108,13 @@ platform under `$FLOW_HOME/platforms/asap7`.
 
 | command | what it does |
 |---|---|
-| `make ci` | the test command: model and unit tests, signoff lock, design, bench and mutants at both levels, the tile flow through placement with its checks, early signoff on the placed tile and on the top's netlist (about 20 minutes) |
+| `make ci` | the test command: model and unit tests, signoff lock, design, bench, coverage and mutants at both levels, the tile flow through placement with its checks, early signoff on the placed tile and on the top's netlist (about 20 minutes) |
 | `make test` | model and unit tests only |
 | `make bench` | signoff's design and bench checks on both levels |
 | `make place` | both levels through placement (`NUM_THREADS`, default 4) |
+| `make signoff` | both levels from an empty build to GDS and views, then signoff and our own checks (hours, outside CI) |
+| `make -f flow/Makefile LEVEL=iou_tile gds views` | the tile's GDS, LEF, Liberty per corner, netlist and SPEF in build/iou_tile/ |
+| `make -f flow/Makefile top_gds top_views` | the same for the top, on the tile's views |
 | `make tables` | regenerate the ROM tables and the bench vectors from the model |
 
 `build/` holds every output; link it to a cache folder if you like, since
@@ -110,7 +129,7 @@ handshakes. Mutants: nms_top 29 of 30 and 20 of 20 in control logic, iou_tile
 28 of 30 and 18 of 20. The five survivors that remain cannot be reached from
 nms_top's ports; tb/README.rst gives the reason for each. Coverage of the RTL
 by the bench is 100% of lines and 99.7% of branches before the two stated
-exclusions (signoff --only coverage, not yet in CI).
+exclusions; signoff's coverage check runs in CI at both levels.
 
 ## Repository
 
