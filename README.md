@@ -94,9 +94,10 @@ Open (each with its figure in signoff/pending):
 | tile power, workload at 889 ps, TT | | 5.42 mW | run tile-10 |
 | SIGNOFF PASS at both levels | | tile SIGNOFF FAIL on the open items above; top not run | run tile-10 |
 
-The figures come from commit d4bfdf1 and the runs named; each run has a
-record in [runs/](runs/README.rst), and runs/signoff.csv holds the tile's
-whole sign-off run. Figures from the top's runs that involve the SRAMs rest
+The figures come from the runs named, on the RTL of commit 688313e; each
+run has a record in [runs/](runs/README.rst), and runs/signoff.csv holds the
+tile's whole sign-off run. Run tile-10 used the flow of commit d4bfdf1 but
+for the three changes listed as open above, which came after its routing. Figures from the top's runs that involve the SRAMs rest
 on their typical-only views and are estimates.
 
 ## Building and testing
