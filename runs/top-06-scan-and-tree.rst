@@ -49,6 +49,16 @@ iterations left overflow, the router then dropped the non-default rule of a
 clock net and started another 50, and the run was stopped at the ninth.
 The hold buffers fill the west region.
 
+A second tree from the same stitched database, built with
+``-no_insertion_delay`` and without ``-balance_levels`` (so that the builder
+neither delays the register tree for the tiles nor adds levels for the gated
+branches), inserted no delay buffer, yet still left 4,346 endpoints with hold
+misses, and repair inserted 12,660 hold buffers. Its tile clock pins arrived
+between 664 and 868 ps, and the ungated registers between 615 and 941 ps,
+with the platform's clock wire estimate. The balancing is therefore not the
+cause: the tree that the builder grows from the west edge over the whole
+725 um spreads by about 300 ps on its own.
+
 The tree needs a structure of its own before the top can be routed: a trunk
 along the spine with balanced taps, and the gated branches matched to the
 free ones, so that hold is met with far fewer buffers. No detailed route,

@@ -38,7 +38,7 @@ clock_tree_synthesis \
     -sink_clustering_enable \
     -sink_clustering_size $::env(CTS_CLUSTER_SIZE) \
     -sink_clustering_max_diameter $::env(CTS_CLUSTER_DIAMETER) \
-    -balance_levels \
+    {*}[expr {[info exists ::env(CTS_EXTRA_ARGS)] ? $::env(CTS_EXTRA_ARGS) : "-balance_levels"}] \
     -dont_use_dummy_load \
     -repair_clock_nets
 

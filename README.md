@@ -52,7 +52,9 @@ Closed:
   static IR drop 0.30%, GDS, LEF, Liberty for SS, TT and FF (each written in
   a session of its own), netlist and SPEF.
 - Own checks, each seen to fail on a bad input: scan shift through every
-  chain (passes on the tile's four chains of 1,471 to 1,472 flops), SLVT share
+  chain (passes on the routed tile's four chains of 1,471 to 1,472 flops, and
+  on all eight chains of the stitched top, before its tree, with the routed
+  tile inside), SLVT share
   and clock insertion, and the floorplan targets after routing (every one of
   the 5,351 scripted registers on its slot). Flat timing across the levels
   (tests/flat_timing) is written but has run only on the tile, since the top
