@@ -42,7 +42,7 @@ step tile-build $flow LEVEL=iou_tile gds views
 step tile-signoff signoff run signoff/iou_tile.toml --out build/signoff/iou_tile
 
 # top on the tile's routed views
-step top-build $flow top_gds top_views top_bumps
+step top-build $flow top_gds top_views top_power_sources
 step top-signoff signoff run signoff/nms_top.toml --out build/signoff/nms_top
 
 # own checks, each also seen to fail on a bad input
