@@ -33,7 +33,29 @@ set held [get_ports -quiet $::env(HELD_TEST_PORTS)]
 if {[llength $held]} {
     unset_case_analysis $held
 }
+set masters {}
+foreach inst [$block getInsts] {
+    dict set masters [$inst getName] [$inst getMaster]
+}
 repair_timing -setup -sequence vt_swap -repair_tns 100
+
+# The swap move can also size a cell up; such a cell takes its old master
+# back, since a new footprint would need new routes.
+proc base_cell {name} {
+    regsub {_ASAP7_75t_(L|R|SL)$} $name {} cell
+    return $cell
+}
+set reverted 0
+foreach inst [$block getInsts] {
+    set name [$inst getName]
+    if {![dict exists $masters $name]} continue
+    set old [dict get $masters $name]
+    if {[base_cell [[$inst getMaster] getName]] ne [base_cell [$old getName]]} {
+        $inst swapMaster $old
+        incr reverted
+    }
+}
+puts "eco resized cells reverted $reverted"
 
 proc slower_master {master} {
     foreach {from to} {_ASAP7_75t_SL _ASAP7_75t_L _ASAP7_75t_L _ASAP7_75t_R} {
