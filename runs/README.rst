@@ -180,6 +180,16 @@ FF. Overflow and DRC counts come with routing.
      - 0 router, 0 deck
      - 4,610 (28,081 cells)
      - :doc:`tile-10-split-and-route`
+   * - tile-11
+     - iou_tile
+     - routed, ECO, GDS, whole sign-off run (kept aside)
+     - -5.0 (signoff, func SS)
+     - -0.031 (signoff)
+     - -27.0 (signoff, func FF)
+     - 0
+     - 0 router, 0 deck
+     - 4,612 (28,097 cells)
+     - :doc:`tile-11-shift-hold-and-fresh-route`
    * - top-06
      - nms_top
      - clock tree; global route stopped

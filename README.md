@@ -64,9 +64,11 @@ Open (each with its figure in signoff/pending):
 - Tile: 34 nets left open by the detailed router, setup -5.7 ps and hold
   -4.8 ps in the functional mode, hold -15.6 ps on scan_en in the shift mode,
   port-register skew 57.9 ps against 44.45 ps, and 22 pins over the slew
-  limit. The flow now repairs hold under the shift SDC as well, keeps a slew
-  margin at global route and starts detailed routing from a fresh global
-  route; no tile run with those changes has finished yet.
+  limit. Run tile-11 repaired hold under the shift SDC as well and kept a
+  slew margin, which cleared the scan_en misses and left 3 slew pins, but it
+  ended with 45 open nets and a -27 ps hold miss on a port register, so run
+  tile-10 stays the database of record. The cause of the open nets (pins on
+  M1 that their routes do not reach) is not found yet.
 - Top: a clock tree with balanced taps along the spine and gated branches
   matched to the free ones, then routing, GDS, views, flat timing, the top's
   scan shift simulation and its whole sign-off run.
@@ -94,7 +96,7 @@ Open (each with its figure in signoff/pending):
 | tile clock | skew and insertion (no budget in the plan) | insertion 258 to 374 ps, skew 116 ps at SS | run tile-10 (check_targets) |
 | static IR drop | 0.5% tile, 1.5% top | tile 0.30%; top not run | run tile-10 |
 | tile power, workload at 889 ps, TT | | 5.42 mW | run tile-10 |
-| SIGNOFF PASS at both levels | | tile SIGNOFF FAIL on the open items above; top not run | run tile-10 |
+| SIGNOFF PASS at both levels | | tile: SIGNOFF FAIL in run tile-10, whose pending list still held rows for checks that had begun to pass; with the rows as they are now, run tile-11 gives SIGNOFF OPEN (routing, lvs, parasitics, slack, clocks, electrical); top not run | runs tile-10, tile-11 |
 
 The figures come from the runs named, on the RTL of commit 688313e; each
 run has a record in [runs/](runs/README.rst), and runs/signoff.csv holds the
