@@ -60,6 +60,12 @@ set_input_delay {*}$config -max $config_scan_share [get_ports {scan_in[7]}]
 set_input_delay {*}$config -min 0 [get_ports {scan_in[7]}]
 set_output_delay {*}$config -max $config_scan_share [get_ports {scan_out[7]}]
 set_output_delay {*}$config -min 0 [get_ports {scan_out[7]}]
+# In this mode scan_en is held low, so every SI pin ignores what the chains
+# shift, and scan_out is read only by the tester in shift mode, which times
+# these ports at its own period. Chains 0 to 3 leave the east tile 600 um
+# from their west-edge ports, a path the 356 ps budget cannot carry.
+set_false_path -from [get_ports scan_in*]
+set_false_path -to [get_ports scan_out*]
 
 # register port
 set_input_delay {*}$config -max 2250 [get_ports reg_* -filter {direction == input}]

@@ -982,6 +982,36 @@ sees clock edges while in reset:
    * - sorter, decay unit
      - one each
 
+Top clock tree
+~~~~~~~~~~~~~~
+
+The tree builder grows the top's ``clk`` tree from the west edge over the
+whole 725 um die. It puts the tiles and the clock gates on a macro tree and
+delays the free register tree by a chain of buffers, so that the tiles' own
+insertion delay (241 to 320 ps at SS) is allowed for. The gated branches and
+the spine registers east of the west region are not balanced against the free
+registers, and with 5% OCV on about 900 ps of insertion at SS every ps of
+divergent clock path costs a tenth of a ps of hold. The first tree (run
+top-06) needed 12,555 hold buffers, and global routing then overflowed.
+
+Two scripts run between the tree and timing repair:
+
+- ``flow/nms_top/clock_balance.tcl`` groups the sinks by leaf net and brings
+  every group that arrives early at SS up to the median of the free registers
+  in its 40 um column, by a chain of BUFx4 cells ahead of the group. A tile's
+  clock pin counts with 220 ps of tile latency, which puts it in the middle of
+  the window that its views allow. The tile's inputs need 139 to 159 ps of hold
+  and its outputs take at least 427 ps from the clock pin at SS, so a pin
+  between about 420 ps ahead of the spine registers above it and 47 ps after
+  them meets hold on both sides. Late groups are left to hold repair.
+- ``flow/common/scan_reorder.tcl`` reorders each chain so that flops on one
+  leaf net follow each other, which leaves a skewed shift path only where a
+  chain passes from one leaf to the next. The leaves keep the order of the
+  stitched chain, so both ends stay beside the test pins.
+
+Hold repair then uses the kit's HB delay cells, which every other repair
+leaves alone.
+
 Resets
 ~~~~~~
 

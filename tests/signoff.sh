@@ -56,6 +56,9 @@ step top-floorplan $flow top_check CHECK_ODB=build/nms_top/6_final.odb
 step scan-shift-tile bash tests/scan_shift/run.sh iou_tile
 step scan-shift-top bash tests/scan_shift/run.sh nms_top
 step scan-shift-bad must_fail bash tests/scan_shift/run.sh iou_tile --bad
+step scan-paths-tile bash tests/scan_paths/run.sh build/iou_tile/6_final.v
+step scan-paths-top bash tests/scan_paths/run.sh build/nms_top/6_final.v
+step scan-paths-bad must_fail bash tests/scan_paths/run.sh build/iou_tile/6_final.v --bad
 step flat-timing bash tests/flat_timing/run.sh nms_top
 step flat-timing-bad must_fail bash tests/flat_timing/run.sh nms_top --bad
 step targets-tile $flow LEVEL=iou_tile check_targets

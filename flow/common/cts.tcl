@@ -110,6 +110,9 @@ foreach pair $hung {
 }
 
 estimate_parasitics -placement
+foreach script [expr {[info exists ::env(CTS_POST_TREE_SCRIPTS)] ? $::env(CTS_POST_TREE_SCRIPTS) : ""}] {
+    source $script
+}
 detailed_placement
 estimate_parasitics -placement
 report_clock_skew > $build/reports/6_1_cts_skew.txt
@@ -130,6 +133,11 @@ if {[llength $held]} {
 estimate_parasitics -placement
 repair_design
 repair_timing -setup -repair_tns 100
+# Delay cells, kept out of every other repair, serve hold here.
+set hold_cells [expr {[info exists ::env(HOLD_CELLS)] ? [get_lib_cells -quiet $::env(HOLD_CELLS)] : {}}]
+if {[llength $hold_cells]} {
+    unset_dont_use $hold_cells
+}
 repair_timing -hold -hold_margin $::env(HOLD_MARGIN)
 # The functional SDC gives scan_en no input delay, so its paths to the scan
 # enables are repaired for hold under the shift SDC, then the functional one
@@ -141,6 +149,9 @@ if {[info exists ::env(SDC_SHIFT)] && $::env(SDC_SHIFT) ne ""} {
     if {[llength $held]} {
         unset_case_analysis $held
     }
+}
+if {[llength $hold_cells]} {
+    set_dont_use $hold_cells
 }
 detailed_placement
 estimate_parasitics -placement

@@ -45,8 +45,15 @@ set held [get_ports -quiet $::env(HELD_TEST_PORTS)]
 if {[llength $held]} {
     unset_case_analysis $held
 }
+# Setup is not repaired here. At this size each move legalises the whole
+# die, 25 minutes gave no step past the first, and the router then stopped
+# with GRT-0228 (an edge usage of 65535). The routed database gets its setup
+# repair by threshold-voltage swaps in the ECO stage.
 global_route -start_incremental
-repair_timing -setup -repair_tns 100
+set hold_cells [expr {[info exists ::env(HOLD_CELLS)] ? [get_lib_cells -quiet $::env(HOLD_CELLS)] : {}}]
+if {[llength $hold_cells]} {
+    unset_dont_use $hold_cells
+}
 repair_timing -hold -hold_margin $::env(HOLD_MARGIN)
 # The functional SDC gives scan_en no input delay, so its paths to the scan
 # enables are repaired for hold under the shift SDC, then the functional one
@@ -58,6 +65,9 @@ if {[info exists ::env(SDC_SHIFT)] && $::env(SDC_SHIFT) ne ""} {
     if {[llength $held]} {
         unset_case_analysis $held
     }
+}
+if {[llength $hold_cells]} {
+    set_dont_use $hold_cells
 }
 detailed_placement
 global_route -end_incremental -allow_congestion -congestion_report_file $build/reports/6_congestion.rpt

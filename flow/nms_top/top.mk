@@ -104,12 +104,24 @@ $(TOP_BUILD)/5_4_stitch.odb: $(TOP_BUILD)/5_place.odb $(FLOW)/common/scan_stitch
 	cd $(ROOT) && env $(TOP_ENV) $(TOP_SCAN) $(OPENROAD) -no_init -no_splash -threads $(NUM_THREADS) -exit $(FLOW)/common/scan_stitch.tcl 2>&1 \
 	  | tee $(TOP_BUILD)/logs/5_4_stitch.log | grep -E "ERROR|^(chain|wns|tns|util|cells)" ; test -f $@
 
+# After the tree, early leaf groups get delay chains up to the free registers
+# around them, and the chains are reordered by leaf. A tile's pin is aimed
+# 220 ps ahead of the spine registers above it: the tile's views give its
+# inputs 139 to 159 ps of hold and its outputs at least 427 ps from the clock
+# pin at SS, so hold holds on both sides from about 47 ps after them to 420
+# ps ahead, and setup on the row bus wants the pin late in that window.
+TOP_CTS_SCRIPTS := flow/nms_top/clock_balance.tcl flow/common/scan_reorder.tcl
+TOP_BALANCE := CTS_BALANCE_BUFFER=BUFx4_ASAP7_75t_R CTS_BALANCE_CORNER=SS CTS_BALANCE_TOLERANCE=12 \
+    CTS_BALANCE_STEP=30 CTS_BALANCE_ROUNDS=3 CTS_MACRO_LATENCY="iou_tile 220"
+
 # clock tree: the same buffer and wire as in the tile; the SRAMs hang on the
 # register tree, the tiles stay on the builder's macro tree
 TOP_CTS := CTS_CORNERS="SS FF" CORNERS="SS FF" CTS_WIRE_LAYER=M5 CTS_BUFFER=BUFx12_ASAP7_75t_L \
-    CTS_CLUSTER_SIZE=30 CTS_CLUSTER_DIAMETER=40 HOLD_MARGIN=5 HELD_TEST_PORTS=scan_en CTS_HUNG_MACROS="fakeram*"
+    CTS_CLUSTER_SIZE=30 CTS_CLUSTER_DIAMETER=40 HOLD_MARGIN=5 HELD_TEST_PORTS=scan_en CTS_HUNG_MACROS="fakeram*" \
+    CTS_POST_TREE_SCRIPTS="$(TOP_CTS_SCRIPTS)" $(TOP_BALANCE) HOLD_CELLS="*/HB*xp67_ASAP7_75t_*"
 
-$(TOP_BUILD)/6_1_cts.odb: $(TOP_BUILD)/5_4_stitch.odb $(FLOW)/common/cts.tcl $(TOP_COMMON)
+
+$(TOP_BUILD)/6_1_cts.odb: $(TOP_BUILD)/5_4_stitch.odb $(FLOW)/common/cts.tcl $(TOP_CTS_SCRIPTS:%=$(ROOT)/%) $(TOP_COMMON)
 	@rm -f $@
 	cd $(ROOT) && env $(TOP_ENV) $(TOP_CTS) $(OPENROAD) -no_init -no_splash -threads $(NUM_THREADS) -exit $(FLOW)/common/cts.tcl 2>&1 \
 	  | tee $(TOP_BUILD)/logs/6_1_cts.log | grep -E "ERROR|^(hung|wns|tns|hold|util|cells|slvt)" ; test -f $@
@@ -182,3 +194,8 @@ top_targets:
 	  $(OPENROAD) -no_init -no_splash -threads $(NUM_THREADS) -exit $(FLOW)/common/check_targets.tcl
 top_flat_timing:
 	cd $(ROOT) && bash tests/flat_timing/run.sh nms_top
+
+# a script of one's own on the top's settings: make -f flow/Makefile top_tcl SCRIPT=file.tcl
+.PHONY: top_tcl
+top_tcl:
+	cd $(ROOT) && env $(TOP_ENV) $(TOP_CTS) $(TOP_ROUTE) $(OPENROAD) -no_init -no_splash -threads $(NUM_THREADS) -exit $(SCRIPT)
