@@ -7,6 +7,10 @@ if {![grt::have_routes]} {
     error "route: 6_2_global_route.odb holds no global routes"
 }
 
+foreach script [expr {[info exists ::env(ROUTE_PRE_SCRIPTS)] ? $::env(ROUTE_PRE_SCRIPTS) : ""}] {
+    source $script
+}
+
 lassign $::env(ROUTING_LAYERS) bottom top_layer
 set_routing_layers -signal $::env(SIGNAL_BOTTOM_LAYER)-$top_layer -clock $::env(SIGNAL_BOTTOM_LAYER)-$top_layer
 detailed_route \

@@ -129,6 +129,7 @@ foreach tier {0 1} {
     set y [expr {$y + $height}]
 }
 set sram_north $y
+source $::env(FLOW)/nms_top/sram_tracks.tcl
 
 # The west region must hold the SRAM block and the top's own cells at the
 # planned density beside it.

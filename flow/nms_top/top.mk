@@ -77,7 +77,7 @@ $(TOP_BUILD)/1_synth.v: $(TOP_BUILD)/blackboxes.v $(FLOW)/common/synth.tcl $(FLO
 	  $(YOSYS) -q -l $(TOP_BUILD)/logs/1_synth.log -c $(FLOW)/common/synth.tcl
 	@grep -E "cells$$|Chip area" $(TOP_BUILD)/reports/1_synth.txt
 
-$(TOP_BUILD)/2_floorplan.odb: $(TOP_BUILD)/1_synth.v $(FLOW)/nms_top/floorplan.tcl $(FLOW)/nms_top/pins.tcl $(TOP_COMMON) $(TILE_VIEWS)/iou_tile.lef $(ROOT)/$(TOP_SDC_FUNC)
+$(TOP_BUILD)/2_floorplan.odb: $(TOP_BUILD)/1_synth.v $(FLOW)/nms_top/floorplan.tcl $(FLOW)/nms_top/sram_tracks.tcl $(FLOW)/nms_top/pins.tcl $(TOP_COMMON) $(TILE_VIEWS)/iou_tile.lef $(ROOT)/$(TOP_SDC_FUNC)
 	$(TOP_RUN) $(FLOW)/nms_top/floorplan.tcl 2>&1 | tee $(TOP_BUILD)/logs/2_floorplan.log | grep -E "ERROR|^(outline|west|cells|wns|tns|util)" ; test -f $@
 
 $(TOP_BUILD)/3_pdn.odb: $(TOP_BUILD)/2_floorplan.odb $(FLOW)/nms_top/pdn.tcl $(TOP_COMMON)
@@ -132,9 +132,11 @@ $(TOP_BUILD)/6_2_global_route.odb: $(TOP_BUILD)/6_1_cts.odb $(FLOW)/nms_top/glob
 	  | tee $(TOP_BUILD)/logs/6_2_global_route.log | grep -E "ERROR|^(overflow|spine|west|wns|tns|hold|util|cells|slvt)" ; test -f $@
 
 # detailed route on M2 to M7, M1 for pin access
-TOP_ROUTE := ROUTING_LAYERS="M1 M7" SIGNAL_BOTTOM_LAYER=M2
+# The SRAM pins' M4 grid is made again here as well as in the floorplan, since
+# run top-07 took it up only from its global route on.
+TOP_ROUTE := ROUTING_LAYERS="M1 M7" SIGNAL_BOTTOM_LAYER=M2 ROUTE_PRE_SCRIPTS=flow/nms_top/sram_tracks.tcl
 
-$(TOP_BUILD)/6_3_route.odb: $(TOP_BUILD)/6_2_global_route.odb $(FLOW)/common/route.tcl $(TOP_COMMON)
+$(TOP_BUILD)/6_3_route.odb: $(TOP_BUILD)/6_2_global_route.odb $(FLOW)/common/route.tcl $(FLOW)/nms_top/sram_tracks.tcl $(TOP_COMMON)
 	@rm -f $@
 	cd $(ROOT) && env $(TOP_ENV) $(TOP_ROUTE) $(OPENROAD) -no_init -no_splash -threads $(NUM_THREADS) -exit $(FLOW)/common/route.tcl 2>&1 \
 	  | tee $(TOP_BUILD)/logs/6_3_route.log | grep -E "ERROR|DRT-0199|DRT-0267" ; test -f $@
