@@ -13,7 +13,8 @@ foreach script [expr {[info exists ::env(ROUTE_PRE_SCRIPTS)] ? $::env(ROUTE_PRE_
 
 lassign $::env(ROUTING_LAYERS) bottom top_layer
 set_routing_layers -signal $::env(SIGNAL_BOTTOM_LAYER)-$top_layer -clock $::env(SIGNAL_BOTTOM_LAYER)-$top_layer
-detailed_route \
+set end_iteration [expr {[info exists ::env(DETAILED_ROUTE_END_ITER)] ? [list -droute_end_iter $::env(DETAILED_ROUTE_END_ITER)] : {}}]
+detailed_route {*}$end_iteration \
     -output_drc $build/reports/6_3_route_drc.rpt \
     -drc_report_iter_step 5 \
     -verbose 1
