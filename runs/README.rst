@@ -200,5 +200,15 @@ FF. Overflow and DRC counts come with routing.
      - \-
      - 71,542 cells
      - :doc:`top-06-scan-and-tree`
+   * - top-07
+     - nms_top
+     - global route; detailed route stopped
+     - -258.6 (global route, not repaired there)
+     - -16.56
+     - +1.7 (1,157 hold buffers)
+     - 0
+     - 35 router violations after 7 passes, then stopped (memory)
+     - 62,806 cells
+     - :doc:`top-07-balanced-tree-and-route`
 
 The tile's port budgets are derived in :doc:`tile-00-port-budgets`.

@@ -28,10 +28,12 @@ eight tiles in one row. The tile's own placement, with its bit slices, is in
 The design is **not signed off**. The RTL is frozen at commit 688313e. The
 tile is routed, has its GDS and hand-off views, and has had a whole
 `signoff run` (run tile-10), which misses on 34 open nets, a few picoseconds
-of setup and hold, clock port skew and 22 slew pins. The top has its scan
-chains and a first clock tree, but that tree spreads the register clock by
-267 ps, repair needed 12,555 hold buffers, and global routing then did not
-converge (run top-06). The top has no route, GDS or whole sign-off run yet.
+of setup and hold, clock port skew and 22 slew pins. The top has a balanced
+clock tree (1,157 hold buffers in all, against 12,555 on the builder's tree
+alone) and a global route without overflow (run top-07). Its detailed route
+has not finished: the last attempt reached 35 router violations after seven
+passes and was then stopped by the kernel for memory. The top has no GDS or
+whole sign-off run yet.
 
 Closed:
 - Bit-exact Python model of the whole block, with its table generator and 49
@@ -51,12 +53,21 @@ Closed:
 - Tile: routed with no router violation, clean under signoff's DRC deck,
   static IR drop 0.30%, GDS, LEF, Liberty for SS, TT and FF (each written in
   a session of its own), netlist and SPEF.
+- Top clock tree: delay chains on early leaf groups and tile pins, scan
+  chains reordered by clock leaf after the tree, and HB delay cells for hold
+  repair (doc/plan.rst "Top clock tree"); M4 tracks and ports on the SRAM
+  pins' grid, without which the router found no path to the SRAMs (run
+  top-07).
 - Own checks, each seen to fail on a bad input: scan shift through every
   chain (passes on the routed tile's four chains of 1,471 to 1,472 flops, and
   on all eight chains of the stitched top, before its tree, with the routed
   tile inside), SLVT share
   and clock insertion, and the floorplan targets after routing (every one of
-  the 5,351 scripted registers on its slot). Flat timing across the levels
+  the 5,351 scripted registers on its slot). A structural check of the scan
+  ports (tests/scan_paths) proves on a netlist the functional mode's false
+  paths on them: the scan inputs reach only SI pins, every SE pin follows
+  scan_en, and every scan flop lies on exactly one chain (passes on the routed
+  tile and on the top's clock-tree netlist). Flat timing across the levels
   (tests/flat_timing) is written but has run only on the tile, since the top
   has no final netlist.
 
@@ -69,9 +80,12 @@ Open (each with its figure in signoff/pending):
   ended with 45 open nets and a -27 ps hold miss on a port register, so run
   tile-10 stays the database of record. The cause of the open nets (pins on
   M1 that their routes do not reach) is not found yet.
-- Top: a clock tree with balanced taps along the spine and gated branches
-  matched to the free ones, then routing, GDS, views, flat timing, the top's
-  scan shift simulation and its whole sign-off run.
+- Top: a finished detailed route (now capped at 20 passes), then the ECO,
+  GDS, views, flat timing across the levels, the top's scan shift and scan
+  port checks on its final netlist, and its whole sign-off run. After global
+  route, setup reads -258.6 ps at SS before any repair there, mostly on
+  clock-gate enables whose gates are clocked about 400 ps ahead of the
+  registers that drive them (run top-07).
 - The top's cell count (about 58,600 after synthesis) is over three times
   the architecture's first estimate, which made the spine 21.33 um tall
   instead of 14 um.
@@ -83,7 +97,7 @@ Open (each with its figure in signoff/pending):
 |---|---|---|---|
 | tile setup at SS (5% OCV, 27 ps uncertainty), routed | slack at least 0 | -5.7 ps func (6 endpoints) | run tile-10, signoff |
 | tile hold at FF, routed | slack at least 0 | -4.8 ps func, -15.6 ps shift | run tile-10, signoff |
-| top setup and hold | slack at least 0 | not routed; +4.5 ps hold after the tree, only through 12,555 hold buffers | run top-06 |
+| top setup and hold | slack at least 0 | not detail-routed; after global route -258.6 ps setup at SS before repair, hold +1.7 ps after 1,157 hold buffers | run top-07 |
 | rescore cycles x IoU lanes | at most 8,192 | 8,160 x 1 | bench `+test=workload`, `FIGURE rescore_cycles 8160` |
 | cmax latency | at most 10 cycles | 8 | tests/cmax_latency |
 | tile utilization | 58% | 59.1% routed (54.7% placed) | run tile-10 |
