@@ -128,15 +128,21 @@ clean_level:
 
 # From placement to GDS and views
 # Not part of ci: these stages run only on request (make signoff runs them all).
-# The ECO stage repairs what the routes' parasitics show and routes again only
-# the nets it touched.
-.PHONY: stitch cts global_route route eco finish gds views
+# Both ECO stages repair what the routes' parasitics show. The first swaps
+# threshold voltages only, the second inserts and resizes cells and routes
+# again only the nets it touched.
+.PHONY: stitch cts global_route route eco eco_route finish gds views
+
+# A level that runs the routing ECO finishes from its database instead.
+FINISH_SOURCE ?= 6_4_eco
+ECO_ROUTE_THREADS ?= $(NUM_THREADS)
 
 stitch: $(BUILD_DIR)/5_4_stitch.odb
 cts: $(BUILD_DIR)/6_1_cts.odb
 global_route: $(BUILD_DIR)/6_2_global_route.odb
 route: $(BUILD_DIR)/6_3_route.odb
 eco: $(BUILD_DIR)/6_4_eco.odb
+eco_route: $(BUILD_DIR)/6_5_eco_route.odb
 finish: $(BUILD_DIR)/6_final.odb
 gds: $(BUILD_DIR)/6_final.gds
 views: $(BUILD_DIR)/views/$(TOP).lef
@@ -146,7 +152,8 @@ $(eval $(call stamp_rule,cts,$(COMMON_TCL) $(FLOW)/common/cts.tcl $(SDC_FUNC),$(
 $(eval $(call stamp_rule,global_route,$(COMMON_TCL) $(FLOW)/common/global_route.tcl $(SDC_FUNC),$(CTS_SETTINGS) $(ROUTE_SETTINGS)))
 $(eval $(call stamp_rule,route,$(COMMON_TCL) $(FLOW)/common/route.tcl,$(ROUTE_SETTINGS)))
 $(eval $(call stamp_rule,eco,$(COMMON_TCL) $(FLOW)/common/eco.tcl $(FLOW)/common/extract.tcl $(SDC_FUNC),$(CTS_CORNERS) $(HOLD_MARGIN) $(HELD_TEST_PORTS) $(ROUTE_SETTINGS)))
-$(eval $(call stamp_rule,finish,$(COMMON_TCL) $(FLOW)/common/finish.tcl $(SDC_FUNC),$(FILL_CELLS) $(CTS_CORNERS)))
+$(eval $(call stamp_rule,eco_route,$(COMMON_TCL) $(FLOW)/common/eco_route.tcl $(FLOW)/common/extract.tcl $(SDC_FUNC) $(SDC_SHIFT),$(CTS_CORNERS) $(HOLD_MARGIN) $(HELD_TEST_PORTS) $(ROUTE_SETTINGS) $(ECO_ROUTE_THREADS)))
+$(eval $(call stamp_rule,finish,$(COMMON_TCL) $(FLOW)/common/finish.tcl $(SDC_FUNC),$(FILL_CELLS) $(CTS_CORNERS) $(FINISH_SOURCE)))
 $(eval $(call stamp_rule,gds,$(KLAYOUT_TECH) $(KIT_GDS_FILES),))
 $(eval $(call stamp_rule,views,$(COMMON_TCL) $(FLOW)/common/views.tcl $(SDC_FUNC),$(VIEW_CORNERS)))
 
@@ -173,9 +180,14 @@ $(BUILD_DIR)/6_4_eco.odb: $(BUILD_DIR)/stamps/eco $(BUILD_DIR)/6_3_route.odb
 	@rm -f $@
 	cd $(ROOT) && CORNERS="$(CTS_CORNERS)" $(OPENROAD_RUN) $(FLOW)/common/eco.tcl 2>&1 | tee $(STAGE_LOG) | grep -E "$(STAGE_LINES)|^eco" ; test -f $@
 
-$(BUILD_DIR)/6_final.odb: $(BUILD_DIR)/stamps/finish $(BUILD_DIR)/6_4_eco.odb
+$(BUILD_DIR)/6_5_eco_route.odb: $(BUILD_DIR)/stamps/eco_route $(BUILD_DIR)/6_4_eco.odb
 	@rm -f $@
-	cd $(ROOT) && CORNERS="$(CTS_CORNERS)" $(OPENROAD_RUN) $(FLOW)/common/finish.tcl 2>&1 | tee $(STAGE_LOG) | grep -E "$(STAGE_LINES)" ; test -f $@
+	cd $(ROOT) && CORNERS="$(CTS_CORNERS)" $(OPENROAD) -no_init -no_splash -threads $(ECO_ROUTE_THREADS) -exit $(FLOW)/common/eco_route.tcl 2>&1 \
+	  | tee $(STAGE_LOG) | grep -E "$(STAGE_LINES)|^eco" ; test -f $@
+
+$(BUILD_DIR)/6_final.odb: $(BUILD_DIR)/stamps/finish $(BUILD_DIR)/$(FINISH_SOURCE).odb
+	@rm -f $@
+	cd $(ROOT) && CORNERS="$(CTS_CORNERS)" FINISH_SOURCE=$(FINISH_SOURCE) $(OPENROAD_RUN) $(FLOW)/common/finish.tcl 2>&1 | tee $(STAGE_LOG) | grep -E "$(STAGE_LINES)" ; test -f $@
 
 # GDS by KLayout with the platform's layer map, from a technology file whose
 # LEF paths count from the DEF's folder

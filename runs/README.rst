@@ -190,6 +190,16 @@ FF. Overflow and DRC counts come with routing.
      - 0 router, 0 deck
      - 4,612 (28,097 cells)
      - :doc:`tile-11-shift-hold-and-fresh-route`
+   * - tile-12
+     - iou_tile
+     - routing ECO, GDS, whole sign-off run (database of record)
+     - -6.8 (signoff, func SS)
+     - \-
+     - +4.0 (signoff, both modes)
+     - 0
+     - 0 router, 0 deck
+     - 4,618 (28,185 cells)
+     - :doc:`tile-12-routing-eco`
    * - top-06
      - nms_top
      - clock tree; global route stopped

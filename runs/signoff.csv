@@ -1,15 +1,15 @@
 name,figure,value
 iou_tile,bench_iou_lanes,1
 iou_tile,bench_rescore_cycles,8160
-iou_tile,cell_area_um2,4609.63
+iou_tile,cell_area_um2,4617.78
 iou_tile,core_area_um2,7862.12
 iou_tile,die_area_um2,8266.86
 iou_tile,excepted_endpoints,0
 iou_tile,exceptions,1
-iou_tile,hold_slack_ns,-0.015563
+iou_tile,hold_slack_ns,0.003965
 iou_tile,period_ns,0.889
-iou_tile,power_mw,5.42101
-iou_tile,setup_slack_ns,-0.005663
+iou_tile,power_mw,5.4286
+iou_tile,setup_slack_ns,-0.006798
 iou_tile,synth_cells,22762
 iou_tile,timed_endpoints,29804
-iou_tile,wire_length_um,249538
+iou_tile,wire_length_um,250237

@@ -3,7 +3,7 @@ source $::env(FLOW)/common/libraries.tcl
 source $::env(FLOW)/common/reports.tcl
 
 set ::clock_tree_built 1
-load_stage 6_4_eco
+load_stage [expr {[info exists ::env(FINISH_SOURCE)] ? $::env(FINISH_SOURCE) : "6_4_eco"}]
 
 # Fill cells carry only the rails, so they go in after routing without
 # touching a wire. Decaps are left out because their M1 can meet a route.
@@ -42,6 +42,8 @@ write_spef $build/6_final.spef
 foreach corner $corners {
     read_spef -corner $corner $build/6_final.spef
 }
+# port budgets against the routed clock arrival, as sign-off reads them
+read_sdc $::env(SDC_FUNC)
 set_case_analysis 0 [get_ports scan_en]
 report_checks -path_delay max -group_path_count 20 -format end > $build/reports/6_final_endpoints.txt
 report_checks -path_delay min -group_path_count 20 -format end > $build/reports/6_final_hold.txt

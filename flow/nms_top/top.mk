@@ -149,9 +149,14 @@ $(TOP_BUILD)/6_4_eco.odb: $(TOP_BUILD)/6_3_route.odb $(FLOW)/common/eco.tcl $(TO
 	cd $(ROOT) && env $(TOP_ENV) $(TOP_CTS) $(TOP_ROUTE) $(OPENROAD) -no_init -no_splash -threads $(NUM_THREADS) -exit $(FLOW)/common/eco.tcl 2>&1 \
 	  | tee $(TOP_BUILD)/logs/6_4_eco.log | grep -E "ERROR|DRT-0199|^(eco|wns|tns|hold|util|cells|slvt)" ; test -f $@
 
-$(TOP_BUILD)/6_final.odb: $(TOP_BUILD)/6_4_eco.odb $(FLOW)/common/finish.tcl $(TOP_COMMON)
+# The top finishes from its route. The swap ECO leaves the nets of every
+# swapped cell without wires (the tile's 34 open nets of run tile-10), and
+# the routing ECO that mends them takes over an hour a pass on the top.
+TOP_FINISH_SOURCE := 6_3_route
+
+$(TOP_BUILD)/6_final.odb: $(TOP_BUILD)/$(TOP_FINISH_SOURCE).odb $(FLOW)/common/finish.tcl $(TOP_COMMON)
 	@rm -f $@
-	cd $(ROOT) && env $(TOP_ENV) $(TOP_CTS) FILL_CELLS="$(FILL_CELLS)" $(OPENROAD) -no_init -no_splash -threads $(NUM_THREADS) -exit $(FLOW)/common/finish.tcl 2>&1 \
+	cd $(ROOT) && env $(TOP_ENV) $(TOP_CTS) FINISH_SOURCE=$(TOP_FINISH_SOURCE) FILL_CELLS="$(FILL_CELLS)" $(OPENROAD) -no_init -no_splash -threads $(NUM_THREADS) -exit $(FLOW)/common/finish.tcl 2>&1 \
 	  | tee $(TOP_BUILD)/logs/6_final.log | grep -E "ERROR|^(wns|tns|hold|util|cells|slvt)" ; test -f $@
 
 # GDS with the tile's own GDS; the SRAMs have only abstract views in the kit

@@ -1,0 +1,272 @@
+# Hold, setup and slew repair on the routed database, with new routes for the nets it touches
+source $::env(FLOW)/common/libraries.tcl
+source $::env(FLOW)/common/reports.tcl
+
+set ::clock_tree_built 1
+load_stage 6_4_eco
+set block [ord::get_db_block]
+
+# parasitics from the routes
+exec env EXTRACT_ODB=$build/6_4_eco.odb EXTRACT_SPEF=$build/6_5_eco_route_before.spef \
+    openroad -no_init -no_splash -exit $::env(FLOW)/common/extract.tcl >@ stdout 2>@ stderr
+foreach corner $corners {
+    read_spef -corner $corner $build/6_5_eco_route_before.spef
+}
+
+# The port budgets count from the mean clock arrival at the time the SDC is
+# read, so it is read again over the routed parasitics, as sign-off reads it.
+read_sdc $::env(SDC_FUNC)
+stage_report 6_5_eco_route_before
+
+# Shapes of a routed wire by layer, via enclosures included
+proc wire_shapes {wire} {
+    set shapes {}
+    set paths [odb::dbWirePathItr]
+    set path [odb::dbWirePath]
+    set path_shape [odb::dbWirePathShape]
+    $paths begin $wire
+    while {[$paths getNextPath $path]} {
+        while {[$paths getNextShape $path_shape]} {
+            set shape [$path_shape cget -shape]
+            if {![$shape isVia]} {
+                dict lappend shapes [[$shape getTechLayer] getName] \
+                    [list [$shape xMin] [$shape yMin] [$shape xMax] [$shape yMax]]
+                continue
+            }
+            set via [$shape getTechVia]
+            if {$via eq "NULL"} {
+                set via [$shape getVia]
+            }
+            lassign [$shape getViaXY] x y
+            foreach box [$via getBoxes] {
+                dict lappend shapes [[$box getTechLayer] getName] \
+                    [list [expr {[$box xMin] + $x}] [expr {[$box yMin] + $y}] \
+                         [expr {[$box xMax] + $x}] [expr {[$box yMax] + $y}]]
+            }
+        }
+    }
+    return $shapes
+}
+
+# Open nets
+# A net is open when it has no wire, or when one of its pins touches no
+# segment or via enclosure of its wire on the pin's own layer. The router's
+# patches are left out, since they only widen shapes that are already there.
+proc open_nets {block} {
+    set open {}
+    foreach net [$block getNets] {
+        if {[$net getSigType] in {POWER GROUND}} continue
+        set pins {}
+        foreach iterm [$net getITerms] {
+            set boxes {}
+            foreach geometry [$iterm getGeometries] {
+                lassign $geometry layer rect
+                lappend boxes [$layer getName] [list [$rect xMin] [$rect yMin] [$rect xMax] [$rect yMax]]
+            }
+            lappend pins $boxes
+        }
+        foreach bterm [$net getBTerms] {
+            set boxes {}
+            foreach bpin [$bterm getBPins] {
+                foreach box [$bpin getBoxes] {
+                    lappend boxes [[$box getTechLayer] getName] [list [$box xMin] [$box yMin] [$box xMax] [$box yMax]]
+                }
+            }
+            lappend pins $boxes
+        }
+        if {[llength $pins] < 2} continue
+        set wire [$net getWire]
+        if {$wire eq "NULL"} {
+            lappend open $net
+            continue
+        }
+        set shapes [wire_shapes $wire]
+        foreach boxes $pins {
+            set reached 0
+            foreach {layer pin} $boxes {
+                if {![dict exists $shapes $layer]} continue
+                lassign $pin pin_x0 pin_y0 pin_x1 pin_y1
+                foreach rect [dict get $shapes $layer] {
+                    lassign $rect x0 y0 x1 y1
+                    if {$x0 <= $pin_x1 && $pin_x0 <= $x1 && $y0 <= $pin_y1 && $pin_y0 <= $y1} {
+                        set reached 1
+                        break
+                    }
+                }
+                if {$reached} break
+            }
+            if {!$reached} {
+                lappend open $net
+                break
+            }
+        }
+    }
+    return $open
+}
+
+remove_fillers
+
+lassign $::env(ROUTING_LAYERS) bottom top_layer
+set_routing_layers -signal $::env(SIGNAL_BOTTOM_LAYER)-$top_layer -clock $::env(SIGNAL_BOTTOM_LAYER)-$top_layer
+foreach {layer adjustment} $::env(ROUTING_ADJUSTMENTS) {
+    set_global_routing_layer_adjustment $layer $adjustment
+}
+global_route -start_incremental
+
+# cells and connections before the edits
+set before {}
+foreach inst [$block getInsts] {
+    dict set before [$inst getName] [list [[$inst getMaster] getName] [$inst getLocation] [$inst getOrient]]
+}
+proc net_pins {net} {
+    lsort [lmap iterm [$net getITerms] {$iterm getName}]
+}
+set pins_before {}
+foreach net [$block getNets] {
+    dict set pins_before [$net getName] [net_pins $net]
+}
+
+# slew and setup in the functional mode
+# A buffered net keeps its routed parasitics until it is routed again, so
+# the resizer still sees the old slew there. Slew is repaired with the global
+# route stage's margin for that reason.
+repair_design -slew_margin 20 -cap_margin 10
+repair_timing -setup -repair_tns 100
+
+# The nets that this changed still carry their routed parasitics, which no
+# longer fit (a net split by a buffer keeps its whole old wire). Hold repair
+# reads them, so they are estimated from placement instead, as are the nets
+# of the hold buffers to come. The global route cannot serve here, since its
+# routes rebuilt from the guides do not reach every pin (RSZ-0074).
+est::set_parasitics_src placement
+foreach net [$block getNets] {
+    set name [$net getName]
+    if {![dict exists $pins_before $name] || [dict get $pins_before $name] ne [net_pins $net]} {
+        set sta_net [sta::find_net $name]
+        if {$sta_net ne "NULL"} {
+            est::estimate_parasitic_net $sta_net
+        }
+    }
+}
+
+# hold, functional then shift
+# The functional SDC sets no input delay on scan_en, so the shift SDC's 4 ns
+# stays on it when the functional one is read again. Setup is therefore
+# repaired before the shift mode is loaded.
+set held [get_ports -quiet $::env(HELD_TEST_PORTS)]
+if {[llength $held]} {
+    unset_case_analysis $held
+}
+repair_timing -hold -hold_margin $::env(HOLD_MARGIN)
+read_sdc $::env(SDC_SHIFT)
+repair_timing -hold -hold_margin $::env(HOLD_MARGIN)
+read_sdc $::env(SDC_FUNC)
+if {[llength $held]} {
+    set_case_analysis 0 $held
+}
+stage_report 6_5_eco_route_repaired
+
+# Legalize new and resized cells only
+set locked {}
+foreach inst [$block getInsts] {
+    set name [$inst getName]
+    if {![dict exists $before $name] || [$inst getPlacementStatus] ne "PLACED"} continue
+    if {[lindex [dict get $before $name] 0] eq [[$inst getMaster] getName]} {
+        $inst setPlacementStatus LOCKED
+        lappend locked $inst
+    }
+}
+detailed_placement
+foreach inst $locked {
+    $inst setPlacementStatus PLACED
+}
+check_placement -verbose
+
+# Nets to route again: those on new, resized or moved cells, those whose
+# pins changed, and those left open by the earlier route
+set reroute {}
+foreach inst [$block getInsts] {
+    set name [$inst getName]
+    set now [list [[$inst getMaster] getName] [$inst getLocation] [$inst getOrient]]
+    if {[dict exists $before $name] && [dict get $before $name] eq $now} continue
+    foreach iterm [$inst getITerms] {
+        set net [$iterm getNet]
+        if {$net ne "NULL" && [$net getSigType] ni {POWER GROUND}} {
+            dict set reroute [$net getName] $net
+        }
+    }
+}
+foreach net [$block getNets] {
+    set name [$net getName]
+    if {![dict exists $pins_before $name] || [dict get $pins_before $name] ne [net_pins $net]} {
+        dict set reroute $name $net
+    }
+}
+set open [open_nets $block]
+puts "eco open nets before routing [llength $open]"
+foreach net $open {
+    dict set reroute [$net getName] $net
+}
+set destroyed 0
+dict for {name net} $reroute {
+    if {[$net getWire] ne "NULL"} {
+        odb::dbWire_destroy [$net getWire]
+        incr destroyed
+    }
+}
+puts "eco nets to route [dict size $reroute], wires removed $destroyed"
+
+global_route -end_incremental -congestion_report_file $build/reports/6_5_congestion.rpt
+
+# Detailed route, as the route stage runs it
+# A pin that the router finds no access point for stops it with DRT-1231,
+# also on nets that were not touched. Those nets lose their wires too, and
+# the router runs again.
+for {set attempt 1} {1} {incr attempt} {
+    set failed [catch {
+        tee -variable route_log [list detailed_route \
+            -output_drc $build/reports/6_5_eco_route_drc.rpt \
+            -drc_report_iter_step 5 \
+            -verbose 1]
+    } message]
+    if {!$failed} break
+    if {![string match *DRT-1231* $message] || $attempt >= 3} {
+        error $message
+    }
+    set stopped {}
+    foreach line [split $route_log \n] {
+        if {![string match *DRT-1231* $line]} continue
+        foreach token [regexp -all -inline {[^\s()]+} $line] {
+            if {[string first / $token] > 0} {
+                set iterm [$block findITerm $token]
+                if {$iterm ne "NULL" && [$iterm getNet] ne "NULL"} {
+                    dict set stopped [[$iterm getNet] getName] [$iterm getNet]
+                }
+            }
+            set net [$block findNet $token]
+            if {$net ne "NULL"} {
+                dict set stopped $token $net
+            }
+        }
+    }
+    if {![dict size $stopped]} {
+        error "eco_route: no net found in the DRT-1231 lines"
+    }
+    dict for {name net} $stopped {
+        if {[$net getWire] ne "NULL"} {
+            odb::dbWire_destroy [$net getWire]
+        }
+    }
+    puts "eco DRT-1231 on [dict size $stopped] nets, routing again: [dict keys $stopped]"
+}
+unset route_log
+
+check_antennas -report_file $build/reports/6_5_antennas.txt
+set open [open_nets $block]
+set file [open $build/reports/6_5_open_nets.txt w]
+foreach net $open {
+    puts $file [$net getName]
+}
+close $file
+puts "eco open nets after routing [llength $open]"
+checkpoint 6_5_eco_route

@@ -27,8 +27,9 @@ eight tiles in one row. The tile's own placement, with its bit slices, is in
 
 The design is **not signed off**. The RTL is frozen at commit 688313e. The
 tile is routed, has its GDS and hand-off views, and has had a whole
-`signoff run` (run tile-10), which misses on 34 open nets, a few picoseconds
-of setup and hold, clock port skew and 22 slew pins. The top has a balanced
+`signoff run` (run tile-12), which misses only on setup (-6.8 ps at one
+port register), the port registers' clock skew and the clock slew at four
+pins. The top has a balanced
 clock tree (1,157 hold buffers in all, against 12,555 on the builder's tree
 alone) and a global route without overflow (run top-07). Its detailed route
 has not finished: the last attempt reached 35 router violations after seven
@@ -51,8 +52,11 @@ Closed:
   clock, clock tree, routing, a timing ECO by threshold-voltage swaps, fill
   and GDS.
 - Tile: routed with no router violation, clean under signoff's DRC deck,
-  static IR drop 0.30%, GDS, LEF, Liberty for SS, TT and FF (each written in
-  a session of its own), netlist and SPEF.
+  static IR drop 0.30% (run tile-12), GDS, LEF, Liberty for SS, TT and FF
+  (each written in a session of its own), netlist and SPEF. A routing ECO
+  stage (inserted and resized cells, only their nets routed again) closed the
+  34 open nets, which the swap ECO's global router had left without wires,
+  hold in both modes (+4.0 ps) and the 22 slew pins (run tile-12).
 - Top clock tree: delay chains on early leaf groups and tile pins, scan
   chains reordered by clock leaf after the tree, and HB delay cells for hold
   repair (doc/plan.rst "Top clock tree"); M4 tracks and ports on the SRAM
@@ -72,14 +76,13 @@ Closed:
   has no final netlist.
 
 Open (each with its figure in signoff/pending):
-- Tile: 34 nets left open by the detailed router, setup -5.7 ps and hold
-  -4.8 ps in the functional mode, hold -15.6 ps on scan_en in the shift mode,
-  port-register skew 57.9 ps against 44.45 ps, and 22 pins over the slew
-  limit. Run tile-11 repaired hold under the shift SDC as well and kept a
-  slew margin, which cleared the scan_en misses and left 3 slew pins, but it
-  ended with 45 open nets and a -27 ps hold miss on a port register, so run
-  tile-10 stays the database of record. The cause of the open nets (pins on
-  M1 that their routes do not reach) is not found yet.
+- Tile: setup -6.8 ps at SS on one input path into port_area[11], whose
+  register has the latest clock of the port registers; port-register skew
+  58.8 ps against 44.45 ps; clock slew 69.1 ps against 60 ps at four pins
+  (run tile-12). The three share one clock leaf, which a routing ECO on the
+  data paths cannot mend.
+- The top was placed and routed on the views of run tile-10; its sign-off
+  will read those of run tile-12.
 - Top: a finished detailed route (now capped at 20 passes), then the ECO,
   GDS, views, flat timing across the levels, the top's scan shift and scan
   port checks on its final netlist, and its whole sign-off run. After global
@@ -95,28 +98,31 @@ Open (each with its figure in signoff/pending):
 
 | target | specification | measured | from |
 |---|---|---|---|
-| tile setup at SS (5% OCV, 27 ps uncertainty), routed | slack at least 0 | -5.7 ps func (6 endpoints) | run tile-10, signoff |
-| tile hold at FF, routed | slack at least 0 | -4.8 ps func, -15.6 ps shift | run tile-10, signoff |
+| tile setup at SS (5% OCV, 27 ps uncertainty), routed | slack at least 0 | -6.8 ps func (3 endpoints) | run tile-12, signoff |
+| tile hold at FF, routed | slack at least 0 | +4.0 ps func and shift | run tile-12, signoff |
 | top setup and hold | slack at least 0 | not detail-routed; after global route -258.6 ps setup at SS before repair, hold +1.7 ps after 1,157 hold buffers | run top-07 |
 | rescore cycles x IoU lanes | at most 8,192 | 8,160 x 1 | bench `+test=workload`, `FIGURE rescore_cycles 8160` |
 | cmax latency | at most 10 cycles | 8 | tests/cmax_latency |
-| tile utilization | 58% | 59.1% routed (54.7% placed) | run tile-10 |
-| SLVT share | at most 32% of cells | tile 3.1% routed, top 0.1% placed | runs tile-10 (check_targets), top-06 |
+| tile utilization | 58% | 59.2% routed (54.7% placed) | run tile-12 |
+| SLVT share | at most 32% of cells | tile 3.1% routed, top 0.8% after global route | runs tile-12 (check_targets), top-07 |
 | outline | 5:1 | 5.00:1 (724.9 x 145.0 um) | run top-06 |
 | channels between tiles | at most 10 um | 5.4 um | run top-06 |
-| tile cells | about 26,000 | 22,762 after synthesis, 28,081 routed | run tile-10 |
+| tile cells | about 26,000 | 22,762 after synthesis, 28,185 routed | run tile-12 |
 | top cells | about 18,000 | 58,596 after synthesis | run top-06 |
-| bit slices | every scripted register within one row and 2 um of its slot after routing | 5,351 of 5,351 on their slots in the routed tile, which all eight copies share | run tile-10 (check_floorplan on 6_final.odb) |
-| tile clock | skew and insertion (no budget in the plan) | insertion 258 to 374 ps, skew 116 ps at SS | run tile-10 (check_targets) |
-| static IR drop | 0.5% tile, 1.5% top | tile 0.30%; top not run | run tile-10 |
-| tile power, workload at 889 ps, TT | | 5.42 mW | run tile-10 |
-| SIGNOFF PASS at both levels | | tile: SIGNOFF FAIL in run tile-10, whose pending list still held rows for checks that had begun to pass; with the rows as they are now, run tile-11 gives SIGNOFF OPEN (routing, lvs, parasitics, slack, clocks, electrical); top not run | runs tile-10, tile-11 |
+| bit slices | every scripted register within one row and 2 um of its slot after routing | 5,351 of 5,351 on their slots in the routed tile, which all eight copies share | run tile-12 (check_floorplan on 6_final.odb) |
+| tile clock | skew and insertion (no budget in the plan) | insertion 258 to 376 ps, skew 118 ps at SS | run tile-12 (check_targets) |
+| static IR drop | 0.5% tile, 1.5% top | tile 0.30%; top not run | run tile-12, signoff |
+| tile power, workload at 889 ps, TT | | 5.43 mW | run tile-12, signoff |
+| SIGNOFF PASS at both levels | | tile: SIGNOFF OPEN (24 checks pass; slack and clocks open); top: no whole run | run tile-12 (recorded in runs/signoff.csv) |
 
 The figures come from the runs named, on the RTL of commit 688313e; each
 run has a record in [runs/](runs/README.rst), and runs/signoff.csv holds the
-tile's whole sign-off run. Run tile-10 used the flow of commit d4bfdf1 but
-for the three changes listed as open above, which came after its routing. Figures from the top's runs that involve the SRAMs rest
-on their typical-only views and are estimates.
+tile's whole sign-off run (run tile-12). Run tile-12 continued from the swap
+ECO database of run tile-10 with the routing ECO stage of the commit that
+records it. Run top-07 took its floorplan through global route from commit
+19eece8 and its route from commit 2b2a730, on the views of run tile-10.
+Figures from the top's runs that involve the SRAMs rest on their
+typical-only views and are estimates.
 
 ## Building and testing
 
