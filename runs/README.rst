@@ -217,7 +217,7 @@ FF. Overflow and DRC counts come with routing.
      - -16.56
      - +1.7 (1,157 hold buffers)
      - 0
-     - 35 router violations after 7 passes, then stopped (memory)
+     - 35 router violations after 8 passes, then stopped (memory)
      - 62,806 cells
      - :doc:`top-07-balanced-tree-and-route`
 

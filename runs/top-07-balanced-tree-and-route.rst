@@ -81,9 +81,12 @@ lay between two tracks. The route stage moves every M4 port onto the grid
 the start.
 
 The third route fell from 23,194 violations after the first pass to 2,777,
-1,780 and 35 after the seventh, scattered M3 spacing. Its eighth pass grew to
-36 GB beside another job of 11 GB and was stopped by the kernel, so no
-database was written. The route now ends at the twentieth pass at most.
+1,780, 159, 64, 47 and then 35 after the seventh and the eighth, scattered M3
+spacing. Its ninth pass grew to 36 GB beside another job of 11 GB and was
+stopped by the kernel, so no database was written. Run again alone, it
+repeated the same counts and grew to 47 GB in the ninth pass, and the kernel
+stopped it again. The route now ends before that pass and keeps the
+violations left, which are listed.
 
 What stays open
 ---------------

@@ -134,10 +134,11 @@ $(TOP_BUILD)/6_2_global_route.odb: $(TOP_BUILD)/6_1_cts.odb $(FLOW)/nms_top/glob
 # detailed route on M2 to M7, M1 for pin access
 # The SRAM pins' M4 grid is made again here as well as in the floorplan, since
 # run top-07 took it up only from its global route on.
-# The router's eighth pass took 36 GB and was stopped by the kernel (run
-# top-07), so the passes end at the twentieth, with what is left listed.
+# The router's ninth pass (index 8) grew past 47 GB twice and was stopped by
+# the kernel with 35 violations left (run top-07), so the passes end before
+# it (the seventh and eighth left 35 each), and what is left is listed.
 TOP_ROUTE := ROUTING_LAYERS="M1 M7" SIGNAL_BOTTOM_LAYER=M2 ROUTE_PRE_SCRIPTS=flow/nms_top/sram_tracks.tcl \
-    DETAILED_ROUTE_END_ITER=20
+    DETAILED_ROUTE_END_ITER=7
 
 $(TOP_BUILD)/6_3_route.odb: $(TOP_BUILD)/6_2_global_route.odb $(FLOW)/common/route.tcl $(FLOW)/nms_top/sram_tracks.tcl $(TOP_COMMON)
 	@rm -f $@

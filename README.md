@@ -32,8 +32,9 @@ port register), the port registers' clock skew and the clock slew at four
 pins. The top has a balanced
 clock tree (1,157 hold buffers in all, against 12,555 on the builder's tree
 alone) and a global route without overflow (run top-07). Its detailed route
-has not finished: the last attempt reached 35 router violations after seven
-passes and was then stopped by the kernel for memory. The top has no GDS or
+has not finished: two attempts reached 35 router violations after eight
+passes and were stopped by the kernel in the ninth, which grew past 47 GB.
+The route now ends before that pass. The top has no GDS or
 whole sign-off run yet.
 
 Closed:
@@ -83,7 +84,7 @@ Open (each with its figure in signoff/pending):
   data paths cannot mend.
 - The top was placed and routed on the views of run tile-10; its sign-off
   will read those of run tile-12.
-- Top: a finished detailed route (now capped at 20 passes), then the ECO,
+- Top: a finished detailed route (now ending before the ninth pass), then
   GDS, views, flat timing across the levels, the top's scan shift and scan
   port checks on its final netlist, and its whole sign-off run. After global
   route, setup reads -258.6 ps at SS before any repair there, mostly on
