@@ -118,7 +118,7 @@ foreach check {setup hold} {
     close $file
 }
 
-foreach clock [lsort [get_full_name [all_clocks]]] {
+foreach clock [lsort [lmap clock [all_clocks] {get_full_name $clock}]] {
     if {![dict exists $clocks $clock latency] || ![dict exists $clocks $clock skew]} {
         fail "no register latency for clock $clock in $reports/clock_latency.txt"
         continue

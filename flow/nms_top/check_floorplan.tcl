@@ -263,11 +263,22 @@ foreach net [$block getNets] {
         }
     }
     if {!$supply && [$net getWire] ne "NULL"} {
-        foreach shape [[$net getWire] getShapes] {
-            if {![$shape isVia] && [[$shape getTechLayer] getRoutingLevel] > $top_level} {
-                fail "net [$net getName] is routed on [[$shape getTechLayer] getName]"
-                break
+        set paths [odb::dbWirePathItr]
+        set path [odb::dbWirePath]
+        set path_shape [odb::dbWirePathShape]
+        $paths begin [$net getWire]
+        set high {}
+        while {$high eq "" && [$paths getNextPath $path]} {
+            while {[$paths getNextShape $path_shape]} {
+                set shape [$path_shape cget -shape]
+                if {![$shape isVia] && [[$shape getTechLayer] getRoutingLevel] > $top_level} {
+                    set high [[$shape getTechLayer] getName]
+                    break
+                }
             }
+        }
+        if {$high ne ""} {
+            fail "net [$net getName] is routed on $high"
         }
     }
 }
