@@ -75,3 +75,55 @@ reason = "with IOU_LANES = 1 every column falls in bank 0, so the bank match is 
 module = "reset_sync"
 text = ["scan_mode ? rst_n : hold2_q"]
 reason = "the reset bypass acts only in scan test mode; functional runs hold scan_mode at 0"
+
+# Netlist facts that the interface specification asks for
+[[allow]]
+what = "constant_output"
+names = ["m_axis_tdata[14]", "m_axis_tdata[15]", "m_axis_tdata[30]", "m_axis_tdata[31]", "m_axis_tdata[46]", "m_axis_tdata[47]", "m_axis_tdata[62]", "m_axis_tdata[63]"]
+reason = "bits 15:14 of each box coordinate (x1, y1, x2, y2) are zero: Q12.2 pixels (doc/interface.rst, Output stream)"
+
+[[allow]]
+what = "unread_input"
+names = ["reg_addr[0]", "reg_addr[1]"]
+reason = "a byte address whose bits 1:0 are ignored (doc/interface.rst, Ports)"
+
+# Clock-domain crossings (doc/plan.rst, Crossings): every crossing is a
+# synchronized qualifier in front of a held bus, and every qualifier passes a
+# sync_2ff.
+[[crossing]]
+scheme = "synchroniser"
+from = ["cfg_loaded", "u_reg_block.load_req", "u_reg_block.load_ack", "u_reg_block.count_req", "u_reg_block.count_ack", "u_reg_block.core_reset_q"]
+reason = "the four-phase apply (load_req, load_ack) and counter-read (count_req, count_ack) handshakes and the cfg_loaded and core-reset status levels"
+
+[[crossing]]
+scheme = "reset"
+from = ["rst_n", "cfg_rst_n"]
+modes = ["func"]
+reason = "each asynchronous reset input reaches only its reset synchroniser (doc/plan.rst, Resets)"
+
+[[crossing]]
+scheme = "other"
+from = ["rst_n", "cfg_rst_n"]
+modes = ["shift"]
+reason = "with scan_mode at 1 the reset synchronisers are bypassed, so the tester drives the registers' resets from the pins (doc/interface.rst, Scan)"
+
+[[crossing]]
+scheme = "qualified"
+from = ["u_reg_block.staging_set"]
+reason = "the staging set, frozen from the apply until load_ack falls; the core copies it on the synchronised load_req"
+
+[[crossing]]
+scheme = "qualified"
+from = ["u_reg_block.count_select"]
+reason = "the counter index, held while count_req is high; the core takes its snapshot on the synchronised count_req"
+
+[[crossing]]
+scheme = "qualified"
+from = ["u_reg_block.count_snapshot"]
+reason = "the counter snapshot, held by the core while count_ack is high; the register port reads it on the synchronised count_ack"
+
+[[crossing]]
+scheme = "static"
+from = ["scan_in"]
+modes = ["func"]
+reason = "the functional mode false-paths the scan inputs and holds scan_en at 0, so the tiles' SI pins do not take them (tests/scan_paths proves it on the netlist)"
