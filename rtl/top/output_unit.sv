@@ -172,7 +172,10 @@ module output_unit (
 
   // Beat queue, entry 0 drives m_axis. The last flag of the newest entry is
   // set at the end of the scan, because it is not known when the beat enters.
-  logic [BEAT_WIDTH-2:0] entry_data [2];
+  // A packed array: its two entries load on different clocks (entry 0 behind
+  // its clock gate), which a memory inferred from an unpacked array cannot
+  // have.
+  logic [1:0][BEAT_WIDTH-2:0] entry_data;
   logic [1:0]            entry_last;
   logic                  push;
   logic                  pop;
