@@ -212,13 +212,13 @@ FF. Overflow and DRC counts come with routing.
      - :doc:`top-06-scan-and-tree`
    * - top-07
      - nms_top
-     - global route; detailed route stopped
-     - -258.6 (global route, not repaired there)
-     - -16.56
-     - +1.7 (1,157 hold buffers)
+     - routed (8 passes), GDS, views, whole sign-off run (SIGNOFF FAIL)
+     - -497 (signoff, func SS; -258.6 at global route)
+     - \-
+     - -7.5 (signoff, func FF); -130 (shift SS)
      - 0
-     - 35 router violations after 8 passes, then stopped (memory)
-     - 62,806 cells
+     - 35 router; 80,945 + 24 deck
+     - 8,962.5 (54,085 cells)
      - :doc:`top-07-balanced-tree-and-route`
 
 The tile's port budgets are derived in :doc:`tile-00-port-budgets`.

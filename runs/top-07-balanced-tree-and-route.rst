@@ -96,3 +96,91 @@ worst paths are clock-gate enables (the decay gate's -209 ps): the gate sits at
 the root of its branch and is clocked about 400 ps before the registers that
 drive its enable. Moving the delay chains from the leaves to the gates' clock
 pins would give that back in part, and was not tried.
+
+Route, finish and sign-off
+--------------------------
+
+The route of commit 9d7ee37 (passes end before the ninth) ran alone on 8
+threads and left the same 35 violations: 31 M3 spacing faults between VSS
+and signal wires near y = 130 to 139 um, 3 on M4 at the SRAMs' rdata[0] pins
+and 1 end-of-line. No net is open. The finish stage (fill, SPEF per corner,
+final reports) read -497.1 ps of setup at SS and -5.5 ps of hold; the
+database holds 697,204 instances with fill. GDS (with the tile's GDS of run
+tile-12 merged), LEF, Liberty for SS, TT and FF, netlist and SPEF were
+written.
+
+Our own checks on the final database and netlist:
+
+.. list-table::
+   :header-rows: 1
+
+   * - check
+     - result
+   * - scan shift, all eight chains (tests/scan_shift)
+     - pass, no wrong bit
+   * - scan ports (tests/scan_paths)
+     - pass
+   * - floorplan targets (top_check)
+     - pass: outline 5.00:1, eight tiles in R0, channels 5.4 um, six SRAMs,
+       229 pins on the west edge and 260 on the north
+   * - SLVT share and clocks (check_targets)
+     - pass: SLVT 0.8%; clk at the registers 783.8 to 1,228.7 ps (skew
+       444.9 ps at SS), cfg_clk 90.1 to 110.8 ps
+   * - flat timing with the tile of run tile-12 inside (tests/flat_timing)
+     - fail: func setup -497.1 ps at SS (890 endpoints), shift setup -4.95 ns
+       at SS (scan_en), hold -28.2 ps at FF in both modes on m_axis_tdata
+       outputs (cause not analysed; signoff read -7.5 ps at FF)
+
+``signoff run signoff/nms_top.toml --record`` (32 minutes at -j 12) ended in
+SIGNOFF FAIL. Its checks lock, design, bench, coverage, mutants, goals,
+gatesim, equiv, placement, macros, grid, antenna, power, lvs, corners,
+parasitics, sdc, constrained, exceptions and record passed on the design;
+those of them that still had a pending row failed as stale, and the rows
+are gone. structure and crossings failed on unlisted constant outputs,
+unread inputs and crossings; with the entries now in signoff/nms_top.toml
+(each citing doc/interface.rst) both pass on the same database, run alone
+with ``--only``. The misses, each with its row in signoff/pending:
+
+.. list-table::
+   :header-rows: 1
+
+   * - check
+     - figure
+     - cause
+   * - size
+     - 54,085 cells, limit 54,000
+     - the top's own logic (58,582 cells after synthesis)
+   * - rtl
+     - error
+     - the output unit's beat queue was inferred as a memory whose entries
+       load on different clocks; now a packed array
+   * - routing
+     - 35 violations
+     - the route ends after eight passes (memory)
+   * - ir
+     - 4.36% against 1.5%
+     - worst at the SRAM u_back_end.u_sort_a0 (estimate: typical-only SRAM
+       model); not analysed further
+   * - drc
+     - 80,945 V6.S.1-2-3, 24 M5.AUX.3
+     - the grid's M2 and M4 stacks to M7 had no cut pitch
+   * - slack
+     - setup -497 ps at SS and -33.7 ps at TT, hold -7.5 ps at FF (func);
+       shift: setup -4.8 ns, hold -130 ps at SS, removal -0.10 ns
+     - clock skew of 445 ps among the top's registers and no setup repair
+       after the tree; shift setup from the crossing bound on scan_en
+   * - clocks
+     - 140.5 ps of slew at TT on 1,043 of 9,261 clock pins
+     - the delay chains' last BUFx4 drives a whole leaf group
+   * - electrical
+     - 153 pins over the slew limit at SS, worst 0.63 ns
+     - no repair on the routed top
+   * - levels
+     - the tile is not signed off
+     - run tile-12
+
+Power read 88.3 mW at TT for the workload (an estimate, from the SRAMs'
+typical-only model). The figures of this run are in runs/signoff.csv.
+
+The build machine was replaced after this run, and its databases are gone;
+they rebuild from commit 9d7ee37 and the tile's of run tile-12.

@@ -25,17 +25,16 @@ eight tiles in one row. The tile's own placement, with its bit slices, is in
 
 ## Status
 
-The design is **not signed off**. The RTL is frozen at commit 688313e. The
-tile is routed, has its GDS and hand-off views, and has had a whole
-`signoff run` (run tile-12), which misses only on setup (-6.8 ps at one
-port register), the port registers' clock skew and the clock slew at four
-pins. The top has a balanced
-clock tree (1,157 hold buffers in all, against 12,555 on the builder's tree
-alone) and a global route without overflow (run top-07). Its detailed route
-has not finished: two attempts reached 35 router violations after eight
-passes and were stopped by the kernel in the ninth, which grew past 47 GB.
-The route now ends before that pass. The top has no GDS or
-whole sign-off run yet.
+The design is **not signed off**. The RTL is frozen at commit 688313e, with
+one change since, made for a sign-off check (see below). Both levels are
+routed, have their GDS and hand-off views, and have had a whole
+`signoff run`: the tile in run tile-12 (SIGNOFF OPEN: setup -6.8 ps at one
+port register, the port registers' clock skew and the clock slew at four
+pins) and the top in run top-07 (SIGNOFF FAIL: 22 of 31 checks pass; setup
+-497 ps at SS, static IR drop 4.36%, V6 via spacing, clock and signal slew,
+35 router violations, size and the RTL check, listed below). Flat timing
+across the levels, the scan shift through all eight chains and the scan
+port check have run on the top's final netlist.
 
 Closed:
 - Bit-exact Python model of the whole block, with its table generator and 49
@@ -43,56 +42,68 @@ Closed:
 - Full RTL of both levels at full size (IOU_LANES = 1, chosen after trial
   synthesis, see doc/plan.rst "Lane count"), frozen at commit 688313e. From
   there an RTL change needs a reason from a report, a review or a failing
-  test.
+  test. One change since: the output unit's two-entry beat queue is a packed
+  array, because signoff's RTL check could not map the memory that Yosys
+  inferred from the unpacked one, whose entries load on different clocks
+  (run top-07).
 - Top-level testbench of 12 runs written from the specification; signoff's
   lock, design, bench, coverage and mutants checks pass at both levels in CI.
 - Unit tests of every unit against the model, the cmax latency bench, and a
   four-state reset simulation in Icarus.
 - Constraints for both levels and modes; our own flow from synthesis to GDS
   and views, with content-hash stages, bit-slice placement, scan stitching by
-  clock, clock tree, routing, a timing ECO by threshold-voltage swaps, fill
-  and GDS.
+  clock, clock tree, routing, a timing ECO by threshold-voltage swaps, a
+  routing ECO, fill and GDS.
 - Tile: routed with no router violation, clean under signoff's DRC deck,
-  static IR drop 0.30% (run tile-12), GDS, LEF, Liberty for SS, TT and FF
-  (each written in a session of its own), netlist and SPEF. A routing ECO
-  stage (inserted and resized cells, only their nets routed again) closed the
-  34 open nets, which the swap ECO's global router had left without wires,
-  hold in both modes (+4.0 ps) and the 22 slew pins (run tile-12).
+  static IR drop 0.30%, hold +4.0 ps in both modes, no slew miss, GDS, LEF,
+  Liberty for SS, TT and FF (each written in a session of its own), netlist
+  and SPEF (run tile-12).
+- Top: routed with no open net, GDS with the tile's GDS merged, views; in
+  its whole sign-off run gatesim, equiv, placement, macros, grid, antenna,
+  power, lvs, corners, parasitics, sdc, constrained, exceptions and goals
+  pass, and structure and crossings pass with the allowances and crossings
+  now in signoff/nms_top.toml, run on the same database (run top-07).
 - Top clock tree: delay chains on early leaf groups and tile pins, scan
   chains reordered by clock leaf after the tree, and HB delay cells for hold
   repair (doc/plan.rst "Top clock tree"); M4 tracks and ports on the SRAM
-  pins' grid, without which the router found no path to the SRAMs (run
-  top-07).
+  pins' grid (run top-07).
 - Own checks, each seen to fail on a bad input: scan shift through every
-  chain (passes on the routed tile's four chains of 1,471 to 1,472 flops, and
-  on all eight chains of the stitched top, before its tree, with the routed
-  tile inside), SLVT share
-  and clock insertion, and the floorplan targets after routing (every one of
-  the 5,351 scripted registers on its slot). A structural check of the scan
-  ports (tests/scan_paths) proves on a netlist the functional mode's false
-  paths on them: the scan inputs reach only SI pins, every SE pin follows
-  scan_en, and every scan flop lies on exactly one chain (passes on the routed
-  tile and on the top's clock-tree netlist). Flat timing across the levels
-  (tests/flat_timing) is written but has run only on the tile, since the top
-  has no final netlist.
+  chain (passes on the routed tile's four chains and on the routed top's
+  eight), the scan port check (tests/scan_paths, passes on both final
+  netlists), SLVT share and clock insertion, and the floorplan targets after
+  routing (every one of the tile's 5,351 scripted registers on its slot;
+  the top's outline, tile row, channels, SRAMs and pin sides), and flat
+  timing across the levels (tests/flat_timing, runs on run top-07 with the
+  tile of run tile-12 inside and fails, see below).
 
-Open (each with its figure in signoff/pending):
+Open (each with its figure in signoff/pending, from runs tile-12 and top-07):
 - Tile: setup -6.8 ps at SS on one input path into port_area[11], whose
   register has the latest clock of the port registers; port-register skew
-  58.8 ps against 44.45 ps; clock slew 69.1 ps against 60 ps at four pins
-  (run tile-12). The three share one clock leaf, which a routing ECO on the
-  data paths cannot mend.
-- The top was placed and routed on the views of run tile-10; its sign-off
-  will read those of run tile-12.
-- Top: a finished detailed route (now ending before the ninth pass), then
-  GDS, views, flat timing across the levels, the top's scan shift and scan
-  port checks on its final netlist, and its whole sign-off run. After global
-  route, setup reads -258.6 ps at SS before any repair there, mostly on
-  clock-gate enables whose gates are clocked about 400 ps ahead of the
-  registers that drive them (run top-07).
-- The top's cell count (about 58,600 after synthesis) is over three times
-  the architecture's first estimate, which made the spine 21.33 um tall
-  instead of 14 um.
+  58.8 ps against 44.45 ps; clock slew 69.1 ps against 60 ps at four pins.
+  The three share one clock leaf (clkbuf_leaf_8_clk_regs), which a routing
+  ECO on the data paths cannot mend.
+- Top setup: -497 ps at SS (290 endpoints) and -33.7 ps at TT in func; the
+  top's registers are clocked 784 to 1,229 ps after the root, a skew of
+  445 ps, and the top has no setup repair after the tree. Hold -7.5 ps at
+  FF in func (12 endpoints); in shift, setup -4.8 ns from scan_en to the
+  cfg_clk scan flops (the shift SDC's crossing bound; the SDC now times
+  scan_en against each clock, not yet run), hold -130 ps at SS on scan_in[5]
+  and removal -0.10 ns on the core reset synchroniser.
+- Top static IR drop 4.36% against 1.5%, worst at the SRAM u_sort_a0
+  (an estimate, typical-only SRAM model).
+- Top DRC: 80,945 V6.S.1-2-3 markers on the power grid's stacks from M2 and
+  M4 to M7, which had no cut pitch (fixed in flow/nms_top/pdn.tcl, not yet
+  run), and 24 M5.AUX.3 markers.
+- Top clock slew 140.5 ps on 1,043 clock pins (the delay chains' last BUFx4
+  drives a whole leaf group; a BUFx12 there now, not yet run), 153 signal
+  pins over the slew limit at SS, and 35 router violations left after the
+  eighth pass.
+- Top size 54,085 cells against 54,000; about 58,600 after synthesis, over
+  three times the architecture's first estimate, which made the spine 21.33
+  um tall instead of 14 um.
+- signoff's RTL check on a netlist synthesized from the changed output unit.
+- Flat timing fails as the top does (func setup -497.1 ps at SS), and reads
+  -28.2 ps of hold at FF on m_axis_tdata outputs, not analysed.
 - Surviving mutants listed under "Verification".
 
 ## Targets and measured results
@@ -101,29 +112,34 @@ Open (each with its figure in signoff/pending):
 |---|---|---|---|
 | tile setup at SS (5% OCV, 27 ps uncertainty), routed | slack at least 0 | -6.8 ps func (3 endpoints) | run tile-12, signoff |
 | tile hold at FF, routed | slack at least 0 | +4.0 ps func and shift | run tile-12, signoff |
-| top setup and hold | slack at least 0 | not detail-routed; after global route -258.6 ps setup at SS before repair, hold +1.7 ps after 1,157 hold buffers | run top-07 |
+| top setup, routed | slack at least 0 | -497 ps at SS, -33.7 ps at TT (func) | run top-07, signoff |
+| top hold, routed | slack at least 0 | -7.5 ps at FF (func), -130 ps at SS (shift) | run top-07, signoff |
 | rescore cycles x IoU lanes | at most 8,192 | 8,160 x 1 | bench `+test=workload`, `FIGURE rescore_cycles 8160` |
 | cmax latency | at most 10 cycles | 8 | tests/cmax_latency |
 | tile utilization | 58% | 59.2% routed (54.7% placed) | run tile-12 |
-| SLVT share | at most 32% of cells | tile 3.1% routed, top 0.8% after global route | runs tile-12 (check_targets), top-07 |
-| outline | 5:1 | 5.00:1 (724.9 x 145.0 um) | run top-06 |
-| channels between tiles | at most 10 um | 5.4 um | run top-06 |
+| SLVT share | at most 32% of cells | tile 3.1%, top 0.8% (routed) | runs tile-12 and top-07 (check_targets) |
+| outline | 5:1 | 5.00:1 (724.9 x 145.0 um) | run top-07 (top_check) |
+| channels between tiles | at most 10 um | 5.4 um | run top-07 (top_check) |
+| pin sides | NPU stream on the north edge's west third; detection stream and register port on the west edge; none east or south | 229 pins west, 260 north, none east or south | run top-07 (top_check) |
 | tile cells | about 26,000 | 22,762 after synthesis, 28,185 routed | run tile-12 |
-| top cells | about 18,000 | 58,596 after synthesis | run top-06 |
+| top cells | about 18,000 | 58,582 after synthesis, 54,085 counted by signoff | run top-07 |
 | bit slices | every scripted register within one row and 2 um of its slot after routing | 5,351 of 5,351 on their slots in the routed tile, which all eight copies share | run tile-12 (check_floorplan on 6_final.odb) |
 | tile clock | skew and insertion (no budget in the plan) | insertion 258 to 376 ps, skew 118 ps at SS | run tile-12 (check_targets) |
-| static IR drop | 0.5% tile, 1.5% top | tile 0.30%; top not run | run tile-12, signoff |
-| tile power, workload at 889 ps, TT | | 5.43 mW | run tile-12, signoff |
-| SIGNOFF PASS at both levels | | tile: SIGNOFF OPEN (24 checks pass; slack and clocks open); top: no whole run | run tile-12 (recorded in runs/signoff.csv) |
+| top clock | skew and insertion (no budget in the plan) | clk 783.8 to 1,228.7 ps (skew 444.9 ps), cfg_clk 90.1 to 110.8 ps, at SS | run top-07 (check_targets) |
+| static IR drop | 0.5% tile, 1.5% top | tile 0.30%; top 4.36% (estimate) | runs tile-12 and top-07, signoff |
+| power, workload at 889 ps, TT | | tile 5.43 mW; top with the eight tiles 88.3 mW (estimate) | runs tile-12 and top-07, signoff |
+| SIGNOFF PASS at both levels | | tile: SIGNOFF OPEN (24 checks pass; slack and clocks open); top: SIGNOFF FAIL (22 of 31 checks pass on the design) | runs tile-12 and top-07 (recorded in runs/signoff.csv) |
 
-The figures come from the runs named, on the RTL of commit 688313e; each
-run has a record in [runs/](runs/README.rst), and runs/signoff.csv holds the
-tile's whole sign-off run (run tile-12). Run tile-12 continued from the swap
-ECO database of run tile-10 with the routing ECO stage of the commit that
-records it. Run top-07 took its floorplan through global route from commit
-19eece8 and its route from commit 2b2a730, on the views of run tile-10.
-Figures from the top's runs that involve the SRAMs rest on their
-typical-only views and are estimates.
+The figures come from the runs named; each run has a record in
+[runs/](runs/README.rst), and runs/signoff.csv holds both levels' whole
+sign-off runs. Run tile-12 continued from the swap ECO database of run
+tile-10 with the routing ECO stage of the commit that records it; run top-07
+took its floorplan through global route from commit 19eece8 and its route,
+finish, GDS and views from commit 9d7ee37, on the views of run tile-10, and
+its sign-off read those of run tile-12. Both ran on the RTL of commit
+688313e. The machine that held their databases was replaced; they rebuild
+from those commits. Figures from the top's runs that involve the SRAMs rest
+on their typical-only views and are estimates.
 
 ## Building and testing
 
