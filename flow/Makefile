@@ -52,7 +52,7 @@ $(eval $(call stamp_rule,pdn,$(COMMON_TCL) $(FLOW)/common/pdn.tcl $(PDN_INPUTS),
 $(eval $(call stamp_rule,scan,$(COMMON_TCL) $(FLOW)/common/scan_swap.tcl,))
 $(eval $(call stamp_rule,global_place,$(COMMON_TCL) $(FLOW)/common/global_place.tcl $(SDC_FUNC),$(PLACE_SETTINGS)))
 $(eval $(call stamp_rule,place,$(COMMON_TCL) $(FLOW)/common/place.tcl $(PLACE_INPUTS) $(SDC_FUNC),$(PLACE_SETTINGS)))
-$(eval $(call stamp_rule,abstract,$(COMMON_TCL) $(FLOW)/common/abstract.tcl $(SDC_FUNC),$(ABSTRACT_CORNERS)))
+$(eval $(call stamp_rule,abstract,$(COMMON_TCL) $(FLOW)/common/abstract.tcl $(SDC_FUNC),$(ABSTRACT_CORNERS) $(ABSTRACT_SOURCE)))
 
 # Run-time copy of the kit's Liberty, unpacked once
 $(ROOT)/build/flow/stamps/lib: FORCE
@@ -89,11 +89,14 @@ $(BUILD_DIR)/5_place.odb: $(BUILD_DIR)/stamps/place $(BUILD_DIR)/5_1_global_plac
 	cd $(ROOT) && $(OPENROAD_RUN) $(FLOW)/common/place.tcl 2>&1 | tee $(BUILD_DIR)/logs/5_place.log | grep -E "ERROR|^(wns|tns|hold|util|cells|slvt|slots|repair pass)" ; test -f $@
 
 # Abstract for the level above: one session for each corner, so that no view
-# takes another corner's clock to output
-$(BUILD_DIR)/abstract/$(TOP).lef: $(BUILD_DIR)/stamps/abstract $(BUILD_DIR)/5_place.odb
+# takes another corner's clock to output. From the placed level by default;
+# ABSTRACT_SOURCE=6_1_cts gives views with the built clock tree, on which the
+# level above can be placed and its tree balanced before this level is routed.
+ABSTRACT_SOURCE ?= 5_place
+$(BUILD_DIR)/abstract/$(TOP).lef: $(BUILD_DIR)/stamps/abstract $(BUILD_DIR)/$(ABSTRACT_SOURCE).odb
 	@mkdir -p $(BUILD_DIR)/abstract
 	cd $(ROOT) && for corner in $(ABSTRACT_CORNERS); do \
-	  CORNERS=$$corner ABSTRACT_SOURCE=5_place ABSTRACT_CORNERS="$(ABSTRACT_CORNERS)" \
+	  CORNERS=$$corner ABSTRACT_SOURCE=$(ABSTRACT_SOURCE) ABSTRACT_CORNERS="$(ABSTRACT_CORNERS)" \
 	    $(OPENROAD_RUN) $(FLOW)/common/abstract.tcl > $(BUILD_DIR)/logs/abstract_$$corner.log 2>&1 || exit 1; \
 	done
 	@ls -l $(BUILD_DIR)/abstract
@@ -131,17 +134,21 @@ clean_level:
 # Both ECO stages repair what the routes' parasitics show. The first swaps
 # threshold voltages only, the second inserts and resizes cells and routes
 # again only the nets it touched.
-.PHONY: stitch cts global_route route eco eco_route finish gds views
+.PHONY: stitch cts global_route route eco clock_split eco_route finish gds views
 
 # A level that runs the routing ECO finishes from its database instead.
 FINISH_SOURCE ?= 6_4_eco
 ECO_ROUTE_THREADS ?= $(NUM_THREADS)
+CLOCK_SPLIT_THREADS ?= $(ECO_ROUTE_THREADS)
+# A level that splits clock leaves runs the routing ECO from that stage.
+ECO_ROUTE_SOURCE ?= 6_4_eco
 
 stitch: $(BUILD_DIR)/5_4_stitch.odb
 cts: $(BUILD_DIR)/6_1_cts.odb
 global_route: $(BUILD_DIR)/6_2_global_route.odb
 route: $(BUILD_DIR)/6_3_route.odb
 eco: $(BUILD_DIR)/6_4_eco.odb
+clock_split: $(BUILD_DIR)/6_4_split.odb
 eco_route: $(BUILD_DIR)/6_5_eco_route.odb
 finish: $(BUILD_DIR)/6_final.odb
 gds: $(BUILD_DIR)/6_final.gds
@@ -152,7 +159,8 @@ $(eval $(call stamp_rule,cts,$(COMMON_TCL) $(FLOW)/common/cts.tcl $(SDC_FUNC),$(
 $(eval $(call stamp_rule,global_route,$(COMMON_TCL) $(FLOW)/common/global_route.tcl $(SDC_FUNC),$(CTS_SETTINGS) $(ROUTE_SETTINGS)))
 $(eval $(call stamp_rule,route,$(COMMON_TCL) $(FLOW)/common/route.tcl,$(ROUTE_SETTINGS)))
 $(eval $(call stamp_rule,eco,$(COMMON_TCL) $(FLOW)/common/eco.tcl $(FLOW)/common/extract.tcl $(SDC_FUNC),$(CTS_CORNERS) $(HOLD_MARGIN) $(HELD_TEST_PORTS) $(ROUTE_SETTINGS)))
-$(eval $(call stamp_rule,eco_route,$(COMMON_TCL) $(FLOW)/common/eco_route.tcl $(FLOW)/common/extract.tcl $(SDC_FUNC) $(SDC_SHIFT),$(CTS_CORNERS) $(HOLD_MARGIN) $(HELD_TEST_PORTS) $(ROUTE_SETTINGS) $(ECO_ROUTE_THREADS)))
+$(eval $(call stamp_rule,clock_split,$(COMMON_TCL) $(FLOW)/common/eco_route.tcl $(FLOW)/common/clock_split.tcl $(FLOW)/common/extract.tcl $(SDC_FUNC),$(CTS_CORNERS) $(ROUTE_SETTINGS) $(CLOCK_SPLIT_THREADS) $(CLOCK_SPLIT_SLEW) $(CLOCK_SPLIT_SPAN)))
+$(eval $(call stamp_rule,eco_route,$(COMMON_TCL) $(FLOW)/common/eco_route.tcl $(FLOW)/common/extract.tcl $(SDC_FUNC) $(SDC_SHIFT),$(CTS_CORNERS) $(HOLD_MARGIN) $(HELD_TEST_PORTS) $(ROUTE_SETTINGS) $(ECO_ROUTE_THREADS) $(ECO_ROUTE_SOURCE)))
 $(eval $(call stamp_rule,finish,$(COMMON_TCL) $(FLOW)/common/finish.tcl $(SDC_FUNC),$(FILL_CELLS) $(CTS_CORNERS) $(FINISH_SOURCE)))
 $(eval $(call stamp_rule,gds,$(KLAYOUT_TECH) $(KIT_GDS_FILES),))
 $(eval $(call stamp_rule,views,$(COMMON_TCL) $(FLOW)/common/views.tcl $(SDC_FUNC),$(VIEW_CORNERS)))
@@ -180,9 +188,15 @@ $(BUILD_DIR)/6_4_eco.odb: $(BUILD_DIR)/stamps/eco $(BUILD_DIR)/6_3_route.odb
 	@rm -f $@
 	cd $(ROOT) && CORNERS="$(CTS_CORNERS)" $(OPENROAD_RUN) $(FLOW)/common/eco.tcl 2>&1 | tee $(STAGE_LOG) | grep -E "$(STAGE_LINES)|^eco" ; test -f $@
 
-$(BUILD_DIR)/6_5_eco_route.odb: $(BUILD_DIR)/stamps/eco_route $(BUILD_DIR)/6_4_eco.odb
+$(BUILD_DIR)/6_4_split.odb: $(BUILD_DIR)/stamps/clock_split $(BUILD_DIR)/6_4_eco.odb
 	@rm -f $@
-	cd $(ROOT) && CORNERS="$(CTS_CORNERS)" $(OPENROAD) -no_init -no_splash -threads $(ECO_ROUTE_THREADS) -exit $(FLOW)/common/eco_route.tcl 2>&1 \
+	cd $(ROOT) && CORNERS="$(CTS_CORNERS)" ECO_ROUTE_SPLIT=1 ECO_ROUTE_SOURCE=6_4_eco ECO_ROUTE_TARGET=6_4_split \
+	  $(OPENROAD) -no_init -no_splash -threads $(CLOCK_SPLIT_THREADS) -exit $(FLOW)/common/eco_route.tcl 2>&1 \
+	  | tee $(STAGE_LOG) | grep -E "$(STAGE_LINES)|^eco|^clock split" ; test -f $@
+
+$(BUILD_DIR)/6_5_eco_route.odb: $(BUILD_DIR)/stamps/eco_route $(BUILD_DIR)/$(ECO_ROUTE_SOURCE).odb
+	@rm -f $@
+	cd $(ROOT) && CORNERS="$(CTS_CORNERS)" ECO_ROUTE_SOURCE=$(ECO_ROUTE_SOURCE) $(OPENROAD) -no_init -no_splash -threads $(ECO_ROUTE_THREADS) -exit $(FLOW)/common/eco_route.tcl 2>&1 \
 	  | tee $(STAGE_LOG) | grep -E "$(STAGE_LINES)|^eco" ; test -f $@
 
 $(BUILD_DIR)/6_final.odb: $(BUILD_DIR)/stamps/finish $(BUILD_DIR)/$(FINISH_SOURCE).odb
@@ -222,3 +236,8 @@ $(BUILD_DIR)/views/$(TOP).lef: $(BUILD_DIR)/stamps/views $(BUILD_DIR)/6_final.od
 
 # nms_top: the top's settings, stage rules and checks (top_* targets)
 include $(FLOW)/nms_top/top.mk
+
+# a script of one's own on this level's settings: make -f flow/Makefile tcl SCRIPT=file.tcl
+.PHONY: tcl
+tcl:
+	cd $(ROOT) && CORNERS="$(CTS_CORNERS)" $(OPENROAD_RUN) $(SCRIPT)

@@ -1,22 +1,33 @@
 # Hold, setup and slew repair on the routed database, with new routes for the nets it touches
+#
+# ECO_ROUTE_SOURCE and ECO_ROUTE_TARGET name the stages read and written
+# (6_4_eco and 6_5_eco_route by default). With ECO_ROUTE_SPLIT = 1 the stage
+# splits the clock leaves that flow/common/clock_split.tcl picks and routes
+# them, without timing repair, so that the repair stage that follows sees the
+# new clock tree with routed parasitics: the resizer's placement estimates do
+# not reach nets that the routed parasitics leave out, so in one session the
+# new leaves read as having no wire at all.
 source $::env(FLOW)/common/libraries.tcl
 source $::env(FLOW)/common/reports.tcl
 
 set ::clock_tree_built 1
-load_stage 6_4_eco
+set source [expr {[info exists ::env(ECO_ROUTE_SOURCE)] ? $::env(ECO_ROUTE_SOURCE) : "6_4_eco"}]
+set target [expr {[info exists ::env(ECO_ROUTE_TARGET)] ? $::env(ECO_ROUTE_TARGET) : "6_5_eco_route"}]
+set split_only [expr {[info exists ::env(ECO_ROUTE_SPLIT)] && $::env(ECO_ROUTE_SPLIT)}]
+load_stage $source
 set block [ord::get_db_block]
 
 # parasitics from the routes
-exec env EXTRACT_ODB=$build/6_4_eco.odb EXTRACT_SPEF=$build/6_5_eco_route_before.spef \
+exec env EXTRACT_ODB=$build/$source.odb EXTRACT_SPEF=$build/${target}_before.spef \
     openroad -no_init -no_splash -exit $::env(FLOW)/common/extract.tcl >@ stdout 2>@ stderr
 foreach corner $corners {
-    read_spef -corner $corner $build/6_5_eco_route_before.spef
+    read_spef -corner $corner $build/${target}_before.spef
 }
 
 # The port budgets count from the mean clock arrival at the time the SDC is
 # read, so it is read again over the routed parasitics, as sign-off reads it.
 read_sdc $::env(SDC_FUNC)
-stage_report 6_5_eco_route_before
+stage_report ${target}_before
 
 # Shapes of a routed wire by layer, via enclosures included
 proc wire_shapes {wire} {
@@ -111,7 +122,6 @@ set_routing_layers -signal $::env(SIGNAL_BOTTOM_LAYER)-$top_layer -clock $::env(
 foreach {layer adjustment} $::env(ROUTING_ADJUSTMENTS) {
     set_global_routing_layer_adjustment $layer $adjustment
 }
-global_route -start_incremental
 
 # cells and connections before the edits
 set before {}
@@ -126,45 +136,56 @@ foreach net [$block getNets] {
     dict set pins_before [$net getName] [net_pins $net]
 }
 
-# slew and setup in the functional mode
-# A buffered net keeps its routed parasitics until it is routed again, so
-# the resizer still sees the old slew there. Slew is repaired with the global
-# route stage's margin for that reason.
-repair_design -slew_margin 20 -cap_margin 10
-repair_timing -setup -repair_tns 100
+# clock leaves spread too wide for one buffer (flow/common/clock_split.tcl),
+# before the incremental global route starts: the resizer's buffer removal
+# asks an active incremental route for segments of the merged net (GRT-0703)
+if {$split_only} {
+    source $::env(FLOW)/common/clock_split.tcl
+}
 
-# The nets that this changed still carry their routed parasitics, which no
-# longer fit (a net split by a buffer keeps its whole old wire). Hold repair
-# reads them, so they are estimated from placement instead, as are the nets
-# of the hold buffers to come. The global route cannot serve here, since its
-# routes rebuilt from the guides do not reach every pin (RSZ-0074).
-est::set_parasitics_src placement
-foreach net [$block getNets] {
-    set name [$net getName]
-    if {![dict exists $pins_before $name] || [dict get $pins_before $name] ne [net_pins $net]} {
-        set sta_net [sta::find_net $name]
-        if {$sta_net ne "NULL"} {
-            est::estimate_parasitic_net $sta_net
+global_route -start_incremental
+
+if {!$split_only} {
+    # slew and setup in the functional mode
+    # A buffered net keeps its routed parasitics until it is routed again, so
+    # the resizer still sees the old slew there. Slew is repaired with the global
+    # route stage's margin for that reason.
+    repair_design -slew_margin 20 -cap_margin 10
+    repair_timing -setup -repair_tns 100
+
+    # The nets that this changed still carry their routed parasitics, which no
+    # longer fit (a net split by a buffer keeps its whole old wire). Hold repair
+    # reads them, so they are estimated from placement instead, as are the nets
+    # of the hold buffers to come. The global route cannot serve here, since its
+    # routes rebuilt from the guides do not reach every pin (RSZ-0074).
+    est::set_parasitics_src placement
+    foreach net [$block getNets] {
+        set name [$net getName]
+        if {![dict exists $pins_before $name] || [dict get $pins_before $name] ne [net_pins $net]} {
+            set sta_net [sta::find_net $name]
+            if {$sta_net ne "NULL"} {
+                est::estimate_parasitic_net $sta_net
+            }
         }
     }
-}
 
-# hold, functional then shift
-# The functional SDC sets no input delay on scan_en, so the shift SDC's 4 ns
-# stays on it when the functional one is read again. Setup is therefore
-# repaired before the shift mode is loaded.
-set held [get_ports -quiet $::env(HELD_TEST_PORTS)]
-if {[llength $held]} {
-    unset_case_analysis $held
+    # hold, functional then shift
+    # The functional SDC sets no input delay on scan_en, so the shift SDC's 4 ns
+    # stays on it when the functional one is read again. Setup is therefore
+    # repaired before the shift mode is loaded.
+    set held [get_ports -quiet $::env(HELD_TEST_PORTS)]
+    if {[llength $held]} {
+        unset_case_analysis $held
+    }
+    repair_timing -hold -hold_margin $::env(HOLD_MARGIN)
+    read_sdc $::env(SDC_SHIFT)
+    repair_timing -hold -hold_margin $::env(HOLD_MARGIN)
+    read_sdc $::env(SDC_FUNC)
+    if {[llength $held]} {
+        set_case_analysis 0 $held
+    }
+    stage_report ${target}_repaired
 }
-repair_timing -hold -hold_margin $::env(HOLD_MARGIN)
-read_sdc $::env(SDC_SHIFT)
-repair_timing -hold -hold_margin $::env(HOLD_MARGIN)
-read_sdc $::env(SDC_FUNC)
-if {[llength $held]} {
-    set_case_analysis 0 $held
-}
-stage_report 6_5_eco_route_repaired
 
 # Legalize new and resized cells only
 set locked {}
@@ -216,7 +237,7 @@ dict for {name net} $reroute {
 }
 puts "eco nets to route [dict size $reroute], wires removed $destroyed"
 
-global_route -end_incremental -congestion_report_file $build/reports/6_5_congestion.rpt
+global_route -end_incremental -congestion_report_file $build/reports/${target}_congestion.rpt
 
 # Detailed route, as the route stage runs it
 # A pin that the router finds no access point for stops it with DRT-1231,
@@ -225,7 +246,7 @@ global_route -end_incremental -congestion_report_file $build/reports/6_5_congest
 for {set attempt 1} {1} {incr attempt} {
     set failed [catch {
         tee -variable route_log [list detailed_route \
-            -output_drc $build/reports/6_5_eco_route_drc.rpt \
+            -output_drc $build/reports/${target}_drc.rpt \
             -drc_report_iter_step 5 \
             -verbose 1]
     } message]
@@ -261,12 +282,12 @@ for {set attempt 1} {1} {incr attempt} {
 }
 unset route_log
 
-check_antennas -report_file $build/reports/6_5_antennas.txt
+check_antennas -report_file $build/reports/${target}_antennas.txt
 set open [open_nets $block]
-set file [open $build/reports/6_5_open_nets.txt w]
+set file [open $build/reports/${target}_open_nets.txt w]
 foreach net $open {
     puts $file [$net getName]
 }
 close $file
 puts "eco open nets after routing [llength $open]"
-checkpoint 6_5_eco_route
+checkpoint $target

@@ -73,7 +73,15 @@ export SIGNAL_BOTTOM_LAYER ROUTING_ADJUSTMENTS
 ROUTE_SETTINGS := $(ROUTING_LAYERS) $(SIGNAL_BOTTOM_LAYER) $(ROUTING_ADJUSTMENTS)
 
 # routing ECO: hold buffers, setup and slew on the routed database
-ECO_ROUTE_THREADS := 4
+ECO_ROUTE_THREADS := 8
+CLOCK_SPLIT_THREADS := 4
+# clock split stage (6_4_split) ahead of it: clock leaves whose slowest sink
+# sees more than this slew at SS (ps) are split into groups of at most this
+# half perimeter (um); see flow/common/clock_split.tcl
+CLOCK_SPLIT_SLEW := 60
+CLOCK_SPLIT_SPAN := 30
+ECO_ROUTE_SOURCE := 6_4_split
+export CLOCK_SPLIT_SLEW CLOCK_SPLIT_SPAN
 FINISH_SOURCE := 6_5_eco_route
 
 # fill and views
