@@ -5,6 +5,10 @@
 # 5% OCV on the clock the hold repair for that skew does not fit the die.
 
 set balance_buffer $::env(CTS_BALANCE_BUFFER)
+# The buffer next to the sinks drives a whole leaf group (up to the tree's
+# cluster size, 30): a BUFx4 there gave 125 to 140 ps of clock slew at TT on
+# 1,043 pins (run top-07), so that one is a stronger cell.
+set balance_last_buffer [expr {[info exists ::env(CTS_BALANCE_LAST_BUFFER)] ? $::env(CTS_BALANCE_LAST_BUFFER) : $balance_buffer}]
 set balance_tolerance [expr {$::env(CTS_BALANCE_TOLERANCE)}]
 set balance_scene [lindex $::env(CTS_BALANCE_CORNER) 0]
 set balance_bin 40.0
@@ -153,7 +157,8 @@ proc balance_round {round} {
         set pins [lmap sink $sinks {lindex $sink 0}]
         for {set index 0} {$index < $count} {incr index} {
             set suffix "${round}_${inserted}"
-            insert_buffer -buffer_cell $::balance_buffer -net [get_nets -of_objects [lindex $pins 0]] -load_pins $pins \
+            set cell [expr {$index == $count - 1 ? $::balance_last_buffer : $::balance_buffer}]
+            insert_buffer -buffer_cell $cell -net [get_nets -of_objects [lindex $pins 0]] -load_pins $pins \
                 -location $location -buffer_name clkbal_$suffix -net_name clkbal_net_$suffix
             incr inserted
         }

@@ -27,7 +27,10 @@ path_groups_report 6_2_global_route_unrepaired
 # legalisation and an incremental route of the nets that moved.
 set slvt [get_lib_cells */*_ASAP7_75t_SL]
 set_dont_use $slvt
-repair_design
+# The margins cover what detailed routing adds to the global routes: with
+# none, 153 pins broke the slew limit at SS after routing (run top-07), and
+# the top's routed database has no repair of its own.
+repair_design -slew_margin 20 -cap_margin 10
 unset_dont_use $slvt
 foreach pattern $::env(DONT_USE_CELLS) {
     set cells [get_lib_cells -quiet */$pattern]

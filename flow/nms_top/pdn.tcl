@@ -28,16 +28,18 @@ strap_pair M8 1.6 $::env(M8_PITCH)
 strap_pair M9 1.6 $::env(M9_PITCH)
 
 # Cut pitches keep pdngen's via arrays to the deck's cut spacing: 0.078 um
-# between V6 cuts and 0.114 um between V8 cuts.
+# between V6 cuts and 0.114 um between V8 cuts. Every connect that reaches M7
+# from below has a V6 array (run top-07 had 80,945 V6.S.1-2-3 markers on the
+# M2 and M4 stacks, which had none).
 add_pdn_connect -grid top -layers {M1 M2}
-add_pdn_connect -grid top -layers {M2 M7}
+add_pdn_connect -grid top -layers {M2 M7} -cut_pitch 0.078
 add_pdn_connect -grid top -layers {M7 M8}
 add_pdn_connect -grid top -layers {M8 M9} -cut_pitch 0.114
 
 # SRAMs: supply stripes on M4, joined to the M7 straps above
 define_pdn_grid -name sram -macro -cells {fakeram_256x64 fakeram7_256x32} -voltage_domains CORE \
     -orient {MY R0}
-add_pdn_connect -grid sram -layers {M4 M7}
+add_pdn_connect -grid sram -layers {M4 M7} -cut_pitch 0.078
 
 # tiles: supply pins on M6, joined to the M7 straps above
 define_pdn_grid -name tile -macro -cells iou_tile -voltage_domains CORE -orient R0

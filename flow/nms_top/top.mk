@@ -111,7 +111,7 @@ $(TOP_BUILD)/5_4_stitch.odb: $(TOP_BUILD)/5_place.odb $(FLOW)/common/scan_stitch
 # pin at SS, so hold holds on both sides from about 47 ps after them to 420
 # ps ahead, and setup on the row bus wants the pin late in that window.
 TOP_CTS_SCRIPTS := flow/nms_top/clock_balance.tcl flow/common/scan_reorder.tcl
-TOP_BALANCE := CTS_BALANCE_BUFFER=BUFx4_ASAP7_75t_R CTS_BALANCE_CORNER=SS CTS_BALANCE_TOLERANCE=12 \
+TOP_BALANCE := CTS_BALANCE_BUFFER=BUFx4_ASAP7_75t_R CTS_BALANCE_LAST_BUFFER=BUFx12_ASAP7_75t_R CTS_BALANCE_CORNER=SS CTS_BALANCE_TOLERANCE=12 \
     CTS_BALANCE_STEP=30 CTS_BALANCE_ROUNDS=3 CTS_MACRO_LATENCY="iou_tile 220"
 
 # clock tree: the same buffer and wire as in the tile; the SRAMs hang on the
