@@ -41,11 +41,6 @@ set_input_delay {*}$core -max $scan_share $core_scan_in
 set_input_delay {*}$core -min 0 $core_scan_in
 set_output_delay {*}$core -max $scan_share $core_scan_out
 set_output_delay {*}$core -min 0 $core_scan_out
-# scan_en reaches the flops of both clocks, so it is timed against each
-# clock with the same budget; the crossing bounds below do not apply to it,
-# since it is held during every capture (false paths below).
-set_input_delay {*}$config -max $scan_share -add_delay [get_ports scan_en]
-set_input_delay {*}$config -min 0 -add_delay [get_ports scan_en]
 set_input_delay {*}$config -max $scan_share [get_ports {scan_in[7]}]
 set_input_delay {*}$config -min 0 [get_ports {scan_in[7]}]
 set_output_delay {*}$config -max $scan_share [get_ports {scan_out[7]}]
@@ -82,8 +77,7 @@ set_max_delay -ignore_clock_latency -from [get_clocks clk] -to [get_clocks cfg_c
 set_false_path -hold -from [get_clocks clk] -to [get_clocks cfg_clk]
 set_max_delay -ignore_clock_latency -from [get_clocks cfg_clk] -to [get_clocks clk] 889
 set_false_path -hold -from [get_clocks cfg_clk] -to [get_clocks clk]
-# scan_en is timed within each clock (above); its paths from one clock's
-# budget to the other clock's flops are not crossings but the same tester
-# edge seen twice, so they are false.
-set_false_path -from [get_clocks clk] -through [get_ports scan_en] -to [get_clocks cfg_clk]
-set_false_path -from [get_clocks cfg_clk] -through [get_ports scan_en] -to [get_clocks clk]
+# The tester holds scan_en for whole cycles of both shift clocks, so its
+# paths to the cfg_clk flops are bounded by one tester period, not by the
+# crossing bound above (which read -4.8 ns in run top-07).
+set_max_delay -ignore_clock_latency -from [get_ports scan_en] -to [get_clocks cfg_clk] $period

@@ -57,9 +57,11 @@ step tile-floorplan make -f flow/Makefile LEVEL=iou_tile check_floorplan
 step tile-floorplan-bad must_fail make -f flow/Makefile LEVEL=iou_tile check_floorplan DIE_AREA="0 0 64.152 114.21" PIN_SIDES=south
 step tile-early signoff run signoff/iou_tile.toml --early build/iou_tile/5_place.odb --out "$out/early-tile"
 
-# top: synthesized netlist against its constraints
-step top-synth make -f flow/Makefile LEVEL=nms_top NUM_THREADS="$threads" synth
-step top-early signoff run signoff/nms_top.toml -D tile_views=build/iou_tile/abstract --early build/nms_top/1_synth.v --out "$out/early-top"
+# top: floorplan with scan flops against its constraints
+# The scan enable's bound in the shift SDC needs the scan flops' SE pins,
+# which the synthesized netlist does not have yet.
+step top-scan make -f flow/Makefile NUM_THREADS="$threads" TILE_VIEWS=build/iou_tile/abstract top_scan
+step top-early signoff run signoff/nms_top.toml -D tile_views=build/iou_tile/abstract --early build/nms_top/4_scan.odb --out "$out/early-top"
 
 for name in "${failures[@]}"; do
     echo "failed: $name"

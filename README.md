@@ -86,8 +86,9 @@ Open (each with its figure in signoff/pending, from runs tile-12 and top-07):
   top's registers are clocked 784 to 1,229 ps after the root, a skew of
   445 ps, and the top has no setup repair after the tree. Hold -7.5 ps at
   FF in func (12 endpoints); in shift, setup -4.8 ns from scan_en to the
-  cfg_clk scan flops (the shift SDC's crossing bound; the SDC now times
-  scan_en against each clock, not yet run), hold -130 ps at SS on scan_in[5]
+  cfg_clk scan flops (the shift SDC's crossing bound; scan_en now has a
+  bound of one tester period to those flops, not yet run on a routed top),
+  hold -130 ps at SS on scan_in[5]
   and removal -0.10 ns on the core reset synchroniser.
 - Top static IR drop 4.36% against 1.5%, worst at the SRAM u_sort_a0
   (an estimate, typical-only SRAM model).
@@ -150,7 +151,7 @@ platform under `$FLOW_HOME/platforms/asap7`.
 
 | command | what it does |
 |---|---|
-| `make ci` | the test command: model and unit tests, signoff lock, design, bench, coverage and mutants at both levels, the tile flow through placement with its checks, early signoff on the placed tile and on the top's netlist (about 20 minutes) |
+| `make ci` | the test command: model and unit tests, signoff lock, design, bench, coverage and mutants at both levels, the tile flow through placement with its checks, early signoff on the placed tile and on the top after scan insertion (about 20 minutes) |
 | `make test` | model and unit tests only |
 | `make bench` | signoff's design and bench checks on both levels |
 | `make place` | both levels through placement (`NUM_THREADS`, default 4) |
