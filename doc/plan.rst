@@ -998,7 +998,8 @@ Two scripts run between the tree and timing repair:
 
 - ``flow/nms_top/clock_balance.tcl`` groups the sinks by leaf net and brings
   every group that arrives early at SS up to the median of the free registers
-  in its 40 um column, by a chain of BUFx4 cells ahead of the group. A tile's
+  in its 40 um column, by a chain of BUFx4 cells ahead of the group, the last
+  of which is a BUFx12 since it drives the whole group. A tile's
   clock pin counts with 220 ps of tile latency, which puts it in the middle of
   the window that its views allow. The tile's inputs need 139 to 159 ps of hold
   and its outputs take at least 427 ps from the clock pin at SS, so a pin
@@ -1262,3 +1263,8 @@ stages, the spine's reset staged through a centre register and one per half,
 and the box decoder's pop decoded a cycle ahead. Since then an RTL change
 needs a reason from a report, a review or a failing test, and is recorded
 with it in runs/.
+
+One change has been made since. The output unit's two-entry beat queue is
+declared as a packed array, because Yosys inferred a memory from the unpacked
+one whose entries load on different clocks, and signoff's RTL check could not
+map it (run top-07). The queue behaves as before.
