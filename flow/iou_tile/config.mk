@@ -80,7 +80,11 @@ CLOCK_SPLIT_THREADS := 4
 # half perimeter (um); see flow/common/clock_split.tcl
 CLOCK_SPLIT_SLEW := 60
 CLOCK_SPLIT_SPAN := 30
-ECO_ROUTE_SOURCE := 6_4_split
+# The routing ECO starts from the swap ECO's database. The clock split
+# stage was started in run tile-13 but stopped by hand in its first
+# detailed-route pass, on a DRT-1231 message that the stage's own retry
+# (eco_route.tcl) handles; it has not yet run to the end.
+ECO_ROUTE_SOURCE := 6_4_eco
 export CLOCK_SPLIT_SLEW CLOCK_SPLIT_SPAN
 FINISH_SOURCE := 6_5_eco_route
 

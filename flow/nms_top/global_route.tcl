@@ -13,6 +13,14 @@ set dbu [$block getDbUnitsPerMicron]
 # spine nets landed there while M5 to M7 stayed nearly empty. Lower layers
 # therefore give up more of their capacity, which moves long nets up.
 set_routing_layers -signal $::env(ROUTING_LAYERS)
+# Clock nets: the tree was built and balanced on M5 estimates, but with the
+# signal range their guides lay mostly on M1 to M3 (run top-08's global
+# route), and the routed clock of run top-07 arrived up to about 300 ps later
+# than the estimates at some registers. M4 and M5 have about half the
+# resistance of M2 and M3.
+if {[info exists ::env(CLOCK_ROUTING_LAYERS)] && $::env(CLOCK_ROUTING_LAYERS) ne ""} {
+    set_routing_layers -signal $::env(ROUTING_LAYERS) -clock $::env(CLOCK_ROUTING_LAYERS)
+}
 foreach {layer adjustment} $::env(ROUTING_ADJUSTMENTS) {
     set_global_routing_layer_adjustment $layer $adjustment
 }

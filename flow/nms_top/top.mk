@@ -39,7 +39,8 @@ TOP_PDN := M7_PITCH=5.4 M8_PITCH=20 M9_PITCH=40 BUMP_PITCH=40 BUMP_SIZE=16
 # placement and global route
 # Top signals use M1 to M7, with M1 only for cell pins. The adjustments fall
 # with the layers' resistance and are set in the global-route stage only.
-TOP_PLACE := PLACE_DENSITY=0.60 ROUTING_LAYERS=M2-M7 \
+# Clock nets take M4 to M7 from the global route on (see global_route.tcl).
+TOP_PLACE := PLACE_DENSITY=0.60 ROUTING_LAYERS=M2-M7 CLOCK_ROUTING_LAYERS=M4-M7 \
     ROUTING_ADJUSTMENTS="M2 0.5 M3 0.4 M4 0.3 M5 0.15 M6 0.15 M7 0.15"
 
 # floorplan targets, held by flow/nms_top/check_floorplan.tcl
@@ -134,11 +135,12 @@ $(TOP_BUILD)/6_2_global_route.odb: $(TOP_BUILD)/6_1_cts.odb $(FLOW)/nms_top/glob
 # detailed route on M2 to M7, M1 for pin access
 # The SRAM pins' M4 grid is made again here as well as in the floorplan, since
 # run top-07 took it up only from its global route on.
-# The router's ninth pass (index 8) grew past 47 GB twice and was stopped by
-# the kernel with 35 violations left (run top-07), so the passes end before
-# it (the seventh and eighth left 35 each), and what is left is listed.
+# The router's stubborn-tile passes grow past 47 GB and are stopped by the
+# kernel before the database is written: index 8 in run top-07 (35 violations
+# left), index 7 in run top-08 (31 left after index 5 and 6 alike). The passes
+# therefore end after index 6, and what is left is listed.
 TOP_ROUTE := ROUTING_LAYERS="M1 M7" SIGNAL_BOTTOM_LAYER=M2 ROUTE_PRE_SCRIPTS=flow/nms_top/sram_tracks.tcl \
-    DETAILED_ROUTE_END_ITER=7
+    DETAILED_ROUTE_END_ITER=6
 
 $(TOP_BUILD)/6_3_route.odb: $(TOP_BUILD)/6_2_global_route.odb $(FLOW)/common/route.tcl $(FLOW)/nms_top/sram_tracks.tcl $(TOP_COMMON)
 	@rm -f $@
