@@ -86,7 +86,12 @@ CLOCK_SPLIT_SPAN := 30
 # (eco_route.tcl) handles; it has not yet run to the end.
 ECO_ROUTE_SOURCE := 6_4_eco
 export CLOCK_SPLIT_SLEW CLOCK_SPLIT_SPAN
-FINISH_SOURCE := 6_5_eco_route
+# The tile finishes from its route. In run tile-13 the routing ECO's
+# detailed route was cut short by DRT-1231 in its first pass; the stage's
+# retry routed again on that database and stayed at 994 violations (most of
+# them M1 to M3 spacing and shorts against VDD and VSS) from the fifth pass
+# to the sixty-fifth. The route itself has none.
+FINISH_SOURCE := 6_3_route
 
 # fill and views
 FILL_CELLS := FILLER_ASAP7_75t_* FILLERxp5_ASAP7_75t_*
