@@ -221,4 +221,27 @@ FF. Overflow and DRC counts come with routing.
      - 8,962.5 (54,085 cells)
      - :doc:`top-07-balanced-tree-and-route`
 
+   * - tile-13
+     - iou_tile
+     - fresh route from synthesis, finished from the route, GDS, views,
+       whole sign-off run (SIGNOFF OPEN)
+     - -17.3 (signoff, func SS)
+     - -0.150 (signoff)
+     - -4.6 (signoff, both modes)
+     - 0
+     - 0 router, 0 deck
+     - 4,612 (28,097 cells)
+     - :doc:`tile-13-fresh-route`
+   * - top-08
+     - nms_top
+     - fresh build, clock trunks on M4 to M7, routed (7 passes), GDS,
+       views, whole sign-off run (SIGNOFF FAIL)
+     - -145.4 (signoff, func SS)
+     - -3.02 (signoff)
+     - -26.9 (signoff, func FF); -51.3 (shift SS)
+     - 0
+     - 29 router, 0 deck (219 of 1,095 windows)
+     - 8,864.3 (54,085 cells)
+     - :doc:`top-08-clock-layers`
+
 The tile's port budgets are derived in :doc:`tile-00-port-budgets`.

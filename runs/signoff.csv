@@ -1,31 +1,31 @@
 name,figure,value
 iou_tile,bench_iou_lanes,1
 iou_tile,bench_rescore_cycles,8160
-iou_tile,cell_area_um2,4617.78
+iou_tile,cell_area_um2,4611.84
 iou_tile,core_area_um2,7862.12
 iou_tile,die_area_um2,8266.86
 iou_tile,excepted_endpoints,0
 iou_tile,exceptions,1
-iou_tile,hold_slack_ns,0.003965
+iou_tile,hold_slack_ns,-0.004583
 iou_tile,period_ns,0.889
-iou_tile,power_mw,5.4286
-iou_tile,setup_slack_ns,-0.006798
+iou_tile,power_mw,5.4251
+iou_tile,setup_slack_ns,-0.017289
 iou_tile,synth_cells,22762
 iou_tile,timed_endpoints,29804
-iou_tile,wire_length_um,250237
+iou_tile,wire_length_um,250626
 nms_top,bench_iou_lanes,1
 nms_top,bench_rescore_cycles,8160
-nms_top,cell_area_um2,8962.53
+nms_top,cell_area_um2,8864.35
 nms_top,core_area_um2,103228
 nms_top,die_area_um2,105103
-nms_top,excepted_endpoints,1196
-nms_top,exceptions,16
-nms_top,hold_slack_ns,-0.130196
-nms_top,max_delays_ns,5.889
+nms_top,excepted_endpoints,1460
+nms_top,exceptions,17
+nms_top,hold_slack_ns,-0.075389
+nms_top,max_delays_ns,15.889
 nms_top,period_ns,0.889
-nms_top,power_mw,88.2589
+nms_top,power_mw,44.3877
 nms_top,rescore_lane_cycles,8160
-nms_top,setup_slack_ns,-4.80842
+nms_top,setup_slack_ns,-0.145358
 nms_top,synth_cells,58582
 nms_top,timed_endpoints,49385
-nms_top,wire_length_um,439596
+nms_top,wire_length_um,432767
