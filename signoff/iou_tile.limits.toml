@@ -21,3 +21,9 @@ name = "*"
 modes = ["shift"]
 period_ns = 10.0
 uncertainty_ns = [0.008, 0.027]
+
+# The outline that 58% utilization gives at RTL freeze: 4,612 um2 of cells
+# on a 7,951 um2 core, with the 1.08 um margins
+[[goal]]
+figure = "die_area_um2"
+max = 8360

@@ -1,7 +1,9 @@
 # Detection post-processor top level
 kind = "block"
 kit = "asap7"
-cells = 36000
+# Twice the planned size of the top's own logic, corrected to about 58,600
+# cells after the first synthesis of the full RTL
+cells = 117000
 
 [limits]
 ir_drop_pct = 1.5
@@ -68,3 +70,9 @@ load_ff = 10
 figure = "rescore_lane_cycles"
 value = "bench_rescore_cycles * bench_iou_lanes"
 max = 8192
+
+# The outline at RTL freeze: the tile row at 58% tile utilization, the spine
+# and the west region on a 5:1 outline (724.9 x 145.0 um), with 1% margin
+[[goal]]
+figure = "die_area_um2"
+max = 106200
