@@ -7,7 +7,9 @@
 
 ROOT := $(abspath $(dir $(lastword $(MAKEFILE_LIST)))/..)
 LEVEL ?= iou_tile
-NUM_THREADS ?= 4
+# Every stage runs on eight threads, whatever the caller asks, since the
+# placer's and the router's results depend on the thread count.
+override NUM_THREADS := 8
 BUILD_DIR := $(ROOT)/build/$(LEVEL)
 FLOW := $(ROOT)/flow
 PLATFORM_DIR ?= $(FLOW_HOME)/platforms/asap7
@@ -52,7 +54,7 @@ $(eval $(call stamp_rule,pdn,$(COMMON_TCL) $(FLOW)/common/pdn.tcl $(PDN_INPUTS),
 $(eval $(call stamp_rule,scan,$(COMMON_TCL) $(FLOW)/common/scan_swap.tcl,))
 $(eval $(call stamp_rule,global_place,$(COMMON_TCL) $(FLOW)/common/global_place.tcl $(SDC_FUNC),$(PLACE_SETTINGS)))
 $(eval $(call stamp_rule,place,$(COMMON_TCL) $(FLOW)/common/place.tcl $(PLACE_INPUTS) $(SDC_FUNC),$(PLACE_SETTINGS)))
-$(eval $(call stamp_rule,abstract,$(COMMON_TCL) $(FLOW)/common/abstract.tcl $(SDC_FUNC),$(ABSTRACT_CORNERS) $(ABSTRACT_SOURCE)))
+$(eval $(call stamp_rule,abstract,$(COMMON_TCL) $(FLOW)/common/abstract.tcl $(SDC_FUNC),$(ABSTRACT_CORNERS) $(ABSTRACT_SOURCE) $(BLOCK_LEF_MARGIN)))
 
 # Run-time copy of the kit's Liberty, unpacked once
 $(ROOT)/build/flow/stamps/lib: FORCE
@@ -155,15 +157,15 @@ gds: $(BUILD_DIR)/6_final.gds
 views: $(BUILD_DIR)/views/$(TOP).lef
 
 $(eval $(call stamp_rule,stitch,$(COMMON_TCL) $(FLOW)/common/scan_stitch.tcl $(SDC_FUNC),$(SCAN_CHAINS) $(SCAN_PORT_BUFFER)))
-$(eval $(call stamp_rule,cts,$(COMMON_TCL) $(FLOW)/common/cts.tcl $(SDC_FUNC),$(CTS_SETTINGS)))
-$(eval $(call stamp_rule,global_route,$(COMMON_TCL) $(FLOW)/common/global_route.tcl $(SDC_FUNC),$(CTS_SETTINGS) $(ROUTE_SETTINGS)))
+$(eval $(call stamp_rule,cts,$(COMMON_TCL) $(FLOW)/common/cts.tcl $(FLOW)/common/shift_hold.tcl $(SDC_FUNC) $(SDC_SHIFT),$(CTS_SETTINGS)))
+$(eval $(call stamp_rule,global_route,$(COMMON_TCL) $(FLOW)/common/global_route.tcl $(FLOW)/common/shift_hold.tcl $(SDC_FUNC) $(SDC_SHIFT),$(CTS_SETTINGS) $(ROUTE_SETTINGS)))
 $(eval $(call stamp_rule,route,$(COMMON_TCL) $(FLOW)/common/route.tcl,$(ROUTE_SETTINGS)))
 $(eval $(call stamp_rule,eco,$(COMMON_TCL) $(FLOW)/common/eco.tcl $(FLOW)/common/extract.tcl $(SDC_FUNC),$(CTS_CORNERS) $(HOLD_MARGIN) $(HELD_TEST_PORTS) $(ROUTE_SETTINGS)))
 $(eval $(call stamp_rule,clock_split,$(COMMON_TCL) $(FLOW)/common/eco_route.tcl $(FLOW)/common/clock_split.tcl $(FLOW)/common/extract.tcl $(SDC_FUNC),$(CTS_CORNERS) $(ROUTE_SETTINGS) $(CLOCK_SPLIT_THREADS) $(CLOCK_SPLIT_SLEW) $(CLOCK_SPLIT_SPAN)))
 $(eval $(call stamp_rule,eco_route,$(COMMON_TCL) $(FLOW)/common/eco_route.tcl $(FLOW)/common/extract.tcl $(SDC_FUNC) $(SDC_SHIFT),$(CTS_CORNERS) $(HOLD_MARGIN) $(HELD_TEST_PORTS) $(ROUTE_SETTINGS) $(ECO_ROUTE_THREADS) $(ECO_ROUTE_SOURCE)))
 $(eval $(call stamp_rule,finish,$(COMMON_TCL) $(FLOW)/common/finish.tcl $(SDC_FUNC),$(FILL_CELLS) $(CTS_CORNERS) $(FINISH_SOURCE)))
 $(eval $(call stamp_rule,gds,$(KLAYOUT_TECH) $(KIT_GDS_FILES),))
-$(eval $(call stamp_rule,views,$(COMMON_TCL) $(FLOW)/common/views.tcl $(SDC_FUNC),$(VIEW_CORNERS)))
+$(eval $(call stamp_rule,views,$(COMMON_TCL) $(FLOW)/common/views.tcl $(SDC_FUNC),$(VIEW_CORNERS) $(BLOCK_LEF_MARGIN)))
 
 STAGE_LOG = $(BUILD_DIR)/logs/$(basename $(notdir $@)).log
 STAGE_LINES := ERROR|^(wns|tns|hold|util|cells|slvt|chain|\[INFO GRT-0096\]|\[INFO DRT-0199\])
@@ -172,13 +174,20 @@ $(BUILD_DIR)/5_4_stitch.odb: $(BUILD_DIR)/stamps/stitch $(BUILD_DIR)/5_place.odb
 	@rm -f $@
 	cd $(ROOT) && $(OPENROAD_RUN) $(FLOW)/common/scan_stitch.tcl 2>&1 | tee $(STAGE_LOG) | grep -E "$(STAGE_LINES)" ; test -f $@
 
+# The tree and global-route stages repair the functional mode, then the
+# shift mode's hold in a second session (flow/common/shift_hold.tcl).
+SHIFT_HOLD = cd $(ROOT) && CORNERS="$(CTS_CORNERS)" SHIFT_HOLD_SOURCE=$(1)_func SHIFT_HOLD_TARGET=$(1) SHIFT_HOLD_PARASITICS=$(2) \
+	  $(OPENROAD_RUN) $(FLOW)/common/shift_hold.tcl 2>&1 | tee $(BUILD_DIR)/logs/$(1)_shift.log | grep -E "$(STAGE_LINES)" ; test -f $(BUILD_DIR)/$(1).odb
+
 $(BUILD_DIR)/6_1_cts.odb: $(BUILD_DIR)/stamps/cts $(BUILD_DIR)/5_4_stitch.odb
-	@rm -f $@
-	cd $(ROOT) && CORNERS="$(CTS_CORNERS)" $(OPENROAD_RUN) $(FLOW)/common/cts.tcl 2>&1 | tee $(STAGE_LOG) | grep -E "$(STAGE_LINES)" ; test -f $@
+	@rm -f $@ $(BUILD_DIR)/6_1_cts_func.odb
+	cd $(ROOT) && CORNERS="$(CTS_CORNERS)" $(OPENROAD_RUN) $(FLOW)/common/cts.tcl 2>&1 | tee $(STAGE_LOG) | grep -E "$(STAGE_LINES)" ; test -f $(BUILD_DIR)/6_1_cts_func.odb
+	$(call SHIFT_HOLD,6_1_cts,placement)
 
 $(BUILD_DIR)/6_2_global_route.odb: $(BUILD_DIR)/stamps/global_route $(BUILD_DIR)/6_1_cts.odb
-	@rm -f $@
-	cd $(ROOT) && CORNERS="$(CTS_CORNERS)" $(OPENROAD_RUN) $(FLOW)/common/global_route.tcl 2>&1 | tee $(STAGE_LOG) | grep -E "$(STAGE_LINES)" ; test -f $@
+	@rm -f $@ $(BUILD_DIR)/6_2_global_route_func.odb
+	cd $(ROOT) && CORNERS="$(CTS_CORNERS)" $(OPENROAD_RUN) $(FLOW)/common/global_route.tcl 2>&1 | tee $(STAGE_LOG) | grep -E "$(STAGE_LINES)" ; test -f $(BUILD_DIR)/6_2_global_route_func.odb
+	$(call SHIFT_HOLD,6_2_global_route,global_routing)
 
 $(BUILD_DIR)/6_3_route.odb: $(BUILD_DIR)/stamps/route $(BUILD_DIR)/6_2_global_route.odb
 	@rm -f $@

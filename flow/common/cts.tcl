@@ -139,17 +139,6 @@ if {[llength $hold_cells]} {
     unset_dont_use $hold_cells
 }
 repair_timing -hold -hold_margin $::env(HOLD_MARGIN)
-# The functional SDC gives scan_en no input delay, so its paths to the scan
-# enables are repaired for hold under the shift SDC, then the functional one
-# is read again.
-if {[info exists ::env(SDC_SHIFT)] && $::env(SDC_SHIFT) ne ""} {
-    read_sdc $::env(SDC_SHIFT)
-    repair_timing -hold -hold_margin $::env(HOLD_MARGIN)
-    read_sdc $::env(SDC_FUNC)
-    if {[llength $held]} {
-        unset_case_analysis $held
-    }
-}
 if {[llength $hold_cells]} {
     set_dont_use $hold_cells
 }
@@ -165,4 +154,6 @@ estimate_parasitics -placement
 report_checks -path_delay max -group_path_count 20 -format end > $build/reports/6_1_cts_endpoints.txt
 report_checks -path_delay max -group_path_count 5 -fields {fanout cap slew} -format full_clock_expanded > $build/reports/6_1_cts_paths.txt
 stage_report 6_1_cts
-checkpoint 6_1_cts
+# the shift mode's hold repair follows in a session of its own
+# (flow/common/shift_hold.tcl)
+checkpoint 6_1_cts_func

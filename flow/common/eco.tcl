@@ -16,49 +16,22 @@ exec env EXTRACT_ODB=$build/6_3_route.odb EXTRACT_SPEF=$build/6_4_eco_before.spe
 foreach corner $corners {
     read_spef -corner $corner $build/6_4_eco_before.spef
 }
+# port budgets from the routed clock arrival, as sign-off reads them
+read_sdc $::env(SDC_FUNC)
 stage_report 6_4_eco_before
 
 # Threshold-voltage swaps alone: the three flavours share every footprint and
-# pin, so no wire moves and the routes stay as they are. Setup takes faster
-# flavours through the resizer. Hold takes slower flavours on the short
-# paths, cell by cell and launching flops included, where the setup slack
-# through the cell allows it.
-# The resizer reports each swap to the global router, which must hold routes
-# of its own. Those routes are not used further.
-lassign $::env(ROUTING_LAYERS) bottom top_layer
-set_routing_layers -signal $::env(SIGNAL_BOTTOM_LAYER)-$top_layer -clock $::env(SIGNAL_BOTTOM_LAYER)-$top_layer
-global_route -allow_congestion
-
+# pin, so no wire moves and the routes stay as they are. The swaps are made
+# on the database directly. The resizer's own swap move needs a global route
+# in the session, and that route took the wires off every net it marked
+# dirty (34 open nets in run tile-12).
 set held [get_ports -quiet $::env(HELD_TEST_PORTS)]
 if {[llength $held]} {
     unset_case_analysis $held
 }
-set masters {}
-foreach inst [$block getInsts] {
-    dict set masters [$inst getName] [$inst getMaster]
-}
-repair_timing -setup -sequence vt_swap -repair_tns 100
 
-# The swap move can also size a cell up; such a cell takes its old master
-# back, since a new footprint would need new routes.
-proc base_cell {name} {
-    regsub {_ASAP7_75t_(L|R|SL)$} $name {} cell
-    return $cell
-}
-set reverted 0
-foreach inst [$block getInsts] {
-    set name [$inst getName]
-    if {![dict exists $masters $name]} continue
-    set old [dict get $masters $name]
-    if {[base_cell [[$inst getMaster] getName]] ne [base_cell [$old getName]]} {
-        $inst swapMaster $old
-        incr reverted
-    }
-}
-puts "eco resized cells reverted $reverted"
-
-proc slower_master {master} {
-    foreach {from to} {_ASAP7_75t_SL _ASAP7_75t_L _ASAP7_75t_L _ASAP7_75t_R} {
+proc flavour_master {master steps} {
+    foreach {from to} $steps {
         if {[string match *$from $master]} {
             set name [string range $master 0 end-[string length $from]]$to
             return [[ord::get_db] findMaster $name]
@@ -67,11 +40,11 @@ proc slower_master {master} {
     return NULL
 }
 
-set swaps 0
-for {set round 0} {$round < 4} {incr round} {
-    # Path objects do not outlive a swap, so the pins are read first.
+# Output pins of the cells on the worst paths, as names: path objects do
+# not outlive a swap.
+proc path_outputs {delay} {
     set candidates {}
-    foreach path [find_timing_paths -path_delay min -group_path_count 500 -slack_max 0] {
+    foreach path [find_timing_paths -path_delay $delay -group_path_count 500 -slack_max 0] {
         if {[get_property $path slack] >= 0} continue
         foreach point [get_property $path points] {
             set pin [get_property $point pin]
@@ -80,15 +53,63 @@ for {set round 0} {$round < 4} {incr round} {
             }
         }
     }
-    if {![llength $candidates]} break
-    foreach {pin_name port} [lsort -unique -stride 2 $candidates] {
+    return [lsort -unique -stride 2 $candidates]
+}
+
+proc swappable {block pin_name port} {
+    set inst [$block findInst [get_full_name [get_cells -of_objects [get_pins $pin_name]]]]
+    if {$inst eq "NULL" || [regexp {^(ICG|DHL|DLL|TAP|FILL)} [[$inst getMaster] getName]]} {
+        return NULL
+    }
+    set net [[$inst findITerm $port] getNet]
+    if {$net eq "NULL" || [$net getSigType] eq "CLOCK"} {
+        return NULL
+    }
+    return $inst
+}
+
+# setup: faster flavours, kept where hold through the cell stays above the
+# margin
+set hold_floor [expr {$::env(HOLD_MARGIN) * 1e-12}]
+set setup_swaps 0
+for {set round 0} {$round < 6} {incr round} {
+    set swapped 0
+    foreach {pin_name port} [path_outputs max] {
+        set pin [get_pins $pin_name]
+        if {[get_property $pin slack_max] >= 0} continue
+        set inst [swappable $block $pin_name $port]
+        if {$inst eq "NULL"} continue
+        set master [flavour_master [[$inst getMaster] getName] {_ASAP7_75t_R _ASAP7_75t_L _ASAP7_75t_L _ASAP7_75t_SL}]
+        if {$master eq "NULL"} continue
+        set old [$inst getMaster]
+        set setup_before [get_property $pin slack_max]
+        set hold_before [get_property $pin slack_min]
+        $inst swapMaster $master
+        set pin [get_pins $pin_name]
+        set hold_after [get_property $pin slack_min]
+        if {[get_property $pin slack_max] <= $setup_before
+            || ($hold_after < $hold_floor && $hold_after < $hold_before)} {
+            $inst swapMaster $old
+            continue
+        }
+        incr swapped
+    }
+    incr setup_swaps $swapped
+    if {!$swapped} break
+}
+puts "eco setup swaps $setup_swaps"
+
+# hold: slower flavours on the short paths, launching flops included, where
+# setup through the cell keeps 5 ps
+set hold_swaps 0
+for {set round 0} {$round < 4} {incr round} {
+    set swapped 0
+    foreach {pin_name port} [path_outputs min] {
         set pin [get_pins $pin_name]
         if {[get_property $pin slack_min] >= 0} continue
-        set inst [$block findInst [get_full_name [get_cells -of_objects $pin]]]
-        if {$inst eq "NULL" || [regexp {^(ICG|DHL|DLL)} [[$inst getMaster] getName]]} continue
-        set net [[$inst findITerm $port] getNet]
-        if {$net eq "NULL" || [$net getSigType] eq "CLOCK"} continue
-        set master [slower_master [[$inst getMaster] getName]]
+        set inst [swappable $block $pin_name $port]
+        if {$inst eq "NULL"} continue
+        set master [flavour_master [[$inst getMaster] getName] {_ASAP7_75t_SL _ASAP7_75t_L _ASAP7_75t_L _ASAP7_75t_R}]
         if {$master eq "NULL"} continue
         set old [$inst getMaster]
         set setup_before [get_property $pin slack_max]
@@ -98,10 +119,12 @@ for {set round 0} {$round < 4} {incr round} {
             $inst swapMaster $old
             continue
         }
-        incr swaps
+        incr swapped
     }
+    incr hold_swaps $swapped
+    if {!$swapped} break
 }
-puts "eco hold swaps $swaps"
+puts "eco hold swaps $hold_swaps"
 if {[llength $held]} {
     set_case_analysis 0 $held
 }

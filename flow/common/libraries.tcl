@@ -49,3 +49,39 @@ proc load_stage {stage} {
     apply_settings
     read_sdc $::env(SDC_FUNC)
 }
+
+# Block LEF with one obstruction box on every layer, the die less
+# BLOCK_LEF_MARGIN on the east and west sides. The bloated abstract follows the block's shapes, which grow from
+# stage to stage (the routed tile reached 0.9 um lower than its abstract
+# after the tree), so the level above would be placed on one outline and
+# signed off on another. Shapes outside the box stop the stage.
+proc write_block_lef {file} {
+    write_abstract_lef -bloat_occupied_layers $file.bloat
+    set block [ord::get_db_block]
+    set dbu [$block getDbUnitsPerMicron]
+    set die [$block getDieArea]
+    set margin [expr {[info exists ::env(BLOCK_LEF_MARGIN)] ? $::env(BLOCK_LEF_MARGIN) : 0}]
+    set box [list [expr {[$die xMin] / double($dbu) + $margin}] [expr {[$die yMin] / double($dbu)}] \
+                 [expr {[$die xMax] / double($dbu) - $margin}] [expr {[$die yMax] / double($dbu)}]]
+    lassign $box x0 y0 x1 y1
+    set in [open $file.bloat]
+    set out [open $file w]
+    set obstruction 0
+    while {[gets $in line] >= 0} {
+        if {[regexp {^\s*OBS\s*$} $line]} {
+            set obstruction 1
+        } elseif {$obstruction && [regexp {^\s*END\s*$} $line]} {
+            set obstruction 0
+        }
+        if {$obstruction && [regexp {^(\s*)RECT\s+([-0-9.]+)\s+([-0-9.]+)\s+([-0-9.]+)\s+([-0-9.]+)\s*;} $line -> indent rx0 ry0 rx1 ry1]} {
+            if {$rx0 < $x0 - 1e-6 || $ry0 < $y0 - 1e-6 || $rx1 > $x1 + 1e-6 || $ry1 > $y1 + 1e-6} {
+                error "write_block_lef: shapes reach ($rx0 $ry0 $rx1 $ry1), outside the block box ($box)"
+            }
+            set line [format "%sRECT  %.3f %.3f %.3f %.3f ;" $indent $x0 $y0 $x1 $y1]
+        }
+        puts $out $line
+    }
+    close $in
+    close $out
+    file delete $file.bloat
+}

@@ -19,6 +19,6 @@ set out $build/views
 write_timing_model -library_name ${top}_$corner -cell_name $top $out/${top}_$corner.lib.tmp
 file rename -force $out/${top}_$corner.lib.tmp $out/${top}_$corner.lib
 if {$corner eq [lindex $::env(VIEW_CORNERS) 0]} {
-    write_abstract_lef -bloat_occupied_layers $out/$top.lef.tmp
+    write_block_lef $out/$top.lef.tmp
     file rename -force $out/$top.lef.tmp $out/$top.lef
 }

@@ -57,9 +57,11 @@ CTS_CORNERS := SS FF
 CTS_WIRE_LAYER := M5
 CTS_BUFFER := BUFx12_ASAP7_75t_L
 # Larger leaf clusters than the default (a skew of 96 ps against 212 ps,
-# mostly between the lane's gated branch and the free flops)
+# mostly between the lane's gated branch and the free flops), but no wider
+# than 20 um: at 40 um one leaf of run tile-13 spread over 75 um, and its
+# routed arrival came 50 ps after the other port registers
 CTS_CLUSTER_SIZE := 30
-CTS_CLUSTER_DIAMETER := 40
+CTS_CLUSTER_DIAMETER := 20
 HOLD_MARGIN := 5
 export CTS_WIRE_LAYER CTS_BUFFER CTS_CLUSTER_SIZE CTS_CLUSTER_DIAMETER HOLD_MARGIN
 CTS_SETTINGS := $(CTS_CORNERS) $(CTS_WIRE_LAYER) $(CTS_BUFFER) $(CTS_CLUSTER_SIZE) $(CTS_CLUSTER_DIAMETER) $(HOLD_MARGIN) $(HELD_TEST_PORTS)
@@ -69,12 +71,14 @@ CTS_SETTINGS := $(CTS_CORNERS) $(CTS_WIRE_LAYER) $(CTS_BUFFER) $(CTS_CLUSTER_SIZ
 # routing leaves them more room than the upper ones.
 SIGNAL_BOTTOM_LAYER := M2
 ROUTING_ADJUSTMENTS := M2 0.5 M3 0.4 M4 0.3 M5 0.15 M6 0.15
-export SIGNAL_BOTTOM_LAYER ROUTING_ADJUSTMENTS
-ROUTE_SETTINGS := $(ROUTING_LAYERS) $(SIGNAL_BOTTOM_LAYER) $(ROUTING_ADJUSTMENTS)
+# The tree is built on M5 estimates, so its trunks are routed on M4 to M6.
+CLOCK_ROUTING_LAYERS := M4-M6
+export SIGNAL_BOTTOM_LAYER ROUTING_ADJUSTMENTS CLOCK_ROUTING_LAYERS
+ROUTE_SETTINGS := $(ROUTING_LAYERS) $(SIGNAL_BOTTOM_LAYER) $(ROUTING_ADJUSTMENTS) $(CLOCK_ROUTING_LAYERS)
 
 # routing ECO: hold buffers, setup and slew on the routed database
 ECO_ROUTE_THREADS := 8
-CLOCK_SPLIT_THREADS := 4
+CLOCK_SPLIT_THREADS := 8
 # clock split stage (6_4_split) ahead of it: clock leaves whose slowest sink
 # sees more than this slew at SS (ps) are split into groups of at most this
 # half perimeter (um); see flow/common/clock_split.tcl
@@ -99,7 +103,11 @@ VIEW_CORNERS := SS TT FF
 export FILL_CELLS
 
 # abstract
+# The views' obstructions leave the 1.08 um side margins to the top's
+# channels between tiles.
 ABSTRACT_CORNERS := SS TT FF
+BLOCK_LEF_MARGIN := $(CORE_MARGIN)
+export BLOCK_LEF_MARGIN
 PLACE_SCRIPT := $(FLOW)/iou_tile/bit_slices.tcl
 export PLACE_SCRIPT
 

@@ -66,17 +66,6 @@ if {[llength $hold_cells]} {
     unset_dont_use $hold_cells
 }
 repair_timing -hold -hold_margin $::env(HOLD_MARGIN)
-# The functional SDC gives scan_en no input delay, so its paths to the scan
-# enables are repaired for hold under the shift SDC, then the functional one
-# is read again.
-if {[info exists ::env(SDC_SHIFT)] && $::env(SDC_SHIFT) ne ""} {
-    read_sdc $::env(SDC_SHIFT)
-    repair_timing -hold -hold_margin $::env(HOLD_MARGIN)
-    read_sdc $::env(SDC_FUNC)
-    if {[llength $held]} {
-        unset_case_analysis $held
-    }
-}
 if {[llength $hold_cells]} {
     set_dont_use $hold_cells
 }
@@ -173,4 +162,6 @@ report_checks -path_delay max -group_path_count 10 -endpoint_path_count 1 -field
 report_checks -path_delay min -group_path_count 20 -format end > $build/reports/6_2_global_route_hold.txt
 path_groups_report 6_2_global_route
 stage_report 6_2_global_route
-checkpoint 6_2_global_route
+# the shift mode's hold repair follows in a session of its own
+# (flow/common/shift_hold.tcl)
+checkpoint 6_2_global_route_func

@@ -115,22 +115,29 @@ TOP_CTS_SCRIPTS := flow/nms_top/clock_balance.tcl flow/common/scan_reorder.tcl
 TOP_BALANCE := CTS_BALANCE_BUFFER=BUFx4_ASAP7_75t_R CTS_BALANCE_LAST_BUFFER=BUFx12_ASAP7_75t_R CTS_BALANCE_CORNER=SS CTS_BALANCE_TOLERANCE=12 \
     CTS_BALANCE_STEP=30 CTS_BALANCE_ROUNDS=3 CTS_MACRO_LATENCY="iou_tile 220"
 
-# clock tree: the same buffer and wire as in the tile; the SRAMs hang on the
-# register tree, the tiles stay on the builder's macro tree
+# clock tree: the same buffer, wire and leaf size as in the tile; the SRAMs
+# hang on the register tree, the tiles stay on the builder's macro tree
 TOP_CTS := CTS_CORNERS="SS FF" CORNERS="SS FF" CTS_WIRE_LAYER=M5 CTS_BUFFER=BUFx12_ASAP7_75t_L \
-    CTS_CLUSTER_SIZE=30 CTS_CLUSTER_DIAMETER=40 HOLD_MARGIN=5 HELD_TEST_PORTS=scan_en CTS_HUNG_MACROS="fakeram*" \
+    CTS_CLUSTER_SIZE=30 CTS_CLUSTER_DIAMETER=20 HOLD_MARGIN=5 HELD_TEST_PORTS=scan_en CTS_HUNG_MACROS="fakeram*" \
     CTS_POST_TREE_SCRIPTS="$(TOP_CTS_SCRIPTS)" $(TOP_BALANCE) HOLD_CELLS="*/HB*xp67_ASAP7_75t_*"
 
 
-$(TOP_BUILD)/6_1_cts.odb: $(TOP_BUILD)/5_4_stitch.odb $(FLOW)/common/cts.tcl $(TOP_CTS_SCRIPTS:%=$(ROOT)/%) $(TOP_COMMON)
-	@rm -f $@
-	cd $(ROOT) && env $(TOP_ENV) $(TOP_CTS) $(OPENROAD) -no_init -no_splash -threads $(NUM_THREADS) -exit $(FLOW)/common/cts.tcl 2>&1 \
-	  | tee $(TOP_BUILD)/logs/6_1_cts.log | grep -E "ERROR|^(hung|wns|tns|hold|util|cells|slvt)" ; test -f $@
+# shift-mode hold repair in a session of its own after each repair stage
+TOP_SHIFT_HOLD = cd $(ROOT) && env $(TOP_ENV) $(TOP_CTS) SHIFT_HOLD_SOURCE=$(1)_func SHIFT_HOLD_TARGET=$(1) SHIFT_HOLD_PARASITICS=$(2) \
+	  SHIFT_HOLD_ALLOW_CONGESTION=1 $(OPENROAD) -no_init -no_splash -threads $(NUM_THREADS) -exit $(FLOW)/common/shift_hold.tcl 2>&1 \
+	  | tee $(TOP_BUILD)/logs/$(1)_shift.log | grep -E "ERROR|^(wns|tns|hold|util|cells|slvt)" ; test -f $(TOP_BUILD)/$(1).odb
 
-$(TOP_BUILD)/6_2_global_route.odb: $(TOP_BUILD)/6_1_cts.odb $(FLOW)/nms_top/global_route.tcl $(TOP_COMMON)
-	@rm -f $@
+$(TOP_BUILD)/6_1_cts.odb: $(TOP_BUILD)/5_4_stitch.odb $(FLOW)/common/cts.tcl $(FLOW)/common/shift_hold.tcl $(TOP_CTS_SCRIPTS:%=$(ROOT)/%) $(TOP_COMMON)
+	@rm -f $@ $(TOP_BUILD)/6_1_cts_func.odb
+	cd $(ROOT) && env $(TOP_ENV) $(TOP_CTS) $(OPENROAD) -no_init -no_splash -threads $(NUM_THREADS) -exit $(FLOW)/common/cts.tcl 2>&1 \
+	  | tee $(TOP_BUILD)/logs/6_1_cts.log | grep -E "ERROR|^(hung|wns|tns|hold|util|cells|slvt)" ; test -f $(TOP_BUILD)/6_1_cts_func.odb
+	$(call TOP_SHIFT_HOLD,6_1_cts,placement)
+
+$(TOP_BUILD)/6_2_global_route.odb: $(TOP_BUILD)/6_1_cts.odb $(FLOW)/nms_top/global_route.tcl $(FLOW)/common/shift_hold.tcl $(TOP_COMMON)
+	@rm -f $@ $(TOP_BUILD)/6_2_global_route_func.odb
 	cd $(ROOT) && env $(TOP_ENV) $(TOP_CTS) $(OPENROAD) -no_init -no_splash -threads $(NUM_THREADS) -exit $(FLOW)/nms_top/global_route.tcl 2>&1 \
-	  | tee $(TOP_BUILD)/logs/6_2_global_route.log | grep -E "ERROR|^(overflow|spine|west|wns|tns|hold|util|cells|slvt)" ; test -f $@
+	  | tee $(TOP_BUILD)/logs/6_2_global_route.log | grep -E "ERROR|^(overflow|spine|west|wns|tns|hold|util|cells|slvt)" ; test -f $(TOP_BUILD)/6_2_global_route_func.odb
+	$(call TOP_SHIFT_HOLD,6_2_global_route,global_routing)
 
 # detailed route on M2 to M7, M1 for pin access
 # The SRAM pins' M4 grid is made again here as well as in the floorplan, since
@@ -152,10 +159,8 @@ $(TOP_BUILD)/6_4_eco.odb: $(TOP_BUILD)/6_3_route.odb $(FLOW)/common/eco.tcl $(TO
 	cd $(ROOT) && env $(TOP_ENV) $(TOP_CTS) $(TOP_ROUTE) $(OPENROAD) -no_init -no_splash -threads $(NUM_THREADS) -exit $(FLOW)/common/eco.tcl 2>&1 \
 	  | tee $(TOP_BUILD)/logs/6_4_eco.log | grep -E "ERROR|DRT-0199|^(eco|wns|tns|hold|util|cells|slvt)" ; test -f $@
 
-# The top finishes from its route. The swap ECO leaves the nets of every
-# swapped cell without wires (the tile's 34 open nets of run tile-10), and
-# the routing ECO that mends them takes over an hour a pass on the top.
-TOP_FINISH_SOURCE := 6_3_route
+# The top finishes from the swap ECO, which keeps every wire.
+TOP_FINISH_SOURCE := 6_4_eco
 
 $(TOP_BUILD)/6_final.odb: $(TOP_BUILD)/$(TOP_FINISH_SOURCE).odb $(FLOW)/common/finish.tcl $(TOP_COMMON)
 	@rm -f $@
