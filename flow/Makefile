@@ -197,16 +197,21 @@ $(BUILD_DIR)/6_4_eco.odb: $(BUILD_DIR)/stamps/eco $(BUILD_DIR)/6_3_route.odb
 	@rm -f $@
 	cd $(ROOT) && CORNERS="$(CTS_CORNERS)" $(OPENROAD_RUN) $(FLOW)/common/eco.tcl 2>&1 | tee $(STAGE_LOG) | grep -E "$(STAGE_LINES)|^eco" ; test -f $@
 
+# A routing ECO stops with status 3 when DRT-1231 names nets to take the
+# wires off as well, and then starts again from its source.
+ECO_ROUTE_ATTEMPTS = cd $(ROOT) && for attempt in 1 2 3; do \
+	  env $(1) $(OPENROAD) -no_init -no_splash -threads $(2) -exit $(FLOW)/common/eco_route.tcl > $(STAGE_LOG).$$attempt 2>&1; \
+	  status=$$?; cp $(STAGE_LOG).$$attempt $(STAGE_LOG); grep -E "$(STAGE_LINES)|^eco$(3)" $(STAGE_LOG); \
+	  test $$status = 3 || break; \
+	done; test -f $@
+
 $(BUILD_DIR)/6_4_split.odb: $(BUILD_DIR)/stamps/clock_split $(BUILD_DIR)/6_4_eco.odb
-	@rm -f $@
-	cd $(ROOT) && CORNERS="$(CTS_CORNERS)" ECO_ROUTE_SPLIT=1 ECO_ROUTE_SOURCE=6_4_eco ECO_ROUTE_TARGET=6_4_split \
-	  $(OPENROAD) -no_init -no_splash -threads $(CLOCK_SPLIT_THREADS) -exit $(FLOW)/common/eco_route.tcl 2>&1 \
-	  | tee $(STAGE_LOG) | grep -E "$(STAGE_LINES)|^eco|^clock split" ; test -f $@
+	@rm -f $@ $(BUILD_DIR)/6_4_split_stopped_nets.txt
+	$(call ECO_ROUTE_ATTEMPTS,CORNERS="$(CTS_CORNERS)" ECO_ROUTE_SPLIT=1 ECO_ROUTE_SOURCE=6_4_eco ECO_ROUTE_TARGET=6_4_split,$(CLOCK_SPLIT_THREADS),|^clock split)
 
 $(BUILD_DIR)/6_5_eco_route.odb: $(BUILD_DIR)/stamps/eco_route $(BUILD_DIR)/$(ECO_ROUTE_SOURCE).odb
-	@rm -f $@
-	cd $(ROOT) && CORNERS="$(CTS_CORNERS)" ECO_ROUTE_SOURCE=$(ECO_ROUTE_SOURCE) $(OPENROAD) -no_init -no_splash -threads $(ECO_ROUTE_THREADS) -exit $(FLOW)/common/eco_route.tcl 2>&1 \
-	  | tee $(STAGE_LOG) | grep -E "$(STAGE_LINES)|^eco" ; test -f $@
+	@rm -f $@ $(BUILD_DIR)/6_5_eco_route_stopped_nets.txt
+	$(call ECO_ROUTE_ATTEMPTS,CORNERS="$(CTS_CORNERS)" ECO_ROUTE_SOURCE=$(ECO_ROUTE_SOURCE),$(ECO_ROUTE_THREADS),)
 
 $(BUILD_DIR)/6_final.odb: $(BUILD_DIR)/stamps/finish $(BUILD_DIR)/$(FINISH_SOURCE).odb
 	@rm -f $@

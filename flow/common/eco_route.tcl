@@ -228,6 +228,18 @@ puts "eco open nets before routing [llength $open]"
 foreach net $open {
     dict set reroute [$net getName] $net
 }
+# nets that stopped an earlier attempt's router with DRT-1231
+set stopped_file $build/${target}_stopped_nets.txt
+if {[file exists $stopped_file]} {
+    set file [open $stopped_file]
+    foreach name [split [string trim [read $file]] \n] {
+        set net [$block findNet $name]
+        if {$name ne "" && $net ne "NULL"} {
+            dict set reroute $name $net
+        }
+    }
+    close $file
+}
 set destroyed 0
 dict for {name net} $reroute {
     if {[$net getWire] ne "NULL"} {
@@ -241,17 +253,18 @@ global_route -end_incremental -congestion_report_file $build/reports/${target}_c
 
 # Detailed route, as the route stage runs it
 # A pin that the router finds no access point for stops it with DRT-1231,
-# also on nets that were not touched. Those nets lose their wires too, and
-# the router runs again.
-for {set attempt 1} {1} {incr attempt} {
-    set failed [catch {
-        tee -variable route_log [list detailed_route \
-            -output_drc $build/reports/${target}_drc.rpt \
-            -drc_report_iter_step 5 \
-            -verbose 1]
-    } message]
-    if {!$failed} break
-    if {![string match *DRT-1231* $message] || $attempt >= 3} {
+# also on nets that were not touched. The router's unfinished pass stays in
+# the database (run tile-13's second try froze at 994 violations), so the
+# nets named are written out and the stage starts again from its source with
+# their wires taken off too (the Makefile rule repeats it).
+set failed [catch {
+    tee -variable route_log [list detailed_route \
+        -output_drc $build/reports/${target}_drc.rpt \
+        -drc_report_iter_step 5 \
+        -verbose 1]
+} message]
+if {$failed} {
+    if {![string match *DRT-1231* $message]} {
         error $message
     }
     set stopped {}
@@ -260,25 +273,25 @@ for {set attempt 1} {1} {incr attempt} {
         foreach token [regexp -all -inline {[^\s()]+} $line] {
             if {[string first / $token] > 0} {
                 set iterm [$block findITerm $token]
-                if {$iterm ne "NULL" && [$iterm getNet] ne "NULL"} {
-                    dict set stopped [[$iterm getNet] getName] [$iterm getNet]
+                if {$iterm eq "NULL"} {
+                    set iterm [$block findITerm [string map {\\ {}} $token]]
                 }
-            }
-            set net [$block findNet $token]
-            if {$net ne "NULL"} {
-                dict set stopped $token $net
+                if {$iterm ne "NULL" && [$iterm getNet] ne "NULL"} {
+                    dict set stopped [[$iterm getNet] getName] 1
+                }
             }
         }
     }
     if {![dict size $stopped]} {
         error "eco_route: no net found in the DRT-1231 lines"
     }
-    dict for {name net} $stopped {
-        if {[$net getWire] ne "NULL"} {
-            odb::dbWire_destroy [$net getWire]
-        }
+    set file [open $stopped_file a]
+    foreach name [dict keys $stopped] {
+        puts $file $name
     }
-    puts "eco DRT-1231 on [dict size $stopped] nets, routing again: [dict keys $stopped]"
+    close $file
+    puts "eco DRT-1231 on [dict size $stopped] nets, written to $stopped_file"
+    exit 3
 }
 unset route_log
 
