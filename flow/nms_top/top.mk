@@ -72,10 +72,13 @@ $(TOP_BUILD)/blackboxes.v: $(FLOW)/nms_top/blackboxes.tcl $(TILE_RTL_FILES:%=$(R
 	@mkdir -p $(dir $@)
 	cd $(ROOT) && env BLACKBOX_FILE=$@ TILE_RTL_FILES="$(TILE_RTL_FILES)" $(YOSYS) -q -c $(FLOW)/nms_top/blackboxes.tcl
 
-$(TOP_BUILD)/1_synth.v: $(TOP_BUILD)/blackboxes.v $(FLOW)/common/synth.tcl $(FLOW)/common/abc.script $(TOP_RTL_FILES:%=$(ROOT)/%)
+$(TOP_BUILD)/1_synth.v: $(TOP_BUILD)/blackboxes.v $(FLOW)/common/synth.tcl $(FLOW)/common/abc.script $(FLOW)/nms_top/array_names.tcl $(TOP_RTL_FILES:%=$(ROOT)/%)
 	@mkdir -p $(TOP_BUILD)/logs $(TOP_BUILD)/reports
 	cd $(ROOT) && env TOP=nms_top BUILD_DIR=$(TOP_BUILD) RTL_FILES="$(TOP_RTL_FILES) $(TOP_BUILD)/blackboxes.v" CLOCK_PERIOD=889 SYNTH_VT="LVT RVT" \
 	  $(YOSYS) -q -l $(TOP_BUILD)/logs/1_synth.log -c $(FLOW)/common/synth.tcl
+	cd $(ROOT) && env TOP=nms_top BUILD_DIR=$(TOP_BUILD) RTL_FILES="$(TOP_RTL_FILES) $(TOP_BUILD)/blackboxes.v" SYNTH_VT="LVT RVT" \
+	  $(YOSYS) -q -l $(TOP_BUILD)/logs/1_synth_names.log -c $(FLOW)/nms_top/array_names.tcl
+	@grep "^array names" $(TOP_BUILD)/logs/1_synth_names.log
 	@grep -E "cells$$|Chip area" $(TOP_BUILD)/reports/1_synth.txt
 
 $(TOP_BUILD)/2_floorplan.odb: $(TOP_BUILD)/1_synth.v $(FLOW)/nms_top/floorplan.tcl $(FLOW)/nms_top/sram_tracks.tcl $(FLOW)/nms_top/pins.tcl $(TOP_COMMON) $(TILE_VIEWS)/iou_tile.lef $(ROOT)/$(TOP_SDC_FUNC)
