@@ -7,6 +7,11 @@ patience = 4
 [vars]
 tile_views = "build/iou_tile/views"
 
+# The tile's sign-off run, whose power each copy counts. Run the whole tile
+# check to its end first: a tile run still in progress, or one with --only,
+# leaves the tiles at 0 mW, since their Liberty has no power.
+tile_run = "build/signoff/iou_tile"
+
 [files]
 synth = "build/nms_top/1_synth.v"
 odb = "build/nms_top/6_final.odb"
@@ -63,6 +68,7 @@ load_ff = 10
 [[macro]]
 name = "iou_tile"
 lef = "$tile_views/iou_tile.lef"
+report = "$tile_run/report.json"
 gds = "build/iou_tile/6_final.gds"
 lib = { slow = "$tile_views/iou_tile_SS.lib", typical = "$tile_views/iou_tile_TT.lib", fast = "$tile_views/iou_tile_FF.lib" }
 

@@ -64,6 +64,8 @@ step flat-timing-bad must_fail bash tests/flat_timing/run.sh nms_top --bad
 step targets-tile $flow LEVEL=iou_tile check_targets
 step targets-top $flow top_targets
 step targets-bad must_fail $flow LEVEL=iou_tile check_targets CHECK_BAD=slvt
+step power-split bash tests/power/report.sh build/signoff/iou_tile build/signoff/nms_top
+step power-split-bad must_fail bash tests/power/report.sh build/signoff/iou_tile build/signoff/nms_top --bad
 
 echo "signoff run: $passed passed, $failed failed${failures[*]:+ (${failures[*]})}"
 test "$failed" = 0
