@@ -22,60 +22,23 @@
   "sync": true
  },
  "bench": {
-  "top": "nms_top_tb",
+  "top": "iou_tile_tb",
   "files": [
-   "rtl/common/exp2_neg.sv",
-   "rtl/common/exp2_table.sv",
-   "rtl/common/reset_sync.sv",
-   "rtl/common/sram_256x32.sv",
-   "rtl/common/sram_256x64.sv",
-   "rtl/common/sync_2ff.sv",
-   "rtl/top/back_end.sv",
-   "rtl/top/decay_unit.sv",
-   "rtl/top/fe_box_decoder.sv",
-   "rtl/top/fe_exp_lane.sv",
-   "rtl/top/fe_max16.sv",
-   "rtl/top/fe_score_filter.sv",
-   "rtl/top/fe_sigmoid.sv",
-   "rtl/top/fe_snapshot.sv",
-   "rtl/top/fe_stream_input.sv",
-   "rtl/top/fe_survivor_buffer.sv",
-   "rtl/top/feeder.sv",
-   "rtl/top/front_end.sv",
-   "rtl/top/nms_top.sv",
-   "rtl/top/output_unit.sv",
-   "rtl/top/radix_sorter.sv",
-   "rtl/top/reg_active.sv",
-   "rtl/top/reg_block.sv",
-   "rtl/top/reg_counters.sv",
-   "rtl/top/reg_decay_divider.sv",
-   "rtl/top/reg_event_counter.sv",
-   "rtl/top/reg_port.sv",
-   "rtl/top/reg_scale_multiplier.sv",
-   "rtl/top/reg_staging.sv",
-   "rtl/top/spine.sv",
-   "rtl/top/store_control.sv",
-   "tb/nms_top_tb.sv"
+   "tb/iou_tile_tb.sv"
   ],
   "inc": [],
   "data": [
-   "tb/vectors"
+   "tb/tile_vectors"
   ],
-  "seconds": 40,
-  "instance": "dut.u_tile0",
+  "seconds": 10,
   "plusargs": [
-   "+test=workload",
-   "+test=backpressure +seed=2",
-   "+test=backpressure +seed=5 +cfg_phase_ps=2222",
-   "+test=shapes",
-   "+test=config",
-   "+test=core_reset",
-   "+test=core_reset +cfg_phase_ps=4321 +verilator+rand+reset+2 +verilator+seed+6",
-   "+test=cfg_reset +cfg_phase_ps=3777",
-   "+test=resets_apply +seed=3 +verilator+rand+reset+2 +verilator+seed+3",
-   "+test=resets_reload +cfg_phase_ps=3210 +verilator+rand+reset+2 +verilator+seed+4",
-   "+test=resets_read +cfg_phase_ps=577 +verilator+rand+reset+2 +verilator+seed+5",
-   "+test=review"
+   "+test=workload +tile=7",
+   "+test=frames +tile=0",
+   "+test=frames +tile=2 +seed=2 +shuffle +gaps",
+   "+test=frames +tile=5 +seed=3 +spine=0",
+   "+test=frames +tile=7 +seed=4 +spine=5 +verilator+rand+reset+2 +verilator+seed+7",
+   "+test=resets +tile=0 +reset_length=1",
+   "+test=resets +tile=0 +seed=6 +verilator+rand+reset+2 +verilator+seed+9"
   ],
   "timescale": "1ns/1ps"
  },
