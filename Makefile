@@ -29,6 +29,7 @@ units:
 tables:
 	$(PYTHON) model/gen_tables.py
 	$(PYTHON) tb/gen_vectors.py
+	$(PYTHON) tb/gen_tile_vectors.py
 
 bench:
 	signoff run signoff/iou_tile.toml --only lock,design,bench --out build/signoff-bench/iou_tile
@@ -40,3 +41,6 @@ place:
 
 signoff:
 	bash tests/signoff.sh
+
+# hand-off views and manifest from the build that make signoff leaves
+include flow/handoff.mk

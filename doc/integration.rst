@@ -1,40 +1,98 @@
 Cheaha-NMS integration notes
 ============================
 
-``nms_top`` is one hard block of about 652 um by 130 um (5:1), placed with its
-long north edge against the NPU cluster and its south edge against the ISP. It
-contains eight instances of the hardened tile ``iou_tile`` and six SRAMs. All
-signal pins are on the north and west edges. The block needs two clocks, two
-resets and the supplies, and its behaviour at the ports is in :doc:`interface`.
-The sizes below are derived in :doc:`plan` for one IoU lane (``IOU_LANES = 1``).
+``nms_top`` is one hard block of 724.896 um by 144.99 um (5.00:1). Its long
+north edge faces the NPU cluster and its south edge the ISP. It contains eight
+instances of the hardened tile ``iou_tile`` in one row along the south edge,
+and the top's own logic with six SRAMs in the west region. Every signal pin is
+on the north or the west edge. Signals use M1 to M7, and M8 and M9 carry power,
+with the supply pins on M9. The block takes two clocks, two resets and the
+supplies. Its behaviour at the ports and registers is in :doc:`interface`, and
+the sizes behind the floorplan are derived in :doc:`plan` for one IoU lane
+(``IOU_LANES = 1``).
+
+The block is not signed off. The figures below come from the top of run
+top-08, built with the tile of run tile-13 inside. Run top-08 ended in SIGNOFF
+FAIL and run tile-13 in SIGNOFF OPEN, and what is still open is listed at the
+end. Every figure that involves an SRAM rests on the SRAMs' typical-only views
+and is an estimate.
+
+Floorplan
+---------
+
+.. list-table::
+   :header-rows: 1
+
+   * - object
+     - placement (um, lower-left corner)
+     - orientation
+   * - ``u_tile0`` to ``u_tile7``
+     - x = 141.696 + 73.44 k, y = 1.08 (k = 0 to 7), 68.04 x 121.5 each
+     - R0
+   * - ``u_back_end.u_sort_a0.u_macro``, ``u_sort_a1`` (fakeram7_256x32)
+     - (1.08, 1.08), (1.08, 43.08)
+     - MY
+   * - ``u_back_end.u_sort_b0.u_macro``, ``u_sort_b1`` (fakeram7_256x32)
+     - (16.46, 1.08), (16.46, 43.08)
+     - MY
+   * - ``u_back_end.u_box_store0.u_macro``, ``u_box_store1`` (fakeram_256x64)
+     - (31.84, 1.08), (31.84, 43.08)
+     - MY
+
+The tiles are 5.4 um apart. The spine runs along the north edge above the tile
+row. The front end runs along the north edge of the west region under the
+NPU pins, with the output and register logic in its north-west corner and the
+rest of the top's logic around the SRAMs.
 
 Pins
 ----
+
+The pins are 0.084 um by 0.024 um on M4 at the west edge and 0.024 um by 0.084
+um on M5 at the north edge. Their exact positions are in ``nms_top.lef``. The
+spans below are those of run top-08, measured from the south-west corner.
 
 .. list-table::
    :header-rows: 1
 
    * - edge
-     - pins
      - layer
-     - signals
-   * - north, west third (0 to 217 um)
-     - 260
+     - span (um)
+     - pins
+     - ports
+   * - north
      - M5
-     - ``s_axis_``
-   * - west, north of the SRAMs (87 to 128 um)
-     - 229
+     - x = 111.372 to 136.236
+     - 260
+     - ``s_axis_`` (256 data, valid, ready, last, user)
+   * - west
      - M4
-     - from the north-west corner down: ``reg_``, ``cfg_clk``, ``cfg_rst_n``;
-       ``m_axis_``; ``clk``, ``rst_n``; ``scan_``
+     - y = 124.260 to 142.884
+     - 77
+     - ``reg_``, ``cfg_clk``, ``cfg_rst_n``
+   * - west
+     - M4
+     - y = 92.004 to 104.580
+     - 132
+     - ``m_axis_``
+   * - west
+     - M4
+     - y = 91.908 and 91.524
+     - 2
+     - ``clk``, ``rst_n``
+   * - west
+     - M4
+     - y = 87.108 to 91.428
+     - 18
+     - ``scan_en``, ``scan_mode``, ``scan_in[7:0]``, ``scan_out[7:0]``
    * - east, south
-     - none
      -
+     -
+     - 0
      -
 
-The supplies (``VDD``, ``VSS``) are pins on M9 at the bump sites. The block
-uses M1 to M7 for signals and M8 and M9 for power, so chip wiring goes around
-it.
+The NPU stream sits in the west third of the north edge, over the front end.
+The block's abstract obstructs every layer from M1 to M9, so chip wiring goes
+around it, and only the M9 supply pins are open for a connection from above.
 
 Clocks
 ------
@@ -45,30 +103,62 @@ Clocks
    * - clock
      - functional
      - shift
-     - notes
+     - source
+     - registers
    * - ``clk``
-     - 0.889 ns (1.125 GHz), the NPU clock
+     - 0.889 ns (1.125 GHz)
      - 10 ns
-     - every core flop, all eight tiles, gated inside by ICGx1 cells
+     - the NPU clock of the SoC
+     - every core flop and all eight tiles
    * - ``cfg_clk``
      - 5.0 ns (200 MHz)
      - 10 ns
-     - register port and register domain, asynchronous to ``clk``
+     - the SoC's configuration clock
+     - the register port and register domain
 
-The block generates and divides no clock. The two clocks are asynchronous, and
-every path between them is a synchronized qualifier or a bus held stable behind
-one, bounded at 889 ps inside the block. The chip should constrain them as
-asynchronous groups. The clock tree of the block is not built yet, so its
-insertion delay is still open.
+The two clocks are asynchronous, and the chip should constrain them as
+asynchronous groups. The block generates and divides no clock. Gated branches
+use ICGx1 cells behind the ``clock_gate`` wrapper, and ``scan_en`` opens every
+gate.
+
+Both trees start at their west-edge pins. Every port budget counts from the
+mean arrival of the clock at the block's own registers, so the chip must clock
+the neighbour's flops in balance with that arrival. A skew between them moves
+time between the two directions. If a neighbour's edge comes 100 ps before the
+block's mean arrival, the neighbour gains 100 ps on its paths into the block and
+loses 100 ps on the block's outputs. Signoff measured these arrivals in run
+top-08:
+
+.. list-table::
+   :header-rows: 1
+
+   * - clock
+     - mean arrival at the registers, SS
+     - TT
+     - FF
+     - insertion delay at SS, earliest to latest register
+   * - ``clk``
+     - 695.6 ps
+     - 533.0 ps
+     - 443.4 ps
+     - 613.0 to 987.9 ps (skew 374.9 ps)
+   * - ``cfg_clk``
+     - 99.4 ps
+     - 72.8 ps
+     - 58.1 ps
+     - 89.9 to 109.9 ps (skew 20.0 ps)
+
+The insertion figures come from our own target check on the routed top
+(``flow/common/check_targets.tcl``) with the extracted parasitics.
 
 Resets
 ------
 
 ``rst_n`` resets the core and ``cfg_rst_n`` the register domain, both active
-low. Each may be asserted at any time, without regard to either clock, and may
-be released at any time. The block synchronizes the release to the domain's own
-clock (two synchronizer stages, then two plain stages). The two resets are
-independent, and neither order nor overlap is required.
+low. Each may be asserted at any time, without regard to either clock, and
+released at any time. The block synchronizes the release to the domain's own
+clock, with two synchronizer stages followed by two plain stages. The two
+resets are independent, and neither order nor overlap is required.
 
 .. list-table::
    :header-rows: 1
@@ -88,37 +178,28 @@ independent, and neither order nor overlap is required.
    * - stream input ready after the rise
      - after the configuration reload, 23.6 to 24.9 ns
      -
-   * - timing of the assertion path
+   * - assertion path, as constrained
      - within one ``clk`` period of the port
      - within one ``cfg_clk`` period of the port
 
-Both minimums come to four ``cfg_clk`` periods. For ``cfg_rst_n`` that is the
-two plain stages, the first reset edge and the clearing of the staging set one
-cycle after its request falls. For ``rst_n`` it is the plain stages, the reset
-edge and the core-reset status, which must be seen clean at one ``cfg_clk``
-edge and pass the register domain's two synchronizer stages. The core's own
-deepest stage, the tile logic behind three reset registers, is reached well
-within that. :doc:`plan` gives the sums.
+The 20 ns covers four ``cfg_clk`` periods and 23 ``clk`` periods. Both resets
+need it because each must also be seen by the other domain through its
+synchronizers (:doc:`plan`, "Minimum reset length"). A core reset needs a
+running register domain to finish, because the stream input waits for the
+configuration reload. While ``cfg_rst_n`` is held, ``s_axis_tready`` stays low.
 
-The stream input needs a running register domain to leave a core reset, since
-it waits for the reload from it. If ``cfg_rst_n`` is held, ``s_axis_tready``
-stays low until it is released.
+With ``scan_mode`` at 1 both synchronizers pass their port straight through, so
+the tester drives the resets directly.
 
-In scan mode (``scan_mode`` at 1) both synchronizers pass their port straight
-through, so the tester drives the resets directly.
+Register port and its crossing
+------------------------------
 
-Register port
--------------
-
-The port is a request and acknowledge handshake on ``cfg_clk``. The requester
-drives ``reg_req``, ``reg_we``, ``reg_addr`` and ``reg_wdata`` from ``cfg_clk``
-flops and holds them until it samples ``reg_ack`` high. ``reg_ack`` is high for
-one cycle, and ``reg_rdata`` is valid in that cycle and zero at every other
-time. Both come from flops, with ``reg_rdata`` gated by ``reg_ack``.
-
-A configuration access takes two cycles. The edge at the end of cycle 1 samples
-the request, and the edge at the end of cycle 2 gives the requester the
-acknowledge:
+The register port is a request and acknowledge handshake on ``cfg_clk``. The
+requester drives ``reg_req``, ``reg_we``, ``reg_addr`` and ``reg_wdata`` from
+``cfg_clk`` flops and holds them until it samples ``reg_ack`` high. ``reg_ack``
+is high for one cycle, and ``reg_rdata`` is valid in that cycle and zero at
+every other time. Both come from flops, with ``reg_rdata`` gated by
+``reg_ack``. A configuration access takes two cycles:
 
 .. list-table::
    :header-rows: 1
@@ -140,18 +221,24 @@ acknowledge:
      - 0
      - 0
 
-A counter read takes 7 or 8 cycles to ``reg_ack``, up to 11 just after a core
-reset and never more than 16. A read refused because of a core reset answers in
-one to ten cycles with zero. :doc:`interface` gives every case.
+The configuration lives in the register domain, and the core takes a copy of it
+when software writes ``CTRL.APPLY``. That copy and every counter read cross
+between ``cfg_clk`` and ``clk`` inside the block, through four-phase
+handshakes whose request and acknowledge each pass a two-stage synchronizer.
+The data buses are held stable while they cross, and their paths are bounded
+at 889 ps in both directions. An apply reaches the core's active copy about
+25 ``clk`` cycles after the write, and ``APPLY_BUSY`` clears 10 to 11
+``cfg_clk`` cycles after it. A counter read takes 7 or 8 ``cfg_clk`` cycles to
+``reg_ack``, up to 11 just after a core reset and never more than 16. The chip
+sees none of this at the ports, since every register port signal is on
+``cfg_clk`` alone. :doc:`interface` gives every case, refusals included.
 
 Port budgets
 ------------
 
 Each budget is the share of the period that the chip takes outside the block,
-counted from the mean arrival of the clock at the block's own registers. The
-chip's clock tree must therefore reach the neighbour's flops and the block's
-registers in balance for the budget to hold as stated. Minimum delays are 0, so
-the block asks no hold margin from its neighbours.
+from the mean clock arrival at the block's registers. Minimum delays are 0,
+so the block asks no hold margin from its neighbours.
 
 .. list-table::
    :header-rows: 1
@@ -160,7 +247,7 @@ the block asks no hold margin from its neighbours.
      - clock
      - input (max)
      - output (max)
-     - driver and load
+     - driver and load assumed
    * - ``s_axis_``
      - ``clk``
      - 310 ps
@@ -176,13 +263,13 @@ the block asks no hold margin from its neighbours.
      - 2.25 ns
      - 2.25 ns
      - BUFx4_ASAP7_75t_R, 10 fF
-   * - ``scan_in``, ``scan_out``, ``scan_en``
-     - shift clocks
-     - 4 ns (40%)
-     - 4 ns (40%)
+   * - ``scan_in``, ``scan_out``, ``scan_en`` (shift)
+     - ``clk``, chain 7 ``cfg_clk``
+     - 4 ns
+     - 4 ns
      - BUFx4_ASAP7_75t_R, 10 fF
-   * - ``scan_en``, ``scan_mode``
-     - functional
+   * - ``scan_en``, ``scan_mode`` (functional)
+     -
      - held at 0
      -
      -
@@ -199,65 +286,265 @@ logic before they reach flops, inside the block's share of the period.
 Test
 ----
 
-Scan is full muxed-D scan with eight chains. Chains 0 to 3 run through the eight
-tiles in order, and chains 4 to 7 hold the top's own flops. Every chain is in
-one clock domain, and both clocks shift at 10 ns with ``scan_en`` high, which
-also opens every clock gate. Each stage inverts from SI to QN. The four
-asynchronous synchronizer stages are outside the chains.
-
-Power
------
-
-Power enters at bump sites on M9, 40 um apart for each rail, with 16 um pads.
-The static IR-drop budget of 2% is shared as 0.5% inside each tile and 1.5% at
-the top. For IR each 256x64 SRAM counts 2.0 mW and each 256x32 1.2 mW, active
-every cycle. SLVT cells are at most 32% of each level.
-
-Hand-off views
---------------
-
-Each level is handed over as the views below, all from one clean rebuild. The
-flow runs through placement today, so only some of them exist.
+Scan is full muxed-D scan in eight chains. Both clocks shift at 10 ns
+(100 MHz) with ``scan_en`` high, which also opens every clock gate, and
+``scan_mode`` high, which takes the resets from their pins. In functional mode
+both are held at 0. Each chain stays in one clock domain.
 
 .. list-table::
    :header-rows: 1
 
-   * - view
-     - ``iou_tile``
-     - ``nms_top``
-   * - GDS
-     - after routing, not yet built
-     - after routing, not yet built
-   * - LEF
-     - abstract from placement, so far of the two-lane tile
-     - not yet built
-   * - Liberty, SS, TT and FF
-     - timing model from placement, one corner a session, so far of the
-       two-lane tile
-     - not yet built
-   * - netlist (Verilog)
-     - synthesized
-     - synthesized
-   * - SPEF
-     - after routing, not yet built
-     - after routing, not yet built
-   * - SDC
-     - ``func`` and ``shift``
-     - ``func`` and ``shift``
+   * - chain (``scan_in[k]`` to ``scan_out[k]``)
+     - clock
+     - stages
+     - contents
+   * - 0, 1
+     - ``clk``
+     - 11,776 each
+     - tile chains 0 and 1, ``u_tile0`` to ``u_tile7`` in order, 1,472 stages a tile
+   * - 2, 3
+     - ``clk``
+     - 11,768 each
+     - tile chains 2 and 3, ``u_tile0`` to ``u_tile7`` in order, 1,471 stages a tile
+   * - 4, 5
+     - ``clk``
+     - 2,998 each
+     - the top's own flops
+   * - 6
+     - ``clk``
+     - 2,997
+     - the top's own flops
+   * - 7
+     - ``cfg_clk``
+     - 264
+     - the register domain's flops
 
-The lane count (``IOU_LANES = 1``) and the measured figures go with them.
+The chain lengths are those of run top-08, where our scan shift simulation
+(``tests/scan_shift``) passed every bit through all eight chains. Each stage is
+an SDFHx1 whose only output is QN, so every stage inverts the shifted bit.
+The order of the stages is in ``iou_tile_scan_chains.tsv`` (tile chains, the
+same in every instance) and ``nms_top_scan_chains.tsv`` (chains 4 to 7), and
+the hand-off step traces each table through the routed database before it is
+handed over. The four asynchronous synchronizer stages, two in each reset
+synchronizer, have no scan twin in the kit and are outside the chains.
 
-Estimates
----------
+Power
+-----
 
-These figures are estimates and will change as the flow moves on:
+``VDD`` and ``VSS`` are pins on the M9 straps. The chip connects to the M9
+grid at the bump sites below. The grid inside the block is:
 
-* every figure on an SRAM path, because the macros have one typical Liberty
-  view (their arcs are derated by 10% both ways);
-* the tile's LEF and Liberty, which come from placement with estimated
-  parasitics;
-* static IR drop, which rests on the stated SRAM powers;
-* the one-lane outline, which rests on the tile's synthesis and on each top
-  unit's own cell count, since neither level has been placed at one lane;
-* the spine's wire delays behind the tile port budgets, until the top is placed
-  with its real RTL.
+.. list-table::
+   :header-rows: 1
+
+   * - layer
+     - straps
+   * - M9
+     - 1.6 um wide, a pair every 40 um, the full height of the die
+       (y = 1.071 to 143.919 um). ``VSS`` at x = 10.28 + 40 k um and ``VDD``
+       at x = 30.28 + 40 k um (strap centres, k = 0 to 17)
+   * - M8
+     - 1.6 um wide, a pair every 20 um
+   * - M7
+     - 0.544 um wide, a pair every 5.4 um, joined to the tiles' M6 straps and
+       the SRAMs' M4 supply stripes
+   * - M1, M2
+     - rails on every row, 0.54 um pitch
+
+The bump sites are 40 um apart for each rail, with a 16 um pad: one column on
+every M9 strap and four rows, centred at y = 12.495, 52.495, 92.495 and
+132.495 um. That gives 72 sites for each rail. Signoff feeds each site at four
+points on its strap (2 and 6 um either side of the centre), and the chip's
+bumps or redistribution layer must land on the same sites for the IR-drop
+figures to hold.
+
+The static IR-drop limit of 2% of the supply is split between the levels,
+since their drops add: 0.5% inside a tile and 1.5% at the top. For IR each
+256x64 SRAM counts 2.0 mW and each 256x32 SRAM 1.2 mW, active every cycle.
+
+.. list-table::
+   :header-rows: 1
+
+   * - level
+     - budget
+     - measured (percent of 0.7 V)
+     - run
+   * - ``iou_tile``
+     - 0.5%
+     - 0.30% (2.13 mV)
+     - tile-13
+   * - ``nms_top``
+     - 1.5%
+     - 4.37% (30.6 mV), worst at ``u_back_end.u_sort_a0`` (5.26, 22.25 um), an
+       estimate
+     - top-08
+
+Power for the bench's sustained workload at 889 ps and TT is 5.43 mW for one
+tile (run tile-13) and 44.4 mW for the whole block (run top-08, an estimate).
+The block's figure counts the tiles and the SRAMs only as far as their views
+state power, and eight tiles at 5.43 mW already come to 43.4 mW, so the chip's
+power budget should not rest on 44.4 mW. This has not been analysed.
+
+SRAMs
+-----
+
+The six SRAMs are the kit's fakeram_256x64 (box store) and fakeram7_256x32
+(sort pairs A and B). The kit gives them a LEF abstract and one Liberty view,
+typical at 0.7 V and 25 C, and no layout. We time them at every corner from
+that view, with their cell delays derated by 10% both ways in both modes'
+SDC, so every path and figure that touches an SRAM is an estimate. In the
+block's GDS the two SRAM cells are empty, and the chip team must merge the
+SRAM layout under the same cell names.
+
+The block relies on an SRAM write replacing the word. Our simulation models in
+``tests/models/`` do this, give read data one cycle after the request and
+give unknown data in a cycle without a request. The kit's own models differ
+in two ways: a write ORs the written data into the stored word, and an unknown
+write enable or address with ``ce_in`` high corrupts the whole array. Simulate
+the block with our models, not the kit's, and make sure that the SRAM the chip
+uses replaces the word on a write. ``tests/models/`` also holds a model of the
+kit's ICGx1 clock gate for RTL simulation.
+
+Hand-off views
+--------------
+
+``make handoff`` packs the views of both levels from what ``make signoff``
+leaves in the build folder, into ``build/handoff/iou_tile/`` and
+``build/handoff/nms_top/``:
+
+.. list-table::
+   :header-rows: 1
+
+   * - file
+     - contents
+   * - ``LEVEL.gds``
+     - the routed layout with fill. The top's contains the tile's own GDS in
+       all eight instances.
+   * - ``LEVEL.lef``
+     - abstract of the routed level
+   * - ``LEVEL_SS.lib``, ``_TT.lib``, ``_FF.lib``
+     - timing model of the routed level, one corner a session
+   * - ``LEVEL.v``
+     - netlist of the logic, without fill and tap cells
+   * - ``LEVEL.pg.v``
+     - netlist with every cell and the supply pins
+   * - ``LEVEL_SS.spef``, ``_TT.spef``, ``_FF.spef``
+     - parasitics of the routed level
+   * - ``LEVEL.func.sdc``, ``LEVEL.shift.sdc``
+     - the constraints of both modes, as signed off
+   * - ``LEVEL_scan_chains.tsv``
+     - scan chain order, position 0 next to ``scan_in``
+
+``manifest.toml`` beside them records each file's sha256, the commit and
+whether the tree was clean, ``IOU_LANES`` and the figures measured in that
+build, each with the report it came from. Before it is written, the hand-off
+step checks the GDS and the bit slices of all eight tiles in top coordinates,
+and compares the GDS, the tile views and the SDC against the files that
+signoff judged. A missing report or a file that differs stops it.
+
+The kit has a single set of RC extraction rules, so one extraction serves all
+three corners, and the three SPEF files of a level are the same file.
+
+.. list-table::
+   :header-rows: 1
+
+   * - corner
+     - conditions (kit Liberty)
+     - use
+   * - SS
+     - 0.63 V, 100 C
+     - setup, with 5% OCV and 27 ps of setup uncertainty
+   * - TT
+     - 0.7 V, 25 C
+     - power and clock slew
+   * - FF
+     - 0.77 V, 0 C
+     - hold, with 5% OCV and 8 ps of hold uncertainty
+
+The chip team needs only ``nms_top``'s views to place and time the block. The
+Liberty models are written in the functional mode, with ``scan_en`` and
+``scan_mode`` at 0. For the shift mode, or to see inside the block, time it
+flat instead. Read ``iou_tile.v`` and ``nms_top.v``, link ``nms_top``, read
+``nms_top_CORNER.spef``, and read ``iou_tile_CORNER.spef`` once for each tile
+with ``-path u_tile0`` to ``-path u_tile7``. Our own flat timing
+(``tests/flat_timing``) works this way.
+
+Both SDC files source the sign-off command's SDC procedures (``/opt/signoff/sdc.tcl``)
+for ``at_mean_arrival``, which states each port delay against the mean clock
+arrival at the block's registers. A chip flow without that file must replace
+those delays with its own reference, for example with the arrivals given under
+"Clocks".
+
+Open items
+----------
+
+Most of these stand in ``signoff/pending`` with their figures, from the runs
+named.
+
+.. list-table::
+   :header-rows: 1
+
+   * - item
+     - figure
+     - run
+   * - top timing
+     - setup -145.4 ps at SS (96 endpoints, worst from ``u_tile2`` ``ret_dmax``
+       into the spine), hold -26.9 ps at FF (64 endpoints, spine to tile
+       inputs). In shift, hold -51.3 ps on ``scan_in[5]`` and removal
+       -75.4 ps on the core reset synchronizer. The routed top has no timing
+       repair yet.
+     - top-08
+   * - tile timing
+     - setup -17.3 ps at SS (22 endpoints), hold -4.6 ps at FF (8 endpoints)
+     - tile-13
+   * - tile clocks
+     - port-register skew 56.0 ps at SS against 44.45 ps, clock slew 68.3 ps
+       at two pins against 60 ps
+     - tile-13
+   * - top clocks and slew
+     - clock slew 110.4 ps on 97 of 9,261 clock pins against 60 ps, and 62
+       signal pins over the 0.32 ns slew limit at SS, worst 0.676 ns at the
+       core reset synchronizer
+     - top-08
+   * - top IR drop
+     - 4.37% against 1.5%, an estimate
+     - top-08
+   * - top routing
+     - 29 router violations, two of them M3 shorts between a supply and a
+       signal net, which also fail LVS
+     - top-08
+   * - tile abstract
+     - the top was placed and routed on the tile's abstract from after its
+       clock tree, whose obstructions start at y = 1.057 um. The handed-off
+       ``iou_tile.lef`` of the routed tile starts them at 0.181 um, and the
+       top's route has not been checked against that strip.
+     - top-08, tile-13
+   * - RTL comparison
+     - signoff's RTL check finds 123 of 9,573 registers whose next state
+       differs and 333 RTL registers without a partner (gatesim and equiv
+       pass on the same netlist), not analysed
+     - top-08
+   * - top size
+     - 54,085 cells against the limit of 54,000
+     - top-08
+   * - flat timing
+     - func setup -252.7 ps at SS, hold -33.4 ps at FF, against signoff's
+       -145.4 ps and -26.9 ps on the tile's Liberty, not analysed
+     - top-08 with tile-13
+   * - tile Liberty against flat timing
+     - the comparison on the interface paths is not yet written, and
+       ``make handoff`` stops while it is missing
+     -
+   * - top Liberty clock arcs
+     - the top's functional SDC gives every input a BUFx4 driving cell, the
+       clock pins included, and unlike the tile's SDC makes no exception for
+       the views. The views script keeps that driver off the clock because
+       the timing model would count it into every arc, so the top's models
+       most likely carry it. This has not been measured.
+     - top-08
+   * - SRAM views
+     - typical-only Liberty with a 10% derate, and no layout in the kit
+     -
+
+The block's power figure and the SDC files' dependency on the sign-off command,
+both described above, are open as well.

@@ -35,6 +35,7 @@ must_fail() {
 
 # generated files are current
 step tables bash -c 'python3 model/gen_tables.py && git diff --exit-code rtl/common/exp2_table.sv rtl/common/recip_seed.sv'
+step tile-vectors bash -c 'python3 tb/gen_tile_vectors.py && git diff --exit-code tb/tile_vectors'
 
 # model and unit tests
 step model python3 -m pytest -q tests/model
