@@ -66,6 +66,11 @@ step targets-top $flow top_targets
 step targets-bad must_fail $flow LEVEL=iou_tile check_targets CHECK_BAD=slvt
 step power-split bash tests/power/report.sh build/signoff/iou_tile build/signoff/nms_top
 step power-split-bad must_fail bash tests/power/report.sh build/signoff/iou_tile build/signoff/nms_top --bad
+step slices-top make check_slices
+step slices-bad must_fail make check_slices TILE_ORIENT=MX
+
+# hand-off package and manifest from this build
+step handoff make handoff OWN_LOGS="$out" CMAX_LOG="$out/cmax-latency.log"
 
 echo "signoff run: $passed passed, $failed failed${failures[*]:+ (${failures[*]})}"
 test "$failed" = 0
