@@ -47,10 +47,12 @@ set_output_delay {*}$config -max $scan_share [get_ports {scan_out[7]}]
 set_output_delay {*}$config -min 0 [get_ports {scan_out[7]}]
 
 # resets from the tester
-set_input_delay {*}$core -max $scan_share [get_ports rst_n]
-set_input_delay {*}$core -min 0 [get_ports rst_n]
-set_input_delay {*}$config -max $scan_share [get_ports cfg_rst_n]
-set_input_delay {*}$config -min 0 [get_ports cfg_rst_n]
+# Test patterns change rst_n and cfg_rst_n only while both clocks are stopped,
+# so no clock edge sees a reset move and the reset ports are not timed in
+# this mode. Timed against the mean clock arrival, the hold repair put about
+# 1 ns of delay cells on rst_n, which then broke the functional mode's bound
+# on it (run top-09's first global route).
+set_false_path -from [get_ports {rst_n cfg_rst_n}]
 
 # NPU stream
 set_input_delay {*}$core -max 310 [get_ports s_axis_* -filter {direction == input}]
