@@ -537,7 +537,9 @@ Scan
 ----
 
 In functional mode ``scan_en`` and ``scan_mode`` are 0. With ``scan_mode`` high
-the reset synchronizers are bypassed from the reset ports. With ``scan_en`` high
+the reset synchronizers are bypassed from the reset ports. The tester must
+change ``rst_n`` and ``cfg_rst_n`` only while both clocks are stopped, since the
+reset ports are not timed in the shift mode. With ``scan_en`` high
 every clock gate is open and the scan flops shift from ``scan_in`` to
 ``scan_out``, inverting at every stage. ``scan_out`` is 0 in the RTL, and the
 chains are stitched after placement.
