@@ -70,7 +70,7 @@ foreach {name element} $renames {
     yosys rename ${name}_flat $element
 }
 yosys cd
-puts "array names: [expr {[llength $renames] / 2}] flops and nets renamed"
+log "array names: [expr {[llength $renames] / 2}] flops and nets renamed"
 
 check -assert -mapped
 write_verilog -noattr -noexpr -nohex -nodec $netlist.tmp
