@@ -982,36 +982,130 @@ sees clock edges while in reset:
    * - sorter, decay unit
      - one each
 
+Tile clock tree
+~~~~~~~~~~~~~~~
+
+The tile's ``clk`` enters at the middle of the north edge and reaches 5,886
+registers, most of them behind clock gates:
+
+.. list-table::
+   :header-rows: 1
+
+   * - group
+     - gates
+     - registers each
+   * - lane pipeline
+     - 1
+     - 1,620
+   * - column data, ``cmax``, ``dmax``
+     - 32 each
+     - 89, 16, 16
+   * - slot row
+     - 1
+     - 96
+   * - ``cmax^2`` squarers
+     - 2
+     - 16
+   * - free registers (150 on port paths)
+     - none
+     - 266
+
+The budgets come from the interface and from hold inside the tile:
+
+.. list-table::
+   :header-rows: 1
+
+   * - figure
+     - budget
+     - reason
+   * - port registers against the mean arrival
+     - within 44.45 ps at every corner
+     - the port budgets count from the mean arrival, and sign-off holds
+       every register on a port path within 5% of the period of it
+   * - skew over all registers, SS
+     - at most 50 ps
+     - a register-to-register path with no logic has about 35 ps of clock
+       to output at FF against 8 ps of uncertainty and 8 ps of hold time, so
+       larger skew turns short paths between leaves into hold buffers
+   * - clock slew at TT
+     - at most 60 ps
+     - sign-off's limit for ASAP7
+   * - insertion
+     - as built, carried by the tile's Liberty
+     - the top times its spine registers from it (see below)
+
+The tree builder puts the gates on a macro tree and the free registers on a
+register tree of their own, and delays the latter by a chain of buffers to
+the gated branches' latency. We build both with BUFx12 cells, leaves of at
+most 30 registers and 20 um, and route every clock net above the leaves on M4
+to M6, the layers whose resistance the builder's M5 estimate assumes. The
+150 port registers stand in the north rows next to the pin, so they fall on a
+few leaves of the register tree near the pin, at the register tree's latency.
+Run tile-13 built leaves up to 40 um across. One of them spread over 75 um,
+routed on M2 and M3, and arrived 50 ps after the other port registers, which
+broke both the port window and the clock slew at its sinks.
+
+Each gate is the ICGx1 of the ``clock_gate`` wrapper. The lane's and the
+columns' data gates drive a single BUFx12 at the root of their subtree, and
+the 16-register gates drive their registers directly, inside 20 um.
+
 Top clock tree
 ~~~~~~~~~~~~~~
 
-The tree builder grows the top's ``clk`` tree from the west edge over the
-whole 725 um die. It puts the tiles and the clock gates on a macro tree and
-delays the free register tree by a chain of buffers, so that the tiles' own
-insertion delay (241 to 320 ps at SS) is allowed for. The gated branches and
-the spine registers east of the west region are not balanced against the free
-registers, and with 5% OCV on about 900 ps of insertion at SS every ps of
-divergent clock path costs a tenth of a ps of hold. The first tree (run
-top-06) needed 12,555 hold buffers, and global routing then overflowed.
+The tree built so far (runs top-06 to top-08) comes from the tree builder
+and two scripts. The builder grows the top's ``clk`` tree from the west edge
+over the whole 725 um die, puts the tiles and the clock gates on a macro tree
+and delays the free register tree by a chain of buffers.
+``flow/nms_top/clock_balance.tcl`` then brings every leaf group that arrives
+early at SS up to the median of the free registers in its 40 um column, by
+a chain of buffers, and counts each tile's clock pin with a guessed tile
+latency of 220 ps. ``flow/common/scan_reorder.tcl`` reorders each chain by
+leaf net. Hold repair uses the kit's HB delay cells, which every other repair
+leaves alone. In run top-08 ``clk`` arrived 613 to 988 ps after the root at
+SS. With 5% OCV on the divergent part of that insertion, every interface path
+between a tile and the spine paid for it in setup or hold.
 
-Two scripts run between the tree and timing repair:
+The tree we build next follows the data flow instead. Every interface path of
+the top runs between a tile's port registers and the spine registers above
+that tile, or along the spine between neighbouring stages, or inside the west
+region. The tree therefore has three parts:
 
-- ``flow/nms_top/clock_balance.tcl`` groups the sinks by leaf net and brings
-  every group that arrives early at SS up to the median of the free registers
-  in its 40 um column, by a chain of BUFx4 cells ahead of the group, the last
-  of which is a BUFx12 since it drives the whole group. A tile's
-  clock pin counts with 220 ps of tile latency, which puts it in the middle of
-  the window that its views allow. The tile's inputs need 139 to 159 ps of hold
-  and its outputs take at least 427 ps from the clock pin at SS, so a pin
-  between about 420 ps ahead of the spine registers above it and 47 ps after
-  them meets hold on both sides. Late groups are left to hold repair.
-- ``flow/common/scan_reorder.tcl`` reorders each chain so that flops on one
-  leaf net follow each other, which leaves a skewed shift path only where a
-  chain passes from one leaf to the next. The leaves keep the order of the
-  stitched chain, so both ends stay beside the test pins.
+- A trunk along the spine on M6 and M7, from the west edge to the east end,
+  with one tap per tile above its clock pin.
+- At each tap, the tile's clock pin and the spine registers above the tile.
+  The spine registers hang behind a delay equal to the tile's own insertion
+  to its port registers, which the tile's Liberty gives (its clock tree path
+  and the clock to output of its port registers at each corner). The tile's
+  port registers and the spine registers facing them then share the trunk up
+  to the tap, and only the part after the tap diverges.
+- The west region on a balanced branch of its own, from the trunk's first tap,
+  with the insertion of the first spine stage.
 
-Hold repair then uses the kit's HB delay cells, which every other repair
-leaves alone.
+.. list-table::
+   :header-rows: 1
+
+   * - figure
+     - budget
+     - derivation
+   * - insertion at a tile's port registers and the spine registers above it
+     - trunk delay to the tap plus the tile's insertion, within 10%
+     - we estimate one BUFx12 (about 25 ps at SS) every 70 um of M7 trunk,
+       so about 250 ps to the east end; the tile adds 270 to 330 ps at SS
+       (run tile-14's abstract), about 600 ps in all at the east end
+   * - skew between a tile's port registers and the spine registers facing
+       them
+     - at most 44.45 ps at SS
+     - the tile keeps 30% of the period at its ports from its mean arrival,
+       and the spine's 70% must not lose more than the tile's own port window
+   * - skew inside the west region, and between neighbouring spine stages
+     - at most 50 ps at SS
+     - as inside the tile: short paths then need few hold buffers
+   * - clock slew at TT
+     - at most 60 ps
+     - sign-off's limit for ASAP7
+
+Before this tree is built, the figures of each run are measured on the routed
+database with ``check_targets`` and recorded with the run.
 
 Resets
 ~~~~~~
