@@ -904,14 +904,24 @@ only. M8 and M9 carry power.
      - straps 0.288 um wide, 5.4 um pitch, the tile's supply pins
    * - top
      - M7
-     - straps 0.544 um wide, a pair every 5.4 um, so both supplies cross
-       every SRAM (8.36 um wide); joined to the tiles' M6 and the SRAMs' M4
+     - straps 0.544 um wide, a pair every 5.4 um, joined to the tiles' M6;
+       over each SRAM a pair every 2.7 um more, joined to every M4 supply
+       pin they cross
    * - top
      - M8
-     - straps 1.6 um wide, a pair every 20 um
+     - straps 2.0 um wide, a pair every 6 um
    * - top
      - M9
-     - straps 1.6 um wide, a pair every 40 um, with the bumps
+     - straps 2.0 um wide, a pair every 40 um, with the bumps
+
+The M7 straps reach the rails through stacks of two cuts a level, whose V2
+and V3 cuts sit on M3 tracks, so each stack takes three M3 tracks. The M3 to
+M6 tracks in the spine and the west region carry no straps. In run top-08
+every one of the route's 26 M3 faults sat on the landing pad of a 7-cut rail
+stack, and M8, then 1.6 um wide every 20 um, carried most of the 4.37% static
+drop at the sort store's SRAM, 25 um west of the nearest VDD bump column.
+Rebuilt on that database, this grid gave an estimated 1.12% (SRAM currents
+from their typical-only model).
 
 Power enters at bump sites on M9, 40 um apart in both directions for each rail,
 with a 16 um pad. On the one-lane die that is three rows and one column on each

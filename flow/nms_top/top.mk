@@ -34,7 +34,9 @@ TOP_FLOORPLAN := ASPECT_RATIO=5 SPINE_HEIGHT=$(TOP_SPINE_HEIGHT) TILE_CHANNEL=5.
 # power grid
 # M7 straps at 5.4 um a pair put both supplies over every SRAM, which is
 # 8.36 um wide; the M9 straps carry the bumps, 40 um apart for each rail.
-TOP_PDN := M7_PITCH=5.4 M8_PITCH=20 M9_PITCH=40 BUMP_PITCH=40 BUMP_SIZE=16
+# M8 carried most of run top-08's 4.37% drop (the SRAMs' current crosses up
+# to 25 um of it to the nearest bump column), so its pairs stand 6 um apart.
+TOP_PDN := M7_PITCH=5.4 M8_PITCH=6 M9_PITCH=40 BUMP_PITCH=40 BUMP_SIZE=16
 
 # placement and global route
 # Top signals use M1 to M7, with M1 only for cell pins. The adjustments fall
