@@ -1016,7 +1016,7 @@ registers, most of them behind clock gates:
    * - ``cmax^2`` squarers
      - 2
      - 16
-   * - free registers (150 on port paths)
+   * - free registers (150 on the row, cmax, rst_n and ret ports)
      - none
      - 266
 
@@ -1080,8 +1080,8 @@ the top runs between a tile's port registers and the spine registers above
 that tile, or along the spine between neighbouring stages, or inside the west
 region. The tree therefore has three parts:
 
-- A trunk along the spine on M6 and M7, from the west edge to the east end,
-  with one tap per tile above its clock pin.
+- A trunk along the spine on M6 (M7 runs north to south), from the west
+  edge to the east end, with one tap per tile above its clock pin.
 - At each tap, the tile's clock pin and the spine registers above the tile.
   The spine registers hang behind a delay equal to the tile's own insertion
   to its port registers, which the tile's Liberty gives (its clock tree path
@@ -1099,7 +1099,7 @@ region. The tree therefore has three parts:
      - derivation
    * - insertion at a tile's port registers and the spine registers above it
      - trunk delay to the tap plus the tile's insertion, within 10%
-     - we estimate one BUFx12 (about 25 ps at SS) every 70 um of M7 trunk,
+     - we estimate one BUFx12 (about 25 ps at SS) every 70 um of M6 trunk,
        so about 250 ps to the east end; the tile adds 270 to 330 ps at SS
        (run tile-14's abstract), about 600 ps in all at the east end
    * - skew between a tile's port registers and the spine registers facing
