@@ -85,17 +85,13 @@ CLOCK_SPLIT_THREADS := 8
 CLOCK_SPLIT_SLEW := 60
 CLOCK_SPLIT_SPAN := 30
 # The routing ECO starts from the swap ECO's database. The clock split
-# stage was started in run tile-13 but stopped by hand in its first
-# detailed-route pass, on a DRT-1231 message that the stage's own retry
-# (eco_route.tcl) handles; it has not yet run to the end.
+# stage has not yet run to its end (run tile-13 stopped it by hand).
 ECO_ROUTE_SOURCE := 6_4_eco
 export CLOCK_SPLIT_SLEW CLOCK_SPLIT_SPAN
-# The tile finishes from its route. In run tile-13 the routing ECO's
-# detailed route was cut short by DRT-1231 in its first pass; the stage's
-# retry routed again on that database and stayed at 994 violations (most of
-# them M1 to M3 spacing and shorts against VDD and VSS) from the fifth pass
-# to the sixty-fifth. The route itself has none.
-FINISH_SOURCE := 6_3_route
+# The tile finishes from the swap ECO, which keeps every wire. The routing
+# ECO stays for hold buffers that swaps cannot give; in run tile-13 its
+# second try froze at 994 violations over the first try's unfinished pass.
+FINISH_SOURCE := 6_4_eco
 
 # fill and views
 FILL_CELLS := FILLER_ASAP7_75t_* FILLERxp5_ASAP7_75t_*
