@@ -99,10 +99,11 @@ VIEW_CORNERS := SS TT FF
 export FILL_CELLS
 
 # abstract
-# The views' obstructions leave the 1.08 um side margins to the top's
-# channels between tiles.
+# The views' obstructions cover the whole die: in run tile-14 the clock
+# trunks on M4 and M5 reached into the west margin, down to 0.037 um from the
+# edge, since the floorplan does not keep the router out of the margins.
 ABSTRACT_CORNERS := SS TT FF
-BLOCK_LEF_MARGIN := $(CORE_MARGIN)
+BLOCK_LEF_MARGIN := 0
 export BLOCK_LEF_MARGIN
 PLACE_SCRIPT := $(FLOW)/iou_tile/bit_slices.tcl
 export PLACE_SCRIPT
