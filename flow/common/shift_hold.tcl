@@ -42,6 +42,25 @@ if {$routed} {
 }
 stage_report ${target}_shift_before
 
+# Only the scan paths are repaired here. A data path is the functional
+# mode's as well, and is repaired there against its setup at 889 ps; at 10 ns
+# this session would buy its hold with setup that the functional mode lacks
+# (2,570 delay cells on the top's front end in run top-09, which then read
+# -2.2 ns of setup at global route).
+set scan_pins {SI SE}
+set data_pins {}
+foreach pin [all_registers -data_pins] {
+    if {[get_property $pin lib_pin_name] ni $scan_pins} {
+        lappend data_pins $pin
+    }
+}
+foreach gate [get_cells -quiet -filter "ref_name =~ ICG*"] {
+    lappend data_pins {*}[get_pins -quiet -of_objects $gate -filter "lib_pin_name == ENA"]
+}
+if {[llength $data_pins]} {
+    set_false_path -hold -to $data_pins
+}
+
 # Delay cells, kept out of every other repair, serve hold here.
 set hold_cells [expr {[info exists ::env(HOLD_CELLS)] ? [get_lib_cells -quiet $::env(HOLD_CELLS)] : {}}]
 if {[llength $hold_cells]} {
