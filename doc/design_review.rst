@@ -142,3 +142,83 @@ Second review
        checks the synchronized reset status again before acknowledging a
        counter read.
      - bench ``resets_read``; reg_block unit test
+
+Review of the clock trees
+-------------------------
+
+The plan's sections "Tile clock tree" and "Top clock tree" were reviewed by a
+reader who had only the requirements and the plan. None of these findings has
+a covering run yet; the next tree run of each level covers them.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 35 8 30 22
+
+   * - id
+     - failing case
+     - severity
+     - fix
+     - covered by
+   * - C-R1
+     - A column's ``cmax`` and ``dmax`` bits lie in bands 0 to 15 of the bit
+       slices, about 100 um apart, so a 16-register gate cannot drive its
+       registers directly inside 20 um; its branch would also be two buffer
+       stages (about 50 ps at SS) shallower than the data gates'.
+     - high
+     - Every gate gets a BUFx12 root and leaves of at most 20 um, with equal
+       depth below every gate; the bit slices set the leaf geometry.
+     - next tile tree run (check_targets skew and slew)
+   * - C-R2
+     - The row, ``cmax`` and merge registers face two to four tiles, whose
+       taps on a linear trunk lie up to 78.7 ps apart at SS (0.36 ps/um), so
+       no single tap meets both the 44.45 ps and the 50 ps budgets.
+     - medium
+     - A balanced trunk from the centre of the tile row, or per-path
+       allowances that include the trunk gradient.
+     - next top tree run (flat timing)
+   * - C-R3
+     - The 50 ps skew budget follows from a hold reason that allows only
+       35 - 8 - 8 = 19 ps at FF, less OCV on the divergent tree.
+     - medium
+     - An FF skew budget for leaves that share short paths, and tile chains
+       reordered by leaf net after the tree.
+     - next tile tree run
+   * - C-R4
+     - Sign-off holds port-path registers within 5% of the period or 30 ps
+       of the mean for ASAP7; the plan quotes only 44.45 ps, with no margin.
+     - medium
+     - Budget 30 ps, which passes under either reading.
+     - sign-off ``clocks`` of each run
+   * - C-R5
+     - The tile-to-spine budget is taken against the tile's port registers,
+       which may themselves sit 44.45 ps from the mean, and leaves out about
+       30 ps of OCV on 600 ps of divergent delay after the tap.
+     - medium
+     - Measure the spine registers against the tile's mean arrival, charge
+       the OCV, and derive the skew from the FF hold case.
+     - next top tree run (flat timing)
+   * - C-R6
+     - The trunk was planned on M6 and M7, but M7 runs north to south.
+     - low
+     - Trunk on M6 (changed in the plan).
+     - plan
+   * - C-R7
+     - Insertion within 10% of about 600 ps allows 120 ps between a tile and
+       the spine registers that face it, against a 44.45 ps budget.
+     - low
+     - Insertion as a nominal target, with skew as the check; matching
+       delays from the routed tile's views, one corner a session.
+     - next top tree run
+   * - C-R8
+     - The top's section leaves out its 73 clock gates, the SRAMs' clock
+       pins, ``cfg_clk`` and the NPU stream registers.
+     - low
+     - Add them, with figures.
+     - next top tree run
+   * - C-R9
+     - The port-path register count leaves out ``tile_id`` and the chains'
+       heads and tails, and the top's figures name no measuring script.
+     - low
+     - Count 161 registers, start and end chains on register-tree leaves
+       near the pins, and measure the top's figures by flat timing.
+     - next tree runs

@@ -25,7 +25,7 @@ YOSYS ?= yosys
 OPENROAD ?= openroad
 OPENROAD_RUN = $(OPENROAD) -no_init -no_splash -threads $(NUM_THREADS) -exit
 
-.PHONY: synth floorplan pdn scan global_place place abstract ci image check_floorplan clean_level FORCE
+.PHONY: synth floorplan pdn scan global_place place abstract ci image routed_image check_floorplan clean_level FORCE
 .DELETE_ON_ERROR:
 
 synth: $(BUILD_DIR)/1_synth.v
@@ -118,6 +118,11 @@ image: $(BUILD_DIR)/5_place.odb
 	cd $(ROOT) && $(OPENROAD) -no_init -no_splash -exit $(FLOW)/common/write_def.tcl > $(BUILD_DIR)/logs/image.log 2>&1
 	cd $(ROOT) && klayout -zz -rd def_file=$(BUILD_DIR)/5_place.def -rd slot_file=$(SLOT_TABLE) \
 	  -rd png_file=$(IMAGE) -r $(FLOW)/$(LEVEL)/image.py
+
+# Pictures of the routed level and of its clock nets for the documents
+routed_image:
+	cd $(ROOT) && klayout -zz -rd def_file=$(BUILD_DIR)/6_final.def -rd png_file=$(ROOT)/doc/images/$(TOP)_routed.png \
+	  -rd clock_png=$(ROOT)/doc/images/$(TOP)_clock.png -r $(FLOW)/common/routed_image.py
 
 # targets that signoff does not measure, on the final database
 .PHONY: check_targets

@@ -232,6 +232,17 @@ FF. Overflow and DRC counts come with routing.
      - 0 router, 0 deck
      - 4,612 (28,097 cells)
      - :doc:`tile-13-fresh-route`
+   * - tile-14
+     - iou_tile
+     - clock leaves of 20 um, one mode a session, routed (7 passes), swap
+       ECO, GDS, views, whole sign-off run (SIGNOFF FAIL on ir only)
+     - +0.16 (signoff, func SS)
+     - 0.0 (signoff)
+     - +0.86 (signoff, func FF)
+     - 0
+     - 0 router, 0 deck
+     - 4,623.3 (28,182 cells)
+     - :doc:`tile-14-clock-leaves`
    * - top-08
      - nms_top
      - fresh build, clock trunks on M4 to M7, routed (7 passes), GDS,
