@@ -143,6 +143,100 @@ Second review
        counter read.
      - bench ``resets_read``; reg_block unit test
 
+Findings from runs tile-13 and top-08
+-------------------------------------
+
+These came from reading the records of runs tile-13 and top-08 after both
+levels were first routed. Each is closed by the run named, or stays open in
+signoff/pending with its figure.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 35 8 30 22
+
+   * - id
+     - failing case
+     - severity
+     - fix
+     - covered by
+   * - C1
+     - Clock structure. The top's ``clk`` reached its registers 613 to
+       988 ps after the root at SS through delay chains; the tile's skew
+       was 114.3 ps, and one 75 um leaf put ten port registers 50 ps late.
+     - high
+     - Tile: leaves of at most 20 um, trunks on M4 to M6 (port window
+       29.6 ps, clock slew 34.2 ps, skew still 100.7 ps). Both trees are
+       redesigned in doc/plan.rst; the trees themselves are not yet built.
+     - run tile-14 (sign-off ``clocks`` passes); open for the 50 ps skew
+       and the top
+   * - C2
+     - The top read 107 ps less setup on the tile's Liberty than flat.
+     - high
+     - The two figures were different paths: flat timing's port budgets
+       count from a mean over the tiles' registers too. The views now leave
+       the output load out of the arcs, take the top's clock slew, and give
+       the checks with derates as tables over input slew: within 4 ps of
+       flat at FF and 4 to 8 ps at SS on run top-08's interface paths.
+     - views of commit b51acd3 compared on runs tile-13 and top-08; flat
+       timing's own reference open
+   * - C3
+     - The top was routed on an abstract whose outline differed from the
+       views that sign-off reads.
+     - high
+     - One obstruction box per layer, fixed by the floorplan, in both the
+       abstract and the views; the tile's views now obstruct the whole die,
+       since its clock wires reach into the side margins.
+     - run tile-14; the top's ``macros`` open until it is placed on them
+   * - C4
+     - The top's grid dropped 4.37% and its rail stacks carried all 26 M3
+       router faults.
+     - high
+     - Narrow rail stacks on M3 tracks, 2 um M8 straps every 6 um, M7 at
+       half pitch over the SRAMs: 1.12% estimated on run top-08's database.
+     - run top-09 (route); sign-off ``ir`` not yet run on it
+   * - C5
+     - Neither level was repaired after routing, and the repairs saw the
+       other mode's constraints.
+     - high
+     - The swap ECO keeps every wire and repairs setup and hold; each mode
+       is repaired in a session of its own; the routing ECO starts again
+       from its source after DRT-1231.
+     - run tile-14 (setup -14.3 to +0.16 ps, hold -3.2 to +0.86 ps); the
+       top's ECO not yet run
+   * - C6
+     - Shift hold at ``scan_in``, removal at the core reset synchronizer
+       and 0.676 ns of slew on its pins.
+     - medium
+     - Reset synchronizers fenced beside their pins; the reset ports
+       false-pathed in shift, since patterns move them with the clocks
+       stopped; scan inputs repaired in a shift session that no functional
+       false path hides.
+     - run top-09 (placement); sign-off not yet run
+   * - C7
+     - The ``rtl`` check found 123 registers differing.
+     - medium
+     - Flops of single-bit arrays were named by flattened bit in reverse
+       order; the top's synthesis renames them to their elements.
+     - the check passed 7 of 7 on such a netlist; run top-09
+   * - C8
+     - The top's power read 44.4 mW in run top-08 and 88.3 in run top-07.
+     - medium
+     - Run top-08's top run started before the tile's run had written its
+       report, so the tiles counted 0 mW; the top now names the tile's run,
+       and a split script of our own (tests/power) reads both.
+     - power check on run top-08's database: 87.8 mW
+   * - C9
+     - Stages ran at 6, 8 and 10 threads.
+     - medium
+     - Eight threads pinned in flow/Makefile.
+     - run tile-14 (placement equal to run tile-13 cell for cell)
+   * - C10
+     - Three tile mutants survived the top's bench.
+     - medium
+     - A tile bench of its own ports; two survivors stay with their
+       argument in tb/README.rst.
+     - signoff ``mutants`` of ``iou_tile``: 28 of 30, 20 of 20 in control
+
 Review of the clock trees
 -------------------------
 
