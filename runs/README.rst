@@ -254,5 +254,16 @@ FF. Overflow and DRC counts come with routing.
      - 29 router, 0 deck (219 of 1,095 windows)
      - 8,864.3 (54,085 cells)
      - :doc:`top-08-clock-layers`
+   * - top-09
+     - nms_top
+     - new grid, fenced reset synchronizers, one mode a session; global
+       route, detailed route in progress
+     - -2,194.7 (global route, unrepaired; shift-session delay cells)
+     - \-
+     - 5.1
+     - 0
+     - 20,843 after the first pass
+     - \- (65,363 cells)
+     - :doc:`top-09-grid-and-resets`
 
 The tile's port budgets are derived in :doc:`tile-00-port-budgets`.
