@@ -25,5 +25,20 @@ tapcell -distance 25 \
 # pins
 source $::env(FLOW)/$::env(LEVEL)/pins.tcl
 
+# Routing stays out of the east and west margins, so that the block's LEF
+# can leave them to the level above (run tile-14's clock wires reached 0.037
+# um from the west edge).
+if {[info exists ::env(BLOCK_LEF_MARGIN)] && $::env(BLOCK_LEF_MARGIN) > 0} {
+    set block [ord::get_db_block]
+    set dbu [$block getDbUnitsPerMicron]
+    set die [$block getDieArea]
+    set keepout [expr {round($::env(BLOCK_LEF_MARGIN) * $dbu)}]
+    foreach layer [[[ord::get_db] getTech] getLayers] {
+        if {[$layer getType] ne "ROUTING"} continue
+        odb::dbObstruction_create $block $layer [$die xMin] [$die yMin] [expr {[$die xMin] + $keepout}] [$die yMax]
+        odb::dbObstruction_create $block $layer [expr {[$die xMax] - $keepout}] [$die yMin] [$die xMax] [$die yMax]
+    }
+}
+
 stage_report 2_floorplan
 checkpoint 2_floorplan

@@ -56,11 +56,28 @@ proc load_stage {stage} {
 # after the tree), so the level above would be placed on one outline and
 # signed off on another. Shapes outside the box stop the stage.
 proc write_block_lef {file} {
-    write_abstract_lef -bloat_occupied_layers $file.bloat
     set block [ord::get_db_block]
     set dbu [$block getDbUnitsPerMicron]
     set die [$block getDieArea]
     set margin [expr {[info exists ::env(BLOCK_LEF_MARGIN)] ? $::env(BLOCK_LEF_MARGIN) : 0}]
+
+    # The floorplan's keep-outs in the margins would count as shapes there,
+    # so they are lifted while the abstract is written.
+    set keepouts {}
+    set inner_west [expr {[$die xMin] + round($margin * $dbu)}]
+    set inner_east [expr {[$die xMax] - round($margin * $dbu)}]
+    foreach obstruction [$block getObstructions] {
+        set box [$obstruction getBBox]
+        if {[$box xMax] <= $inner_west || [$box xMin] >= $inner_east} {
+            lappend keepouts [list [$box getTechLayer] [$box xMin] [$box yMin] [$box xMax] [$box yMax]]
+            odb::dbObstruction_destroy $obstruction
+        }
+    }
+    write_abstract_lef -bloat_occupied_layers $file.bloat
+    foreach keepout $keepouts {
+        odb::dbObstruction_create $block {*}$keepout
+    }
+
     set box [list [expr {[$die xMin] / double($dbu) + $margin}] [expr {[$die yMin] / double($dbu)}] \
                  [expr {[$die xMax] / double($dbu) - $margin}] [expr {[$die yMax] / double($dbu)}]]
     lassign $box x0 y0 x1 y1

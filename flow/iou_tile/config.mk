@@ -23,11 +23,14 @@ else
 DIE_AREA := 0 0 82.944 145.26
 endif
 CORE_MARGIN := 1.08
+# The side margins carry no routing and stay free for the top's channels
+# (flow/common/floorplan.tcl, write_block_lef).
+BLOCK_LEF_MARGIN := $(CORE_MARGIN)
 PIN_LAYER := M5
 ROUTING_LAYERS := M1 M6
-export DIE_AREA CORE_MARGIN PIN_LAYER ROUTING_LAYERS
+export DIE_AREA CORE_MARGIN PIN_LAYER ROUTING_LAYERS BLOCK_LEF_MARGIN
 FLOORPLAN_INPUTS := $(FLOW)/iou_tile/pins.tcl
-FLOORPLAN_SETTINGS := $(DIE_AREA) $(CORE_MARGIN) $(PIN_LAYER) $(ROUTING_LAYERS)
+FLOORPLAN_SETTINGS := $(DIE_AREA) $(CORE_MARGIN) $(PIN_LAYER) $(ROUTING_LAYERS) $(BLOCK_LEF_MARGIN)
 
 # power grid
 PDN_INPUTS := $(FLOW)/iou_tile/pdn.tcl
@@ -99,12 +102,11 @@ VIEW_CORNERS := SS TT FF
 export FILL_CELLS
 
 # abstract
-# The views' obstructions cover the whole die: in run tile-14 the clock
-# trunks on M4 and M5 reached into the west margin, down to 0.037 um from the
-# edge, since the floorplan does not keep the router out of the margins.
+# The floorplan keeps the router out of the 1.08 um side margins, and the
+# views' obstructions leave them to the top's channels between tiles. Run
+# tile-14 was routed before the keep-out and its clock wires reached 0.037 um
+# from the west edge, so its views were written with no margin.
 ABSTRACT_CORNERS := SS TT FF
-BLOCK_LEF_MARGIN := 0
-export BLOCK_LEF_MARGIN
 PLACE_SCRIPT := $(FLOW)/iou_tile/bit_slices.tcl
 export PLACE_SCRIPT
 

@@ -48,7 +48,7 @@ TOP_PLACE := PLACE_DENSITY=0.60 ROUTING_LAYERS=M2-M7 CLOCK_ROUTING_LAYERS=M4-M7 
 # floorplan targets, held by flow/nms_top/check_floorplan.tcl
 TOP_TARGETS := TILE_CHANNEL_MAX=10
 
-TOP_ENV := TOP=nms_top LEVEL=nms_top PLACE_SCRIPT= BUILD_DIR=$(TOP_BUILD) SDC_FUNC=$(TOP_SDC_FUNC) SDC_SHIFT=constraints/nms_top.shift.sdc \
+TOP_ENV := TOP=nms_top LEVEL=nms_top PLACE_SCRIPT= BLOCK_LEF_MARGIN=0 BUILD_DIR=$(TOP_BUILD) SDC_FUNC=$(TOP_SDC_FUNC) SDC_SHIFT=constraints/nms_top.shift.sdc \
     EXTRA_LEFS="$(TOP_MACRO_LEFS)" EXTRA_LIBS_SS="$(TOP_MACRO_LIBS_SS)" EXTRA_LIBS_FF="$(TOP_MACRO_LIBS_FF)" \
     $(TOP_FLOORPLAN) $(TOP_PDN) $(TOP_PLACE) $(TOP_TARGETS)
 TOP_RUN = cd $(ROOT) && env $(TOP_ENV) $(OPENROAD) -no_init -no_splash -threads $(NUM_THREADS) -exit
