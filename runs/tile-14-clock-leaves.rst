@@ -150,5 +150,6 @@ What is open
 
 - Static IR drop 0.568% at the tile bench's workload.
 - Skew over all registers 100.7 ps against the plan's 50 ps.
-- The side margins are not kept free of routing.
+- The side margins were not kept free of routing in this run; the
+  floorplan now keeps them free (flow/common/floorplan.tcl), not yet run.
 - ``levels`` at the top needs a passing tile run.

@@ -74,9 +74,9 @@ Closed:
 
 Open (each with its figure in signoff/pending):
 - Tile: static IR drop 0.568% at the tile bench's workload (run tile-14);
-  skew over all registers 100.7 ps against the plan's 50 ps; the routing is
-  not kept out of the tile's side margins, so its views obstruct the whole
-  die.
+  skew over all registers 100.7 ps against the plan's 50 ps; run tile-14's
+  routing reached into the tile's side margins, so its views obstruct the
+  whole die (the floorplan now keeps the margins free, not yet run).
 - Top: no whole sign-off run since run top-08. Its figures (setup -145.4 ps
   at SS, hold -26.9 ps at FF, clock slew on 97 pins, 62 pins over the slew
   limit, 29 router violations with two supply shorts, IR drop 4.37%,
