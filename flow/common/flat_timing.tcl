@@ -135,9 +135,36 @@ foreach line [split [read $file] \n] {
 }
 close $file
 
-# The SDC propagates every clock once it knows the tree is built.
+# The SDC propagates every clock once it knows the tree is built. With tiles
+# inside, a copy of it takes the mean arrival over the top's own registers
+# (flow/common/flat_reference.tcl).
 set ::clock_tree_built 1
-read_sdc $sdc
+if {[llength $tiles]} {
+    set ::flat_tiles [lmap tile $tiles {get_full_name $tile}]
+    set in [open $sdc]
+    set text [read $in]
+    close $in
+    set sourced 0
+    set lines {}
+    foreach line [split $text \n] {
+        lappend lines $line
+        if {[regexp {^\s*source\s+\S*/sdc\.tcl\s*$} $line]} {
+            lappend lines "source [file normalize flow/common/flat_reference.tcl]"
+            incr sourced
+        }
+    }
+    if {$sourced != 1} {
+        fail "$sdc sources sdc.tcl $sourced times, expected once"
+        finish
+    }
+    set flat_sdc $prefix.sdc
+    set out [open $flat_sdc w]
+    puts $out [join $lines \n]
+    close $out
+    read_sdc $flat_sdc
+} else {
+    read_sdc $sdc
+}
 set_propagated_clock [all_clocks]
 
 # checks
