@@ -176,9 +176,11 @@ signoff/pending with its figure.
        count from a mean over the tiles' registers too. The views now leave
        the output load out of the arcs, take the top's clock slew, and give
        the checks with derates as tables over input slew: within 4 ps of
-       flat at FF and 4 to 8 ps at SS on run top-08's interface paths.
+       flat at FF and 4 to 8 ps at SS on run top-08's interface paths. Flat
+       timing now takes the mean over the top's own registers.
      - views of commit b51acd3 compared on runs tile-13 and top-08; flat
-       timing's own reference open
+       timing with the top's own reference (func SS, -135.7 ps at the
+       return merge)
    * - C3
      - The top was routed on an abstract whose outline differed from the
        views that sign-off reads.

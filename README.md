@@ -85,9 +85,10 @@ Open (each with its figure in signoff/pending):
 - Top clock tree: built by the tree builder with delay chains (613 to 988
   ps at SS in run top-08). The redesign in doc/plan.rst "Top clock tree"
   and its review findings (doc/design_review.rst) are not built yet.
-- Flat timing fails as the top does; on the top's own ports it counts from
-  a mean arrival that includes the tiles' registers, 145.5 ps later than
-  signoff's.
+- Flat timing fails as the top does. It now counts the port budgets from
+  the top's own registers, as sign-off does (it had counted from a mean over
+  the tiles' registers too, 145.5 ps later): -135.7 ps in func at SS on run
+  top-08's top with run tile-14's tile inside, at the spine's return merge.
 - `levels` at the top needs a passing tile run.
 - Surviving mutants listed under "Verification".
 
