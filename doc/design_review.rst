@@ -262,7 +262,8 @@ a covering run yet; the next tree run of each level covers them.
        stages (about 50 ps at SS) shallower than the data gates'.
      - high
      - Every gate gets a BUFx12 root and leaves of at most 20 um, with equal
-       depth below every gate; the bit slices set the leaf geometry.
+       depth below every gate; the bit slices set the leaf geometry
+       (changed in the plan).
      - next tile tree run (check_targets skew and slew)
    * - C-R2
      - The row, ``cmax`` and merge registers face two to four tiles, whose
@@ -283,8 +284,9 @@ a covering run yet; the next tree run of each level covers them.
      - Sign-off holds port-path registers within 5% of the period or 30 ps
        of the mean for ASAP7; the plan quotes only 44.45 ps, with no margin.
      - medium
-     - Budget 30 ps, which passes under either reading.
-     - sign-off ``clocks`` of each run
+     - Budget 30 ps, which passes under either reading (changed in the
+       plan).
+     - run tile-14: 29.6 ps
    * - C-R5
      - The tile-to-spine budget is taken against the tile's port registers,
        which may themselves sit 44.45 ps from the mean, and leaves out about

@@ -1016,7 +1016,8 @@ registers, most of them behind clock gates:
    * - ``cmax^2`` squarers
      - 2
      - 16
-   * - free registers (150 on the row, cmax, rst_n and ret ports)
+   * - free registers (161 on port paths: 150 on the row, cmax, rst_n and
+       ret ports, 3 on tile_id and the 8 chain ends)
      - none
      - 266
 
@@ -1029,9 +1030,10 @@ The budgets come from the interface and from hold inside the tile:
      - budget
      - reason
    * - port registers against the mean arrival
-     - within 44.45 ps at every corner
+     - within 30 ps at every corner
      - the port budgets count from the mean arrival, and sign-off holds
-       every register on a port path within 5% of the period of it
+       every register on a port path within 5% of the period or 30 ps of
+       it; 30 ps meets either reading
    * - skew over all registers, SS
      - at most 50 ps
      - a register-to-register path with no logic has about 35 ps of clock
@@ -1055,9 +1057,11 @@ Run tile-13 built leaves up to 40 um across. One of them spread over 75 um,
 routed on M2 and M3, and arrived 50 ps after the other port registers, which
 broke both the port window and the clock slew at its sinks.
 
-Each gate is the ICGx1 of the ``clock_gate`` wrapper. The lane's and the
-columns' data gates drive a single BUFx12 at the root of their subtree, and
-the 16-register gates drive their registers directly, inside 20 um.
+Each gate is the ICGx1 of the ``clock_gate`` wrapper and drives a single
+BUFx12 at the root of its subtree, with leaves of at most 20 um below it and
+the same buffer depth below every gate. The bit slices set the leaves'
+shape: a column's 16 ``cmax`` bits lie in bands 0 to 15, about 100 um apart,
+so even the 16-register gates need five leaves or more.
 
 Top clock tree
 ~~~~~~~~~~~~~~
