@@ -317,6 +317,7 @@ a covering run yet; the next tree run of each level covers them.
      - The port-path register count leaves out ``tile_id`` and the chains'
        heads and tails, and the top's figures name no measuring script.
      - low
-     - Count 161 registers, start and end chains on register-tree leaves
-       near the pins, and measure the top's figures by flat timing.
+     - Count the chain ends with the port registers, start and end chains
+       on register-tree leaves near the pins, and measure the top's figures
+       by flat timing.
      - next tree runs

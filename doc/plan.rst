@@ -1016,8 +1016,8 @@ registers, most of them behind clock gates:
    * - ``cmax^2`` squarers
      - 2
      - 16
-   * - free registers (161 on port paths: 150 on the row, cmax, rst_n and
-       ret ports, 3 on tile_id and the 8 chain ends)
+   * - free registers (150 on the row, cmax, rst_n and ret ports; the
+       scan chains' ends also sit on port paths)
      - none
      - 266
 
