@@ -47,6 +47,10 @@ set_output_delay {*}$config -max $scan_share [get_ports {scan_out[7]}]
 set_output_delay {*}$config -min 0 [get_ports {scan_out[7]}]
 
 # resets from the tester
+set_input_delay {*}$core -max $scan_share [get_ports rst_n]
+set_input_delay {*}$core -min 0 [get_ports rst_n]
+set_input_delay {*}$config -max $scan_share [get_ports cfg_rst_n]
+set_input_delay {*}$config -min 0 [get_ports cfg_rst_n]
 # Test patterns change rst_n and cfg_rst_n only while both clocks are stopped,
 # so no clock edge sees a reset move and the reset ports are not timed in
 # this mode. Timed against the mean clock arrival, the hold repair put about
