@@ -48,7 +48,10 @@ proc path_outputs {delay} {
         if {[get_property $path slack] >= 0} continue
         foreach point [get_property $path points] {
             set pin [get_property $point pin]
-            if {[get_property $pin direction] eq "output"} {
+            # Top-level ports are no cell outputs to swap (an output port
+            # stopped run top-09's ECO: get_pins finds no such pin).
+            if {[get_property $pin direction] eq "output"
+                && [llength [get_pins -quiet [get_full_name $pin]]]} {
                 lappend candidates [get_full_name $pin] [get_property $pin lib_pin_name]
             }
         }
