@@ -127,6 +127,12 @@ foreach tier {0 1} {
         set height [expr {max($height, [um [[$inst getMaster] getHeight]])}]
     }
     set y [expr {$y + $height}]
+    # The lowest pins of the upper tier (rd_out[0], 48 nm above its edge)
+    # sit too close to the lower tier's M4 obstruction for any wire: runs
+    # top-08 and top-09 each ended with three M4 spacing faults there.
+    if {$tier == 0} {
+        set y [expr {$y + $::env(SRAM_TIER_GAP)}]
+    }
 }
 set sram_north $y
 source $::env(FLOW)/nms_top/sram_tracks.tcl

@@ -28,7 +28,9 @@ TOP_SDC_FUNC := constraints/nms_top.func.sdc
 # the 5:1 outline. Channels and pitches are multiples of 0.432 um, the grid
 # common to sites and M5 tracks.
 TOP_SPINE_HEIGHT ?= 21.33
-TOP_FLOORPLAN := ASPECT_RATIO=5 SPINE_HEIGHT=$(TOP_SPINE_HEIGHT) TILE_CHANNEL=5.184 SRAM_CHANNEL=7.02 \
+# The SRAM tiers stand 0.48 um apart (ten M4 pitches, so that every SRAM pin
+# stays on one M4 grid).
+TOP_FLOORPLAN := ASPECT_RATIO=5 SPINE_HEIGHT=$(TOP_SPINE_HEIGHT) TILE_CHANNEL=5.184 SRAM_CHANNEL=7.02 SRAM_TIER_GAP=0.48 \
     CORE_MARGIN=1.08 MACRO_HALO=1.08 ROW_MIN_WIDTH=4.32 WEST_DENSITY=0.60
 
 # power grid
