@@ -256,13 +256,13 @@ FF. Overflow and DRC counts come with routing.
      - :doc:`top-08-clock-layers`
    * - top-09
      - nms_top
-     - new grid, fenced reset synchronizers, one mode a session; global
-       route, detailed route in progress
-     - -2,194.7 (global route, unrepaired; shift-session delay cells)
+     - new grid, fenced reset synchronizers, one mode a session; routed
+       (7 passes, 26.1 GB peak); the swap ECO stopped on a port
+     - -2,165.6 (route, extracted; shift-session delay cells)
      - \-
-     - 5.1
+     - -11.9 (route, extracted)
      - 0
-     - 20,843 after the first pass
+     - 4 router (3 at SRAM pins)
      - \- (65,363 cells)
      - :doc:`top-09-grid-and-resets`
 

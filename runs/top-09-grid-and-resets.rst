@@ -1,5 +1,5 @@
-Top: new grid, fenced reset synchronizers, one mode a session (in progress)
-==========================================================================
+Top: new grid, fenced reset synchronizers, one mode a session
+=============================================================
 
 Run top-09 builds the top again from synthesis with the changes made after
 run top-08: the top's own array names in synthesis (``rtl`` check), the
@@ -91,16 +91,40 @@ free, and the signal demand sits low:
    M2   31.00%   M3   19.79%   M4   24.32%   M5    4.52%   M6   10.57%   M7    0.15%
 
 The detailed route's first pass left 20,843 violations (run top-08: 24,651).
-The route, the swap ECO, GDS, views and sign-off had not ended when this
-record was written.
+Seven passes took 2 h 04 min on eight threads and ended with four
+violations, at a peak of 26.1 GB (run top-08's eighth pass outgrew 46.8 GB):
+
+.. code-block:: text
+
+   [INFO DRT-0199]   Number of violations = 20843.
+   [INFO DRT-0199]   Number of violations = 2854.
+   [INFO DRT-0199]   Number of violations = 2073.
+   [INFO DRT-0199]   Number of violations = 48.
+   [INFO DRT-0199]   Number of violations = 5.
+   [INFO DRT-0199]   Number of violations = 4.
+   [INFO DRT-0199]   Number of violations = 4.
+   [INFO DRT-0267] cpu time = 14:40:12, elapsed time = 02:04:03, memory = 21482.68 (MB), peak = 26095.68 (MB)
+
+One was an M3 spacing fault between a signal (``_000991_``) and a VSS shape
+of the grid at (131.7, 132.8); run top-08 had left 23 such faults on M3 and
+two shorts. The other three were M4 spacing
+faults at the upper SRAM tier's ``rd_out[0]`` pins (``a1_rdata[0]``,
+``b1_rdata[0]``, ``box1_rdata[0]``), the same three as in run top-08. That
+pin lies 48 nm above the macro's south edge, and the lower tier abutted it,
+so no wire reaches it clear of the lower macro's M4 obstruction. The tiers
+now stand 0.48 um apart (commit e8448a7).
+
+The swap ECO stopped at its first report with ``get_property object is
+null``: an output port (``s_axis_tready``) was taken for a cell's output pin.
+It now skips ports (commit e6a5ef9). The run went no further. Its extracted
+setup read -2,165.6 ps and hold -11.9 ps, both from the shift session's delay
+cells above, so no GDS, views or sign-off were made of it.
 
 What is open
 ------------
 
-- The route's outcome, and sign-off's ``ir``, ``routing``, ``lvs``, ``rtl``
-  and ``power`` on it.
-- Timing: a build with the scan-pins-only shift repair, and the clock tree
-  of doc/plan.rst "Top clock tree", whose delay chains are the cause of the
-  hold that setup blocks.
-- ``macros``: this run was placed on the abstract that leaves the tile's
-  side margins free; run tile-14's views obstruct the whole die.
+- Sign-off's ``ir``, ``routing``, ``lvs``, ``rtl`` and ``power`` on a routed
+  top with the new grid (run top-10).
+- Timing: a build with the scan-pins-only shift repair (run top-10), and the
+  clock tree of doc/plan.rst "Top clock tree", whose delay chains are the
+  cause of the hold that setup blocks.
