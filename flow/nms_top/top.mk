@@ -54,7 +54,7 @@ TOP_ENV := TOP=nms_top LEVEL=nms_top PLACE_SCRIPT= BLOCK_LEF_MARGIN=0 BUILD_DIR=
     EXTRA_LEFS="$(TOP_MACRO_LEFS)" EXTRA_LIBS_SS="$(TOP_MACRO_LIBS_SS)" EXTRA_LIBS_FF="$(TOP_MACRO_LIBS_FF)" \
     $(TOP_FLOORPLAN) $(TOP_PDN) $(TOP_PLACE) $(TOP_TARGETS)
 TOP_RUN = cd $(ROOT) && env $(TOP_ENV) $(OPENROAD) -no_init -no_splash -threads $(NUM_THREADS) -exit
-TOP_COMMON := $(FLOW)/common/libraries.tcl $(FLOW)/common/reports.tcl $(FLOW)/nms_top/top.mk
+TOP_COMMON := $(FLOW)/common/libraries.tcl $(FLOW)/common/reports.tcl $(FLOW)/common/platform.mk
 
 .PHONY: top_synth top_floorplan top_pdn top_scan top_place top_stitch top_cts top_global_route top_route top_finish top_gds top_views top_check top_image top_bumps
 
@@ -72,11 +72,11 @@ top_gds: $(TOP_BUILD)/6_final.gds
 top_views: $(TOP_BUILD)/views/nms_top.lef
 top_bumps: $(TOP_BUILD)/power_sources.toml
 
-$(TOP_BUILD)/blackboxes.v: $(FLOW)/nms_top/blackboxes.tcl $(TILE_RTL_FILES:%=$(ROOT)/%) $(ROOT)/build/flow/lib/.done
+$(TOP_BUILD)/blackboxes.v: $(TOP_BUILD)/stamps/blackboxes $(ROOT)/build/flow/lib/.done
 	@mkdir -p $(dir $@)
 	cd $(ROOT) && env BLACKBOX_FILE=$@ TILE_RTL_FILES="$(TILE_RTL_FILES)" $(YOSYS) -q -c $(FLOW)/nms_top/blackboxes.tcl
 
-$(TOP_BUILD)/1_synth.v: $(TOP_BUILD)/blackboxes.v $(FLOW)/common/synth.tcl $(FLOW)/common/abc.script $(FLOW)/nms_top/array_names.tcl $(TOP_RTL_FILES:%=$(ROOT)/%)
+$(TOP_BUILD)/1_synth.v: $(TOP_BUILD)/stamps/synth $(TOP_BUILD)/blackboxes.v
 	@mkdir -p $(TOP_BUILD)/logs $(TOP_BUILD)/reports
 	cd $(ROOT) && env TOP=nms_top BUILD_DIR=$(TOP_BUILD) RTL_FILES="$(TOP_RTL_FILES) $(TOP_BUILD)/blackboxes.v" CLOCK_PERIOD=889 SYNTH_VT="LVT RVT" \
 	  $(YOSYS) -q -l $(TOP_BUILD)/logs/1_synth.log -c $(FLOW)/common/synth.tcl
@@ -85,29 +85,29 @@ $(TOP_BUILD)/1_synth.v: $(TOP_BUILD)/blackboxes.v $(FLOW)/common/synth.tcl $(FLO
 	@grep "^array names" $(TOP_BUILD)/logs/1_synth_names.log
 	@grep -E "cells$$|Chip area" $(TOP_BUILD)/reports/1_synth.txt
 
-$(TOP_BUILD)/2_floorplan.odb: $(TOP_BUILD)/1_synth.v $(FLOW)/nms_top/floorplan.tcl $(FLOW)/nms_top/sram_tracks.tcl $(FLOW)/nms_top/pins.tcl $(TOP_COMMON) $(TILE_VIEWS)/iou_tile.lef $(ROOT)/$(TOP_SDC_FUNC)
+$(TOP_BUILD)/2_floorplan.odb: $(TOP_BUILD)/stamps/floorplan $(TOP_BUILD)/1_synth.v
 	$(TOP_RUN) $(FLOW)/nms_top/floorplan.tcl 2>&1 | tee $(TOP_BUILD)/logs/2_floorplan.log | grep -E "ERROR|^(outline|west|cells|wns|tns|util)" ; test -f $@
 
-$(TOP_BUILD)/3_pdn.odb: $(TOP_BUILD)/2_floorplan.odb $(FLOW)/nms_top/pdn.tcl $(TOP_COMMON)
+$(TOP_BUILD)/3_pdn.odb: $(TOP_BUILD)/stamps/pdn $(TOP_BUILD)/2_floorplan.odb
 	$(TOP_RUN) $(FLOW)/nms_top/pdn.tcl 2>&1 | tee $(TOP_BUILD)/logs/3_pdn.log | grep -E "ERROR|^(bumps|util|cells)" ; test -f $@
 
-$(TOP_BUILD)/power_sources.toml: $(TOP_BUILD)/3_pdn.odb $(FLOW)/nms_top/bumps.tcl
+$(TOP_BUILD)/power_sources.toml: $(TOP_BUILD)/stamps/bumps $(TOP_BUILD)/3_pdn.odb
 	$(TOP_RUN) $(FLOW)/nms_top/bumps.tcl 2>&1 | tee $(TOP_BUILD)/logs/bumps.log | grep -E "ERROR|^bumps" ; test -f $@
 
-$(TOP_BUILD)/4_scan.odb: $(TOP_BUILD)/3_pdn.odb $(FLOW)/nms_top/scan.tcl $(FLOW)/common/scan_swap.tcl $(TOP_COMMON)
+$(TOP_BUILD)/4_scan.odb: $(TOP_BUILD)/stamps/scan $(TOP_BUILD)/3_pdn.odb
 	$(TOP_RUN) $(FLOW)/nms_top/scan.tcl 2>&1 | tee $(TOP_BUILD)/logs/4_scan.log | grep -E "ERROR|^(swapped|kept|cells|util)" ; test -f $@
 
-$(TOP_BUILD)/5_1_global_place.odb: $(TOP_BUILD)/4_scan.odb $(FLOW)/nms_top/global_place.tcl $(TOP_COMMON)
+$(TOP_BUILD)/5_1_global_place.odb: $(TOP_BUILD)/stamps/global_place $(TOP_BUILD)/4_scan.odb
 	$(TOP_RUN) $(FLOW)/nms_top/global_place.tcl 2>&1 | tee $(TOP_BUILD)/logs/5_1_global_place.log | grep -E "ERROR|^(wns|tns|hold|util|cells|slvt)" ; test -f $@
 
-$(TOP_BUILD)/5_place.odb: $(TOP_BUILD)/5_1_global_place.odb $(FLOW)/common/place.tcl $(TOP_COMMON)
+$(TOP_BUILD)/5_place.odb: $(TOP_BUILD)/stamps/place $(TOP_BUILD)/5_1_global_place.odb
 	$(TOP_RUN) $(FLOW)/common/place.tcl 2>&1 | tee $(TOP_BUILD)/logs/5_place.log | grep -E "ERROR|^(wns|tns|hold|util|cells|slvt)" ; test -f $@
 
 # scan: chains 0 to 3 run through the tiles in the RTL; the top's own flops
 # take chains 4 to 7, the configuration clock's flops chain 7
 TOP_SCAN := SCAN_CHAINS=4 SCAN_FIRST_CHAIN=4 SCAN_CHAIN_CLOCKS="clk clk clk cfg_clk" SCAN_PORT_BUFFER=BUFx2_ASAP7_75t_L
 
-$(TOP_BUILD)/5_4_stitch.odb: $(TOP_BUILD)/5_place.odb $(FLOW)/common/scan_stitch.tcl $(TOP_COMMON)
+$(TOP_BUILD)/5_4_stitch.odb: $(TOP_BUILD)/stamps/stitch $(TOP_BUILD)/5_place.odb
 	@rm -f $@
 	cd $(ROOT) && env $(TOP_ENV) $(TOP_SCAN) $(OPENROAD) -no_init -no_splash -threads $(NUM_THREADS) -exit $(FLOW)/common/scan_stitch.tcl 2>&1 \
 	  | tee $(TOP_BUILD)/logs/5_4_stitch.log | grep -E "ERROR|^(chain|wns|tns|util|cells)" ; test -f $@
@@ -134,13 +134,13 @@ TOP_SHIFT_HOLD = cd $(ROOT) && env $(TOP_ENV) $(TOP_CTS) SHIFT_HOLD_SOURCE=$(1)_
 	  SHIFT_HOLD_ALLOW_CONGESTION=1 $(OPENROAD) -no_init -no_splash -threads $(NUM_THREADS) -exit $(FLOW)/common/shift_hold.tcl 2>&1 \
 	  | tee $(TOP_BUILD)/logs/$(1)_shift.log | grep -E "ERROR|^(wns|tns|hold|util|cells|slvt)" ; test -f $(TOP_BUILD)/$(1).odb
 
-$(TOP_BUILD)/6_1_cts.odb: $(TOP_BUILD)/5_4_stitch.odb $(FLOW)/common/cts.tcl $(FLOW)/common/shift_hold.tcl $(TOP_CTS_SCRIPTS:%=$(ROOT)/%) $(TOP_COMMON)
+$(TOP_BUILD)/6_1_cts.odb: $(TOP_BUILD)/stamps/cts $(TOP_BUILD)/5_4_stitch.odb
 	@rm -f $@ $(TOP_BUILD)/6_1_cts_func.odb
 	cd $(ROOT) && env $(TOP_ENV) $(TOP_CTS) $(OPENROAD) -no_init -no_splash -threads $(NUM_THREADS) -exit $(FLOW)/common/cts.tcl 2>&1 \
 	  | tee $(TOP_BUILD)/logs/6_1_cts.log | grep -E "ERROR|^(hung|wns|tns|hold|util|cells|slvt)" ; test -f $(TOP_BUILD)/6_1_cts_func.odb
 	$(call TOP_SHIFT_HOLD,6_1_cts,placement)
 
-$(TOP_BUILD)/6_2_global_route.odb: $(TOP_BUILD)/6_1_cts.odb $(FLOW)/nms_top/global_route.tcl $(FLOW)/common/shift_hold.tcl $(TOP_COMMON)
+$(TOP_BUILD)/6_2_global_route.odb: $(TOP_BUILD)/stamps/global_route $(TOP_BUILD)/6_1_cts.odb
 	@rm -f $@ $(TOP_BUILD)/6_2_global_route_func.odb
 	cd $(ROOT) && env $(TOP_ENV) $(TOP_CTS) $(OPENROAD) -no_init -no_splash -threads $(NUM_THREADS) -exit $(FLOW)/nms_top/global_route.tcl 2>&1 \
 	  | tee $(TOP_BUILD)/logs/6_2_global_route.log | grep -E "ERROR|^(overflow|spine|west|wns|tns|hold|util|cells|slvt)" ; test -f $(TOP_BUILD)/6_2_global_route_func.odb
@@ -156,12 +156,12 @@ $(TOP_BUILD)/6_2_global_route.odb: $(TOP_BUILD)/6_1_cts.odb $(FLOW)/nms_top/glob
 TOP_ROUTE := ROUTING_LAYERS="M1 M7" SIGNAL_BOTTOM_LAYER=M2 ROUTE_PRE_SCRIPTS=flow/nms_top/sram_tracks.tcl \
     DETAILED_ROUTE_END_ITER=6
 
-$(TOP_BUILD)/6_3_route.odb: $(TOP_BUILD)/6_2_global_route.odb $(FLOW)/common/route.tcl $(FLOW)/nms_top/sram_tracks.tcl $(TOP_COMMON)
+$(TOP_BUILD)/6_3_route.odb: $(TOP_BUILD)/stamps/route $(TOP_BUILD)/6_2_global_route.odb
 	@rm -f $@
 	cd $(ROOT) && env $(TOP_ENV) $(TOP_ROUTE) $(OPENROAD) -no_init -no_splash -threads $(NUM_THREADS) -exit $(FLOW)/common/route.tcl 2>&1 \
 	  | tee $(TOP_BUILD)/logs/6_3_route.log | grep -E "ERROR|DRT-0199|DRT-0267" ; test -f $@
 
-$(TOP_BUILD)/6_4_eco.odb: $(TOP_BUILD)/6_3_route.odb $(FLOW)/common/eco.tcl $(TOP_COMMON)
+$(TOP_BUILD)/6_4_eco.odb: $(TOP_BUILD)/stamps/eco $(TOP_BUILD)/6_3_route.odb
 	@rm -f $@
 	cd $(ROOT) && env $(TOP_ENV) $(TOP_CTS) $(TOP_ROUTE) $(OPENROAD) -no_init -no_splash -threads $(NUM_THREADS) -exit $(FLOW)/common/eco.tcl 2>&1 \
 	  | tee $(TOP_BUILD)/logs/6_4_eco.log | grep -E "ERROR|DRT-0199|^(eco|wns|tns|hold|util|cells|slvt)" ; test -f $@
@@ -169,13 +169,13 @@ $(TOP_BUILD)/6_4_eco.odb: $(TOP_BUILD)/6_3_route.odb $(FLOW)/common/eco.tcl $(TO
 # The top finishes from the swap ECO, which keeps every wire.
 TOP_FINISH_SOURCE := 6_4_eco
 
-$(TOP_BUILD)/6_final.odb: $(TOP_BUILD)/$(TOP_FINISH_SOURCE).odb $(FLOW)/common/finish.tcl $(TOP_COMMON)
+$(TOP_BUILD)/6_final.odb: $(TOP_BUILD)/stamps/finish $(TOP_BUILD)/$(TOP_FINISH_SOURCE).odb
 	@rm -f $@
 	cd $(ROOT) && env $(TOP_ENV) $(TOP_CTS) FINISH_SOURCE=$(TOP_FINISH_SOURCE) FILL_CELLS="$(FILL_CELLS)" $(OPENROAD) -no_init -no_splash -threads $(NUM_THREADS) -exit $(FLOW)/common/finish.tcl 2>&1 \
 	  | tee $(TOP_BUILD)/logs/6_final.log | grep -E "ERROR|^(wns|tns|hold|util|cells|slvt)" ; test -f $@
 
 # GDS with the tile's own GDS; the SRAMs have only abstract views in the kit
-$(TOP_BUILD)/6_final.gds: $(TOP_BUILD)/6_final.odb $(ROOT)/build/iou_tile/6_final.gds
+$(TOP_BUILD)/6_final.gds: $(TOP_BUILD)/stamps/gds $(TOP_BUILD)/6_final.odb
 	@rm -f $@
 	$(PYTHON_EXE) $(FLOW_HOME)/util/generate_klayout_tech.py --template $(KLAYOUT_TECH) \
 	  --output $(TOP_BUILD)/klayout.lyt --lef-files $(TECH_LEF) $(CELL_LEFS) $(TOP_MACRO_LEFS) --reference-dir $(TOP_BUILD)
@@ -186,7 +186,7 @@ $(TOP_BUILD)/6_final.gds: $(TOP_BUILD)/6_final.odb $(ROOT)/build/iou_tile/6_fina
 	@if grep -i "warn" $(TOP_BUILD)/logs/6_gds.log | grep -v "DEF UNITS does not match" | grep -v "fakeram"; then exit 1; fi
 	mv $(@:.gds=.tmp.gds) $@
 
-$(TOP_BUILD)/views/nms_top.lef: $(TOP_BUILD)/6_final.odb $(FLOW)/common/views.tcl
+$(TOP_BUILD)/views/nms_top.lef: $(TOP_BUILD)/stamps/views $(TOP_BUILD)/6_final.odb
 	@mkdir -p $(TOP_BUILD)/views
 	cd $(ROOT) && for corner in SS TT FF; do \
 	  env $(TOP_ENV) CORNERS=$$corner VIEW_CORNERS="SS TT FF" EXTRA_LIBS_TT="$(TOP_MACRO_LIBS_TT)" \
@@ -224,3 +224,31 @@ top_flat_timing:
 .PHONY: top_tcl
 top_tcl:
 	cd $(ROOT) && env $(TOP_ENV) $(TOP_CTS) $(TOP_ROUTE) $(OPENROAD) -no_init -no_splash -threads $(NUM_THREADS) -exit $(SCRIPT)
+
+# Content stamps of the top's stages, as for the level flow: each holds the
+# hash of its scripts, the views it reads and its settings.
+define top_stamp
+$(TOP_BUILD)/stamps/$(1): FORCE
+	@mkdir -p $$(dir $$@)
+	@{ cd $(ROOT) && sha256sum $$(sort $(2)) && echo '$(3)'; } | sha256sum > $$@.new
+	@if cmp -s $$@.new $$@; then rm -f $$@.new; else mv $$@.new $$@; echo "stamp top $(1) changed"; fi
+endef
+
+TOP_SDCS := $(ROOT)/$(TOP_SDC_FUNC) $(ROOT)/constraints/nms_top.shift.sdc
+TOP_VIEWS_SS_FF := $(TOP_MACRO_LIBS_SS) $(TOP_MACRO_LIBS_FF)
+$(eval $(call top_stamp,blackboxes,$(FLOW)/nms_top/blackboxes.tcl $(TILE_RTL_FILES:%=$(ROOT)/%),))
+$(eval $(call top_stamp,synth,$(FLOW)/common/synth.tcl $(FLOW)/common/abc.script $(FLOW)/nms_top/array_names.tcl $(TOP_RTL_FILES:%=$(ROOT)/%),889 LVT RVT))
+$(eval $(call top_stamp,floorplan,$(TOP_COMMON) $(FLOW)/nms_top/floorplan.tcl $(FLOW)/nms_top/sram_tracks.tcl $(FLOW)/nms_top/pins.tcl $(TOP_MACRO_LEFS) $(TOP_SDCS),$(TOP_FLOORPLAN) $(TOP_TARGETS)))
+$(eval $(call top_stamp,pdn,$(TOP_COMMON) $(FLOW)/nms_top/pdn.tcl,$(TOP_PDN)))
+$(eval $(call top_stamp,bumps,$(TOP_COMMON) $(FLOW)/nms_top/bumps.tcl,$(TOP_PDN)))
+$(eval $(call top_stamp,scan,$(TOP_COMMON) $(FLOW)/nms_top/scan.tcl $(FLOW)/common/scan_swap.tcl,))
+$(eval $(call top_stamp,global_place,$(TOP_COMMON) $(FLOW)/nms_top/global_place.tcl $(TOP_VIEWS_SS_FF) $(TOP_SDCS),$(TOP_PLACE)))
+$(eval $(call top_stamp,place,$(TOP_COMMON) $(FLOW)/common/place.tcl $(TOP_VIEWS_SS_FF) $(TOP_SDCS),$(TOP_PLACE)))
+$(eval $(call top_stamp,stitch,$(TOP_COMMON) $(FLOW)/common/scan_stitch.tcl $(TOP_SDCS),$(TOP_SCAN)))
+$(eval $(call top_stamp,cts,$(TOP_COMMON) $(FLOW)/common/cts.tcl $(FLOW)/common/shift_hold.tcl $(TOP_CTS_SCRIPTS:%=$(ROOT)/%) $(TOP_VIEWS_SS_FF) $(TOP_SDCS),$(TOP_CTS)))
+$(eval $(call top_stamp,global_route,$(TOP_COMMON) $(FLOW)/nms_top/global_route.tcl $(FLOW)/common/shift_hold.tcl $(TOP_VIEWS_SS_FF) $(TOP_SDCS),$(TOP_CTS) $(TOP_PLACE)))
+$(eval $(call top_stamp,route,$(TOP_COMMON) $(FLOW)/common/route.tcl $(FLOW)/nms_top/sram_tracks.tcl,$(TOP_ROUTE)))
+$(eval $(call top_stamp,eco,$(TOP_COMMON) $(FLOW)/common/eco.tcl $(FLOW)/common/extract.tcl $(TOP_VIEWS_SS_FF) $(TOP_SDCS),$(TOP_CTS) $(TOP_ROUTE)))
+$(eval $(call top_stamp,finish,$(TOP_COMMON) $(FLOW)/common/finish.tcl $(TOP_VIEWS_SS_FF) $(TOP_SDCS),$(TOP_CTS) $(TOP_FINISH_SOURCE) $(FILL_CELLS)))
+$(eval $(call top_stamp,gds,$(KLAYOUT_TECH) $(KIT_GDS_FILES) $(TOP_MACRO_LEFS) $(ROOT)/build/iou_tile/6_final.gds,))
+$(eval $(call top_stamp,views,$(TOP_COMMON) $(FLOW)/common/views.tcl $(TOP_VIEWS_SS_FF) $(TOP_MACRO_LIBS_TT) $(TOP_SDCS),))
