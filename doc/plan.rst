@@ -844,7 +844,8 @@ The west region holds the top's logic and the six SRAMs. The SRAMs stand in two
 tiers of three on its south edge, each tier west to east: sort pair A (key
 store), sort pair B, box store, so the box store is nearest the feeder. All six
 are mirrored (MY), so their pins face east into a 7.02 um channel of their
-own. The front end sits along the north edge under the NPU pins, and the output
+own. The tiers stand 0.48 um apart, because each SRAM's lowest pin lies 48 nm
+above its south edge and no wire reaches it beside an abutting macro. The front end sits along the north edge under the NPU pins, and the output
 and register logic in the north-west corner. Hard blockages cover the channels
 between tiles, and soft ones the SRAM pin channels.
 
@@ -901,7 +902,8 @@ only. M8 and M9 carry power.
      - straps 0.12 um wide, 5.4 um pitch
    * - tile
      - M6
-     - straps 0.288 um wide, 5.4 um pitch, the tile's supply pins
+     - straps 0.288 um wide, 5.4 um pitch, the tile's supply pins, and
+       one more pair along the north edge, where the port registers sit
    * - top
      - M7
      - straps 0.544 um wide, a pair every 5.4 um, joined to the tiles' M6;
