@@ -24,7 +24,10 @@ if {[info exists ::env(CLOCK_ROUTING_LAYERS)] && $::env(CLOCK_ROUTING_LAYERS) ne
 foreach {layer adjustment} $::env(ROUTING_ADJUSTMENTS) {
     set_global_routing_layer_adjustment $layer $adjustment
 }
-global_route -verbose -allow_congestion -congestion_report_file $build/reports/6_congestion.rpt
+# Each round of 50 extra iterations took about 20 minutes in run top-10 and
+# ended by dropping one clock net's non-default rule. Rounds of ten drop them
+# sooner, for the same residual overflow.
+global_route -verbose -allow_congestion -congestion_iterations 10 -congestion_report_file $build/reports/6_congestion.rpt
 estimate_parasitics -global_routing
 stage_report 6_2_global_route_unrepaired
 path_groups_report 6_2_global_route_unrepaired
