@@ -816,6 +816,11 @@ OR taps, so it gets 70% and the tile keeps 30%:
      - held at 0
      - 4,000 ps
 
+The top is closed on the tile's Liberty views, so those views must give the
+same slack as flat timing across the hierarchy. On every interface pin, the
+worst path through it must agree within 5 ps at SS (setup) and at FF (hold).
+``tests/flat_timing/liberty_vs_flat.sh`` measures it on the routed levels.
+
 Floorplan
 ---------
 
