@@ -61,6 +61,7 @@ step scan-paths-top bash tests/scan_paths/run.sh build/nms_top/6_final.v
 step scan-paths-bad must_fail bash tests/scan_paths/run.sh build/iou_tile/6_final.v --bad
 step flat-timing bash tests/flat_timing/run.sh nms_top
 step flat-timing-bad must_fail bash tests/flat_timing/run.sh nms_top --bad
+step liberty-vs-flat-bad must_fail bash tests/flat_timing/liberty_vs_flat.sh --bad
 step targets-tile $flow LEVEL=iou_tile check_targets
 step targets-top $flow top_targets
 step targets-bad must_fail $flow LEVEL=iou_tile check_targets CHECK_BAD=slvt
