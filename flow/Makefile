@@ -235,8 +235,9 @@ $(BUILD_DIR)/6_final.gds: $(BUILD_DIR)/stamps/gds $(BUILD_DIR)/6_final.odb
 	  -rd tech_file=$(BUILD_DIR)/klayout.lyt -rd layer_map="" \
 	  -r $(FLOW_HOME)/util/def2stream.py > $(BUILD_DIR)/logs/6_gds.log 2>&1 || { tail $(BUILD_DIR)/logs/6_gds.log; exit 1; }
 	@# A via that the streamer cannot find is only a warning, so any warning
-	@# but the usual one on database units stops the stage.
-	@if grep -i "warn" $(BUILD_DIR)/logs/6_gds.log | grep -v "DEF UNITS does not match"; then exit 1; fi
+	@# but the usual one on database units stops the stage. Routing
+	@# obstructions (the margin keep-outs) have no GDS layer and are dropped.
+	@if grep -i "warn" $(BUILD_DIR)/logs/6_gds.log | grep -v "DEF UNITS does not match" | grep -v "purpose .BLK."; then exit 1; fi
 	mv $(@:.gds=.tmp.gds) $@
 
 # Views for the level above: LEF, Liberty for each corner in a session of its

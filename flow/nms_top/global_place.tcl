@@ -42,7 +42,19 @@ foreach {prefix port} {u_core_reset rst_n u_cfg_reset cfg_rst_n} {
     puts "reset fence $prefix: $members cells at y [format %.2f [expr {double($y) / $dbu}]] um"
 }
 
+# The front end fills the west region's north half and spilled into the
+# spine above tiles 0 and 1 (51% and 39% of its rows in run top-10), where
+# the row bus to every tile passes, and that run's global route overflowed
+# there. A partial blockage holds it back during global placement only,
+# since the detailed placer takes any blockage as a full one.
+set west_tiles_x1 [[[$block findInst u_tile1] getBBox] xMax]
+set west_tiles_x0 [[[$block findInst u_tile0] getBBox] xMin]
+set spine_y0 [[[$block findInst u_tile0] getBBox] yMax]
+set spine_cap [odb::dbBlockage_create $block $west_tiles_x0 $spine_y0 $west_tiles_x1 [$core yMax]]
+$spine_cap setMaxDensity $::env(SPINE_WEST_DENSITY)
+
 global_placement -density $::env(PLACE_DENSITY) -timing_driven
+odb::dbBlockage_destroy $spine_cap
 
 estimate_parasitics -placement
 stage_report 5_1_global_place

@@ -44,7 +44,7 @@ TOP_PDN := M7_PITCH=5.4 M8_PITCH=6 M9_PITCH=40 BUMP_PITCH=40 BUMP_SIZE=16
 # Top signals use M1 to M7, with M1 only for cell pins. The adjustments fall
 # with the layers' resistance and are set in the global-route stage only.
 # Clock nets take M4 to M7 from the global route on (see global_route.tcl).
-TOP_PLACE := PLACE_DENSITY=0.60 ROUTING_LAYERS=M2-M7 CLOCK_ROUTING_LAYERS=M4-M7 \
+TOP_PLACE := PLACE_DENSITY=0.60 SPINE_WEST_DENSITY=30 ROUTING_LAYERS=M2-M7 CLOCK_ROUTING_LAYERS=M4-M7 \
     ROUTING_ADJUSTMENTS="M2 0.5 M3 0.4 M4 0.3 M5 0.15 M6 0.15 M7 0.15"
 
 # floorplan targets, held by flow/nms_top/check_floorplan.tcl
@@ -183,7 +183,7 @@ $(TOP_BUILD)/6_final.gds: $(TOP_BUILD)/stamps/gds $(TOP_BUILD)/6_final.odb
 	  -rd in_files="$(KIT_GDS_FILES) $(ROOT)/build/iou_tile/6_final.gds" -rd seal_file="" -rd out_file=$(@:.gds=.tmp.gds) \
 	  -rd tech_file=$(TOP_BUILD)/klayout.lyt -rd layer_map="" \
 	  -r $(FLOW_HOME)/util/def2stream.py > $(TOP_BUILD)/logs/6_gds.log 2>&1 || { tail $(TOP_BUILD)/logs/6_gds.log; exit 1; }
-	@if grep -i "warn" $(TOP_BUILD)/logs/6_gds.log | grep -v "DEF UNITS does not match" | grep -v "fakeram"; then exit 1; fi
+	@if grep -i "warn" $(TOP_BUILD)/logs/6_gds.log | grep -v "DEF UNITS does not match" | grep -v "purpose .BLK." | grep -v "fakeram"; then exit 1; fi
 	mv $(@:.gds=.tmp.gds) $@
 
 $(TOP_BUILD)/views/nms_top.lef: $(TOP_BUILD)/stamps/views $(TOP_BUILD)/6_final.odb
