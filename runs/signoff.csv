@@ -1,16 +1,16 @@
 name,figure,value
-iou_tile,cell_area_um2,4623.35
+iou_tile,cell_area_um2,4617.37
 iou_tile,core_area_um2,7862.12
 iou_tile,die_area_um2,8266.86
 iou_tile,excepted_endpoints,0
 iou_tile,exceptions,1
-iou_tile,hold_slack_ns,0.000864
+iou_tile,hold_slack_ns,0.000421
 iou_tile,period_ns,0.889
-iou_tile,power_mw,11.7597
-iou_tile,setup_slack_ns,0.000159
+iou_tile,power_mw,11.7229
+iou_tile,setup_slack_ns,0.000621
 iou_tile,synth_cells,22762
 iou_tile,timed_endpoints,29804
-iou_tile,wire_length_um,252703
+iou_tile,wire_length_um,252136
 nms_top,bench_iou_lanes,1
 nms_top,bench_rescore_cycles,8160
 nms_top,cell_area_um2,8864.35

@@ -60,7 +60,9 @@ proc path_outputs {delay} {
 }
 
 proc swappable {block pin_name port} {
-    set inst [$block findInst [get_full_name [get_cells -of_objects [get_pins $pin_name]]]]
+    # by the timing object: findInst misses escaped bus names such as
+    # column_cmax\[272\]$_DFF_P_
+    set inst [sta::sta_to_db_inst [get_cells -of_objects [get_pins $pin_name]]]
     if {$inst eq "NULL" || [regexp {^(ICG|DHL|DLL|TAP|FILL)} [[$inst getMaster] getName]]} {
         return NULL
     }
@@ -128,6 +130,45 @@ for {set round 0} {$round < 4} {incr round} {
     if {!$swapped} break
 }
 puts "eco hold swaps $hold_swaps"
+
+# hold misses left: a slower flavour of the capturing register, kept where
+# hold improves and setup at its pins keeps 5 ps. A miss whose path holds no
+# swappable cell but the launching register (a scan path of run tile-15,
+# where the launch's functional fanout had no setup to give) is mended so.
+proc setup_floor {cell} {
+    set worst 1.0
+    foreach pin [get_pins -of_objects $cell] {
+        set slack [get_property $pin slack_max]
+        if {$slack ne "INF" && $slack < $worst} {
+            set worst $slack
+        }
+    }
+    return $worst
+}
+set capture_swaps 0
+foreach path [find_timing_paths -path_delay min -group_path_count 200 -slack_max 0] {
+    set endpoint [get_full_name [get_property $path endpoint]]
+    set pin [get_pins -quiet $endpoint]
+    if {![llength $pin] || [get_property $pin slack_min] >= 0} continue
+    set cell [get_cells -of_objects $pin]
+    set inst [sta::sta_to_db_inst $cell]
+    if {$inst eq "NULL"} continue
+    set master [flavour_master [[$inst getMaster] getName] {_ASAP7_75t_SL _ASAP7_75t_L _ASAP7_75t_L _ASAP7_75t_R}]
+    if {$master eq "NULL"} continue
+    set old [$inst getMaster]
+    set hold_before [get_property $pin slack_min]
+    set setup_before [setup_floor $cell]
+    $inst swapMaster $master
+    set pin [get_pins $endpoint]
+    set setup_after [setup_floor [get_cells -of_objects $pin]]
+    if {[get_property $pin slack_min] <= $hold_before
+        || ($setup_after < 5e-12 && $setup_after < $setup_before)} {
+        $inst swapMaster $old
+        continue
+    }
+    incr capture_swaps
+}
+puts "eco capture swaps $capture_swaps"
 if {[llength $held]} {
     set_case_analysis 0 $held
 }
