@@ -1,0 +1,565 @@
+# Top clock tree: a trunk on the spine with a tap per tile
+
+set block [ord::get_db_block]
+set dbu [$block getDbUnitsPerMicron]
+set trunk_master [[ord::get_db] findMaster $::env(CTS_BUFFER)]
+set tile_master $::env(TRUNK_TILE)
+set delay_buffer $::env(TRUNK_DELAY_BUFFER)
+set delay_last_buffer $::env(TRUNK_DELAY_LAST_BUFFER)
+set delay_step $::env(TRUNK_DELAY_STEP)
+set tolerance $::env(TRUNK_TOLERANCE)
+set trunk_corner $::env(TRUNK_CORNER)
+
+proc um {value} {
+    return [expr {double($value) / $::dbu}]
+}
+
+proc dbu {value} {
+    return [expr {int(round($value * $::dbu))}]
+}
+
+proc mean {values} {
+    set sum 0.0
+    foreach value $values {
+        set sum [expr {$sum + $value}]
+    }
+    return [expr {$sum / [llength $values]}]
+}
+
+proc center {object} {
+    set box [$object getBBox]
+    return [list [um [expr {([$box xMin] + [$box xMax]) / 2}]] [um [expr {([$box yMin] + [$box yMax]) / 2}]]]
+}
+
+# tile insertion to its port registers
+# The view has no latency of its own for the port registers, only their
+# clock to output on the ret_ ports, which adds the register's clock to QN
+# and the output buffers (TRUNK_TILE_OUTPUT_STAGE). The result must lie
+# inside the view's clock tree paths.
+set tile_liberty [lsearch -inline -glob $::env(EXTRA_LIBS_$trunk_corner) "*/${tile_master}_$trunk_corner.lib"]
+if {$tile_liberty eq ""} {
+    error "clock_trunk: no $trunk_corner Liberty of $tile_master in EXTRA_LIBS_$trunk_corner"
+}
+set pin_name ""
+set timing_type ""
+set in_rise 0
+set tree_path [dict create]
+set port_outputs {}
+set file [open $tile_liberty]
+while {[gets $file line] >= 0} {
+    if {[regexp {^\s*pin\s*\(\s*"?([^")]+)"?\s*\)} $line -> pin_name]} {
+        set timing_type ""
+    } elseif {[regexp {timing_type\s*:\s*(\w+)} $line -> timing_type]} {
+    } elseif {[regexp {^\s*cell_rise} $line]} {
+        set in_rise 1
+    } elseif {$in_rise && [regexp {values\s*\(\s*"\s*([-0-9.eE]+)} $line -> value]} {
+        set in_rise 0
+        if {$pin_name eq "clk" && [string match *_clock_tree_path $timing_type]} {
+            dict set tree_path $timing_type $value
+        } elseif {[string match ret_* $pin_name] && $timing_type eq "rising_edge"} {
+            lappend port_outputs $value
+        }
+    }
+}
+close $file
+if {[dict size $tree_path] != 2 || ![llength $port_outputs]} {
+    error "clock_trunk: $tile_liberty has no clock tree path or no ret_ clock to output"
+}
+set port_clock_to_output [lindex [lsort -real $port_outputs] [expr {[llength $port_outputs] / 2}]]
+set tile_insertion [expr {$port_clock_to_output - $::env(TRUNK_TILE_OUTPUT_STAGE)}]
+if {$tile_insertion < [dict get $tree_path min_clock_tree_path] || $tile_insertion > [dict get $tree_path max_clock_tree_path]} {
+    error "clock_trunk: port insertion $tile_insertion ps lies outside the tile's clock tree paths ($tree_path)"
+}
+puts [format "trunk tile insertion %.1f ps (ret_ clock to output %.1f ps over %d ports, tree %.1f to %.1f ps, %s)" \
+    $tile_insertion $port_clock_to_output [llength $port_outputs] \
+    [dict get $tree_path min_clock_tree_path] [dict get $tree_path max_clock_tree_path] $trunk_corner]
+
+# floorplan from the placed tiles
+set tiles {}
+foreach inst [$block getInsts] {
+    if {[[$inst getMaster] getName] eq $tile_master} {
+        lappend tiles [list [lindex [center [$inst findITerm clk]] 0] $inst]
+    }
+}
+set tiles [lmap pair [lsort -real -index 0 $tiles] {lindex $pair 1}]
+set tile_x [lmap tile $tiles {lindex [center [$tile findITerm clk]] 0}]
+set row_west [tcl::mathfunc::min {*}[lmap tile $tiles {um [[$tile getBBox] xMin]}]]
+set spine_south [tcl::mathfunc::max {*}[lmap tile $tiles {um [[$tile getBBox] yMax]}]]
+set core [$block getCoreArea]
+set row_height [um [[[lindex [$block getRows] 0] getSite] getHeight]]
+set trunk_y [expr {floor(($spine_south + [um [$core yMax]]) / 2 / $row_height) * $row_height}]
+set clock_port [$block findBTerm clk]
+lassign [center $clock_port] port_x port_y
+set root_net [$clock_port getNet]
+
+# sinks by region
+# Registers that face tiles through their ports join the tap of the middle
+# tile they face. The spine's other registers east of the west region join
+# the tap of the nearest tile clock pin, and every other sink joins the west
+# region, wherever it was placed. The SRAMs are left off until the west tree
+# is built, as the builder would put them on a macro tree of their own.
+proc nearest_tap {x} {
+    set best 0
+    set index 0
+    foreach tap_x $::tile_x {
+        if {abs($tap_x - $x) < abs([lindex $::tile_x $best] - $x)} {
+            set best $index
+        }
+        incr index
+    }
+    return $best
+}
+set faces [dict create]
+set index 0
+foreach tile $tiles {
+    foreach pin [get_pins [$tile getName]/*] {
+        set port [get_property $pin lib_pin_name]
+        if {$port eq "clk" || [string match scan_* $port] || [string match tile_id* $port]} continue
+        set input [expr {[get_property $pin direction] eq "input"}]
+        foreach path [find_timing_paths -through $pin -path_delay max -group_path_count 100 -endpoint_path_count 100] {
+            set register [[sta::sta_to_db_pin [get_property $path [expr {$input ? "startpoint" : "endpoint"}]]] getInst]
+            if {$register eq "NULL"} continue
+            dict lappend faces [$register getName] $index
+        }
+    }
+    incr index
+}
+set west_sinks {}
+set spine_sinks [dict create]
+set srams {}
+foreach iterm [$root_net getITerms] {
+    set inst [$iterm getInst]
+    set master [$inst getMaster]
+    if {[$master getName] eq $tile_master} continue
+    if {[$master isBlock]} {
+        lappend srams $iterm
+        continue
+    }
+    set x [lindex [center $inst] 0]
+    if {[dict exists $faces [$inst getName]]} {
+        set facing [lsort -integer -unique [dict get $faces [$inst getName]]]
+        dict lappend spine_sinks [lindex $facing [expr {([llength $facing] - 1) / 2}]] $iterm
+    } elseif {[string match $::env(TRUNK_SPINE_CELLS) [$inst getName]] && $x >= $row_west} {
+        dict lappend spine_sinks [nearest_tap $x] $iterm
+    } else {
+        lappend west_sinks $iterm
+    }
+}
+foreach iterm [$root_net getITerms] {
+    $iterm disconnect
+}
+
+# trunk
+proc trunk_buffer {name x y input output} {
+    set inst [odb::dbInst_create $::block $::trunk_master $name]
+    $inst setLocation [dbu $x] [dbu $y]
+    $inst setPlacementStatus PLACED
+    [$inst findITerm A] connect $input
+    set net [odb::dbNet_create $::block $output]
+    $net setSigType CLOCK
+    [$inst findITerm Y] connect $net
+    return $net
+}
+set x_start [expr {[um [$core xMin]] + 1.0}]
+set trunk_net [trunk_buffer clock_root $x_start $port_y $root_net clock_trunk_0]
+set west_net [trunk_buffer clock_west_root $x_start $port_y $trunk_net clock_west]
+foreach iterm $west_sinks {
+    $iterm connect $west_net
+}
+
+# Stations stand at most TRUNK_PITCH apart. A chain trunk (TRUNK_SHAPE
+# chain) runs from the west end of the spine over every tile's clock pin in
+# turn. A balanced trunk runs unloaded to the middle of the tile row and then
+# halves the row at each level, so that every tap has the same depth and
+# wire length, at the cost of the east end's insertion at every tap.
+set station 0
+proc trunk_run {net from to} {
+    set gaps [expr {max(1, int(ceil(abs($to - $from) / $::env(TRUNK_PITCH) - 1e-6)))}]
+    for {set step 1} {$step <= $gaps} {incr step} {
+        incr ::station
+        set x [expr {$from + $step * ($to - $from) / $gaps}]
+        set net [trunk_buffer clock_trunk_$::station $x $::trunk_y $net clock_trunk_$::station]
+    }
+    return $net
+}
+
+set spine_nets {}
+proc trunk_tap {net tap} {
+    set x [lindex $::tile_x $tap]
+    set tap_net [trunk_buffer clock_tap_$tap $x $::trunk_y $net clock_tap_$tap]
+    [[lindex $::tiles $tap] findITerm clk] connect $tap_net
+    if {[dict exists $::spine_sinks $tap]} {
+        set spine_net [trunk_buffer clock_spine_root_$tap $x $::trunk_y $tap_net clock_spine_$tap]
+        foreach iterm [dict get $::spine_sinks $tap] {
+            $iterm connect $spine_net
+        }
+        lappend ::spine_nets $spine_net
+    }
+}
+
+proc trunk_split {net x taps} {
+    if {[llength $taps] == 1} {
+        trunk_tap $net [lindex $taps 0]
+        return
+    }
+    set half [expr {[llength $taps] / 2}]
+    foreach part [list [lrange $taps 0 [expr {$half - 1}]] [lrange $taps $half end]] {
+        set part_x [mean [lmap tap $part {lindex $::tile_x $tap}]]
+        trunk_split [trunk_run $net $x $part_x] $part_x $part
+    }
+}
+
+set taps [lsearch -all $tiles *]
+if {$::env(TRUNK_SHAPE) eq "balanced"} {
+    set middle [mean $tile_x]
+    trunk_split [trunk_run $trunk_net $x_start $middle] $middle $taps
+} else {
+    set x $x_start
+    foreach tap $taps {
+        set trunk_net [trunk_run $trunk_net $x [lindex $tile_x $tap]]
+        set x [lindex $tile_x $tap]
+        trunk_tap $trunk_net $tap
+    }
+}
+puts [format "trunk %s, %d stations at y %.2f um, %d facing registers, %d spine sinks, %d west sinks" $::env(TRUNK_SHAPE) \
+    $station $trunk_y [dict size $faces] [llength [concat {*}[dict values $spine_sinks]]] [llength $west_sinks]]
+
+# nets for the builder: the branches, every gated net below them and the
+# configuration clock
+proc gated_nets {net} {
+    set nets {}
+    foreach iterm [$net getITerms] {
+        if {![$iterm isInputSignal] || ![string match ICG* [[[$iterm getInst] getMaster] getName]]} continue
+        set gated [[[$iterm getInst] findITerm GCLK] getNet]
+        if {$gated ne "NULL"} {
+            lappend nets $gated {*}[gated_nets $gated]
+        }
+    }
+    return $nets
+}
+set tree_nets {}
+foreach net [concat $west_net $spine_nets [[$block findBTerm cfg_clk] getNet]] {
+    lappend tree_nets $net {*}[gated_nets $net]
+}
+clock_tree_synthesis \
+    -clk_nets [join [lmap net $tree_nets {$net getName}]] \
+    -root_buf $::env(CTS_BUFFER) \
+    -buf_list $::env(CTS_BUFFER) \
+    -sink_clustering_enable \
+    -sink_clustering_size $::env(CTS_CLUSTER_SIZE) \
+    -sink_clustering_max_diameter $::env(CTS_CLUSTER_DIAMETER) \
+    -dont_use_dummy_load \
+    -repair_clock_nets
+
+# The builder moves a branch root to the middle of its sinks and may buffer
+# the tap net on the way, so each tile pin goes back onto its own tap net.
+set index 0
+foreach tile $tiles {
+    set iterm [$tile findITerm clk]
+    set tap_net [$block findNet clock_tap_$index]
+    if {[[$iterm getNet] getName] ne [$tap_net getName]} {
+        $iterm disconnect
+        $iterm connect $tap_net
+    }
+    incr index
+}
+
+# The builder clones a gate whose sinks lie far apart and leaves the clone's
+# clock input open (run top-10's decay gate), so a clone joins its
+# original's clock net.
+foreach inst [$block getInsts] {
+    if {![string match ICG* [[$inst getMaster] getName]] || [[$inst findITerm CLK] getNet] ne "NULL"} continue
+    if {[regexp {^clone_[0-9]+_(.*)$} [$inst getName] -> original] && [$block findInst $original] ne "NULL"} {
+        [$inst findITerm CLK] connect [[[$block findInst $original] findITerm CLK] getNet]
+    }
+}
+
+# output of a buffer or gate whose clock input this pin is
+proc tree_output {pin} {
+    set cell [get_cells -of_objects $pin]
+    set master [get_property $cell ref_name]
+    set input [get_property $pin lib_pin_name]
+    if {[string match BUF* $master] && $input eq "A"} {
+        return [get_pins -of_objects $cell -filter "lib_pin_name==Y"]
+    }
+    if {[string match ICG* $master] && $input eq "CLK"} {
+        return [get_pins -of_objects $cell -filter "lib_pin_name==GCLK"]
+    }
+    return ""
+}
+
+proc tree_loads {output} {
+    return [get_pins -quiet -of_objects [get_nets -of_objects $output] -filter "direction==input"]
+}
+
+# long clock wires
+# The builder moves each branch root to the middle of its sinks, and a
+# clone now takes its clock from its original, so a wire into either can
+# run 200 um without a buffer (674 ps of slew at TT on the decay gate's
+# clone). Every buffer or gate of the tree further than TRUNK_PITCH from its
+# driver gets a repeater every TRUNK_PITCH. Repeaters ahead of the trunk
+# take its name, which keeps them out of the west branch below.
+set repeater_index 0
+proc repeat_wire {pin driver} {
+    lassign [center [sta::sta_to_db_pin $driver]] x0 y0
+    lassign [center [sta::sta_to_db_pin $pin]] x1 y1
+    set count [expr {int(ceil((abs($x1 - $x0) + abs($y1 - $y0)) / $::env(TRUNK_PITCH))) - 1}]
+    set prefix [expr {[string match clock_trunk* [get_full_name [get_cells -of_objects $pin]]] ? "clock_trunk_repeater" : "clock_repeater"}]
+    for {set index 1} {$index <= $count} {incr index} {
+        set fraction [expr {double($index) / ($count + 1)}]
+        set name ${prefix}_$::repeater_index
+        incr ::repeater_index
+        insert_buffer -buffer_cell $::env(CTS_BUFFER) -net [get_nets -of_objects $pin] -load_pins [list $pin] \
+            -location [list [expr {$x0 + $fraction * ($x1 - $x0)}] [expr {$y0 + $fraction * ($y1 - $y0)}]] \
+            -buffer_name $name -net_name ${name}_net
+    }
+}
+set outputs [list [get_pins clock_root/Y]]
+while {[llength $outputs]} {
+    set driver [lindex $outputs 0]
+    set outputs [lrange $outputs 1 end]
+    foreach load [tree_loads $driver] {
+        set next [tree_output $load]
+        if {$next ne ""} {
+            repeat_wire $load $driver
+            lappend outputs $next
+        }
+    }
+}
+puts "trunk repeaters $repeater_index"
+
+# trunk net above a clock net, through buffers only
+proc trunk_entry {net} {
+    for {set depth 0} {$depth < 256} {incr depth} {
+        if {[string match clock_trunk_* [$net getName]] || [string match clock_tap_* [$net getName]]} {
+            return [$net getName]
+        }
+        set driver ""
+        foreach iterm [$net getITerms] {
+            if {[$iterm isOutputSignal]} {
+                set driver [$iterm getInst]
+            }
+        }
+        if {$driver eq "" || ![string match BUF* [[$driver getMaster] getName]]} {
+            return ""
+        }
+        set net [[$driver findITerm A] getNet]
+    }
+    return ""
+}
+
+# SRAMs on the nearest west leaf that no gate drives
+foreach iterm $srams {
+    lassign [center $iterm] px py
+    set best ""
+    foreach inst [$block getInsts] {
+        if {![string match clkbuf* [$inst getName]]} continue
+        set net [[$inst findITerm Y] getNet]
+        if {$net eq "NULL"} continue
+        set leaf 0
+        foreach load [$net getITerms] {
+            if {[string match SDF* [[[$load getInst] getMaster] getName]]} {
+                set leaf 1
+                break
+            }
+        }
+        if {!$leaf || [trunk_entry $net] ne "clock_trunk_0"} continue
+        lassign [center $inst] x y
+        set distance [expr {abs($x - $px) + abs($y - $py)}]
+        if {$best eq "" || $distance < $best_distance} {
+            set best $net
+            set best_distance $distance
+        }
+    }
+    if {$best eq ""} {
+        error "clock_trunk: no ungated west leaf for [[$iterm getInst] getName]"
+    }
+    $iterm connect $best
+}
+
+# no clock pin left open
+set open {}
+foreach inst [$block getInsts] {
+    foreach name {CLK clk} {
+        set iterm [$inst findITerm $name]
+        if {$iterm ne "NULL" && [$iterm getNet] eq "NULL"} {
+            lappend open [$inst getName]/$name
+        }
+    }
+}
+if {[llength $open]} {
+    error "clock_trunk: [llength $open] clock pins left open: [lrange $open 0 9]"
+}
+
+# delays
+# Inside each branch, every subtree that ends earlier than its siblings is
+# delayed as a whole by a chain ahead of its buffer or gate, and early sinks
+# on a net by a chain ahead of them. Then each branch's latest sink is
+# brought to its target by a chain at the branch root. A spine branch aims at
+# its tile's clock pin plus the tile's port insertion, and the west branch at
+# the first tile's. Delays are matched without the SDC's derates, which come
+# back with the SDC at the end.
+unset_timing_derate
+
+proc arrival {pin} {
+    return [get_property $pin arrival_max_rise]
+}
+
+proc median {values} {
+    set sorted [lsort -real $values]
+    return [lindex $sorted [expr {[llength $sorted] / 2}]]
+}
+
+proc pin_location {pins} {
+    set points [lmap pin $pins {center [sta::sta_to_db_pin $pin]}]
+    return [list [mean [lmap point $points {lindex $point 0}]] [mean [lmap point $points {lindex $point 1}]]]
+}
+
+set delay_index 0
+proc insert_delay {pins offset last_cell {prefix clock_delay} {round_up 0.5}} {
+    set count [expr {int($offset / $::delay_step + $round_up)}]
+    set location [pin_location $pins]
+    for {set index 0} {$index < $count} {incr index} {
+        set cell [expr {$index == $count - 1 ? $last_cell : $::delay_buffer}]
+        set name ${prefix}_$::delay_index
+        incr ::delay_index
+        insert_buffer -buffer_cell $cell -net [get_nets -of_objects [lindex $pins 0]] -load_pins $pins \
+            -location $location -buffer_name $name -net_name ${name}_net
+    }
+    return $count
+}
+
+# latest sink below each load, kept for every load on the way
+proc latest_of {loads} {
+    set latest ""
+    foreach load $loads {
+        set next [tree_output $load]
+        if {$next ne ""} {
+            set value [latest_of [tree_loads $next]]
+        } elseif {[dict exists $::sinks [get_full_name $load]]} {
+            set value [arrival $load]
+        } else {
+            continue
+        }
+        if {$value eq ""} continue
+        dict set ::below [get_full_name $load] $value
+        if {$latest eq "" || $value > $latest} {
+            set latest $value
+        }
+    }
+    return $latest
+}
+
+proc pad_loads {all_loads} {
+    set loads {}
+    foreach load $all_loads {
+        if {[dict exists $::below [get_full_name $load]]} {
+            lappend loads $load
+        }
+    }
+    if {![llength $loads]} {
+        return 0
+    }
+    set latest [tcl::mathfunc::max {*}[lmap load $loads {dict get $::below [get_full_name $load]}]]
+    set inserted 0
+    set early {}
+    foreach load $loads {
+        set value [dict get $::below [get_full_name $load]]
+        set next [tree_output $load]
+        if {$next ne ""} {
+            if {$latest - $value > $::tolerance} {
+                incr inserted [insert_delay [list $load] [expr {$latest - $value}] $::delay_buffer clock_delay 0.25]
+            }
+            incr inserted [pad_loads [tree_loads $next]]
+        } elseif {$latest - $value > $::tolerance} {
+            lappend early $load
+        }
+    }
+    if {[llength $early]} {
+        set offset [expr {$latest - [median [lmap load $early {dict get $::below [get_full_name $load]}]]}]
+        incr inserted [insert_delay $early $offset [expr {[llength $early] > 1 ? $::delay_last_buffer : $::delay_buffer}] clock_delay 0.25]
+    }
+    return $inserted
+}
+
+# Branch entries: the loads of the root net other than the trunk, and the
+# loads of each tap net other than the tile. The builder may have split a
+# branch root into clones, which hang there too.
+proc branch_loads {output skip} {
+    set loads {}
+    foreach load [tree_loads $output] {
+        set name [get_full_name [get_cells -of_objects $load]]
+        if {[lsearch -exact $skip [get_full_name $load]] >= 0 || [string match clock_trunk* $name]} continue
+        lappend loads $load
+    }
+    return $loads
+}
+
+set trunk_delays 0
+for {set round 1} {$round <= $::env(TRUNK_ROUNDS)} {incr round} {
+    estimate_parasitics -placement
+    set sinks [dict create]
+    foreach pin [all_registers -clock clk -clock_pins] {
+        if {[[[[sta::sta_to_db_pin $pin] getInst] getMaster] getName] ne $tile_master} {
+            dict set sinks [get_full_name $pin] 1
+        }
+    }
+    foreach iterm $srams {
+        dict set sinks [[$iterm getInst] getName]/[[$iterm getMTerm] getName] 1
+    }
+    set below [dict create]
+    set tile_arrival [lmap tile $tiles {arrival [get_pins [$tile getName]/clk]}]
+    puts "trunk round $round taps: [lmap value $tile_arrival {format %.1f $value}] ps"
+    set entries [dict create]
+    foreach tap [lmap net $spine_nets {lindex [split [$net getName] _] end}] {
+        set tile_pin [get_pins [[lindex $tiles $tap] getName]/clk]
+        dict set entries $tap [branch_loads [get_pins clock_tap_$tap/Y] [list [get_full_name $tile_pin]]]
+    }
+    dict set entries west [branch_loads [get_pins clock_root/Y] {}]
+    set latest [dict create]
+    dict for {branch loads} $entries {
+        dict set latest $branch [latest_of $loads]
+    }
+    set inserted 0
+    dict for {branch loads} $entries {
+        incr inserted [pad_loads $loads]
+    }
+
+    # Branch roots move once padding has settled, since padding moves a
+    # branch's latest sink too. Padding stops a quarter step short, so that
+    # a padded subtree never becomes the latest by more than that. A west
+    # branch later than its target delays the trunk instead. A spine branch
+    # later than its target is left so: a chain at the tile's clock pin would
+    # move the tile against every other register that faces it.
+    if {$inserted == 0 || $round > $::env(TRUNK_ROUNDS) / 2} {
+        dict for {branch loads} $entries {
+            if {$branch eq "west"} {
+                set tap 0
+                set behind {}
+                foreach load [tree_loads [get_pins clock_root/Y]] {
+                    if {[string match clock_trunk* [get_full_name [get_cells -of_objects $load]]]} {
+                        lappend behind $load
+                    }
+                }
+            } else {
+                set tap $branch
+                set behind {}
+            }
+            set target [expr {[lindex $tile_arrival $tap] + $tile_insertion}]
+            set offset [expr {$target - [dict get $latest $branch]}]
+            puts [format "trunk round %d %s: target %.1f ps, latest sink %.1f ps" $round $branch $target [dict get $latest $branch]]
+            if {$offset > $tolerance} {
+                incr inserted [insert_delay $loads $offset [expr {[llength $loads] > 1 ? $delay_last_buffer : $delay_buffer}]]
+            } elseif {$offset < -$tolerance && [llength $behind]} {
+                incr inserted [insert_delay $behind [expr {-$offset}] $delay_buffer clock_trunk_delay]
+            }
+        }
+    }
+    puts "trunk round $round: $inserted delay buffers"
+    incr trunk_delays $inserted
+    if {$inserted == 0} break
+    detailed_placement
+}
+puts "trunk delay buffers $trunk_delays"
+read_sdc $::env(SDC_FUNC)
+estimate_parasitics -placement
