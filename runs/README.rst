@@ -265,5 +265,38 @@ FF. Overflow and DRC counts come with routing.
      - 4 router (3 at SRAM pins)
      - \- (65,363 cells)
      - :doc:`top-09-grid-and-resets`
+   * - tile-15
+     - iou_tile
+     - north M6 pair, free side margins, register swaps in the ECO; routed
+       (8 passes), GDS, views, whole sign-off run (SIGNOFF PASS)
+     - +0.62 (signoff, func SS)
+     - 0.0 (signoff)
+     - +0.42 (signoff, FF)
+     - 0
+     - 0 router, 0 deck
+     - 4,617.4 (28,119 cells)
+     - :doc:`tile-15-north-straps`
+   * - top-10
+     - nms_top
+     - shift repair on the scan pins only, SRAM tiers apart; global route
+       overflowed and its hold repair stopped (GRT-0232)
+     - -160.5 (global route, unrepaired)
+     - -10.99
+     - -139.7 (global route, unrepaired)
+     - 145
+     - \-
+     - \- (63,069 cells)
+     - :doc:`top-10-scan-pin-repair`
+   * - top-11
+     - nms_top
+     - spine above tiles 0 and 1 capped at 30% in global placement; global
+       route, detailed route in progress
+     - -198.5 (global route, unrepaired)
+     - \-
+     - -24.1 (global route)
+     - 0
+     - \-
+     - \- (63,214 cells)
+     - :doc:`top-11-spine-cap`
 
 The tile's port budgets are derived in :doc:`tile-00-port-budgets`.
