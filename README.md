@@ -22,25 +22,21 @@ copies of the hardened IoU tile `iou_tile` in one row. The specification is
 the two SRAM tiers in the west region, the spine along the north edge, and the
 eight tiles in one row. The tile's own placement, with its bit slices, is in
 [doc/images/iou_tile_placed.png](doc/images/iou_tile_placed.png), and the
-routed tile of run tile-14 and its clock nets are in
+routed tile of run tile-15 and its clock nets are in
 [doc/images/iou_tile_routed.png](doc/images/iou_tile_routed.png) and
 [doc/images/iou_tile_clock.png](doc/images/iou_tile_clock.png).*
 
 ## Status
 
 The design is **not signed off**. The RTL is frozen at commit 688313e, with
-one change since, made for a sign-off check. The tile was built again in run
-tile-14 and its whole `signoff run` passes every check but the static IR
-drop: setup and hold slack, the port registers' clock window and the clock
-slew now pass. The drop reads 0.568% against 0.5% because the power check
-now takes its activity from the tile's own bench, whose workload runs three
-frames back to back in the busiest tile (11.76 mW, against 5.43 mW from the
-top bench's workload). The top's last whole sign-off run is still run top-08
-(SIGNOFF FAIL). A new top run (top-09) has the redesigned power grid, the
-fenced reset synchronizers, the top's own array names in synthesis and the
-tile's abstract with propagated clocks; it was routing when these figures
-were written, and it was built before the shift-mode hold repair was kept to
-the scan pins, so its timing will not stand (see below).
+one change since, made for a sign-off check. The tile signs off: run tile-15
+ends its whole `signoff run` in SIGNOFF PASS (setup +0.62 ps, hold +0.42 ps,
+static drop 0.28% and 0.30%). The top's last whole sign-off run is still run
+top-08 (SIGNOFF FAIL). Runs top-10 and top-11 rebuilt the top on the new
+grid with the shift repair kept to the scan pins and the tile's final LEF;
+run top-11 reached global route without overflow and was in detailed
+routing when these figures were written, with the front end 198.5 ps short
+of setup before any repair on routed parasitics.
 
 Closed:
 - Bit-exact Python model of the whole block, with its table generator and 49
@@ -49,79 +45,78 @@ Closed:
   synthesis, see doc/plan.rst "Lane count"), frozen at commit 688313e. One
   change since: the output unit's beat queue is a packed array (run top-07).
 - Top-level testbench of 12 runs written from the specification, and a
-  testbench of the tile's own ports (tb/iou_tile_tb.sv) that signoff now
-  uses for the tile: mutants 28 of 30 and 20 of 20 in control logic. Lock,
-  design, bench, coverage and mutants pass at both levels in CI.
+  testbench of the tile's own ports (tb/iou_tile_tb.sv) that signoff uses for
+  the tile: mutants 28 of 30 and 20 of 20 in control logic. Lock, design,
+  bench, coverage and mutants pass at both levels in CI.
 - Unit tests of every unit against the model, the cmax latency bench, and a
   four-state reset simulation in Icarus.
 - Constraints for both levels and modes. The flow repairs each mode in a
   session of its own (shift-mode hold on the scan pins only), pins every
-  stage to eight threads, and finishes from a threshold-voltage swap ECO
-  that keeps every wire (setup -14.3 to +0.16 ps and hold -3.2 to +0.86 ps
-  on the tile, run tile-14).
-- Tile (run tile-14): routed with no router or deck violation, GDS, LEF,
-  Liberty for SS, TT and FF, netlist and SPEF; sign-off passes slack (setup
-  +0.16 ps, hold +0.86 ps), clocks (port window 29.6 ps, clock slew 34.2
-  ps), lvs, drc, routing, rtl, equiv, gatesim, mutants and the rest, all but
-  ir. The views now agree with flat timing on the interface paths within 4
-  ps at FF and 4 to 8 ps at SS (compared on runs tile-13 and top-08).
+  stage to eight threads, rebuilds each stage of both levels from the
+  content of its inputs, and finishes from a threshold-voltage swap ECO that
+  keeps every wire.
+- Tile (run tile-15): SIGNOFF PASS, routed with no router or deck violation,
+  its routing inside the side margins that the top's channels use, GDS, LEF,
+  Liberty for SS, TT and FF, netlist and SPEF. Port window 14.9 ps, clock
+  slew 35.5 ps, power 11.72 mW at the tile bench's workload.
 - The top's power reads 87.8 mW on run top-08's database, with each tile
-  counted at its own run's power; run top-08's 44.4 mW left the tiles out.
+  counted at its own run's power.
 - Own checks, each seen to fail on a bad input: scan shift through every
   chain, the scan port check, SLVT share and clock insertion, floorplan and
   bit-slice targets (tile and all eight tiles in the top), flat timing, the
-  power split, and the hand-off manifest.
+  tile's Liberty against flat timing, the power split, and the hand-off
+  manifest.
 
 Open (each with its figure in signoff/pending):
-- Tile: static IR drop 0.568% at the tile bench's workload (run tile-14);
-  skew over all registers 100.7 ps against the plan's 50 ps; run tile-14's
-  routing reached into the tile's side margins, so its views obstruct the
-  whole die (the floorplan now keeps the margins free, not yet run).
-- Top: no whole sign-off run since run top-08. Its figures (setup -145.4 ps
-  at SS, hold -26.9 ps at FF, clock slew on 97 pins, 62 pins over the slew
-  limit, 29 router violations with two supply shorts, IR drop 4.37%,
-  macros) predate the grid, reset, constraint and views changes of this
-  commit, which are listed with each row.
-- Top clock tree: built by the tree builder with delay chains (613 to 988
-  ps at SS in run top-08). The redesign in doc/plan.rst "Top clock tree"
-  and its review findings (doc/design_review.rst) are not built yet.
-- Flat timing fails as the top does. It now counts the port budgets from
-  the top's own registers, as sign-off does (it had counted from a mean over
-  the tiles' registers too, 145.5 ps later): -135.7 ps in func at SS on run
-  top-08's top with run tile-14's tile inside, at the spine's return merge.
-- `levels` at the top needs a passing tile run.
+- Top: no whole sign-off run since run top-08 (setup -145.4 ps at SS, hold
+  -26.9 ps at FF, clock slew on 97 pins, 62 pins over the slew limit, 29
+  router violations, IR drop 4.37%, macros). Runs top-09 to top-11 carry the
+  fixes listed with each row; run top-09 routed to 4 violations in 26.1 GB.
+- Top timing: the front end misses setup by up to 198.5 ps at global route
+  in run top-11, before the swap ECO.
+- Top clock tree: still the tree builder's with delay chains (808 to 1,007 ps
+  at SS in run top-10). A prototype of the planned trunk
+  (flow/nms_top/clock_trunk.tcl, not in the flow) meets the 44.45 ps budget
+  between each tile and the registers facing it at placement when fed at the
+  row's middle, and misses the west region's 50 ps (run top-10 record).
+- The tile's Liberty agrees with flat timing within 8.63 ps at SS on the
+  row bus, against the 5 ps that doc/plan.rst asks (run top-08's top with
+  run tile-14's tile); flat timing fails as the top does.
+- Tile skew over all registers 102.2 ps against the plan's 50 ps.
+- `levels` at the top needs a whole top run on run tile-15's tile.
 - Surviving mutants listed under "Verification".
 
 ## Targets and measured results
 
 | target | specification | measured | from |
 |---|---|---|---|
-| tile setup at SS (5% OCV, 27 ps uncertainty), routed | slack at least 0 | +0.16 ps (func SS) | run tile-14, signoff |
-| tile hold at FF, routed | slack at least 0 | +0.86 ps (func FF) | run tile-14, signoff |
+| tile setup at SS (5% OCV, 27 ps uncertainty), routed | slack at least 0 | +0.62 ps (func SS) | run tile-15, signoff |
+| tile hold at FF, routed | slack at least 0 | +0.42 ps (func and shift FF) | run tile-15, signoff |
 | top setup, routed | slack at least 0 | -145.4 ps at SS (func, 96 endpoints); TT met | run top-08, signoff |
 | top hold, routed | slack at least 0 | -26.9 ps at FF (func), -51.3 ps at SS (shift) | run top-08, signoff |
 | rescore cycles x IoU lanes | at most 8,192 | 8,160 x 1 | bench `+test=workload`, `FIGURE rescore_cycles 8160` |
 | cmax latency | at most 10 cycles | 8 | tests/cmax_latency |
-| tile utilization | 58% | 59.3% routed | run tile-14, signoff |
-| SLVT share | at most 32% of cells | tile 3.4%, top 0.7% (routed) | runs tile-14 and top-08 (check_targets) |
+| tile utilization | 58% | 59.2% routed | run tile-15 (finish) |
+| SLVT share | at most 32% of cells | tile 3.2%, top 0.7% (routed) | runs tile-15 and top-08 (check_targets) |
 | outline | 5:1 | 5.00:1 (724.9 x 145.0 um) | run top-08 (top_check) |
-| die area | tile at most 8,360 um2, top at most 106,200 um2 | tile 8,266.9 um2; top 105,103 um2 | runs tile-14 and top-08, signoff |
+| die area | tile at most 8,360 um2, top at most 106,200 um2 | tile 8,266.9 um2; top 105,103 um2 | runs tile-15 and top-08, signoff |
 | channels between tiles | at most 10 um | 5.4 um | run top-08 (top_check) |
 | pin sides | NPU stream on the north edge's west third; detection stream and register port on the west edge; none east or south | 229 pins west, 260 north, none east or south | run top-08 (top_check) |
-| tile cells | about 26,000 | 22,762 after synthesis, 28,182 routed | run tile-14 |
+| tile cells | about 26,000 | 22,762 after synthesis, 28,119 routed | run tile-15 |
 | top cells | at most 117,000 (sign-off ceiling) | 58,582 after synthesis, 54,085 counted by signoff | run top-08 |
-| bit slices | every scripted register within one row and 2 um of its slot after routing | 5,351 of 5,351 in the routed tile | run tile-14 (check_floorplan on 6_final.odb) |
-| tile clock | port window 44.45 ps, slew 60 ps at TT; plan: skew 50 ps at SS | port window 29.6 ps, slew 34.2 ps; insertion 262.3 to 362.9 ps, skew 100.7 ps at SS | run tile-14 (signoff, check_targets) |
+| bit slices | every scripted register within one row and 2 um of its slot after routing | 5,351 of 5,351 in the routed tile | run tile-15 (check_floorplan on 6_final.odb) |
+| tile clock | port window 44.45 ps, slew 60 ps at TT; plan: skew 50 ps at SS | port window 14.9 ps, slew 35.5 ps; insertion 262.0 to 364.2 ps, skew 102.2 ps at SS | run tile-15 (signoff, check_targets) |
 | top clock | plan: see doc/plan.rst "Top clock tree" | clk 613.0 to 987.9 ps (skew 374.9 ps), cfg_clk 89.9 to 109.9 ps, at SS | run top-08 (check_targets) |
-| static IR drop | 0.5% tile, 1.5% top | tile 0.568% (11.76 mW, tile bench workload); top 4.37% (estimate) | runs tile-14 and top-08, signoff |
-| power, workload at 889 ps, TT | | tile 11.76 mW (tile bench); top 87.8 mW with each tile at 5.43 mW of run tile-13 (estimate) | run tile-14, signoff; power check on run top-08's database |
-| SIGNOFF PASS at both levels | | tile: SIGNOFF FAIL on ir alone (now listed, so OPEN); top: SIGNOFF FAIL | runs tile-14 and top-08 (runs/signoff.csv) |
+| static IR drop | 0.5% tile, 1.5% top | tile 0.28% VDD, 0.30% VSS (11.72 mW, tile bench workload); top 4.37% (estimate) | runs tile-15 and top-08, signoff |
+| power, workload at 889 ps, TT | | tile 11.72 mW (tile bench); top 87.8 mW with each tile at 5.43 mW of run tile-13 (estimate) | run tile-15, signoff; power check on run top-08's database |
+| SIGNOFF PASS at both levels | | tile: SIGNOFF PASS; top: SIGNOFF FAIL | runs tile-15 and top-08 (runs/signoff.csv) |
 
 The figures come from the runs named; each run has a record in
 [runs/](runs/README.rst), and runs/signoff.csv holds both levels' latest
-whole sign-off runs. Run tile-14 was built on the frozen RTL from the
-floorplan on, with the flow of commits 6c22b23 to d4720d7 (the record lists
-what changed during the run), and recorded in commit e31ad7c. Run top-08
+whole sign-off runs. Run tile-15 was built on the frozen RTL from the
+floorplan on, with the flow of commit e6a5ef9 up to its route and of commit
+43ac0ca from its ECO on (the record lists what changed during the run);
+its sign-off run was recorded in commit 43ac0ca. Run top-08
 was built on the flow of commit c8cabaa with the tile of run tile-13.
 Figures from the top's runs that involve the SRAMs rest on their
 typical-only views and are estimates.
