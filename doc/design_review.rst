@@ -167,8 +167,10 @@ signoff/pending with its figure.
      - Tile: leaves of at most 20 um, trunks on M4 to M6 (port window
        29.6 ps, clock slew 34.2 ps, skew still 100.7 ps). Both trees are
        redesigned in doc/plan.rst; the trees themselves are not yet built.
-     - run tile-14 (sign-off ``clocks`` passes); open for the 50 ps skew
-       and the top
+     - runs tile-14 and tile-15 (sign-off ``clocks`` passes, port window
+       14.9 ps); open for the 50 ps skew (102.2 ps) and the top, where a
+       prototype of the trunk meets the facing budget at placement when fed
+       at the row's middle (run top-10 record)
    * - C2
      - The top read 107 ps less setup on the tile's Liberty than flat.
      - high
@@ -180,7 +182,9 @@ signoff/pending with its figure.
        timing now takes the mean over the top's own registers.
      - views of commit b51acd3 compared on runs tile-13 and top-08; flat
        timing with the top's own reference (func SS, -135.7 ps at the
-       return merge)
+       return merge); ``tests/flat_timing/liberty_vs_flat.sh`` on run
+       top-08 with run tile-14's tile: 8.63 ps at SS on the row bus against
+       5 ps, so open
    * - C3
      - The top was routed on an abstract whose outline differed from the
        views that sign-off reads.
@@ -188,14 +192,18 @@ signoff/pending with its figure.
      - One obstruction box per layer, fixed by the floorplan, in both the
        abstract and the views; the tile's views now obstruct the whole die,
        since its clock wires reach into the side margins.
-     - run tile-14; the top's ``macros`` open until it is placed on them
+     - run tile-15, whose views' LEF is the one runs top-10 and top-11
+       were placed on; the top's ``macros`` open until one signs off
    * - C4
      - The top's grid dropped 4.37% and its rail stacks carried all 26 M3
        router faults.
      - high
      - Narrow rail stacks on M3 tracks, 2 um M8 straps every 6 um, M7 at
        half pitch over the SRAMs: 1.12% estimated on run top-08's database.
-     - run top-09 (route); sign-off ``ir`` not yet run on it
+     - run top-09 (route: 4 violations, none on a rail stack's M3 landing
+       pad of the old kind, 26.1 GB); sign-off ``ir`` not yet run on it.
+       The tile's drop (0.568% in run tile-14) sat above its last M6 strap;
+       one more pair gave 0.28% (run tile-15)
    * - C5
      - Neither level was repaired after routing, and the repairs saw the
        other mode's constraints.
@@ -203,7 +211,8 @@ signoff/pending with its figure.
      - The swap ECO keeps every wire and repairs setup and hold; each mode
        is repaired in a session of its own; the routing ECO starts again
        from its source after DRT-1231.
-     - run tile-14 (setup -14.3 to +0.16 ps, hold -3.2 to +0.86 ps); the
+     - runs tile-14 and tile-15 (setup -23.4 to +0.62 ps, hold -0.24 to
+       +0.42 ps, after the ECO found registers by their timing objects); the
        top's ECO not yet run
    * - C6
      - Shift hold at ``scan_in``, removal at the core reset synchronizer
