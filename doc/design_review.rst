@@ -200,8 +200,8 @@ signoff/pending with its figure.
      - high
      - Narrow rail stacks on M3 tracks, 2 um M8 straps every 6 um, M7 at
        half pitch over the SRAMs: 1.12% estimated on run top-08's database.
-     - run top-09 (route: 4 violations, none on a rail stack's M3 landing
-       pad of the old kind, 26.1 GB); sign-off ``ir`` not yet run on it.
+     - run top-09 (route: 4 violations, one of them an M3 spacing fault
+       to a VSS shape of the grid, against 26 in run top-08; 26.1 GB); sign-off ``ir`` not yet run on it.
        The tile's drop (0.568% in run tile-14) sat above its last M6 strap;
        one more pair gave 0.28% (run tile-15)
    * - C5
