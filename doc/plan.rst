@@ -1128,6 +1128,17 @@ region. The tree therefore has three parts:
 Before this tree is built, the figures of each run are measured on the routed
 database with ``check_targets`` and recorded with the run.
 
+A prototype of this tree (``flow/nms_top/clock_trunk.tcl``, run top-10's
+record) showed two faults in the plan. Most registers that face a tile face
+several: the 96 row registers sit in the west region and face all eight, the
+return merge faces tiles 2 to 5. A trunk from the west also costs about 46 ps
+a tile pitch, not 25 ps per 70 um, so its taps drift apart by more than the
+44.45 ps budget across the registers' reach. The trunk is therefore fed
+unloaded at the middle of the tile row and halved at each level, so that
+every tap arrives at the same time (review finding C-R2). The tile's latency
+to its port registers, read from its Liberty, is 292.8 ps at SS (run
+tile-15's views).
+
 Resets
 ~~~~~~
 
