@@ -1137,7 +1137,7 @@ a tile pitch, not 25 ps per 70 um, so its taps drift apart by more than the
 unloaded at the middle of the tile row and halved at each level, so that
 every tap arrives at the same time (review finding C-R2). The tile's latency
 to its port registers, read from its Liberty, is 292.8 ps at SS (run
-tile-15's views).
+tile-14's routed views).
 
 Resets
 ~~~~~~
