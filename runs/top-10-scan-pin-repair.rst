@@ -104,8 +104,8 @@ Clock tree prototype on this run's placement
 
 ``flow/nms_top/clock_trunk.tcl`` builds the tree of doc/plan.rst "Top clock
 tree" on a copy of this run's stitched placement, outside the flow. It reads
-the tile's latency from the tile's Liberty (292.8 ps to the port registers at
-SS: the median ``ret_*`` clock to output of 411.8 ps less a 119 ps output
+the tile's latency from the tile's Liberty (run tile-14's routed views: 292.8
+ps to the port registers at SS, the median ``ret_*`` clock to output of 411.8 ps less a 119 ps output
 stage measured on the routed tile), finds the registers that face each tile
 by timing paths through its pins, places the trunk and tap buffers, builds
 the branches with ``clock_tree_synthesis -clk_nets`` and pads early subtrees
