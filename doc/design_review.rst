@@ -183,8 +183,8 @@ signoff/pending with its figure.
      - views of commit b51acd3 compared on runs tile-13 and top-08; flat
        timing with the top's own reference (func SS, -135.7 ps at the
        return merge); ``tests/flat_timing/liberty_vs_flat.sh`` on run
-       top-08 with run tile-14's tile: 8.63 ps at SS on the row bus against
-       5 ps, so open
+       top-08 with run tile-15's tile: 6.69 ps at SS on the row bus against
+       5 ps (8.63 ps with run tile-14's), so open
    * - C3
      - The top was routed on an abstract whose outline differed from the
        views that sign-off reads.

@@ -147,8 +147,11 @@ What is open
 - The plan's skew budget of 50 ps over all registers: 102.2 ps, since the
   gated branches and the free register tree still sit about 100 ps apart
   (doc/plan.rst "Tile clock tree", review findings C-R1 and C-R3).
-- The tile's Liberty against flat timing: on run top-08's top with run
-  tile-14's tile, the row bus pins read up to 8.63 ps more slack on the
-  Liberty at SS than flat (limit 5 ps). Not yet measured with this tile.
+- The tile's Liberty against flat timing (``tests/flat_timing/liberty_vs_flat.sh``
+  on run top-08's top with this tile): up to 6.69 ps at SS on the row bus
+  (``u_tile6/row_box[35]``, 201 of 2,512 pins over 5 ps) and 4.20 ps at FF.
+  Every input pin reads 4.4 to 6.7 ps kinder on the Liberty at SS and every
+  output pin 4.1 to 4.7 ps harsher, as a clock latency about 4.5 ps later in
+  the views than in flat timing would give. The cause is not yet found.
 - ``levels`` at the top, which reads this run's report once the top has a
   whole sign-off run.

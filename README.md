@@ -79,9 +79,11 @@ Open (each with its figure in signoff/pending):
   (flow/nms_top/clock_trunk.tcl, not in the flow) meets the 44.45 ps budget
   between each tile and the registers facing it at placement when fed at the
   row's middle, and misses the west region's 50 ps (run top-10 record).
-- The tile's Liberty agrees with flat timing within 8.63 ps at SS on the
-  row bus, against the 5 ps that doc/plan.rst asks (run top-08's top with
-  run tile-14's tile); flat timing fails as the top does.
+- The tile's Liberty agrees with flat timing within 6.69 ps at SS on the
+  row bus and 4.20 ps at FF, against the 5 ps that doc/plan.rst asks (run
+  top-08's top with run tile-15's tile). The offsets all point one way, as
+  a clock latency about 4.5 ps later in the views would. Flat timing fails
+  as the top does.
 - Tile skew over all registers 102.2 ps against the plan's 50 ps.
 - `levels` at the top needs a whole top run on run tile-15's tile.
 - Surviving mutants listed under "Verification".
