@@ -86,10 +86,10 @@ went no further.
 Next
 ----
 
-The floorplan now caps the spine above tiles 0 and 1 at 30% (a partial
+Global placement now caps the spine above tiles 0 and 1 at 30% (a partial
 placement blockage), so that the front end stays in the west region, which
-uses 49% of its free area. That change is judged at global route before the
-next full run.
+uses 49% of its free area. Run top-11 judged it at global route: no
+overflow.
 
 What is open
 ------------
