@@ -146,8 +146,12 @@ proc setup_floor {cell} {
     return $worst
 }
 set capture_swaps 0
-foreach path [find_timing_paths -path_delay min -group_path_count 200 -slack_max 0] {
-    set endpoint [get_full_name [get_property $path endpoint]]
+# Path ends go stale once a master is swapped (an assertion in getProperty
+# stopped run top-11 here), so their endpoints are read first.
+set endpoints [lmap path [find_timing_paths -path_delay min -group_path_count 200 -slack_max 0] {
+    get_full_name [get_property $path endpoint]
+}]
+foreach endpoint [lsort -unique $endpoints] {
     set pin [get_pins -quiet $endpoint]
     if {![llength $pin] || [get_property $pin slack_min] >= 0} continue
     set cell [get_cells -of_objects $pin]
