@@ -9,105 +9,23 @@ load_stage 5_4_stitch
 # the dummy load that the builder would pick (CTS-0118).
 set_wire_rc -clock -layer $::env(CTS_WIRE_LAYER)
 
-# The builder would put the SRAMs on a macro tree of their own, clocked well
-# before the registers that face them. Their clock pins are taken off the
-# clock before the tree and hung on the register tree after it.
-set block [ord::get_db_block]
-set hung {}
-if {[info exists ::env(CTS_HUNG_MACROS)]} {
-    foreach inst [$block getInsts] {
-        set master [$inst getMaster]
-        if {![$master isBlock]} continue
-        foreach pattern $::env(CTS_HUNG_MACROS) {
-            if {![string match $pattern [$master getName]]} continue
-            foreach iterm [$inst getITerms] {
-                if {[[$iterm getMTerm] getSigType] in {POWER GROUND} || ![$iterm isInputSignal]} continue
-                set net [$iterm getNet]
-                if {$net eq "NULL" || [[$iterm getMTerm] getName] ni {clk CLK clock}} continue
-                lappend hung [list $iterm [$net getName]]
-                $iterm disconnect
-            }
-        }
-    }
-    puts "hung macro clock pins [llength $hung]"
+# A level may build its tree by a script of its own (CTS_TREE_SCRIPT), which
+# then places every clock sink itself; the top's trunk does so (doc/plan.rst
+# "Top clock tree"). Otherwise the builder builds the whole tree.
+if {[info exists ::env(CTS_TREE_SCRIPT)] && $::env(CTS_TREE_SCRIPT) ne ""} {
+    source $::env(ROOT)/$::env(CTS_TREE_SCRIPT)
+} else {
+    clock_tree_synthesis \
+        -root_buf $::env(CTS_BUFFER) \
+        -buf_list $::env(CTS_BUFFER) \
+        -sink_clustering_enable \
+        -sink_clustering_size $::env(CTS_CLUSTER_SIZE) \
+        -sink_clustering_max_diameter $::env(CTS_CLUSTER_DIAMETER) \
+        {*}[expr {[info exists ::env(CTS_EXTRA_ARGS)] ? $::env(CTS_EXTRA_ARGS) : "-balance_levels"}] \
+        -dont_use_dummy_load \
+        -repair_clock_nets
 }
-
-clock_tree_synthesis \
-    -root_buf $::env(CTS_BUFFER) \
-    -buf_list $::env(CTS_BUFFER) \
-    -sink_clustering_enable \
-    -sink_clustering_size $::env(CTS_CLUSTER_SIZE) \
-    -sink_clustering_max_diameter $::env(CTS_CLUSTER_DIAMETER) \
-    {*}[expr {[info exists ::env(CTS_EXTRA_ARGS)] ? $::env(CTS_EXTRA_ARGS) : "-balance_levels"}] \
-    -dont_use_dummy_load \
-    -repair_clock_nets
-
 write_db $build/6_1_cts_tree.odb
-
-# Each hung pin joins the leaf net of the nearest clock buffer that drives
-# registers and that reaches the pin's old net through buffers alone, never
-# through a clock gate.
-proc ungated_from {net root} {
-    for {set depth 0} {$depth < 4096} {incr depth} {
-        if {[$net getName] eq $root} {
-            return 1
-        }
-        set driver ""
-        foreach iterm [$net getITerms] {
-            if {[$iterm isOutputSignal]} {
-                set driver [$iterm getInst]
-            }
-        }
-        if {$driver eq "" || ![string match BUF* [[$driver getMaster] getName]]} {
-            return 0
-        }
-        set net [[$driver findITerm A] getNet]
-        if {$net eq "NULL"} {
-            return 0
-        }
-    }
-    return 0
-}
-proc center {inst} {
-    set box [$inst getBBox]
-    return [list [expr {([$box xMin] + [$box xMax]) / 2}] [expr {([$box yMin] + [$box yMax]) / 2}]]
-}
-foreach pair $hung {
-    lassign $pair iterm root_name
-    set pin_box [$iterm getBBox]
-    set px [expr {([$pin_box xMin] + [$pin_box xMax]) / 2}]
-    set py [expr {([$pin_box yMin] + [$pin_box yMax]) / 2}]
-    set best ""
-    set best_distance 0
-    foreach inst [$block getInsts] {
-        if {![string match clkbuf* [$inst getName]]} continue
-        set output [[$inst getMaster] findMTerm Y]
-        if {$output eq "NULL"} continue
-        set net [[$inst findITerm Y] getNet]
-        if {$net eq "NULL"} continue
-        set leaf 0
-        foreach load [$net getITerms] {
-            if {[[$load getInst] isBlock]} continue
-            if {[string match SDFH* [[[$load getInst] getMaster] getName]] && [$load getInst] ne $inst} {
-                set leaf 1
-                break
-            }
-        }
-        if {!$leaf || ![ungated_from $net $root_name]} continue
-        lassign [center $inst] x y
-        set distance [expr {abs($x - $px) + abs($y - $py)}]
-        if {$best eq "" || $distance < $best_distance} {
-            set best $net
-            set best_distance $distance
-        }
-    }
-    if {$best eq ""} {
-        error "cts: no ungated leaf clock net from $root_name for [[$iterm getInst] getName]/[[$iterm getMTerm] getName]"
-    }
-    $iterm connect $best
-    puts [format "hung %s/%s on %s, %.1f um from its buffer" [[$iterm getInst] getName] \
-        [[$iterm getMTerm] getName] [$best getName] [expr {double($best_distance) / [$block getDbUnitsPerMicron]}]]
-}
 
 estimate_parasitics -placement
 foreach script [expr {[info exists ::env(CTS_POST_TREE_SCRIPTS)] ? $::env(CTS_POST_TREE_SCRIPTS) : ""}] {
@@ -124,8 +42,9 @@ stage_report 6_1_cts_tree
 set ::clock_tree_built 1
 read_sdc $::env(SDC_FUNC)
 
-# The functional SDC holds scan_en low, which would leave the shift paths
-# without hold repair, so it is released for repair.
+# Test ports that the functional SDC holds and HELD_TEST_PORTS names (the
+# tile's scan_en) are released here, so that the shift paths get hold repair
+# too.
 set held [expr {[info exists ::env(HELD_TEST_PORTS)] ? [get_ports -quiet $::env(HELD_TEST_PORTS)] : {}}]
 if {[llength $held]} {
     unset_case_analysis $held
@@ -138,7 +57,20 @@ set hold_cells [expr {[info exists ::env(HOLD_CELLS)] ? [get_lib_cells -quiet $:
 if {[llength $hold_cells]} {
     unset_dont_use $hold_cells
 }
+# scan pins out of the functional hold repair
+set scan_pins {}
+if {[info exists ::env(FUNC_HOLD_SCAN_PINS)] && !$::env(FUNC_HOLD_SCAN_PINS)} {
+    foreach pin [all_registers -data_pins] {
+        if {[get_property $pin lib_pin_name] in {SI SE}} {
+            lappend scan_pins $pin
+        }
+    }
+    set_false_path -hold -to $scan_pins
+}
 repair_timing -hold -hold_margin $::env(HOLD_MARGIN)
+if {[llength $scan_pins]} {
+    unset_path_exceptions -hold -to $scan_pins
+}
 if {[llength $hold_cells]} {
     set_dont_use $hold_cells
 }

@@ -264,6 +264,40 @@ foreach tile $tiles {
     incr index
 }
 
+# builder's buffers on the trunk
+# The builder's wire repair also buffers the trunk's own nets, which it was
+# not asked to build. In run top-12 it put a BUFx16f on the root net that
+# then drove both the trunk and the west branch, so the west branch's padding
+# went into the trunk. Such buffers come off, and the repeaters below take
+# their place.
+set trunk_nets [lsearch -all -inline -regexp [lmap net [$block getNets] {$net getName}] {^clock_(trunk|tap)_[0-9]+$}]
+set unbuffered 0
+foreach name $trunk_nets {
+    set net [$block findNet $name]
+    set found 1
+    while {$found} {
+        set found 0
+        foreach iterm [$net getITerms] {
+            set inst [$iterm getInst]
+            if {![$iterm isInputSignal] || [string match clock_* [$inst getName]]
+                || ![string match BUF* [[$inst getMaster] getName]]} continue
+            set output [[$inst findITerm Y] getNet]
+            foreach load [$output getITerms] {
+                if {[$load isInputSignal]} {
+                    $load disconnect
+                    $load connect $net
+                }
+            }
+            odb::dbInst_destroy $inst
+            odb::dbNet_destroy $output
+            incr unbuffered
+            set found 1
+            break
+        }
+    }
+}
+puts "trunk builder buffers removed $unbuffered"
+
 # The builder clones a gate whose sinks lie far apart and leaves the clone's
 # clock input open (run top-10's decay gate), so a clone joins its
 # original's clock net.

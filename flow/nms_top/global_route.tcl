@@ -9,6 +9,23 @@ load_stage 6_1_cts
 set block [ord::get_db_block]
 set dbu [$block getDbUnitsPerMicron]
 
+# tie cells, one a load
+# Synthesis leaves one TIELO for every constant output bit; in run top-11 it
+# drove 37 port buffers across the east edge at 2.14 ns of slew.
+set ties {}
+foreach inst [$block getInsts] {
+    set master [[$inst getMaster] getName]
+    if {[string match TIE* $master] && [lsearch $ties $master] < 0} {
+        lappend ties $master
+    }
+}
+foreach master $ties {
+    set port [expr {[string match TIELO* $master] ? "L" : "H"}]
+    set library [get_name [get_property [lindex [get_lib_cells */$master] 0] library]]
+    repair_tie_fanout -separation 1 $library/$master/$port
+}
+detailed_placement
+
 # M2 and M3 carry 2.5 to 4 times the resistance of M6 and M7, and the long
 # spine nets landed there while M5 to M7 stayed nearly empty. Lower layers
 # therefore give up more of their capacity, which moves long nets up.
@@ -68,7 +85,20 @@ set hold_cells [expr {[info exists ::env(HOLD_CELLS)] ? [get_lib_cells -quiet $:
 if {[llength $hold_cells]} {
     unset_dont_use $hold_cells
 }
+# scan pins out of the functional hold repair
+set scan_pins {}
+if {[info exists ::env(FUNC_HOLD_SCAN_PINS)] && !$::env(FUNC_HOLD_SCAN_PINS)} {
+    foreach pin [all_registers -data_pins] {
+        if {[get_property $pin lib_pin_name] in {SI SE}} {
+            lappend scan_pins $pin
+        }
+    }
+    set_false_path -hold -to $scan_pins
+}
 repair_timing -hold -hold_margin $::env(HOLD_MARGIN)
+if {[llength $scan_pins]} {
+    unset_path_exceptions -hold -to $scan_pins
+}
 if {[llength $hold_cells]} {
     set_dont_use $hold_cells
 }

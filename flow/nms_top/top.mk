@@ -112,21 +112,31 @@ $(TOP_BUILD)/5_4_stitch.odb: $(TOP_BUILD)/stamps/stitch $(TOP_BUILD)/5_place.odb
 	cd $(ROOT) && env $(TOP_ENV) $(TOP_SCAN) $(OPENROAD) -no_init -no_splash -threads $(NUM_THREADS) -exit $(FLOW)/common/scan_stitch.tcl 2>&1 \
 	  | tee $(TOP_BUILD)/logs/5_4_stitch.log | grep -E "ERROR|^(chain|wns|tns|util|cells)" ; test -f $@
 
-# After the tree, early leaf groups get delay chains up to the free registers
-# around them, and the chains are reordered by leaf. A tile's pin is aimed
-# 220 ps ahead of the spine registers above it: the tile's views give its
-# inputs 139 to 159 ps of hold and its outputs at least 427 ps from the clock
-# pin at SS, so hold holds on both sides from about 47 ps after them to 420
-# ps ahead, and setup on the row bus wants the pin late in that window.
-TOP_CTS_SCRIPTS := flow/nms_top/clock_balance.tcl flow/common/scan_reorder.tcl
-TOP_BALANCE := CTS_BALANCE_BUFFER=BUFx4_ASAP7_75t_R CTS_BALANCE_LAST_BUFFER=BUFx12_ASAP7_75t_R CTS_BALANCE_CORNER=SS CTS_BALANCE_TOLERANCE=12 \
-    CTS_BALANCE_STEP=30 CTS_BALANCE_ROUNDS=3 CTS_MACRO_LATENCY="iou_tile 220"
+# Clock tree (doc/plan.rst "Top clock tree"): flow/nms_top/clock_trunk.tcl
+# places a trunk on the spine, fed at the middle of the tile row and halved
+# at each level, with a tap per tile that clocks the tile's pin and the spine
+# registers facing it; the west region and the gated nets get the builder's
+# trees below their roots, and each branch's latest sink is brought to its
+# tap's tile pin plus the tile's port insertion by delay chains at the
+# branch root. The tile's port insertion is read from its SS Liberty: the
+# median clock to output of its ret_ ports less the output stage
+# (TRUNK_TILE_OUTPUT_STAGE, clock to QN and output buffers, 119 ps at SS on
+# the routed tile of run tile-14). Stations stand at most 75 um apart.
+# The scan chains are then reordered by leaf.
+TOP_CTS_SCRIPTS := flow/common/scan_reorder.tcl
+TOP_TRUNK := CTS_TREE_SCRIPT=flow/nms_top/clock_trunk.tcl TRUNK_SHAPE=balanced TRUNK_TILE=iou_tile TRUNK_CORNER=SS \
+    TRUNK_PITCH=75 TRUNK_TILE_OUTPUT_STAGE=119 TRUNK_SPINE_CELLS="u_back_end.u_spine.*" \
+    TRUNK_DELAY_BUFFER=BUFx4_ASAP7_75t_R TRUNK_DELAY_LAST_BUFFER=BUFx12_ASAP7_75t_R TRUNK_DELAY_STEP=33 TRUNK_TOLERANCE=17 TRUNK_ROUNDS=8
 
-# clock tree: the same buffer, wire and leaf size as in the tile; the SRAMs
-# hang on the register tree, the tiles stay on the builder's macro tree
+# clock tree: the same buffer, wire and leaf size as in the tile
+# The functional hold repairs leave the scan pins to the shift session. The
+# resizer times the SI pins in the functional mode as well, and there mended
+# scan hops at the drivers they share with data paths (run top-12: four HB4
+# cells, 480 ps at SS, ahead of a front-end path that then missed setup by
+# 157 ps); the shift session buffers the scan pins alone.
 TOP_CTS := CTS_CORNERS="SS FF" CORNERS="SS FF" CTS_WIRE_LAYER=M5 CTS_BUFFER=BUFx12_ASAP7_75t_L \
-    CTS_CLUSTER_SIZE=30 CTS_CLUSTER_DIAMETER=20 HOLD_MARGIN=5 HELD_TEST_PORTS=scan_en CTS_HUNG_MACROS="fakeram*" \
-    CTS_POST_TREE_SCRIPTS="$(TOP_CTS_SCRIPTS)" $(TOP_BALANCE) HOLD_CELLS="*/HB*xp67_ASAP7_75t_*"
+    CTS_CLUSTER_SIZE=30 CTS_CLUSTER_DIAMETER=20 HOLD_MARGIN=5 HELD_TEST_PORTS=scan_en FUNC_HOLD_SCAN_PINS=0 \
+    CTS_POST_TREE_SCRIPTS="$(TOP_CTS_SCRIPTS)" $(TOP_TRUNK) HOLD_CELLS="*/HB*xp67_ASAP7_75t_*"
 
 
 # shift-mode hold repair in a session of its own after each repair stage
@@ -245,7 +255,7 @@ $(eval $(call top_stamp,scan,$(TOP_COMMON) $(FLOW)/nms_top/scan.tcl $(FLOW)/comm
 $(eval $(call top_stamp,global_place,$(TOP_COMMON) $(FLOW)/nms_top/global_place.tcl $(TOP_VIEWS_SS_FF) $(TOP_SDCS),$(TOP_PLACE)))
 $(eval $(call top_stamp,place,$(TOP_COMMON) $(FLOW)/common/place.tcl $(TOP_VIEWS_SS_FF) $(TOP_SDCS),$(TOP_PLACE)))
 $(eval $(call top_stamp,stitch,$(TOP_COMMON) $(FLOW)/common/scan_stitch.tcl $(TOP_SDCS),$(TOP_SCAN)))
-$(eval $(call top_stamp,cts,$(TOP_COMMON) $(FLOW)/common/cts.tcl $(FLOW)/common/shift_hold.tcl $(TOP_CTS_SCRIPTS:%=$(ROOT)/%) $(TOP_VIEWS_SS_FF) $(TOP_SDCS),$(TOP_CTS)))
+$(eval $(call top_stamp,cts,$(TOP_COMMON) $(FLOW)/common/cts.tcl $(FLOW)/common/shift_hold.tcl $(FLOW)/nms_top/clock_trunk.tcl $(TOP_CTS_SCRIPTS:%=$(ROOT)/%) $(TOP_VIEWS_SS_FF) $(TOP_SDCS),$(TOP_CTS)))
 $(eval $(call top_stamp,global_route,$(TOP_COMMON) $(FLOW)/nms_top/global_route.tcl $(FLOW)/common/shift_hold.tcl $(TOP_VIEWS_SS_FF) $(TOP_SDCS),$(TOP_CTS) $(TOP_PLACE)))
 $(eval $(call top_stamp,route,$(TOP_COMMON) $(FLOW)/common/route.tcl $(FLOW)/nms_top/sram_tracks.tcl,$(TOP_ROUTE)))
 $(eval $(call top_stamp,eco,$(TOP_COMMON) $(FLOW)/common/eco.tcl $(FLOW)/common/extract.tcl $(TOP_VIEWS_SS_FF) $(TOP_SDCS),$(TOP_CTS) $(TOP_ROUTE)))
