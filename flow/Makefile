@@ -170,7 +170,7 @@ $(eval $(call stamp_rule,clock_split,$(COMMON_TCL) $(FLOW)/common/eco_route.tcl 
 $(eval $(call stamp_rule,eco_route,$(COMMON_TCL) $(FLOW)/common/eco_route.tcl $(FLOW)/common/extract.tcl $(SDC_FUNC) $(SDC_SHIFT),$(CTS_CORNERS) $(HOLD_MARGIN) $(HELD_TEST_PORTS) $(ROUTE_SETTINGS) $(ECO_ROUTE_THREADS) $(ECO_ROUTE_SOURCE)))
 $(eval $(call stamp_rule,finish,$(COMMON_TCL) $(FLOW)/common/finish.tcl $(SDC_FUNC),$(FILL_CELLS) $(CTS_CORNERS) $(FINISH_SOURCE)))
 $(eval $(call stamp_rule,gds,$(KLAYOUT_TECH) $(KIT_GDS_FILES),))
-$(eval $(call stamp_rule,views,$(COMMON_TCL) $(FLOW)/common/views.tcl $(SDC_FUNC),$(VIEW_CORNERS) $(BLOCK_LEF_MARGIN)))
+$(eval $(call stamp_rule,views,$(COMMON_TCL) $(FLOW)/common/views.tcl $(SDC_FUNC),$(VIEW_CORNERS) $(VIEW_TAP_CELL) $(BLOCK_LEF_MARGIN)))
 
 STAGE_LOG = $(BUILD_DIR)/logs/$(basename $(notdir $@)).log
 STAGE_LINES := ERROR|^(wns|tns|hold|util|cells|slvt|chain|\[INFO GRT-0096\]|\[INFO DRT-0199\])

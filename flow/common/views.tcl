@@ -2,8 +2,8 @@
 #
 # With several corners loaded, every timing model would take the slow clock
 # to output and hide hold at the top. The SDC is read with the abstract view
-# set, which gives the clock port no driving cell (write_timing_model would
-# count it into every arc) and leaves scan_en free for the shift mode.
+# set, which leaves scan_en free for the shift mode and gives the clock port
+# no driving cell, since write_timing_model would count it into every arc.
 source $::env(FLOW)/common/libraries.tcl
 set ::abstract_view 1
 set ::clock_tree_built 1
@@ -18,12 +18,23 @@ read_sdc $::env(SDC_FUNC)
 # port conditions of the model
 # write_timing_model adds the SDC's output load to every clock-to-output arc,
 # and the level above adds its own load again through the arc's table, so the
-# outputs get none here. The clock pin gets the slew that the top's tree
-# delivers at the tile's pins (run top-08: 30 to 31 ps at SS, 21 at TT, 16
-# to 17 at FF) in place of an ideal edge. A load or slew set after the
-# parasitics is timed only once they are read again.
+# outputs get none here. A load or slew set after the parasitics is timed
+# only once they are read again.
 set_load 0 [all_outputs]
-set_input_transition [dict get {SS 30 TT 21 FF 16} $corner] [get_ports clk]
+
+# clock entry
+# The clock net holds 14 fF of wire, most of it behind 1.3 kOhm, and the
+# level above sees it as one lumped pin capacitance. With runs top-08 and
+# tile-15 that made every tap buffer 5.0 ps slower at SS and 2.8 ps at FF
+# than in flat timing. So the model is written with the top's tap cell
+# driving the routed net, and the tap's delay into the lumped pin is taken
+# off every clock arc below. The top must use this tap cell: a BUFx12 of the
+# other Vt moves the arcs by 1.3 ps at SS, a BUFx4 by 7 ps. The tap's input
+# slew (run top-08's, TT taken between SS and FF) moves them by 0.01 ps per ps.
+set tap_cell [expr {[info exists ::env(VIEW_TAP_CELL)] ? $::env(VIEW_TAP_CELL) : $::env(CTS_BUFFER)}]
+set tap_slew [dict get {SS 16 TT 11 FF 8} $corner]
+set clock_port [get_ports clk]
+set_driving_cell -lib_cell $tap_cell -pin Y -input_transition $tap_slew $clock_port
 read_spef $build/6_final.spef
 
 set out $build/views
@@ -90,6 +101,31 @@ proc input_margins {ports} {
     return $margins
 }
 
+# The level above times its tap into the clock pin as one lumped capacitance.
+# That delay, less the part at no load that a driving cell leaves out, is the
+# arrival at the clock buffers with the net replaced by that capacitance and
+# no wire delay. Reading the parasitics again brings the routed net back.
+proc lumped_tap_delay {} {
+    set pin [sta::get_port_pin $::clock_port]
+    set net [get_nets [get_name $::clock_port]]
+    set total [sta::capacitance_sta_ui [sta::Net_capacitance $net [sta::cmd_scene] max]]
+    set loads [get_pins -of_objects $net -filter "direction == input"]
+    if {![llength $loads]} {
+        error "no load on the clock net [get_full_name $net]"
+    }
+    sta::set_pi_model $pin $total 0 0
+    foreach load $loads {
+        sta::set_elmore $pin $load 0
+    }
+    set load [lindex $loads 0]
+    with_output_to_variable report [list report_arrival $load -digits 5]
+    if {![regexp {\(clk \^\) r ([-0-9.]+):([-0-9.]+)} $report -> early late]} {
+        error "no rising clock arrival at [get_full_name $load]: $report"
+    }
+    read_spef $::build/6_final.spef
+    return [list $early $late]
+}
+
 # scan_en has no input delay in this mode, and the model times it for shift.
 set_input_delay 0 -clock clk [get_ports scan_en]
 set inputs [lsearch -all -inline -not -exact [all_inputs] [get_ports clk]]
@@ -101,12 +137,16 @@ foreach load {0 10 20 40 80 160 320} {
         dict lappend tables $key $point
     }
 }
+lassign [lumped_tap_delay] tap_early tap_late
+puts "tap $tap_cell into the lumped clock pin, derated: $tap_early ps early, $tap_late ps late"
 
 # clock to output
 # The level above derates these arcs as cell delays, so they stay plain. The
 # fast view serves hold, so its arcs move from the latest paths, which
 # write_timing_model takes in every corner, to the earliest.
 unset_timing_derate
+set tap_plain [lindex [lumped_tap_delay] 1]
+puts "tap $tap_cell into the lumped clock pin: $tap_plain ps"
 set shifts {}
 if {$corner eq "FF"} {
     foreach port [all_outputs] {
@@ -165,6 +205,7 @@ while {[gets $model line] >= 0} {
                     set slew [format %.3f $slew]
                     if {[llength $slews] && $slew <= [lindex $slews end]} continue
                     lappend slews $slew
+                    set margin [expr {$check eq "setup" ? $margin + $tap_early : $margin - $tap_late}]
                     lappend values [format %.5f $margin]
                 }
                 puts $lib "${indent}index_1(\"[join $slews {, }]\");"
@@ -172,9 +213,13 @@ while {[gets $model line] >= 0} {
             }
         }
         rising_edge/cell_* {
+            set shift [expr {-$tap_plain}]
             if {[dict exists $shifts [list $pin $edge]]} {
-                set shift [dict get $shifts [list $pin $edge]]
+                set shift [expr {$shift + [dict get $shifts [list $pin $edge]]}]
             }
+        }
+        *_clock_tree_path/cell_* {
+            set shift [expr {-$tap_plain}]
         }
     }
     if {$shift != 0.0 && [regexp {^(\s*values\(")([^"]*)("\);.*)$} $line -> head numbers tail]} {

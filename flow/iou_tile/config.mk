@@ -99,7 +99,10 @@ FINISH_SOURCE := 6_4_eco
 # fill and views
 FILL_CELLS := FILLER_ASAP7_75t_* FILLERxp5_ASAP7_75t_*
 VIEW_CORNERS := SS TT FF
-export FILL_CELLS
+# The views take off what the top's tap adds by timing the clock pin as one
+# lumped capacitance, so they name the tap cell (the top's CTS_BUFFER).
+VIEW_TAP_CELL := BUFx12_ASAP7_75t_L
+export FILL_CELLS VIEW_TAP_CELL
 
 # abstract
 # The floorplan keeps the router out of the 1.08 um side margins, and the
