@@ -13,6 +13,10 @@ detailed_placement
 estimate_parasitics -placement
 stage_report 5_2_legal
 
+if {[info exists ::env(SCAN_ENABLE_TREE)] && $::env(SCAN_ENABLE_TREE) ne ""} {
+    source $::env(SCAN_ENABLE_TREE)
+}
+
 # electrical repair without SLVT, which only timing repair may use
 set slvt [get_lib_cells */*_ASAP7_75t_SL]
 set_dont_use $slvt

@@ -100,8 +100,12 @@ $(TOP_BUILD)/4_scan.odb: $(TOP_BUILD)/stamps/scan $(TOP_BUILD)/3_pdn.odb
 $(TOP_BUILD)/5_1_global_place.odb: $(TOP_BUILD)/stamps/global_place $(TOP_BUILD)/4_scan.odb
 	$(TOP_RUN) $(FLOW)/nms_top/global_place.tcl 2>&1 | tee $(TOP_BUILD)/logs/5_1_global_place.log | grep -E "ERROR|^(wns|tns|hold|util|cells|slvt)" ; test -f $@
 
+# scan_en gets a buffer tree of its own ahead of repair_design, which had
+# strung it into a chain 4.4 ns long (run top-11)
+TOP_SCAN_ENABLE_TREE := flow/nms_top/scan_enable_tree.tcl
+
 $(TOP_BUILD)/5_place.odb: $(TOP_BUILD)/stamps/place $(TOP_BUILD)/5_1_global_place.odb
-	$(TOP_RUN) $(FLOW)/common/place.tcl 2>&1 | tee $(TOP_BUILD)/logs/5_place.log | grep -E "ERROR|^(wns|tns|hold|util|cells|slvt)" ; test -f $@
+	cd $(ROOT) && env $(TOP_ENV) SCAN_ENABLE_TREE=$(TOP_SCAN_ENABLE_TREE) $(OPENROAD) -no_init -no_splash -threads $(NUM_THREADS) -exit $(FLOW)/common/place.tcl 2>&1 | tee $(TOP_BUILD)/logs/5_place.log | grep -E "ERROR|^(wns|tns|hold|util|cells|slvt)" ; test -f $@
 
 # scan: chains 0 to 3 run through the tiles in the RTL; the top's own flops
 # take chains 4 to 7, the configuration clock's flops chain 7
@@ -216,6 +220,12 @@ top_image: $(TOP_BUILD)/5_place.odb $(FLOW)/nms_top/image.py
 	$(TOP_RUN) $(FLOW)/nms_top/write_def.tcl > $(TOP_BUILD)/logs/image.log 2>&1
 	cd $(ROOT) && env $(TOP_ENV) $(PYTHON_EXE) $(FLOW)/nms_top/image.py $(TOP_BUILD)/5_place.def doc/images/nms_top_placed.png
 
+# pictures of the routed top: the routing, and the clock nets alone
+.PHONY: top_routed_image
+top_routed_image: $(TOP_BUILD)/6_final.odb
+	cd $(ROOT) && env $(TOP_ENV) IMAGE_WIDTH=1600 klayout -zz -rd def_file=$(TOP_BUILD)/6_final.def \
+	  -rd png_file=$(ROOT)/doc/images/nms_top_routed.png -rd clock_png=$(ROOT)/doc/images/nms_top_clock.png -r $(FLOW)/common/routed_image.py
+
 # bump feed points as signoff's power sources, a generated file kept in
 # signoff/ beside the configuration that includes it
 top_power_sources: $(TOP_BUILD)/power_sources.toml
@@ -253,7 +263,7 @@ $(eval $(call top_stamp,pdn,$(TOP_COMMON) $(FLOW)/nms_top/pdn.tcl,$(TOP_PDN)))
 $(eval $(call top_stamp,bumps,$(TOP_COMMON) $(FLOW)/nms_top/bumps.tcl,$(TOP_PDN)))
 $(eval $(call top_stamp,scan,$(TOP_COMMON) $(FLOW)/nms_top/scan.tcl $(FLOW)/common/scan_swap.tcl,))
 $(eval $(call top_stamp,global_place,$(TOP_COMMON) $(FLOW)/nms_top/global_place.tcl $(TOP_VIEWS_SS_FF) $(TOP_SDCS),$(TOP_PLACE)))
-$(eval $(call top_stamp,place,$(TOP_COMMON) $(FLOW)/common/place.tcl $(TOP_VIEWS_SS_FF) $(TOP_SDCS),$(TOP_PLACE)))
+$(eval $(call top_stamp,place,$(TOP_COMMON) $(FLOW)/common/place.tcl $(ROOT)/$(TOP_SCAN_ENABLE_TREE) $(TOP_VIEWS_SS_FF) $(TOP_SDCS),$(TOP_PLACE)))
 $(eval $(call top_stamp,stitch,$(TOP_COMMON) $(FLOW)/common/scan_stitch.tcl $(TOP_SDCS),$(TOP_SCAN)))
 $(eval $(call top_stamp,cts,$(TOP_COMMON) $(FLOW)/common/cts.tcl $(FLOW)/common/shift_hold.tcl $(FLOW)/nms_top/clock_trunk.tcl $(TOP_CTS_SCRIPTS:%=$(ROOT)/%) $(TOP_VIEWS_SS_FF) $(TOP_SDCS),$(TOP_CTS)))
 $(eval $(call top_stamp,global_route,$(TOP_COMMON) $(FLOW)/nms_top/global_route.tcl $(FLOW)/common/shift_hold.tcl $(TOP_VIEWS_SS_FF) $(TOP_SDCS),$(TOP_CTS) $(TOP_PLACE)))
