@@ -168,9 +168,10 @@ signoff/pending with its figure.
        29.6 ps, clock slew 34.2 ps, skew still 100.7 ps). Both trees are
        redesigned in doc/plan.rst; the trees themselves are not yet built.
      - runs tile-14 and tile-15 (sign-off ``clocks`` passes, port window
-       14.9 ps); open for the 50 ps skew (102.2 ps) and the top, where a
-       prototype of the trunk meets the facing budget at placement when fed
-       at the row's middle (run top-10 record)
+       14.9 ps); run top-12, whose trunk holds the registers facing each tile
+       to 42.3 to 49.5 ps and the west region to 91.0 ps at the tree stage
+       (185.2 ps with run top-11's tree); open for the tile's 50 ps skew
+       (102.2 ps), the top's west region and clock slew
    * - C2
      - The top read 107 ps less setup on the tile's Liberty than flat.
      - high
@@ -179,12 +180,17 @@ signoff/pending with its figure.
        the output load out of the arcs, take the top's clock slew, and give
        the checks with derates as tables over input slew: within 4 ps of
        flat at FF and 4 to 8 ps at SS on run top-08's interface paths. Flat
-       timing now takes the mean over the top's own registers.
+       timing now takes the mean over the top's own registers. The last 4.5
+       ps came from the tile's clock net, which the top sees as one lumped
+       pin capacitance: the views now drive the routed net with the top's
+       tap cell and take the tap's delay into the lumped pin off every clock
+       arc.
      - views of commit b51acd3 compared on runs tile-13 and top-08; flat
        timing with the top's own reference (func SS, -135.7 ps at the
        return merge); ``tests/flat_timing/liberty_vs_flat.sh`` on run
        top-08 with run tile-15's tile: 6.69 ps at SS on the row bus against
-       5 ps (8.63 ps with run tile-14's), so open
+       5 ps; with the views of commit 927a120 on run top-11, 3.72 ps at most,
+       0 of 2,512 pins over 5 ps, so closed
    * - C3
      - The top was routed on an abstract whose outline differed from the
        views that sign-off reads.
@@ -193,17 +199,17 @@ signoff/pending with its figure.
        abstract and the views; the tile's views now obstruct the whole die,
        since its clock wires reach into the side margins.
      - run tile-15, whose views' LEF is the one runs top-10 and top-11
-       were placed on; the top's ``macros`` open until one signs off
+       were placed on; run top-11's sign-off (``macros`` passes)
    * - C4
      - The top's grid dropped 4.37% and its rail stacks carried all 26 M3
        router faults.
      - high
      - Narrow rail stacks on M3 tracks, 2 um M8 straps every 6 um, M7 at
        half pitch over the SRAMs: 1.12% estimated on run top-08's database.
-     - run top-09 (route: 4 violations, one of them an M3 spacing fault
-       to a VSS shape of the grid, against 26 in run top-08; 26.1 GB); sign-off ``ir`` not yet run on it.
-       The tile's drop (0.568% in run tile-14) sat above its last M6 strap;
-       one more pair gave 0.28% (run tile-15)
+     - run top-11: routed with no violation in seven passes (25.9 GB),
+       sign-off ``ir`` 1.14% (VDD) and 0.69% (VSS), ``routing``, ``lvs`` and
+       ``drc`` pass. The tile's drop (0.568% in run tile-14) sat above its
+       last M6 strap; one more pair gave 0.28% (run tile-15)
    * - C5
      - Neither level was repaired after routing, and the repairs saw the
        other mode's constraints.
@@ -212,8 +218,8 @@ signoff/pending with its figure.
        is repaired in a session of its own; the routing ECO starts again
        from its source after DRT-1231.
      - runs tile-14 and tile-15 (setup -23.4 to +0.62 ps, hold -0.24 to
-       +0.42 ps, after the ECO found registers by their timing objects); the
-       top's ECO not yet run
+       +0.42 ps, after the ECO found registers by their timing objects); run
+       top-11's ECO (setup -180.2 to -117.3 ps); open for the top's slack
    * - C6
      - Shift hold at ``scan_in``, removal at the core reset synchronizer
        and 0.676 ns of slew on its pins.
@@ -222,13 +228,16 @@ signoff/pending with its figure.
        false-pathed in shift, since patterns move them with the clocks
        stopped; scan inputs repaired in a shift session that no functional
        false path hides.
-     - run top-09 (placement); sign-off not yet run
+     - run top-11's sign-off: the scan input hold and the removal misses
+       are gone; open for the synchronizers' D and SETN pins (1.37 ns of
+       slew)
    * - C7
      - The ``rtl`` check found 123 registers differing.
      - medium
      - Flops of single-bit arrays were named by flattened bit in reverse
        order; the top's synthesis renames them to their elements.
-     - the check passed 7 of 7 on such a netlist; run top-09
+     - the check passed 7 of 7 on such a netlist; run top-11's sign-off
+       (``rtl`` passes)
    * - C8
      - The top's power read 44.4 mW in run top-08 and 88.3 in run top-07.
      - medium
@@ -252,8 +261,8 @@ Review of the clock trees
 -------------------------
 
 The plan's sections "Tile clock tree" and "Top clock tree" were reviewed by a
-reader who had only the requirements and the plan. None of these findings has
-a covering run yet; the next tree run of each level covers them.
+reader who had only the requirements and the plan. Each is covered by the
+run named, or by the next tree run of its level.
 
 .. list-table::
    :header-rows: 1
@@ -281,7 +290,7 @@ a covering run yet; the next tree run of each level covers them.
      - medium
      - A balanced trunk from the centre of the tile row, or per-path
        allowances that include the trunk gradient.
-     - next top tree run (flat timing)
+     - run top-12 (balanced trunk, 42.3 to 49.5 ps at the tree stage)
    * - C-R3
      - The 50 ps skew budget follows from a hold reason that allows only
        35 - 8 - 8 = 19 ps at FF, less OCV on the divergent tree.
@@ -303,7 +312,8 @@ a covering run yet; the next tree run of each level covers them.
      - medium
      - Measure the spine registers against the tile's mean arrival, charge
        the OCV, and derive the skew from the FF hold case.
-     - next top tree run (flat timing)
+     - run top-12: the OCV on the divergent part shows inside the west
+       region too (about 550 ps, mostly padding); open
    * - C-R6
      - The trunk was planned on M6 and M7, but M7 runs north to south.
      - low

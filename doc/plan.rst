@@ -1073,34 +1073,33 @@ so even the 16-register gates need five leaves or more.
 Top clock tree
 ~~~~~~~~~~~~~~
 
-The tree built so far (runs top-06 to top-08) comes from the tree builder
-and two scripts. The builder grows the top's ``clk`` tree from the west edge
-over the whole 725 um die, puts the tiles and the clock gates on a macro tree
-and delays the free register tree by a chain of buffers.
-``flow/nms_top/clock_balance.tcl`` then brings every leaf group that arrives
-early at SS up to the median of the free registers in its 40 um column, by
-a chain of buffers, and counts each tile's clock pin with a guessed tile
-latency of 220 ps. ``flow/common/scan_reorder.tcl`` reorders each chain by
-leaf net. Hold repair uses the kit's HB delay cells, which every other repair
-leaves alone. In run top-08 ``clk`` arrived 613 to 988 ps after the root at
-SS. With 5% OCV on the divergent part of that insertion, every interface path
-between a tile and the spine paid for it in setup or hold.
+Every interface path of the top runs between a tile's port registers and the
+spine registers that face that tile, along the spine between neighbouring
+stages, or inside the west region. The tree follows those groups
+(``flow/nms_top/clock_trunk.tcl``, called by the clock tree stage since run
+top-12):
 
-The tree we build next follows the data flow instead. Every interface path of
-the top runs between a tile's port registers and the spine registers above
-that tile, or along the spine between neighbouring stages, or inside the west
-region. The tree therefore has three parts:
-
-- A trunk along the spine on M6 (M7 runs north to south), from the west
-  edge to the east end, with one tap per tile above its clock pin.
-- At each tap, the tile's clock pin and the spine registers above the tile.
-  The spine registers hang behind a delay equal to the tile's own insertion
-  to its port registers, which the tile's Liberty gives (its clock tree path
-  and the clock to output of its port registers at each corner). The tile's
-  port registers and the spine registers facing them then share the trunk up
-  to the tap, and only the part after the tap diverges.
-- The west region on a balanced branch of its own, from the trunk's first tap,
-  with the insertion of the first spine stage.
+- ``clk`` enters at the west edge and drives two buffers: the root of the
+  west region's branch and an unloaded trunk of BUFx12 stations, at most
+  75 um apart, in the middle of the spine. The trunk runs to the middle of
+  the tile row and then halves the row at each level, so that every tap has
+  the same depth and wire length (review finding C-R2).
+- Each tap buffer stands above its tile's clock pin and drives that pin and
+  the root of a spine branch. The spine branch clocks the registers that face
+  the tile through its ports (a register that faces several tiles joins the
+  middle one) and the spine unit's other registers nearest the tap.
+- The west region, the spine branches and every gated net below them get
+  the tree builder's trees, built with ``clock_tree_synthesis -clk_nets``
+  so that the trunk is left alone. The builder's wire repair still buffers
+  trunk nets, so those buffers are taken off again, and every tree buffer
+  further than 75 um from its driver gets repeaters.
+- The SRAMs' clock pins join the nearest ungated leaf of the west region.
+- Inside each branch, early subtrees are padded with BUFx4 chains to the
+  branch's latest sink (within 17 ps), and then each branch root is delayed
+  to its tap's arrival plus the tile's insertion to its port registers. The
+  tile's insertion comes from its SS Liberty: the median clock to output of
+  its ``ret_*`` ports less the output stage (119 ps, clock to QN and the
+  output buffers on the routed tile), 299.6 ps for run tile-15.
 
 .. list-table::
    :header-rows: 1
@@ -1108,11 +1107,6 @@ region. The tree therefore has three parts:
    * - figure
      - budget
      - derivation
-   * - insertion at a tile's port registers and the spine registers above it
-     - trunk delay to the tap plus the tile's insertion, within 10%
-     - we estimate one BUFx12 (about 25 ps at SS) every 70 um of M6 trunk,
-       so about 250 ps to the east end; the tile adds 270 to 330 ps at SS
-       (run tile-14's abstract), about 600 ps in all at the east end
    * - skew between a tile's port registers and the spine registers facing
        them
      - at most 44.45 ps at SS
@@ -1124,20 +1118,54 @@ region. The tree therefore has three parts:
    * - clock slew at TT
      - at most 60 ps
      - sign-off's limit for ASAP7
+   * - insertion
+     - the tap's arrival plus the tile's port insertion
+     - 568 ps to the taps and 868 ps to the registers at SS in run top-12
+       (trunk script's figures, placement parasitics), against the first
+       estimate of about 600 ps
 
-Before this tree is built, the figures of each run are measured on the routed
-database with ``check_targets`` and recorded with the run.
+The trunk costs more than we first estimated (568 ps to the taps, where we
+had assumed one BUFx12 of 25 ps every 70 um), and the tile adds 300 ps, so
+every register sits about 860 ps after the root. The common part ends at the
+branch roots, so with 5% OCV the divergent part of a path inside the west
+region (about 550 ps, mostly the padding chains that bring ungated registers
+up to the gated ones) costs 50 to 60 ps of setup and hold (review finding
+C-R5).
 
-A prototype of this tree (``flow/nms_top/clock_trunk.tcl``, run top-10's
-record) showed two faults in the plan. Most registers that face a tile face
-several: the 96 row registers sit in the west region and face all eight, the
-return merge faces tiles 2 to 5. A trunk from the west also costs about 46 ps
-a tile pitch, not 25 ps per 70 um, so its taps drift apart by more than the
-44.45 ps budget across the registers' reach. The trunk is therefore fed
-unloaded at the middle of the tile row and halved at each level, so that
-every tap arrives at the same time (review finding C-R2). The tile's latency
-to its port registers, read from its Liberty, is 292.8 ps at SS (run
-tile-14's routed views).
+Runs top-06 to top-11 used the tree builder's own tree, with delay chains
+from a balancing script and a guessed tile latency of 220 ps. Measured at the
+tree stage at SS, with placement parasitics and no derate:
+
+.. list-table::
+   :header-rows: 1
+
+   * - figure
+     - budget
+     - run top-11, builder's tree
+     - run top-12, trunk
+   * - arrival at the registers, range (mean)
+     -
+     - 813 to 1,010 ps (897)
+     - 804 to 913 ps (856)
+   * - skew between a tile and the registers facing it
+     - 44.45 ps
+     - 85.0 to 206.1 ps
+     - 42.3 to 49.5 ps
+   * - west region skew
+     - 50 ps
+     - 185.2 ps
+     - 91.0 ps
+   * - neighbouring spine stages, worst
+     - 50 ps
+     - 167.9 ps
+     - 33.6 ps
+
+The trunk meets the stage budget and comes within 5 ps of the facing budget
+at this stage. The west region stays over its budget, since the builder's
+trees of the gated nets are not balanced against each other and the padding
+makes up the rest. Clock slew is not yet within its limit either: at TT on
+the tree of run top-13, 128 of 11,699 clock pins read over 60 ps (worst 129.9
+ps on the spine's row registers), on leaves of 30 registers.
 
 Resets
 ~~~~~~

@@ -289,14 +289,25 @@ FF. Overflow and DRC counts come with routing.
      - :doc:`top-10-scan-pin-repair`
    * - top-11
      - nms_top
-     - spine above tiles 0 and 1 capped at 30% in global placement; global
-       route, detailed route in progress
-     - -198.5 (global route, unrepaired)
-     - \-
-     - -24.1 (global route)
+     - spine above tiles 0 and 1 capped at 30% in global placement; routed
+       (7 passes), swap ECO, GDS, whole sign-off run (SIGNOFF FAIL)
+     - -117.1 (signoff, func SS); shift -228.6
+     - -0.80
+     - -22.4 (signoff, FF)
+     - 0
+     - 0 router, 0 deck
+     - 9,045.5 (63,214 cells)
+     - :doc:`top-11-spine-cap`
+   * - top-12
+     - nms_top
+     - clock trunk in the flow, on run top-11's placement; global route
+       (detailed route stopped in its first pass)
+     - -156.8 (global route)
+     - -8.26
+     - +5.1 (global route)
      - 0
      - \-
-     - \- (63,214 cells)
-     - :doc:`top-11-spine-cap`
+     - \- (61,739 cells)
+     - :doc:`top-12-clock-trunk`
 
 The tile's port budgets are derived in :doc:`tile-00-port-budgets`.
