@@ -12,9 +12,9 @@ the sizes behind the floorplan are derived in :doc:`plan` for one IoU lane
 (``IOU_LANES = 1``).
 
 The block is not signed off. The figures below come from the top of run
-top-08, built with the tile of run tile-13 inside. Run top-08 ended in SIGNOFF
-FAIL and run tile-13 in SIGNOFF OPEN, and what is still open is listed at the
-end. Every figure that involves an SRAM rests on the SRAMs' typical-only views
+top-11, built with the tile of run tile-15 inside, unless a figure names
+another run. Run top-11 ended in SIGNOFF FAIL and run tile-15 in SIGNOFF
+PASS, and what is still open is listed at the end. Every figure that involves an SRAM rests on the SRAMs' typical-only views
 and is an estimate.
 
 Floorplan
@@ -121,35 +121,51 @@ asynchronous groups. The block generates and divides no clock. Gated branches
 use ICGx1 cells behind the ``clock_gate`` wrapper, and ``scan_en`` opens every
 gate.
 
-Both trees start at their west-edge pins. Every port budget counts from the
-mean arrival of the clock at the block's own registers, so the chip must clock
-the neighbour's flops in balance with that arrival. A skew between them moves
-time between the two directions. If a neighbour's edge comes 100 ps before the
-block's mean arrival, the neighbour gains 100 ps on its paths into the block and
-loses 100 ps on the block's outputs. Signoff measured these arrivals in run
-top-08:
+Both clocks enter on the west edge. ``clk`` drives a trunk along the spine,
+fed at the middle of the tile row, with one tap per tile that clocks the
+tile's pin and the spine registers facing it, and a separate branch for the
+west region (doc/plan.rst "Top clock tree"). ``cfg_clk`` has a small tree of
+its own in the west region.
+
+Every port budget counts from the mean arrival of the clock at the block's
+own registers, so the chip must clock the neighbour's flops in balance with
+that arrival. A skew between them moves time between the two directions. If
+a neighbour's edge comes 100 ps before the block's mean arrival, the
+neighbour gains 100 ps on its paths into the block and loses 100 ps on the
+block's outputs. Sign-off and our target check measured these arrivals on
+run top-11, which still had the tree builder's tree; the trunk of run top-12
+on brings ``clk`` to about 860 ps at every register at SS:
 
 .. list-table::
    :header-rows: 1
 
    * - clock
-     - mean arrival at the registers, SS
+     - mean arrival at the port registers, SS
      - TT
      - FF
      - insertion delay at SS, earliest to latest register
    * - ``clk``
-     - 695.6 ps
-     - 533.0 ps
-     - 443.4 ps
-     - 613.0 to 987.9 ps (skew 374.9 ps)
+     - 869.8 ps
+     - 670.1 ps
+     - 558.8 ps
+     - 740.4 to 1,060.6 ps (skew 320.2 ps)
    * - ``cfg_clk``
-     - 99.4 ps
-     - 72.8 ps
-     - 58.1 ps
-     - 89.9 to 109.9 ps (skew 20.0 ps)
+     - not reported
+     - not reported
+     - not reported
+     - 90.9 to 111.8 ps (skew 20.9 ps)
 
 The insertion figures come from our own target check on the routed top
-(``flow/common/check_targets.tcl``) with the extracted parasitics.
+(``flow/common/check_targets.tcl``) with the extracted parasitics, the means
+from sign-off's port skew check.
+
+The block's timing models take the clock pin as driven by a
+BUFx12_ASAP7_75t_L with an input slew of 16 ps at SS (11 ps at TT, 8 ps at
+FF). A clock pin's net inside a hardened block is mostly wire behind the
+pin, which a Liberty model can give only as one lumped capacitance, so the
+views take off what a driver adds by timing it that way. Another driver
+moves every clock arc by a few picoseconds (on the tile, 1.3 ps for the RVT
+BUFx12 and 7 ps for a BUFx4 at SS).
 
 Resets
 ------
@@ -371,19 +387,20 @@ since their drops add: 0.5% inside a tile and 1.5% at the top. For IR each
      - run
    * - ``iou_tile``
      - 0.5%
-     - 0.30% (2.13 mV)
-     - tile-13
+     - 0.28% (VDD), 0.30% (VSS)
+     - tile-15
    * - ``nms_top``
      - 1.5%
-     - 4.37% (30.6 mV), worst at ``u_back_end.u_sort_a0`` (5.26, 22.25 um), an
-       estimate
-     - top-08
+     - 1.14% (8.0 mV, VDD), 0.69% (4.8 mV, VSS), an estimate
+     - top-11
 
-Power for the bench's sustained workload at 889 ps and TT is 5.43 mW for one
-tile (run tile-13) and 44.4 mW for the whole block (run top-08, an estimate).
-The block's figure counts the tiles and the SRAMs only as far as their views
-state power, and eight tiles at 5.43 mW already come to 43.4 mW, so the chip's
-power budget should not rest on 44.4 mW. This has not been analysed.
+Power at 889 ps and TT is 11.72 mW for one tile under the tile bench's
+workload, in which that tile folds in almost every slot (run tile-15), and
+139.2 mW for the whole block (run top-11). The block's figure counts every
+tile at that busiest tile's 11.72 mW (93.8 mW for the eight) and the SRAMs
+only as far as their views state power, so it is an upper estimate for the
+tiles and a lower one for the SRAMs. Under the top bench's own activity one
+tile read 5.43 mW (run tile-13).
 
 SRAMs
 -----
@@ -478,8 +495,7 @@ those delays with its own reference, for example with the arrivals given under
 Open items
 ----------
 
-Most of these stand in ``signoff/pending`` with their figures, from the runs
-named.
+These stand in ``signoff/pending`` with their figures, from the runs named.
 
 .. list-table::
    :header-rows: 1
@@ -488,60 +504,31 @@ named.
      - figure
      - run
    * - top timing
-     - setup -145.4 ps at SS (96 endpoints, worst from ``u_tile2`` ``ret_dmax``
-       into the spine), hold -26.9 ps at FF (64 endpoints, spine to tile
-       inputs). In shift, hold -51.3 ps on ``scan_in[5]`` and removal
-       -75.4 ps on the core reset synchronizer. The routed top has no timing
-       repair yet.
-     - top-08
-   * - tile timing
-     - setup -17.3 ps at SS (22 endpoints), hold -4.6 ps at FF (8 endpoints)
-     - tile-13
-   * - tile clocks
-     - port-register skew 56.0 ps at SS against 44.45 ps, clock slew 68.3 ps
-       at two pins against 60 ps
-     - tile-13
-   * - top clocks and slew
-     - clock slew 110.4 ps on 97 of 9,261 clock pins against 60 ps, and 62
-       signal pins over the 0.32 ns slew limit at SS, worst 0.676 ns at the
-       core reset synchronizer
-     - top-08
-   * - top IR drop
-     - 4.37% against 1.5%, an estimate
-     - top-08
-   * - top routing
-     - 29 router violations, two of them M3 shorts between a supply and a
-       signal net, which also fail LVS
-     - top-08
-   * - tile abstract
-     - the top was placed and routed on the tile's abstract from after its
-       clock tree, whose obstructions start at y = 1.057 um. The handed-off
-       ``iou_tile.lef`` of the routed tile starts them at 0.181 um, and the
-       top's route has not been checked against that strip.
-     - top-08, tile-13
-   * - RTL comparison
-     - signoff's RTL check finds 123 of 9,573 registers whose next state
-       differs and 333 RTL registers without a partner (gatesim and equiv
-       pass on the same netlist), not analysed
-     - top-08
-   * - top size
-     - 54,085 cells against the limit of 54,000
-     - top-08
-   * - flat timing
-     - func setup -252.7 ps at SS, hold -33.4 ps at FF, against signoff's
-       -145.4 ps and -26.9 ps on the tile's Liberty, not analysed
-     - top-08 with tile-13
-   * - tile Liberty against flat timing
-     - the comparison on the interface paths is not yet written, and
-       ``make handoff`` stops while it is missing
-     -
-   * - top Liberty clock arcs
-     - the top's functional SDC gives every input a BUFx4 driving cell, the
-       clock pins included, and unlike the tile's SDC makes no exception for
-       the views. The views script keeps that driver off the clock because
-       the timing model would count it into every arc, so the top's models
-       most likely carry it. This has not been measured.
-     - top-08
+     - setup -117.1 ps at SS (24 endpoints: ``s_axis_tvalid`` into the
+       snapshot gate's enable, and front-end paths), hold -22.4 ps at FF (25
+       endpoints, worst ``m_axis_tready`` to ``ev_detection``). In shift,
+       setup -228.6 ps from ``scan_en`` to the far tiles, whose net was a
+       chain of about 45 buffers; placement now builds a tree for it.
+     - top-11
+   * - top clocks
+     - port-register skew 107.2 ps at SS against 44.45 ps, clock slew
+       105.4 ps at TT on 133 of 9,261 pins against 60 ps. The trunk tree of
+       runs top-12 and top-13 narrows the skew; the west region reads 91.0 ps
+       and 128 pins over 60 ps of slew at its tree stage.
+     - top-11, top-12, top-13
+   * - top signal slew
+     - 52 pins over 0.32 ns at SS: the port buffers of the constant
+       ``m_axis_tdata`` bits behind one shared tie cell (2.14 ns), now split,
+       and the reset synchronizers' D and SETN pins (1.37 ns)
+     - top-11
+   * - tile clock skew
+     - 102.2 ps over all registers at SS against the plan's 50 ps; sign-off's
+       port window passes (14.9 ps)
+     - tile-15
+   * - top power
+     - 139.2 mW, with every tile counted at the 11.72 mW of the tile bench's
+       busiest tile, so an upper estimate
+     - top-11
    * - SRAM views
      - typical-only Liberty with a 10% derate, and no layout in the kit
      -

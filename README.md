@@ -31,12 +31,14 @@ routed tile of run tile-15 and its clock nets are in
 The design is **not signed off**. The RTL is frozen at commit 688313e, with
 one change since, made for a sign-off check. The tile signs off: run tile-15
 ends its whole `signoff run` in SIGNOFF PASS (setup +0.62 ps, hold +0.42 ps,
-static drop 0.28% and 0.30%). The top's last whole sign-off run is still run
-top-08 (SIGNOFF FAIL). Runs top-10 and top-11 rebuilt the top on the new
-grid with the shift repair kept to the scan pins and the tile's final LEF;
-run top-11 reached global route without overflow and was in detailed
-routing when these figures were written, with the front end 198.5 ps short
-of setup before any repair on routed parasitics.
+static drop 0.28% and 0.30%). The top's last whole sign-off run is run
+top-11 (SIGNOFF FAIL): routing, lvs, drc, macros, rtl, ir and levels pass
+on the new grid, and setup (-117.1 ps), hold (-22.4 ps), shift setup on
+`scan_en` (-228.6 ps), port skew, clock slew and signal slew remain. Run
+top-12 put the planned clock trunk into the flow, and run top-13 added the
+repairs that followed from it (-67.4 ps at global route against run top-11's
+-198.5 ps); run top-13 was in detailed routing when these figures were
+written.
 
 Closed:
 - Bit-exact Python model of the whole block, with its table generator and 49
@@ -59,33 +61,40 @@ Closed:
   its routing inside the side margins that the top's channels use, GDS, LEF,
   Liberty for SS, TT and FF, netlist and SPEF. Port window 14.9 ps, clock
   slew 35.5 ps, power 11.72 mW at the tile bench's workload.
-- The top's power reads 87.8 mW on run top-08's database, with each tile
-  counted at its own run's power.
+- The tile's Liberty agrees with flat timing within 3.72 ps on every
+  interface pin of run top-11 at SS and FF (limit 5 ps), since the views
+  take off what the top's tap adds by timing the tile's clock pin as one
+  lumped capacitance. Flat timing of run top-11 reads func setup -116.0 ps
+  and hold -23.0 ps, against sign-off's -117.1 and -22.4 ps on the Liberty.
+- Top (run top-11): routed with no violation in 1 h 53 min at 25.9 GB, IR
+  drop 1.14% (VDD) and 0.69% (VSS) against 1.5%, and the routing, lvs, drc,
+  macros and rtl checks pass.
+- Top clock tree: the planned trunk along the spine, fed at the middle of the
+  tile row, with a tap per tile (doc/plan.rst "Top clock tree"). At the tree
+  stage of run top-12 it holds the registers facing each tile to 42.3 to
+  49.5 ps of the tile's port registers (85.0 to 206.1 ps with the previous
+  tree).
 - Own checks, each seen to fail on a bad input: scan shift through every
   chain, the scan port check, SLVT share and clock insertion, floorplan and
   bit-slice targets (tile and all eight tiles in the top), flat timing, the
-  tile's Liberty against flat timing, the power split, and the hand-off
-  manifest.
+  tile's Liberty against flat timing, the power split, the hand-off
+  manifest, and the scan_en tree's own stops.
 
 Open (each with its figure in signoff/pending):
-- Top: no whole sign-off run since run top-08 (setup -145.4 ps at SS, hold
-  -26.9 ps at FF, clock slew on 97 pins, 62 pins over the slew limit, 29
-  router violations, IR drop 4.37%, macros). Runs top-09 to top-11 carry the
-  fixes listed with each row; run top-09 routed to 4 violations in 26.1 GB.
-- Top timing: the front end misses setup by up to 198.5 ps at global route
-  in run top-11, before the swap ECO.
-- Top clock tree: still the tree builder's with delay chains (808 to 1,007 ps
-  at SS in run top-10). A prototype of the planned trunk
-  (flow/nms_top/clock_trunk.tcl, not in the flow) meets the 44.45 ps budget
-  between each tile and the registers facing it at placement when fed at the
-  row's middle, and misses the west region's 50 ps (run top-10 record).
-- The tile's Liberty agrees with flat timing within 6.69 ps at SS on the
-  row bus and 4.20 ps at FF, against the 5 ps that doc/plan.rst asks (run
-  top-08's top with run tile-15's tile). The offsets all point one way, as
-  a clock latency about 4.5 ps later in the views would. Flat timing fails
-  as the top does.
+- Top timing (run top-11): setup -117.1 ps at SS on 24 endpoints (an input
+  port into a clock gate's enable, and the front end), hold -22.4 ps at FF
+  on 25 endpoints, shift setup -228.6 ps where `scan_en` reached the tiles
+  through a chain of 45 buffers. Placement now builds a tree for `scan_en`
+  (766 ps to the far tile instead of 3,315 ps, at placement), not yet in a
+  routed run.
+- Top clocks: port-register skew 107.2 ps and clock slew 105.4 ps on 133
+  pins in run top-11 (builder's tree). With the trunk, the west region
+  still reads 91.0 ps of skew against 50 ps, and 128 clock pins read over
+  60 ps of slew at TT (run top-13, tree stage).
+- Top signal slew: 52 pins over 0.32 ns in run top-11, from one shared tie
+  cell (now split at global route) and the reset synchronizers' D and SETN
+  pins (1.37 ns).
 - Tile skew over all registers 102.2 ps against the plan's 50 ps.
-- `levels` at the top needs a whole top run on run tile-15's tile.
 - Surviving mutants listed under "Verification".
 
 ## Targets and measured results
@@ -94,32 +103,35 @@ Open (each with its figure in signoff/pending):
 |---|---|---|---|
 | tile setup at SS (5% OCV, 27 ps uncertainty), routed | slack at least 0 | +0.62 ps (func SS) | run tile-15, signoff |
 | tile hold at FF, routed | slack at least 0 | +0.42 ps (func and shift FF) | run tile-15, signoff |
-| top setup, routed | slack at least 0 | -145.4 ps at SS (func, 96 endpoints); TT met | run top-08, signoff |
-| top hold, routed | slack at least 0 | -26.9 ps at FF (func), -51.3 ps at SS (shift) | run top-08, signoff |
+| top setup, routed | slack at least 0 | -117.1 ps at SS (func, 24 endpoints); shift -228.6 ps (4 endpoints) | run top-11, signoff |
+| top hold, routed | slack at least 0 | -22.4 ps at FF (func and shift), -1.5 ps at SS | run top-11, signoff |
 | rescore cycles x IoU lanes | at most 8,192 | 8,160 x 1 | bench `+test=workload`, `FIGURE rescore_cycles 8160` |
 | cmax latency | at most 10 cycles | 8 | tests/cmax_latency |
 | tile utilization | 58% | 59.2% routed | run tile-15 (finish) |
-| SLVT share | at most 32% of cells | tile 3.2%, top 0.7% (routed) | runs tile-15 and top-08 (check_targets) |
+| SLVT share | at most 32% of cells | tile 3.2%, top 1.6% (routed) | runs tile-15 and top-11 (check_targets) |
 | outline | 5:1 | 5.00:1 (724.9 x 145.0 um) | run top-08 (top_check) |
-| die area | tile at most 8,360 um2, top at most 106,200 um2 | tile 8,266.9 um2; top 105,103 um2 | runs tile-15 and top-08, signoff |
+| die area | tile at most 8,360 um2, top at most 106,200 um2 | tile 8,266.9 um2; top 105,103 um2 | runs tile-15 and top-11, signoff |
 | channels between tiles | at most 10 um | 5.4 um | run top-08 (top_check) |
 | pin sides | NPU stream on the north edge's west third; detection stream and register port on the west edge; none east or south | 229 pins west, 260 north, none east or south | run top-08 (top_check) |
 | tile cells | about 26,000 | 22,762 after synthesis, 28,119 routed | run tile-15 |
-| top cells | at most 117,000 (sign-off ceiling) | 58,582 after synthesis, 54,085 counted by signoff | run top-08 |
+| top cells | at most 117,000 (sign-off ceiling) | 58,582 after synthesis, 63,214 routed (without fill and taps) | run top-11 |
 | bit slices | every scripted register within one row and 2 um of its slot after routing | 5,351 of 5,351 in the routed tile | run tile-15 (check_floorplan on 6_final.odb) |
 | tile clock | port window 44.45 ps, slew 60 ps at TT; plan: skew 50 ps at SS | port window 14.9 ps, slew 35.5 ps; insertion 262.0 to 364.2 ps, skew 102.2 ps at SS | run tile-15 (signoff, check_targets) |
-| top clock | plan: see doc/plan.rst "Top clock tree" | clk 613.0 to 987.9 ps (skew 374.9 ps), cfg_clk 89.9 to 109.9 ps, at SS | run top-08 (check_targets) |
-| static IR drop | 0.5% tile, 1.5% top | tile 0.28% VDD, 0.30% VSS (11.72 mW, tile bench workload); top 4.37% (estimate) | runs tile-15 and top-08, signoff |
-| power, workload at 889 ps, TT | | tile 11.72 mW (tile bench); top 87.8 mW with each tile at 5.43 mW of run tile-13 (estimate) | run tile-15, signoff; power check on run top-08's database |
-| SIGNOFF PASS at both levels | | tile: SIGNOFF PASS; top: SIGNOFF FAIL | runs tile-15 and top-08 (runs/signoff.csv) |
+| top clock | plan: see doc/plan.rst "Top clock tree" | clk 740.4 to 1,060.6 ps (skew 320.2 ps), cfg_clk 90.9 to 111.8 ps, at SS; port-register skew 107.2 ps against 44.45 ps | run top-11 (check_targets, signoff) |
+| static IR drop | 0.5% tile, 1.5% top | tile 0.28% VDD, 0.30% VSS (11.72 mW, tile bench workload); top 1.14% VDD, 0.69% VSS (estimate) | runs tile-15 and top-11, signoff |
+| power, workload at 889 ps, TT | | tile 11.72 mW (tile bench); top 139.2 mW with every tile at the tile bench's 11.72 mW (upper estimate) | runs tile-15 and top-11, signoff |
+| SIGNOFF PASS at both levels | | tile: SIGNOFF PASS; top: SIGNOFF FAIL | runs tile-15 and top-11 (runs/signoff.csv) |
 
 The figures come from the runs named; each run has a record in
 [runs/](runs/README.rst), and runs/signoff.csv holds both levels' latest
 whole sign-off runs. Run tile-15 was built on the frozen RTL from the
 floorplan on, with the flow of commit e6a5ef9 up to its route and of commit
 43ac0ca from its ECO on (the record lists what changed during the run);
-its sign-off run was recorded in commit 43ac0ca. Run top-08
-was built on the flow of commit c8cabaa with the tile of run tile-13.
+its sign-off run was recorded in commit 43ac0ca. Run top-11 was built on
+the flow of commit 3a3492a with run tile-15's LEF and run tile-14's Liberty
+up to its route, and finished from its ECO on with the flow of commit
+9f65167 and run tile-15's views; its sign-off run was recorded in commit
+62e8638.
 Figures from the top's runs that involve the SRAMs rest on their
 typical-only views and are estimates.
 
