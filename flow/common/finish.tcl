@@ -5,6 +5,18 @@ source $::env(FLOW)/common/reports.tcl
 set ::clock_tree_built 1
 load_stage [expr {[info exists ::env(FINISH_SOURCE)] ? $::env(FINISH_SOURCE) : "6_4_eco"}]
 
+# A net named as an instance makes the written netlist unreadable (run
+# top-13's trunk nets stopped sign-off's Yosys), so such a net is renamed.
+set block [ord::get_db_block]
+set renamed 0
+foreach net [$block getNets] {
+    if {[$block findInst [$net getName]] ne "NULL"} {
+        $net rename [$net getName]_net
+        incr renamed
+    }
+}
+puts "finish: $renamed nets renamed"
+
 # Fill cells carry only the rails, so they go in after routing without
 # touching a wire. Decaps are left out because their M1 can meet a route.
 set fill {}

@@ -150,6 +150,8 @@ foreach iterm [$root_net getITerms] {
 }
 
 # trunk
+# A net may not take its driver's name, or the netlist that sign-off writes
+# does not read back.
 proc trunk_buffer {name x y input output} {
     set inst [odb::dbInst_create $::block $::trunk_master $name]
     $inst setLocation [dbu $x] [dbu $y]
@@ -178,7 +180,7 @@ proc trunk_run {net from to} {
     for {set step 1} {$step <= $gaps} {incr step} {
         incr ::station
         set x [expr {$from + $step * ($to - $from) / $gaps}]
-        set net [trunk_buffer clock_trunk_$::station $x $::trunk_y $net clock_trunk_$::station]
+        set net [trunk_buffer clock_trunk_$::station $x $::trunk_y $net clock_trunk_${::station}_net]
     }
     return $net
 }
@@ -186,7 +188,7 @@ proc trunk_run {net from to} {
 set spine_nets {}
 proc trunk_tap {net tap} {
     set x [lindex $::tile_x $tap]
-    set tap_net [trunk_buffer clock_tap_$tap $x $::trunk_y $net clock_tap_$tap]
+    set tap_net [trunk_buffer clock_tap_$tap $x $::trunk_y $net clock_tap_${tap}_net]
     [[lindex $::tiles $tap] findITerm clk] connect $tap_net
     if {[dict exists $::spine_sinks $tap]} {
         set spine_net [trunk_buffer clock_spine_root_$tap $x $::trunk_y $tap_net clock_spine_$tap]
@@ -256,7 +258,7 @@ clock_tree_synthesis \
 set index 0
 foreach tile $tiles {
     set iterm [$tile findITerm clk]
-    set tap_net [$block findNet clock_tap_$index]
+    set tap_net [$block findNet clock_tap_${index}_net]
     if {[[$iterm getNet] getName] ne [$tap_net getName]} {
         $iterm disconnect
         $iterm connect $tap_net
@@ -270,7 +272,7 @@ foreach tile $tiles {
 # then drove both the trunk and the west branch, so the west branch's padding
 # went into the trunk. Such buffers come off, and the repeaters below take
 # their place.
-set trunk_nets [lsearch -all -inline -regexp [lmap net [$block getNets] {$net getName}] {^clock_(trunk|tap)_[0-9]+$}]
+set trunk_nets [lsearch -all -inline -regexp [lmap net [$block getNets] {$net getName}] {^clock_(trunk|tap)_[0-9]+(_net)?$}]
 set unbuffered 0
 foreach name $trunk_nets {
     set net [$block findNet $name]
