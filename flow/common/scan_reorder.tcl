@@ -5,8 +5,12 @@
 # skew and no on-chip variation on its clock, and only the hops from one
 # leaf to the next need hold repair.
 
+# The stitch stage's own order is read, since scan_chains.tsv is rewritten
+# here: run top-13 took the order of an earlier reorder, so three chains
+# lost their scan_in ports.
 set reorder_block [ord::get_db_block]
 set reorder_file $build/scan_chains.tsv
+set stitched_file $build/scan_chains_stitched.tsv
 
 proc reorder_center {inst} {
     set box [$inst getBBox]
@@ -49,7 +53,7 @@ foreach inst [$reorder_block getInsts] {
     }
 }
 set chain_members [dict create]
-set input [open $reorder_file]
+set input [open $stitched_file]
 while {[gets $input line] >= 0} {
     if {[string match #* $line] || [string match chain* $line]} continue
     lassign [split $line \t] chain position name
@@ -70,6 +74,24 @@ dict for {chain members} $chain_members {
     set first [lindex $members 0 1]
     set last [lindex $members end 1]
     set scan_in_net [[$first findITerm SI] getNet]
+
+    # the first flop must hang on scan_in, through buffers only
+    set net $scan_in_net
+    while {![llength [$net getBTerms]]} {
+        set driver ""
+        foreach iterm [$net getITerms] {
+            if {[$iterm isOutputSignal]} {
+                set driver [$iterm getInst]
+            }
+        }
+        if {$driver eq "" || ![regexp {^(BUF|HB)} [[$driver getMaster] getName]]} {
+            error "scan reorder: the first flop of chain $chain, [$first getName], does not hang on a scan_in port"
+        }
+        set net [[$driver findITerm A] getNet]
+    }
+    if {[[lindex [$net getBTerms] 0] getName] ne "scan_in\[$chain\]"} {
+        error "scan reorder: chain $chain starts at [[lindex [$net getBTerms] 0] getName]"
+    }
 
     # the scan_out port buffer, which reads the last QN
     set out_port [$reorder_block findBTerm "scan_out\[$chain\]"]

@@ -174,6 +174,7 @@ for {set chain 0} {$chain < $chains} {incr chain} {
 }
 close $file
 file rename -force $build/scan_chains.tsv.tmp $build/scan_chains.tsv
+file copy -force $build/scan_chains.tsv $build/scan_chains_stitched.tsv
 
 # Only the new scan nets should need repair here. Repair without SLVT, as
 # for the first electrical repair.

@@ -1,0 +1,98 @@
+Top: scan pins left to the shift session, one tie cell a load
+==============================================================
+
+Run top-13 is run top-12 with two changes (commit 9c7a8a1), again on run
+top-11's stitched placement:
+
+- The functional hold repairs after the tree and at global route leave the
+  SI and SE pins alone (``FUNC_HOLD_SCAN_PINS=0``). The resizer times the
+  SI pins in the functional mode too, and there it had mended scan hops at
+  drivers that data paths share, which put four HB4 cells ahead of run
+  top-12's worst path. The shift session repairs the scan pins by
+  themselves, with delay cells that drive only the SI pins.
+- Global route first gives every load of a tie cell a tie cell of its own
+  (``repair_tie_fanout``), since one TIELO drove 37 port buffers at 2.14 ns
+  of slew in run top-11.
+
+A first try of the first change held ``scan_en`` at 0 during the functional
+repair instead. It changed nothing (61,424 cells after the tree against
+61,426), which is how we found that case analysis on ``scan_en`` does not
+take the SI pins out of the functional timing, and it was stopped at global
+route.
+
+.. list-table::
+   :header-rows: 1
+
+   * - stage
+     - run top-12
+     - run top-13
+   * - tree, functional repair: endpoints under the margin, hold buffers
+     - 2,135 and 300
+     - 1,837 and 258
+   * - shift session after the tree: delay cells
+     - 150
+     - 443
+   * - global route: setup (ps)
+     - -156.8
+     - -67.4
+   * - global route: TNS (ns)
+     - -8.26
+     - -5.61
+   * - global route: hold after the shift session (ps)
+     - +5.1
+     - +5.0
+   * - cells after global route
+     - 61,739
+     - 61,934
+
+The worst paths at global route are now spread over the row bus to tile 7,
+the front end's pipeline and its input ports:
+
+.. code-block:: text
+
+    slack_ps   ends  cells  start -> end
+       -67.4      8      7  tile_row[*]/QN -> u_tile7/row_box[*]
+       -61.7      7     19  u_front_end.u_box_decoder.u_right_max.stage1_max[*]/QN -> ...right_max[*]/D
+       -56.9     20      5  s_axis_tdata[*] -> u_front_end.beat0[*]/D
+       -53.8      3      6  s_axis_tuser -> ...g_beat_gate[*].u_beat_gate.u_icg/ENA
+       -39.3      7     17  u_front_end.u_score_filter.u_top_max.stage1_max[*]/QN -> u_front_end.head[*]/D
+
+The clock tree is the same as run top-12's. At TT with placement parasitics,
+128 of 11,699 clock pins read over 60 ps of slew, worst 129.9 ps on the
+spine's row registers. Their leaf nets are wide: the leaf that clocks
+``row_west_half[87]`` spans 116 um of the spine (x 256 to 372 um) with seven
+registers, and a leaf of the beat gate spans 151 um with 30. The builder's
+20 um cluster diameter does not hold on these nets, whose registers stand
+along the spine wherever they face several tiles.
+
+Route
+-----
+
+Detailed routing (eight threads) ended with no violations after seven
+passes, in 1 h 50 min at a peak of 26.4 GB, beside other runs:
+
+.. code-block:: text
+
+    [INFO DRT-0199]   Number of violations = 19929.
+    [INFO DRT-0199]   Number of violations = 2407.
+    [INFO DRT-0199]   Number of violations = 1614.
+    [INFO DRT-0199]   Number of violations = 44.
+    [INFO DRT-0199]   Number of violations = 8.
+    [INFO DRT-0199]   Number of violations = 8.
+    [INFO DRT-0199]   Number of violations = 0.
+
+ECO and finish
+--------------
+
+The swap ECO (flow of commit 9c7a8a1, the tile views of commit 927a120)
+read -97.7 ps of setup (TNS -1.93 ns) and -189.6 ps of hold on the routed
+database, and left setup met after 141 setup, 70 hold and 16 capture swaps,
+with hold at -165.2 ps and SLVT at 0.8% of the cells. Run top-11's ECO had
+needed 882 setup swaps to get from -180.2 to -117.3 ps.
+
+Sign-off's Yosys could not read the first finished netlist: the trunk
+script had named each station's and tap's net after its buffer
+(``clock_tap_0`` both a cell and a wire). The finish stage now renames any
+such net (30 here) and the trunk script no longer makes them (commit
+d1d023d); the finish and GDS stages were run again on the same ECO
+database.
