@@ -11,10 +11,10 @@ supplies. Its behaviour at the ports and registers is in :doc:`interface`, and
 the sizes behind the floorplan are derived in :doc:`plan` for one IoU lane
 (``IOU_LANES = 1``).
 
-The block is not signed off. The figures below come from the top of run
-top-11, built with the tile of run tile-15 inside, unless a figure names
-another run. Run top-11 ended in SIGNOFF FAIL and run tile-15 in SIGNOFF
-PASS, and what is still open is listed at the end. Every figure that involves an SRAM rests on the SRAMs' typical-only views
+The block is not signed off. The figures below come from the tops of runs
+top-11 and top-13, built with the tile of run tile-15 inside, as each figure
+names. Both top runs ended in SIGNOFF FAIL and run tile-15 in SIGNOFF PASS,
+and what is still open is listed at the end. Every figure that involves an SRAM rests on the SRAMs' typical-only views
 and is an estimate.
 
 Floorplan
@@ -504,23 +504,29 @@ These stand in ``signoff/pending`` with their figures, from the runs named.
      - figure
      - run
    * - top timing
-     - setup -117.1 ps at SS (24 endpoints: ``s_axis_tvalid`` into the
-       snapshot gate's enable, and front-end paths), hold -22.4 ps at FF (25
-       endpoints, worst ``m_axis_tready`` to ``ev_detection``). In shift,
-       setup -228.6 ps from ``scan_en`` to the far tiles, whose net was a
-       chain of about 45 buffers; placement now builds a tree for it.
-     - top-11
+     - setup -66.4 ps at SS (53 endpoints, the row bus from the west region
+       to tiles 6 and 7), hold -21.8 ps at FF (24 endpoints inside the
+       spine). In shift, setup -39.0 ps from ``scan_en`` to the far tiles,
+       whose net was a chain of buffers; placement now builds a tree for it.
+     - top-13
+   * - top scan chains
+     - chains 4 to 6 cut from ``scan_in[4]`` to ``scan_in[6]`` by a stale
+       chain file; the flow now reads the stitch stage's own file and checks
+       each chain's start
+     - top-13
    * - top clocks
-     - port-register skew 107.2 ps at SS against 44.45 ps, clock slew
-       105.4 ps at TT on 133 of 9,261 pins against 60 ps. The trunk tree of
-       runs top-12 and top-13 narrows the skew; the west region reads 91.0 ps
-       and 128 pins over 60 ps of slew at its tree stage.
-     - top-11, top-12, top-13
+     - clock slew 114.7 ps at TT on 95 of 9,261 pins against 60 ps, on leaf
+       nets that span up to 151 um along the spine. Sign-off's port skew
+       check passes.
+     - top-13
    * - top signal slew
-     - 52 pins over 0.32 ns at SS: the port buffers of the constant
-       ``m_axis_tdata`` bits behind one shared tie cell (2.14 ns), now split,
-       and the reset synchronizers' D and SETN pins (1.37 ns)
-     - top-11
+     - one pin at 0.325 ns against 0.32 ns, the INVx3 that drives the row
+       bus to all eight tiles
+     - top-13
+   * - tile Liberty against flat timing
+     - within 3.72 ps on run top-11, 12.00 ps on run top-13, whose taps
+       drive a spine branch besides the tile pin that the views assume alone
+     - top-11, top-13
    * - tile clock skew
      - 102.2 ps over all registers at SS against the plan's 50 ps; sign-off's
        port window passes (14.9 ps)

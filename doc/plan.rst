@@ -1161,11 +1161,19 @@ tree stage at SS, with placement parasitics and no derate:
      - 33.6 ps
 
 The trunk meets the stage budget and comes within 5 ps of the facing budget
-at this stage. The west region stays over its budget, since the builder's
+at this stage, and on the routed run top-13 sign-off's port skew check
+passes. The west region stays over its budget, since the builder's
 trees of the gated nets are not balanced against each other and the padding
 makes up the rest. Clock slew is not yet within its limit either: at TT on
 the tree of run top-13, 128 of 11,699 clock pins read over 60 ps (worst 129.9
 ps on the spine's row registers), on leaves of 30 registers.
+
+The tile's views take off the delay that a BUFx12_ASAP7_75t_L tap adds when
+the top times the tile's clock pin as one lumped capacitance, which holds
+only for a tap that drives the pin alone. The trunk's taps also drive the
+spine branch's root, and on run top-13 the views then read the tile's clock
+about 10 ps early at SS against flat timing. The next run therefore gives
+each tile pin a buffer of its own at the tap.
 
 Resets
 ~~~~~~

@@ -96,3 +96,95 @@ script had named each station's and tap's net after its buffer
 such net (30 here) and the trunk script no longer makes them (commit
 d1d023d); the finish and GDS stages were run again on the same ECO
 database.
+
+Sign-off
+--------
+
+The whole ``signoff run`` on the finished database ends in SIGNOFF FAIL.
+Against run top-11:
+
+.. list-table::
+   :header-rows: 1
+
+   * - check
+     - run top-11
+     - run top-13
+   * - setup, func SS
+     - -117.1 ps, 24 endpoints (0.80 ns)
+     - -66.4 ps, 53 endpoints (1.32 ns)
+   * - hold, func FF
+     - -22.4 ps, 25 endpoints
+     - -21.8 ps, 24 endpoints
+   * - setup, shift SS
+     - -228.6 ps, 4 endpoints
+     - -39.0 ps, 2 endpoints
+   * - port-register skew, SS
+     - 107.2 ps against 44.45 ps
+     - passes
+   * - clock slew, TT
+     - 105.4 ps, 133 pins
+     - 114.7 ps, 95 pins
+   * - signal slew, SS
+     - 2.142 ns, 52 pins
+     - 0.325 ns, 1 pin
+   * - ir (VDD, VSS)
+     - 1.14%, 0.69%
+     - 1.11%, 0.67%
+   * - structure
+     - passes
+     - fails: ``scan_in[4]`` to ``scan_in[6]`` unread
+   * - routing, lvs, macros, rtl
+     - pass
+     - pass
+
+The trunk closes the port skew check, and the tie cells and the hold repair
+left to the shift session take most of the signal slew and shift misses.
+The worst setup paths now run on the row bus from the west region's
+``tile_row`` registers to the far tiles (``tile_row[24]`` to
+``u_tile7/row_box[14]``), and the hold misses sit inside the spine
+(``return_east_half[13]`` to ``return_merge[13]``). The one slew pin left
+is ``tile_row[392]``, an INVx3 driving the row bus to all eight tiles.
+
+The structure check found three of the top's four scan chains cut from
+their ports. Runs top-12 and top-13 took their stitched placement from run
+top-11's folder together with its chain file, which run top-11's tree stage
+had already rewritten in its reordered order; the reorder then restitched
+chains 4 to 6 from flops that were not their first. The reorder now reads
+the stitch stage's own file and stops when a chain does not start on its
+port (commit 6e1fd83). This run's chains 4 to 6 stay cut, so it is no
+candidate for hand-off.
+
+The flow's own stage report read 0.0 ps of setup after the ECO and at the
+finish stage, while the finish stage's endpoint report, sign-off and flat
+timing read -66.4, -66.4 and -61.8 ps. That figure of the stage report
+(``sta::worst_slack_cmd``) misses these paths, which end at tile pins; it
+was not looked into further, and the flow's figures are read from the
+endpoint reports until it is.
+
+Flat timing and the tile's Liberty
+----------------------------------
+
+Flat timing (``tests/flat_timing/run.sh nms_top``) reads func setup
+-61.8 ps at SS on the same row-bus paths, hold -22.2 ps at FF in both
+modes, and shift setup -37.7 ps. The Liberty check fails on this run:
+
+.. list-table::
+   :header-rows: 1
+
+   * - tile views
+     - run top-11
+     - run top-13
+   * - as first written (clock pin slew 30 ps at SS, no tap)
+     - \-
+     - 6.74 ps at most, 32 of 2,512 pins over 5 ps
+   * - commit 927a120 (a BUFx12_ASAP7_75t_L tap into the pin alone)
+     - 3.72 ps at most, none over
+     - 12.00 ps at most, 1,654 pins over
+
+On run top-13 every tile-to-top pin reads 10 to 12 ps better on the Liberty
+at SS and every top-to-tile pin 10 to 11 ps worse, as if the tile's clock
+came 10 ps early. The views take off what their tap cell adds into a lumped
+pin, and that holds for run top-11, where one buffer drives each tile pin,
+but not for the trunk, whose tap also drives the spine branch's root. The
+next run gives each tile pin a buffer of its own at the tap; this run's
+sign-off figures rest on the views of commit 927a120.
