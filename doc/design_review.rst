@@ -170,8 +170,9 @@ signoff/pending with its figure.
      - runs tile-14 and tile-15 (sign-off ``clocks`` passes, port window
        14.9 ps); run top-12, whose trunk holds the registers facing each tile
        to 42.3 to 49.5 ps and the west region to 91.0 ps at the tree stage
-       (185.2 ps with run top-11's tree); open for the tile's 50 ps skew
-       (102.2 ps), the top's west region and clock slew
+       (185.2 ps with run top-11's tree), and run top-13, where sign-off's
+       port skew check passes; open for the tile's 50 ps skew (102.2 ps),
+       the top's west region and clock slew (114.7 ps on 95 pins)
    * - C2
      - The top read 107 ps less setup on the tile's Liberty than flat.
      - high
@@ -190,7 +191,9 @@ signoff/pending with its figure.
        return merge); ``tests/flat_timing/liberty_vs_flat.sh`` on run
        top-08 with run tile-15's tile: 6.69 ps at SS on the row bus against
        5 ps; with the views of commit 927a120 on run top-11, 3.72 ps at most,
-       0 of 2,512 pins over 5 ps, so closed
+       0 of 2,512 pins over 5 ps; on run top-13, whose taps also drive a
+       spine branch, 12.00 ps, so open until each tile pin has a tap of its
+       own
    * - C3
      - The top was routed on an abstract whose outline differed from the
        views that sign-off reads.
@@ -218,8 +221,10 @@ signoff/pending with its figure.
        is repaired in a session of its own; the routing ECO starts again
        from its source after DRT-1231.
      - runs tile-14 and tile-15 (setup -23.4 to +0.62 ps, hold -0.24 to
-       +0.42 ps, after the ECO found registers by their timing objects); run
-       top-11's ECO (setup -180.2 to -117.3 ps); open for the top's slack
+       +0.42 ps, after the ECO found registers by their timing objects); runs
+       top-11 (setup -180.2 to -117.3 ps) and top-13 (141 swaps, after which
+       only the row bus misses, -66.4 ps at sign-off); open for the top's
+       slack
    * - C6
      - Shift hold at ``scan_in``, removal at the core reset synchronizer
        and 0.676 ns of slew on its pins.

@@ -309,5 +309,17 @@ FF. Overflow and DRC counts come with routing.
      - \-
      - \- (61,739 cells)
      - :doc:`top-12-clock-trunk`
+   * - top-13
+     - nms_top
+     - scan pins out of the functional hold repair, tie cells split, on run
+       top-12's tree; routed (7 passes), swap ECO, GDS, whole sign-off run
+       (SIGNOFF FAIL: structure; open slack, clocks, electrical)
+     - -66.4 (signoff, func SS); shift -39.0
+     - -1.32
+     - -21.8 (signoff, FF)
+     - 0
+     - 0 router, 0 deck
+     - 8,885.6 (61,920 cells)
+     - :doc:`top-13-scan-pins-in-shift`
 
 The tile's port budgets are derived in :doc:`tile-00-port-budgets`.

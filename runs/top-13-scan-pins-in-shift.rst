@@ -100,8 +100,10 @@ database.
 Sign-off
 --------
 
-The whole ``signoff run`` on the finished database ends in SIGNOFF FAIL.
-Against run top-11:
+The whole ``signoff run`` on the finished database (78 min on six cores)
+ends in SIGNOFF FAIL: 25 checks pass, ``structure`` fails, and ``slack``,
+``clocks`` and ``electrical`` stay open under their pending rows. Against
+run top-11:
 
 .. list-table::
    :header-rows: 1
@@ -133,9 +135,13 @@ Against run top-11:
    * - structure
      - passes
      - fails: ``scan_in[4]`` to ``scan_in[6]`` unread
-   * - routing, lvs, macros, rtl
+   * - routing, lvs, drc, macros, rtl, levels
      - pass
-     - pass
+     - pass (the deck on 219 of 1,095 windows)
+   * - power at the workload (estimate: typical-only SRAMs, every tile at
+       the tile bench's 11.72 mW)
+     - 139.2 mW
+     - 138.7 mW
 
 The trunk closes the port skew check, and the tie cells and the hold repair
 left to the shift session take most of the signal slew and shift misses.

@@ -35,12 +35,14 @@ The design is **not signed off**. The RTL is frozen at commit 688313e, with
 one change since, made for a sign-off check. The tile signs off: run tile-15
 ends its whole `signoff run` in SIGNOFF PASS (setup +0.62 ps, hold +0.42 ps,
 static drop 0.28% and 0.30%). The top's last whole sign-off run is run
-top-13 (SIGNOFF FAIL), the first on the planned clock trunk: routing, lvs,
-macros, rtl, ir and the port skew check pass, and setup (-66.4 ps on the
+top-13 (SIGNOFF FAIL), the first on the planned clock trunk: 25 checks
+pass, among them routing, lvs, drc, macros, rtl, ir, levels and the port
+skew check, and setup (-66.4 ps on the
 row bus to the far tiles), hold (-21.8 ps inside the spine), shift setup on
 `scan_en` (-39.0 ps), clock slew on 95 pins and one signal pin remain. Its
 scan chains 4 to 6 were cut by a flow fault (a stale chain file), which the
-flow now catches, so run top-13 is no hand-off candidate.
+flow now catches, so run top-13 is no hand-off candidate and its
+`structure` check fails.
 
 Closed:
 - Bit-exact Python model of the whole block, with its table generator and 49
@@ -68,7 +70,7 @@ Closed:
   within 3.72 ps on every interface pin of run top-11 at SS and FF.
 - Top (runs top-11 and top-13): routed with no violation in under 2 h at
   26.4 GB at most, IR drop 1.11% (VDD) and 0.67% (VSS) against 1.5%, and
-  the routing, lvs, macros and rtl checks pass (drc too in run top-11).
+  the routing, lvs, drc, macros, rtl and levels checks pass.
 - Top clock tree: the planned trunk along the spine, fed at the middle of the
   tile row, with a tap per tile (doc/plan.rst "Top clock tree"). Sign-off's
   port skew check passes on it (run top-13; 107.2 ps in run top-11), and
@@ -121,7 +123,7 @@ Open (each with its figure in signoff/pending):
 | tile clock | port window 44.45 ps, slew 60 ps at TT; plan: skew 50 ps at SS | port window 14.9 ps, slew 35.5 ps; insertion 262.0 to 364.2 ps, skew 102.2 ps at SS | run tile-15 (signoff, check_targets) |
 | top clock | plan: see doc/plan.rst "Top clock tree"; port registers 44.45 ps, clock slew 60 ps at TT | clk 740.3 to 957.0 ps (skew 216.7 ps), cfg_clk 90.2 to 111.5 ps, at SS; port skew passes; clock slew 114.7 ps on 95 pins | run top-13 (check_targets, signoff) |
 | static IR drop | 0.5% tile, 1.5% top | tile 0.28% VDD, 0.30% VSS (11.72 mW, tile bench workload); top 1.11% VDD, 0.67% VSS (estimate) | runs tile-15 and top-13, signoff |
-| power, workload at 889 ps, TT | | tile 11.72 mW (tile bench); top 139.2 mW with every tile at the tile bench's 11.72 mW (upper estimate) | runs tile-15 and top-11, signoff |
+| power, workload at 889 ps, TT | | tile 11.72 mW (tile bench); top 138.7 mW with every tile at the tile bench's 11.72 mW (upper estimate) | runs tile-15 and top-13, signoff |
 | SIGNOFF PASS at both levels | | tile: SIGNOFF PASS; top: SIGNOFF FAIL | runs tile-15 and top-13 (runs/signoff.csv) |
 
 The figures come from the runs named; each run has a record in
