@@ -135,8 +135,8 @@ its sign-off run was recorded in commit 43ac0ca. Run top-13 reuses run
 top-11's stitched placement (flow of commit 3a3492a, run tile-15's LEF and
 run tile-14's Liberty); its tree and routes come from the flow of commit
 9c7a8a1, its ECO from that commit with the tile views of commit 927a120,
-and its finish and GDS from commit d1d023d. Its sign-off run is recorded in
-runs/signoff.csv with this README's commit. Run top-11's figures are in its
+and its finish and GDS from commit d1d023d. Its sign-off run was recorded
+in runs/signoff.csv in commit 5a3dfd3. Run top-11's figures are in its
 record.
 Figures from the top's runs that involve the SRAMs rest on their
 typical-only views and are estimates.
