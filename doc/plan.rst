@@ -1084,8 +1084,12 @@ top-12):
   75 um apart, in the middle of the spine. The trunk runs to the middle of
   the tile row and then halves the row at each level, so that every tap has
   the same depth and wire length (review finding C-R2).
-- Each tap buffer stands above its tile's clock pin and drives that pin and
-  the root of a spine branch. The spine branch clocks the registers that face
+- Each tap buffer stands above its tile's clock pin and drives two
+  buffers: the tile's own BUFx12 (``clock_tile_N``), one row above the tile's
+  clock pin, which drives that pin alone, and the root of a spine branch.
+  The tile's views are written for that clock driver (doc/integration.rst,
+  "Clocks"). Runs top-12 and top-13 had the tap drive the pin and
+  the branch root together. The spine branch clocks the registers that face
   the tile through its ports (a register that faces several tiles joins the
   middle one) and the spine unit's other registers nearest the tap.
 - The west region, the spine branches and every gated net below them get
@@ -1093,6 +1097,13 @@ top-12):
   so that the trunk is left alone. The builder's wire repair still buffers
   trunk nets, so those buffers are taken off again, and every tree buffer
   further than 75 um from its driver gets repeaters.
+- A leaf buffer whose registers span more than 35 um (half perimeter) is
+  split by bisection until each group spans at most that or holds one
+  register; each new group's buffer hangs on the old leaf's input net, at
+  the same depth (since run top-14). The builder's cluster diameter of 20 um
+  does not hold below the gates and on the spine branches: in run top-13
+  76 of 504 leaves spanned more than 40 um, up to 157 um below a beat gate,
+  and clock slew reached 114.7 ps at TT.
 - The SRAMs' clock pins join the nearest ungated leaf of the west region.
 - Inside each branch, early subtrees are padded with BUFx4 chains to the
   branch's latest sink (within 17 ps), and then each branch root is delayed
@@ -1430,3 +1441,12 @@ One change has been made since. The output unit's two-entry beat queue is
 declared as a packed array, because Yosys inferred a memory from the unpacked
 one whose entries load on different clocks, and signoff's RTL check could not
 map it (run top-07). The queue behaves as before.
+
+A second change keeps the spine's two side registers of the row bus
+(``row_west`` and ``row_east``, bits 2 and up) apart, with the same
+``(* keep *)`` as the reset halves. Their inputs are equal, so synthesis had
+merged them into 96 registers at the centre that drove all eight tiles. In
+run top-13 the worst setup paths (-66.4 ps at SS, 53 endpoints in sign-off)
+ran from these registers (``tile_row[24]`` and its neighbours) to tiles 6
+and 7. The RTL always meant one register a side ("Spine"); the function is
+unchanged, and run top-14 is the first built with it.

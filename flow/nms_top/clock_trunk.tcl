@@ -185,11 +185,19 @@ proc trunk_run {net from to} {
     return $net
 }
 
+# Each tap drives the tile's own buffer (clock_tile_N, the CTS buffer, at
+# the tile's clock pin) and the spine branch's root. The tile's views are
+# written with that cell alone driving the clock pin (VIEW_TAP_CELL in
+# flow/iou_tile/config.mk); in run top-13 the tap drove the pin and the
+# branch root together, and the Liberty read 10 to 12 ps off flat timing.
 set spine_nets {}
 proc trunk_tap {net tap} {
     set x [lindex $::tile_x $tap]
     set tap_net [trunk_buffer clock_tap_$tap $x $::trunk_y $net clock_tap_${tap}_net]
-    [[lindex $::tiles $tap] findITerm clk] connect $tap_net
+    set pin [[lindex $::tiles $tap] findITerm clk]
+    lassign [center $pin] pin_x pin_y
+    set tile_net [trunk_buffer clock_tile_$tap $pin_x [expr {$::spine_south + $::row_height}] $tap_net clock_tile_${tap}_net]
+    $pin connect $tile_net
     if {[dict exists $::spine_sinks $tap]} {
         set spine_net [trunk_buffer clock_spine_root_$tap $x $::trunk_y $tap_net clock_spine_$tap]
         foreach iterm [dict get $::spine_sinks $tap] {
@@ -254,11 +262,11 @@ clock_tree_synthesis \
     -repair_clock_nets
 
 # The builder moves a branch root to the middle of its sinks and may buffer
-# the tap net on the way, so each tile pin goes back onto its own tap net.
+# the tap net on the way, so each tile pin goes back onto its own buffer's net.
 set index 0
 foreach tile $tiles {
     set iterm [$tile findITerm clk]
-    set tap_net [$block findNet clock_tap_${index}_net]
+    set tap_net [$block findNet clock_tile_${index}_net]
     if {[[$iterm getNet] getName] ne [$tap_net getName]} {
         $iterm disconnect
         $iterm connect $tap_net
@@ -272,7 +280,7 @@ foreach tile $tiles {
 # then drove both the trunk and the west branch, so the west branch's padding
 # went into the trunk. Such buffers come off, and the repeaters below take
 # their place.
-set trunk_nets [lsearch -all -inline -regexp [lmap net [$block getNets] {$net getName}] {^clock_(trunk|tap)_[0-9]+(_net)?$}]
+set trunk_nets [lsearch -all -inline -regexp [lmap net [$block getNets] {$net getName}] {^clock_(trunk|tap|tile)_[0-9]+(_net)?$}]
 set unbuffered 0
 foreach name $trunk_nets {
     set net [$block findNet $name]
@@ -309,6 +317,101 @@ foreach inst [$block getInsts] {
         [$inst findITerm CLK] connect [[[$block findInst $original] findITerm CLK] getNet]
     }
 }
+
+# wide leaves
+# The builder's cluster diameter does not hold below the gates and on the
+# spine branches: in run top-13 76 of 504 leaf buffers drove registers
+# spread over more than 40 um (half perimeter), up to 157 um under a beat
+# gate of the stream input, and their clock pins read up to 114.7 ps of slew
+# at TT. A leaf whose registers span more than TRUNK_LEAF_SPAN is split by
+# bisection at the median across the longer side, until each group spans at
+# most that or holds one sink. The group nearest the old
+# buffer stays on it; each other group gets a new buffer of the same cell at
+# its centre, driven from the old buffer's input net, so that every group
+# sits at the same depth as before. The long wires that this leaves above
+# the new buffers get repeaters below, and the delay rounds balance them.
+proc leaf_groups {sinks span} {
+    set xs [lmap sink $sinks {lindex $sink 1}]
+    set ys [lmap sink $sinks {lindex $sink 2}]
+    set width [expr {[tcl::mathfunc::max {*}$xs] - [tcl::mathfunc::min {*}$xs]}]
+    set height [expr {[tcl::mathfunc::max {*}$ys] - [tcl::mathfunc::min {*}$ys]}]
+    if {[llength $sinks] == 1 || $width + $height <= $span} {
+        return [list $sinks]
+    }
+    set sorted [lsort -real -index [expr {$width >= $height ? 1 : 2}] $sinks]
+    set half [expr {[llength $sorted] / 2}]
+    return [concat [leaf_groups [lrange $sorted 0 [expr {$half - 1}]] $span] \
+                [leaf_groups [lrange $sorted $half end] $span]]
+}
+set leaf_span $::env(TRUNK_LEAF_SPAN)
+set leaves {}
+foreach inst [$block getInsts] {
+    if {![string match BUF* [[$inst getMaster] getName]]} continue
+    set output [[$inst findITerm Y] getNet]
+    if {$output eq "NULL" || [$output getSigType] ne "CLOCK"} continue
+    set sinks {}
+    set registers 0
+    foreach iterm [$output getITerms] {
+        if {[$iterm isOutputSignal]} continue
+        set load [$iterm getInst]
+        if {[string match SDF* [[$load getMaster] getName]] || [string match DFF* [[$load getMaster] getName]]} {
+            incr registers
+        }
+        lassign [center $load] x y
+        lappend sinks [list $iterm $x $y]
+    }
+    if {$registers < 2} continue
+    set xs [lmap sink $sinks {lindex $sink 1}]
+    set ys [lmap sink $sinks {lindex $sink 2}]
+    if {[tcl::mathfunc::max {*}$xs] - [tcl::mathfunc::min {*}$xs] + [tcl::mathfunc::max {*}$ys] - [tcl::mathfunc::min {*}$ys] > $leaf_span} {
+        lappend leaves [list $inst $sinks]
+    }
+}
+set split_buffers 0
+foreach leaf $leaves {
+    lassign $leaf inst sinks
+    lassign [center $inst] leaf_x leaf_y
+    set groups [leaf_groups $sinks $leaf_span]
+    set keep 0
+    set nearest ""
+    set index 0
+    foreach group $groups {
+        set distance 0.0
+        foreach sink $group {
+            set distance [expr {$distance + abs([lindex $sink 1] - $leaf_x) + abs([lindex $sink 2] - $leaf_y)}]
+        }
+        if {$nearest eq "" || $distance < $nearest} {
+            set nearest $distance
+            set keep $index
+        }
+        incr index
+    }
+    set input [[$inst findITerm A] getNet]
+    set index 0
+    foreach group $groups {
+        if {$index != $keep} {
+            set xs [lmap sink $group {lindex $sink 1}]
+            set ys [lmap sink $group {lindex $sink 2}]
+            set name [$inst getName]_split$index
+            set buffer [odb::dbInst_create $block [$inst getMaster] $name]
+            $buffer setLocation [dbu [mean $xs]] [dbu [mean $ys]]
+            $buffer setPlacementStatus PLACED
+            [$buffer findITerm A] connect $input
+            set net [odb::dbNet_create $block ${name}_net]
+            $net setSigType CLOCK
+            [$buffer findITerm Y] connect $net
+            foreach sink $group {
+                [lindex $sink 0] disconnect
+                [lindex $sink 0] connect $net
+            }
+            incr split_buffers
+        }
+        incr index
+    }
+}
+global_connect
+detailed_placement
+puts "trunk wide leaves [llength $leaves], split buffers $split_buffers"
 
 # output of a buffer or gate whose clock input this pin is
 proc tree_output {pin} {
@@ -548,8 +651,7 @@ for {set round 1} {$round <= $::env(TRUNK_ROUNDS)} {incr round} {
     puts "trunk round $round taps: [lmap value $tile_arrival {format %.1f $value}] ps"
     set entries [dict create]
     foreach tap [lmap net $spine_nets {lindex [split [$net getName] _] end}] {
-        set tile_pin [get_pins [[lindex $tiles $tap] getName]/clk]
-        dict set entries $tap [branch_loads [get_pins clock_tap_$tap/Y] [list [get_full_name $tile_pin]]]
+        dict set entries $tap [branch_loads [get_pins clock_tap_$tap/Y] [list clock_tile_$tap/A]]
     }
     dict set entries west [branch_loads [get_pins clock_root/Y] {}]
     set latest [dict create]

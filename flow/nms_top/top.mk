@@ -129,8 +129,16 @@ $(TOP_BUILD)/5_4_stitch.odb: $(TOP_BUILD)/stamps/stitch $(TOP_BUILD)/5_place.odb
 # The scan chains are then reordered by leaf.
 TOP_CTS_SCRIPTS := flow/common/scan_reorder.tcl
 TOP_TRUNK := CTS_TREE_SCRIPT=flow/nms_top/clock_trunk.tcl TRUNK_SHAPE=balanced TRUNK_TILE=iou_tile TRUNK_CORNER=SS \
-    TRUNK_PITCH=75 TRUNK_TILE_OUTPUT_STAGE=119 TRUNK_SPINE_CELLS="u_back_end.u_spine.*" \
+    TRUNK_PITCH=75 TRUNK_LEAF_SPAN=35 TRUNK_TILE_OUTPUT_STAGE=119 TRUNK_SPINE_CELLS="u_back_end.u_spine.*" \
     TRUNK_DELAY_BUFFER=BUFx4_ASAP7_75t_R TRUNK_DELAY_LAST_BUFFER=BUFx12_ASAP7_75t_R TRUNK_DELAY_STEP=33 TRUNK_TOLERANCE=17 TRUNK_ROUNDS=8
+
+# Functional hold is repaired to 20 ps above the limit at the top. In run
+# top-13 the spine's paths between taps (return_east_half to return_merge,
+# launched on tap 6's branch and captured on tap 3's) read +5.0 ps at global
+# route and -21.8 ps at sign-off on the routed parasitics. The shift session
+# keeps 5 ps, since the scan hops passed there.
+TOP_HOLD_MARGIN := 20
+TOP_SHIFT_HOLD_MARGIN := 5
 
 # clock tree: the same buffer, wire and leaf size as in the tile
 # The functional hold repairs leave the scan pins to the shift session. The
@@ -139,12 +147,12 @@ TOP_TRUNK := CTS_TREE_SCRIPT=flow/nms_top/clock_trunk.tcl TRUNK_SHAPE=balanced T
 # cells, 480 ps at SS, ahead of a front-end path that then missed setup by
 # 157 ps); the shift session buffers the scan pins alone.
 TOP_CTS := CTS_CORNERS="SS FF" CORNERS="SS FF" CTS_WIRE_LAYER=M5 CTS_BUFFER=BUFx12_ASAP7_75t_L \
-    CTS_CLUSTER_SIZE=30 CTS_CLUSTER_DIAMETER=20 HOLD_MARGIN=5 HELD_TEST_PORTS=scan_en FUNC_HOLD_SCAN_PINS=0 \
+    CTS_CLUSTER_SIZE=30 CTS_CLUSTER_DIAMETER=20 HOLD_MARGIN=$(TOP_HOLD_MARGIN) HELD_TEST_PORTS=scan_en FUNC_HOLD_SCAN_PINS=0 \
     CTS_POST_TREE_SCRIPTS="$(TOP_CTS_SCRIPTS)" $(TOP_TRUNK) HOLD_CELLS="*/HB*xp67_ASAP7_75t_*"
 
 
 # shift-mode hold repair in a session of its own after each repair stage
-TOP_SHIFT_HOLD = cd $(ROOT) && env $(TOP_ENV) $(TOP_CTS) SHIFT_HOLD_SOURCE=$(1)_func SHIFT_HOLD_TARGET=$(1) SHIFT_HOLD_PARASITICS=$(2) \
+TOP_SHIFT_HOLD = cd $(ROOT) && env $(TOP_ENV) $(TOP_CTS) HOLD_MARGIN=$(TOP_SHIFT_HOLD_MARGIN) SHIFT_HOLD_SOURCE=$(1)_func SHIFT_HOLD_TARGET=$(1) SHIFT_HOLD_PARASITICS=$(2) \
 	  SHIFT_HOLD_ALLOW_CONGESTION=1 $(OPENROAD) -no_init -no_splash -threads $(NUM_THREADS) -exit $(FLOW)/common/shift_hold.tcl 2>&1 \
 	  | tee $(TOP_BUILD)/logs/$(1)_shift.log | grep -E "ERROR|^(wns|tns|hold|util|cells|slvt)" ; test -f $(TOP_BUILD)/$(1).odb
 
@@ -265,8 +273,8 @@ $(eval $(call top_stamp,scan,$(TOP_COMMON) $(FLOW)/nms_top/scan.tcl $(FLOW)/comm
 $(eval $(call top_stamp,global_place,$(TOP_COMMON) $(FLOW)/nms_top/global_place.tcl $(TOP_VIEWS_SS_FF) $(TOP_SDCS),$(TOP_PLACE)))
 $(eval $(call top_stamp,place,$(TOP_COMMON) $(FLOW)/common/place.tcl $(ROOT)/$(TOP_SCAN_ENABLE_TREE) $(TOP_VIEWS_SS_FF) $(TOP_SDCS),$(TOP_PLACE)))
 $(eval $(call top_stamp,stitch,$(TOP_COMMON) $(FLOW)/common/scan_stitch.tcl $(TOP_SDCS),$(TOP_SCAN)))
-$(eval $(call top_stamp,cts,$(TOP_COMMON) $(FLOW)/common/cts.tcl $(FLOW)/common/shift_hold.tcl $(FLOW)/nms_top/clock_trunk.tcl $(TOP_CTS_SCRIPTS:%=$(ROOT)/%) $(TOP_VIEWS_SS_FF) $(TOP_SDCS),$(TOP_CTS)))
-$(eval $(call top_stamp,global_route,$(TOP_COMMON) $(FLOW)/nms_top/global_route.tcl $(FLOW)/common/shift_hold.tcl $(TOP_VIEWS_SS_FF) $(TOP_SDCS),$(TOP_CTS) $(TOP_PLACE)))
+$(eval $(call top_stamp,cts,$(TOP_COMMON) $(FLOW)/common/cts.tcl $(FLOW)/common/shift_hold.tcl $(FLOW)/nms_top/clock_trunk.tcl $(TOP_CTS_SCRIPTS:%=$(ROOT)/%) $(TOP_VIEWS_SS_FF) $(TOP_SDCS),$(TOP_CTS) $(TOP_SHIFT_HOLD_MARGIN)))
+$(eval $(call top_stamp,global_route,$(TOP_COMMON) $(FLOW)/nms_top/global_route.tcl $(FLOW)/common/shift_hold.tcl $(TOP_VIEWS_SS_FF) $(TOP_SDCS),$(TOP_CTS) $(TOP_SHIFT_HOLD_MARGIN) $(TOP_PLACE)))
 $(eval $(call top_stamp,route,$(TOP_COMMON) $(FLOW)/common/route.tcl $(FLOW)/nms_top/sram_tracks.tcl,$(TOP_ROUTE)))
 $(eval $(call top_stamp,eco,$(TOP_COMMON) $(FLOW)/common/eco.tcl $(FLOW)/common/extract.tcl $(TOP_VIEWS_SS_FF) $(TOP_SDCS),$(TOP_CTS) $(TOP_ROUTE)))
 $(eval $(call top_stamp,finish,$(TOP_COMMON) $(FLOW)/common/finish.tcl $(TOP_VIEWS_SS_FF) $(TOP_SDCS),$(TOP_CTS) $(TOP_FINISH_SOURCE) $(FILL_CELLS)))

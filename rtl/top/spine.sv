@@ -80,7 +80,18 @@ module spine (
   always_ff @(posedge clk) begin
     row_west_half[ROW_WIDTH-1:2] <= row[ROW_WIDTH-1:2];
     row_centre[ROW_WIDTH-1:2] <= row_west_half[ROW_WIDTH-1:2];
+  end
+
+  // The side registers' data bits are kept for the same reason as the reset
+  // halves: synthesis had merged them into one register at the centre that
+  // drove all eight tiles (run top-13 missed setup by 66.4 ps on it).
+  (* keep *)
+  always_ff @(posedge clk) begin
     row_west[ROW_WIDTH-1:2] <= row_centre[ROW_WIDTH-1:2];
+  end
+
+  (* keep *)
+  always_ff @(posedge clk) begin
     row_east[ROW_WIDTH-1:2] <= row_centre[ROW_WIDTH-1:2];
   end
 
