@@ -160,12 +160,16 @@ the stitch stage's own file and stops when a chain does not start on its
 port (commit 6e1fd83). This run's chains 4 to 6 stay cut, so it is no
 candidate for hand-off.
 
-The flow's own stage report read 0.0 ps of setup after the ECO and at the
-finish stage, while the finish stage's endpoint report, sign-off and flat
-timing read -66.4, -66.4 and -61.8 ps. That figure of the stage report
-(``sta::worst_slack_cmd``) misses these paths, which end at tile pins; it
-was not looked into further, and the flow's figures are read from the
-endpoint reports until it is.
+The ECO stage's own report read 0.0 ps of setup after the swaps, while the
+finish stage's endpoint report, sign-off and flat timing read -66.4, -66.4
+and -61.8 ps. The ECO's timing was wrong, not the report. Loaded again with
+the ECO's parasitics (``6_4_eco_before.spef``), the ECO's database reads
++0.01 ps, and ``report_parasitic_annotation`` lists the 30 trunk and tap
+nets as partly unannotated: each carried the name of its own buffer, and
+read_spef did not put their wires on them. The ECO therefore judged every
+path through the trunk without the trunk's wire delay. The finish stage
+renames such nets before it extracts, and the trunk script has named them
+apart since commit d1d023d, so run top-14's ECO sees the trunk's wires.
 
 Flat timing and the tile's Liberty
 ----------------------------------

@@ -177,10 +177,31 @@ if {!$split_only} {
     if {[llength $held]} {
         unset_case_analysis $held
     }
+    set hold_cells [expr {[info exists ::env(HOLD_CELLS)] ? [get_lib_cells -quiet $::env(HOLD_CELLS)] : {}}]
+    if {[llength $hold_cells]} {
+        unset_dont_use $hold_cells
+    }
+    # As in the tree stage, a level may leave its scan pins to the shift
+    # repair, so that no hold buffer lands on a driver that a data path shares.
+    set scan_pins {}
+    if {[info exists ::env(FUNC_HOLD_SCAN_PINS)] && !$::env(FUNC_HOLD_SCAN_PINS)} {
+        foreach pin [all_registers -data_pins] {
+            if {[get_property $pin lib_pin_name] in {SI SE}} {
+                lappend scan_pins $pin
+            }
+        }
+        set_false_path -hold -to $scan_pins
+    }
     repair_timing -hold -hold_margin $::env(HOLD_MARGIN)
+    if {[llength $scan_pins]} {
+        unset_path_exceptions -hold -to $scan_pins
+    }
     read_sdc $::env(SDC_SHIFT)
-    repair_timing -hold -hold_margin $::env(HOLD_MARGIN)
+    repair_timing -hold -hold_margin [expr {[info exists ::env(SHIFT_HOLD_MARGIN)] ? $::env(SHIFT_HOLD_MARGIN) : $::env(HOLD_MARGIN)}]
     read_sdc $::env(SDC_FUNC)
+    if {[llength $hold_cells]} {
+        set_dont_use $hold_cells
+    }
     if {[llength $held]} {
         set_case_analysis 0 $held
     }

@@ -667,8 +667,11 @@ for {set round 1} {$round <= $::env(TRUNK_ROUNDS)} {incr round} {
     # branch's latest sink too. Padding stops a quarter step short, so that
     # a padded subtree never becomes the latest by more than that. A west
     # branch later than its target delays the trunk instead. A spine branch
-    # later than its target is left so: a chain at the tile's clock pin would
-    # move the tile against every other register that faces it.
+    # later than its target loses cells of its root chain, if it has one, and
+    # is left so otherwise: a chain at the tile's clock pin would move the
+    # tile against every other register that faces it. A root chain can
+    # overshoot, since its first cell drives the wire from the tap (run
+    # top-14's first tree: 222 ps for a 164 ps offset on tap 3's branch).
     if {$inserted == 0 || $round > $::env(TRUNK_ROUNDS) / 2} {
         dict for {branch loads} $entries {
             if {$branch eq "west"} {
@@ -690,6 +693,32 @@ for {set round 1} {$round <= $::env(TRUNK_ROUNDS)} {incr round} {
                 incr inserted [insert_delay $loads $offset [expr {[llength $loads] > 1 ? $delay_last_buffer : $delay_buffer}]]
             } elseif {$offset < -$tolerance && [llength $behind]} {
                 incr inserted [insert_delay $behind [expr {-$offset}] $delay_buffer clock_trunk_delay]
+            } elseif {$offset < -$tolerance && [llength $loads] == 1} {
+                set chain {}
+                set load [lindex $loads 0]
+                while {[string match clock_delay_* [get_full_name [get_cells -of_objects $load]]]} {
+                    set cell [get_cells -of_objects $load]
+                    lappend chain [get_full_name $cell]
+                    set next [tree_loads [get_pins -of_objects $cell -filter "lib_pin_name==Y"]]
+                    if {[llength $next] != 1} break
+                    set load [lindex $next 0]
+                }
+                set count [expr {min([llength $chain], int(-$offset / $delay_step + 0.5))}]
+                foreach name [lrange $chain 0 [expr {$count - 1}]] {
+                    set inst [$block findInst $name]
+                    set input [[$inst findITerm A] getNet]
+                    set output [[$inst findITerm Y] getNet]
+                    foreach iterm [$output getITerms] {
+                        if {[$iterm isInputSignal]} {
+                            $iterm disconnect
+                            $iterm connect $input
+                        }
+                    }
+                    odb::dbInst_destroy $inst
+                    odb::dbNet_destroy $output
+                    incr inserted
+                }
+                puts "trunk round $round $branch: $count of [llength $chain] root chain cells removed"
             }
         }
     }
