@@ -1070,6 +1070,29 @@ the same buffer depth below every gate. The bit slices set the leaves'
 shape: a column's 16 ``cmax`` bits lie in bands 0 to 15, about 100 um apart,
 so even the 16-register gates need five leaves or more.
 
+Measured on the routed tile of run tile-15 at SS, the registers' late clock
+arrivals without derates lie between 289.3 and 346.8 ps, a spread of
+57.5 ps against the 50 ps budget. The skew that the latency report gives
+(102.2 ps) sets the derated early arrival against the derated late one, so
+it also carries about 31 ps of the 5% OCV on the whole insertion and 13.5 ps
+between the early and late delays of the same stages. Even a tree balanced
+to the picosecond would read about 43 ps on that figure at this insertion.
+``check_targets`` prints both. The groups' mean arrivals lie within 16 ps
+of one another (lane gate 312.0 ps, column data 313.4 ps, free tree
+317.9 ps, ``cmax`` and ``dmax`` gates 328.2 and 326.3 ps). The spread comes
+from the data gates at the west edge, whose subtrees have one BUFx12 level
+fewer, and from the ``cmax`` and ``dmax`` gates west of x = 25 um, which are
+clocked about 10 ps late and have long subtrees. It is already there at the
+tree stage (47.9 ps), since the builder balances only in whole buffer
+stages of about 23 ps.
+
+A balancing script for the tile's tree (chains ahead of early subtrees and
+leaf buffers sized to their target) was tried on run tile-15's placement:
+the spread fell to 15.6 ps at the tree stage and 28.3 ps at global route
+(53.7 ps in run tile-15), the mean insertion rose by 11 ps, and setup after
+repair fell from -9.1 to -19.9 ps at global route. It is kept on the branch
+``tile-clock-balance`` and has not been routed.
+
 Top clock tree
 ~~~~~~~~~~~~~~
 

@@ -118,7 +118,34 @@ foreach check {setup hold} {
     close $file
 }
 
+# The latency report's skew sets the derated early arrival against the
+# derated late one, so about 10% of the insertion is OCV and not skew. The
+# spread of the late arrivals without derates is given beside it.
+unset_timing_derate
+set spread {}
+foreach clock [all_clocks] {
+    set name [get_full_name $clock]
+    foreach pin [all_registers -clock $name -clock_pins] {
+        # a tile's clock pin is no register; its registers sit behind it
+        set master [[[sta::sta_to_db_pin $pin] getInst] getMaster]
+        if {[$master isBlock] && ![string match fakeram* [$master getName]]} continue
+        set arrival [get_property $pin arrival_max_rise]
+        if {$arrival eq "" || [string match *INF* $arrival]} continue
+        dict lappend spread $name $arrival
+    }
+}
+read_sdc $::env(SDC_FUNC)
+set_propagated_clock [all_clocks]
+
 foreach clock [lsort [lmap clock [all_clocks] {get_full_name $clock}]] {
+    if {![dict exists $spread $clock]} {
+        fail "no register clock arrival for clock $clock"
+        continue
+    }
+    set arrivals [lsort -real [dict get $spread $clock]]
+    puts [format "clock %s: late arrival without derates %.1f to %.1f ps over %d registers, spread %.1f ps" \
+        $clock [lindex $arrivals 0] [lindex $arrivals end] [llength $arrivals] \
+        [expr {[lindex $arrivals end] - [lindex $arrivals 0]}]]
     if {![dict exists $clocks $clock latency] || ![dict exists $clocks $clock skew]} {
         fail "no register latency for clock $clock in $reports/clock_latency.txt"
         continue
