@@ -123,9 +123,9 @@ gate.
 
 Both clocks enter on the west edge. ``clk`` drives a trunk along the spine,
 fed at the middle of the tile row, with one tap per tile that clocks the
-tile's pin and the spine registers facing it, and a separate branch for the
-west region (doc/plan.rst "Top clock tree"). ``cfg_clk`` has a small tree of
-its own in the west region.
+spine registers facing the tile and, through a BUFx12 of its own, the tile's
+pin, and a separate branch for the west region (doc/plan.rst "Top clock
+tree"). ``cfg_clk`` has a small tree of its own in the west region.
 
 Every port budget counts from the mean arrival of the clock at the block's
 own registers, so the chip must clock the neighbour's flops in balance with

@@ -29,7 +29,8 @@ proc tree_buffer {master x y} {
     set inst [odb::dbInst_create $::block $master $name]
     $inst setLocation [expr {$x - [$master getWidth] / 2}] [expr {$y - [$master getHeight] / 2}]
     $inst setPlacementStatus PLACED
-    [$inst findITerm Y] connect [odb::dbNet_create $::block $name]
+    # A net named as its driver is left without wires by read_spef.
+    [$inst findITerm Y] connect [odb::dbNet_create $::block ${name}_net]
     lappend ::tree_buffers $inst
     return $inst
 }
