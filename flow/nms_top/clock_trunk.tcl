@@ -308,6 +308,22 @@ foreach name $trunk_nets {
 }
 puts "trunk builder buffers removed $unbuffered"
 
+# Sinks on a tap net go back below their branch root. In run top-14's first
+# tree the builder counted 2 of branch 0's 35 sinks, and the other 33 ended
+# on the tap net, ahead of the branch's delay chain.
+set moved 0
+foreach spine_net $spine_nets {
+    set tap [lindex [split [$spine_net getName] _] end]
+    foreach iterm [[$block findNet clock_tap_${tap}_net] getITerms] {
+        set name [[$iterm getInst] getName]
+        if {![$iterm isInputSignal] || [string match clock_* $name] || [string match clone_* $name]} continue
+        $iterm disconnect
+        $iterm connect $spine_net
+        incr moved
+    }
+}
+puts "trunk sinks moved from tap nets $moved"
+
 # The builder clones a gate whose sinks lie far apart and leaves the clone's
 # clock input open (run top-10's decay gate), so a clone joins its
 # original's clock net.
@@ -346,7 +362,7 @@ proc leaf_groups {sinks span} {
 set leaf_span $::env(TRUNK_LEAF_SPAN)
 set leaves {}
 foreach inst [$block getInsts] {
-    if {![string match BUF* [[$inst getMaster] getName]]} continue
+    if {![string match BUF* [[$inst getMaster] getName]] || [regexp {^clock_(root|west_root|trunk|tap|tile)_} [$inst getName]]} continue
     set output [[$inst findITerm Y] getNet]
     if {$output eq "NULL" || [$output getSigType] ne "CLOCK"} continue
     set sinks {}
