@@ -171,8 +171,13 @@ signoff/pending with its figure.
        14.9 ps); run top-12, whose trunk holds the registers facing each tile
        to 42.3 to 49.5 ps and the west region to 91.0 ps at the tree stage
        (185.2 ps with run top-11's tree), and run top-13, where sign-off's
-       port skew check passes; open for the tile's 50 ps skew (102.2 ps),
-       the top's west region and clock slew (114.7 ps on 95 pins)
+       port skew check passes; run top-14 (leaves over 35 um split at the
+       tree stage): sign-off's port skew check passes again and clock slew
+       falls to 99.87 ps on 15 pins. Open for the tile's 50 ps budget (late
+       arrivals spread 57.5 ps without derates; the latency report's 102.2 ps
+       carries OCV), for the top's clock slew, and for 33 spine registers of
+       tap 0 that ended ahead of their branch in run top-14 (fixed in the
+       trunk script since, not yet routed)
    * - C2
      - The top read 107 ps less setup on the tile's Liberty than flat.
      - high
@@ -192,8 +197,8 @@ signoff/pending with its figure.
        top-08 with run tile-15's tile: 6.69 ps at SS on the row bus against
        5 ps; with the views of commit 927a120 on run top-11, 3.72 ps at most,
        0 of 2,512 pins over 5 ps; on run top-13, whose taps also drive a
-       spine branch, 12.00 ps, so open until each tile pin has a tap of its
-       own
+       spine branch, 12.00 ps; run top-14 gives each tile pin a BUFx12 of
+       its own at the tap (figure in runs/top-14-row-registers-and-tile-buffers)
    * - C3
      - The top was routed on an abstract whose outline differed from the
        views that sign-off reads.
@@ -223,8 +228,9 @@ signoff/pending with its figure.
      - runs tile-14 and tile-15 (setup -23.4 to +0.62 ps, hold -0.24 to
        +0.42 ps, after the ECO found registers by their timing objects); runs
        top-11 (setup -180.2 to -117.3 ps) and top-13 (141 swaps, after which
-       only the row bus misses, -66.4 ps at sign-off); open for the top's
-       slack
+       only the row bus misses, -66.4 ps at sign-off); run top-14 (247 setup
+       and 18 hold swaps on a trunk whose wires the ECO now sees): sign-off's
+       slack passes in both modes at every corner
    * - C6
      - Shift hold at ``scan_in``, removal at the core reset synchronizer
        and 0.676 ns of slew on its pins.

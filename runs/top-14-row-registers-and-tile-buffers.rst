@@ -85,3 +85,32 @@ the front end's west region, where run top-13's swap ECO cleared them:
 
 Global route has no overflow; the busiest spine cut carries 502 nets on
 1,369 tracks.
+
+Route, ECO and finish
+---------------------
+
+Detailed routing (eight threads) ended with no violations after seven
+passes, in 1 h 52 min at a peak of 25.8 GB:
+
+.. code-block:: text
+
+    [INFO DRT-0199]   Number of violations = 19699.
+    [INFO DRT-0199]   Number of violations = 2613.
+    [INFO DRT-0199]   Number of violations = 1782.
+    [INFO DRT-0199]   Number of violations = 31.
+    [INFO DRT-0199]   Number of violations = 5.
+    [INFO DRT-0199]   Number of violations = 5.
+    [INFO DRT-0199]   Number of violations = 0.
+
+The swap ECO read -94.0 ps of setup (TNS -9.58 ns) on the routed
+parasitics and left setup and hold met after 247 setup and 18 hold swaps,
+with SLVT at 0.3% of the cells. Its timing now sees the trunk's wires: the
+trunk nets carry names of their own, and ``report_parasitic_annotation``
+on the ECO's database lists only the unread SRAM outputs and the
+``scan_en`` tree's nets, which took their buffers' names as well and are
+now named apart too (shift timing alone reads them, and the finish stage
+renames such nets before it extracts). The finish stage's own extraction
+agrees: setup +0.17 ps at SS (``u_front_end.u_score_filter.u_left_max``),
+hold +0.00 ps at FF.
+
+The routing ECO stage (``top_eco_route``) was not needed and did not run.

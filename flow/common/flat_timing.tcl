@@ -169,10 +169,34 @@ set_propagated_clock [all_clocks]
 
 # checks
 check_setup -verbose -unconstrained_endpoints > $prefix.unconstrained.txt
+# An endpoint whose every startpoint is a port that the SDC sets false
+# from, in both checks (scan_in in the functional mode, the resets in
+# shift), is unconstrained on purpose and is counted apart.
+set false_ports {}
+set file [open $sdc]
+foreach line [split [read $file] \n] {
+    if {[regexp {^\s*set_false_path\s+-from\s+\[get_ports\s+(\{[^\}]*\}|\S+)\]\s*$} $line -> pattern]} {
+        foreach port [get_ports -quiet [string trim $pattern "{}"]] {
+            dict set false_ports [get_full_name $port] 1
+        }
+    }
+}
+close $file
 set unconstrained 0
+set false_only 0
 set file [open $prefix.unconstrained.txt]
 foreach line [split [read $file] \n] {
-    if {[regexp {^\s+\S} $line]} {
+    if {![regexp {^\s+(\S+)$} $line -> name]} continue
+    set paths [find_timing_paths -to [get_pins $name] -unconstrained -group_path_count 50 -endpoint_path_count 50]
+    set excused [llength $paths]
+    foreach path $paths {
+        if {![dict exists $false_ports [get_full_name [get_property $path startpoint]]]} {
+            set excused 0
+        }
+    }
+    if {$excused} {
+        incr false_only
+    } else {
         incr unconstrained
     }
 }
@@ -184,8 +208,8 @@ report_checks -path_delay $check -fields {fanout cap slew} -format full_clock_ex
 set wns [expr {[sta::worst_slack_cmd $check] * 1e12}]
 set tns [expr {[sta::total_negative_slack_cmd $check] * 1e12}]
 set violations [sta::endpoint_violation_count $check]
-set summary [format "wns %.1f ps, tns %.1f ps, %d violating endpoints, %d unconstrained endpoints, %d tiles, %d loaded nets without parasitics (%d without loads, %d partly)" \
-    $wns $tns $violations $unconstrained [llength $tiles] $unannotated $unloaded $partial]
+set summary [format "wns %.1f ps, tns %.1f ps, %d violating endpoints, %d unconstrained endpoints (%d more behind false ports only), %d tiles, %d loaded nets without parasitics (%d without loads, %d partly)" \
+    $wns $tns $violations $unconstrained $false_only [llength $tiles] $unannotated $unloaded $partial]
 
 if {$wns > 1e6} {
     fail "no constrained $kind paths"
