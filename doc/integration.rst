@@ -12,9 +12,10 @@ the sizes behind the floorplan are derived in :doc:`plan` for one IoU lane
 (``IOU_LANES = 1``).
 
 The block is not signed off. The figures below come from the tops of runs
-top-11 and top-13, built with the tile of run tile-15 inside, as each figure
-names. Both top runs ended in SIGNOFF FAIL and run tile-15 in SIGNOFF PASS,
-and what is still open is listed at the end. Every figure that involves an SRAM rests on the SRAMs' typical-only views
+top-11, top-13 and top-14, built with the tile of run tile-15 inside, as
+each figure names. Run top-14 passes every timing check of sign-off and
+ends in SIGNOFF OPEN (clocks and electrical), run tile-15 in SIGNOFF PASS, and what is still open is
+listed at the end. Every figure that involves an SRAM rests on the SRAMs' typical-only views
 and is an estimate.
 
 Floorplan
@@ -391,12 +392,12 @@ since their drops add: 0.5% inside a tile and 1.5% at the top. For IR each
      - tile-15
    * - ``nms_top``
      - 1.5%
-     - 1.14% (8.0 mV, VDD), 0.69% (4.8 mV, VSS), an estimate
-     - top-11
+     - 1.11% (7.8 mV, VDD), 0.67% (4.7 mV, VSS), an estimate
+     - top-14
 
 Power at 889 ps and TT is 11.72 mW for one tile under the tile bench's
 workload, in which that tile folds in almost every slot (run tile-15), and
-139.2 mW for the whole block (run top-11). The block's figure counts every
+140.4 mW for the whole block (run top-14). The block's figure counts every
 tile at that busiest tile's 11.72 mW (93.8 mW for the eight) and the SRAMs
 only as far as their views state power, so it is an upper estimate for the
 tiles and a lower one for the SRAMs. Under the top bench's own activity one
@@ -503,38 +504,31 @@ These stand in ``signoff/pending`` with their figures, from the runs named.
    * - item
      - figure
      - run
-   * - top timing
-     - setup -66.4 ps at SS (53 endpoints, the row bus from the west region
-       to tiles 6 and 7), hold -21.8 ps at FF (24 endpoints inside the
-       spine). In shift, setup -39.0 ps from ``scan_en`` to the far tiles,
-       whose net was a chain of buffers; placement now builds a tree for it.
-     - top-13
-   * - top scan chains
-     - chains 4 to 6 cut from ``scan_in[4]`` to ``scan_in[6]`` by a stale
-       chain file; the flow now reads the stitch stage's own file and checks
-       each chain's start
-     - top-13
    * - top clocks
-     - clock slew 114.7 ps at TT on 95 of 9,261 pins against 60 ps, on leaf
-       nets that span up to 151 um along the spine. Sign-off's port skew
-       check passes.
-     - top-13
+     - clock slew 99.87 ps at TT on 15 of 9,357 clock pins against 60 ps
+       (worst the spine's ``row_centre[97]``); 33 spine registers of tap 0
+       clocked ahead of their branch (724 to 781 ps at SS against about
+       830 to 920 ps), fixed in the flow since and not yet routed.
+       Sign-off's port skew check passes.
+     - top-14
    * - top signal slew
-     - one pin at 0.325 ns against 0.32 ns, the INVx3 that drives the row
-       bus to all eight tiles
-     - top-13
-   * - tile Liberty against flat timing
-     - within 3.72 ps on run top-11, 12.00 ps on run top-13, whose taps
-       drive a spine branch besides the tile pin that the views assume alone
-     - top-11, top-13
+     - 7 pins at SS up to 0.342 ns against 0.32 ns, INVx3 cells at the
+       spine's centre that drive the west side register's row bits to
+       tiles 0 to 3
+     - top-14
+   * - top scan shift
+     - not simulated on run top-14, whose chain order file was lost in the
+       build folder; sign-off's structure check passes
+     - top-14
    * - tile clock skew
-     - 102.2 ps over all registers at SS against the plan's 50 ps; sign-off's
+     - late arrivals spread 57.5 ps at SS without derates against the plan's
+       50 ps (102.2 ps on the latency report, which carries OCV); sign-off's
        port window passes (14.9 ps)
      - tile-15
    * - top power
-     - 139.2 mW, with every tile counted at the 11.72 mW of the tile bench's
-       busiest tile, so an upper estimate
-     - top-11
+     - 140.4 mW, with every tile counted at the 11.72 mW of the tile
+       bench's busiest tile, so an upper estimate
+     - top-14
    * - SRAM views
      - typical-only Liberty with a 10% derate, and no layout in the kit
      -

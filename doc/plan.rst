@@ -1204,10 +1204,19 @@ ps on the spine's row registers), on leaves of 30 registers.
 
 The tile's views take off the delay that a BUFx12_ASAP7_75t_L tap adds when
 the top times the tile's clock pin as one lumped capacitance, which holds
-only for a tap that drives the pin alone. The trunk's taps also drive the
-spine branch's root, and on run top-13 the views then read the tile's clock
-about 10 ps early at SS against flat timing. The next run therefore gives
-each tile pin a buffer of its own at the tap.
+only for a tap that drives the pin alone. In run top-13 the taps also drove
+the spine branch's root, and the views read the tile's clock about 10 ps
+early at SS against flat timing (12.00 ps at most). Run top-14 gives each
+tile pin a buffer of its own at the tap, and the views then agree with flat
+timing within 2.94 ps on every interface pin.
+
+On the routed run top-14 the split leaves bring clock slew at TT down to
+99.87 ps on 15 of 9,357 pins (114.7 ps on 95 pins in run top-13), and
+sign-off's port skew check passes. At SS without derates, 98% of the
+registers see their clock between 828.1 and 921.9 ps. The earliest are 33
+registers of tap 0's branch, at 724 to 781 ps: the builder left them on the
+tap's net, and the leaf split then hung them on buffers fed from the trunk.
+The trunk script now moves such sinks back below their branch root.
 
 Resets
 ~~~~~~

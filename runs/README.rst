@@ -321,5 +321,17 @@ FF. Overflow and DRC counts come with routing.
      - 0 router, 0 deck
      - 8,885.6 (61,920 cells)
      - :doc:`top-13-scan-pins-in-shift`
+   * - top-14
+     - nms_top
+     - row-bus side registers kept apart, a buffer for each tile pin, wide
+       leaves split, hold margin 20 ps; from synthesis, routed (7 passes),
+       swap ECO, GDS, whole sign-off run (SIGNOFF OPEN: clocks, electrical)
+     - +0.2 (signoff, func SS); shift +374.3
+     - 0.00
+     - +0.0 (signoff, FF)
+     - 0
+     - 0 router, 0 deck
+     - 9,121.0 (63,759 cells)
+     - :doc:`top-14-row-registers-and-tile-buffers`
 
 The tile's port budgets are derived in :doc:`tile-00-port-budgets`.

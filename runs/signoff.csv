@@ -13,17 +13,17 @@ iou_tile,timed_endpoints,29804
 iou_tile,wire_length_um,252136
 nms_top,bench_iou_lanes,1
 nms_top,bench_rescore_cycles,8160
-nms_top,cell_area_um2,8885.65
+nms_top,cell_area_um2,9120.97
 nms_top,core_area_um2,103228
 nms_top,die_area_um2,105103
-nms_top,excepted_endpoints,3032
+nms_top,excepted_endpoints,3035
 nms_top,exceptions,18
-nms_top,hold_slack_ns,-0.021766
+nms_top,hold_slack_ns,4e-06
 nms_top,max_delays_ns,15.889
 nms_top,period_ns,0.889
-nms_top,power_mw,138.666
+nms_top,power_mw,140.378
 nms_top,rescore_lane_cycles,8160
-nms_top,setup_slack_ns,-0.066422
-nms_top,synth_cells,58582
-nms_top,timed_endpoints,49382
-nms_top,wire_length_um,450745
+nms_top,setup_slack_ns,0.000168
+nms_top,synth_cells,59267
+nms_top,timed_endpoints,49859
+nms_top,wire_length_um,462901

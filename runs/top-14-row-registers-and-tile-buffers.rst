@@ -114,3 +114,103 @@ agrees: setup +0.17 ps at SS (``u_front_end.u_score_filter.u_left_max``),
 hold +0.00 ps at FF.
 
 The routing ECO stage (``top_eco_route``) was not needed and did not run.
+
+Sign-off
+--------
+
+The whole ``signoff run`` on the finished database (``-j 11``) ends in
+SIGNOFF OPEN: 27 checks pass, and ``clocks`` and ``electrical`` stay open
+under their pending rows (56 min). A first run was stopped after 21 minutes, once its slack and
+structure checks had passed under the pending rows of run top-13, which
+sign-off then asks to remove; the rows were updated and the run started
+again. Against run top-13:
+
+.. list-table::
+   :header-rows: 1
+
+   * - check
+     - run top-13
+     - run top-14
+   * - setup, func SS
+     - -66.4 ps, 53 endpoints
+     - +0.2 ps
+   * - hold, func FF
+     - -21.8 ps, 24 endpoints
+     - +0.0 ps
+   * - setup, shift SS
+     - -39.0 ps, 2 endpoints
+     - +374.3 ps
+   * - port-register skew, SS
+     - passes
+     - passes
+   * - clock slew, TT
+     - 114.7 ps, 95 pins
+     - 99.87 ps, 15 of 9,357 pins (worst ``row_centre[97]``)
+   * - signal slew, SS
+     - 0.325 ns, 1 pin
+     - 0.342 ns, 7 pins
+   * - structure
+     - fails: ``scan_in[4]`` to ``scan_in[6]`` unread
+     - passes
+   * - ir (VDD, VSS)
+     - 1.11%, 0.67%
+     - 1.11%, 0.67%
+   * - routing, lvs, macros, rtl
+     - pass
+     - pass
+   * - drc, levels
+     - pass
+     - pass
+   * - power at the workload (estimate: typical-only SRAMs, every tile at
+       the tile bench's 11.72 mW)
+     - 138.7 mW
+     - 140.4 mW
+
+The slew misses at SS are INVx3 cells at the spine's centre (x 378 to
+391 um) that drive the west side register's row bits to the pins of tiles 0
+to 3 alone (``_082947_`` on ``tile_row[106]``, 0.342 ns). The side registers
+stand near the centre, pulled by their input from ``row_centre``, and the
+swap ECO resizes no cell. The routing ECO stage or a placement of the side
+registers among their tiles would mend them.
+
+Our own checks
+--------------
+
+``check_targets`` on the finished database: SLVT 0.3% (196 of 63,759
+cells); ``clk`` late arrivals without derates 724.4 to 944.4 ps at SS over
+9,097 registers (1% to 99% of them within 828.1 to 921.9 ps), and 675.7 to
+991.6 ps on the latency report's derated figures; ``cfg_clk`` 99.4 to
+104.5 ps.
+
+The earliest registers are 33 of tap 0's spine registers
+(``return_west_half``), at 724 to 781 ps. The tree builder reported 2 of that
+branch's 35 sinks, the other 33 ended on the tap's net, and the leaf split
+then took the tap buffer for a leaf and hung them on split buffers fed from
+the trunk, ahead of the branch's delay chain. Sign-off's port skew and hold
+checks still pass, since the registers they feed lie on the same short
+paths as before. The trunk script now puts sinks found on a tap net back
+below their branch root and keeps trunk buffers out of the split (commit
+after this run); on this run's placement the tree stage then moved 34 sinks
+and split the branch root instead. That is not yet in a routed run.
+
+Flat timing with run tile-15's tile inside (``tests/flat_timing/run.sh``)
+reads setup +0.2 ps at SS in the functional mode and +374.3 ps in shift,
+hold +0.0 ps at FF, with no violating endpoint. It first failed on 8 and 2
+unconstrained endpoints, which are the chain heads behind ``scan_in`` in the
+functional mode and the reset synchronizers' inputs in shift, both set
+false from their ports in the SDCs. The check now counts such endpoints
+apart.
+Run again with that change, all four sessions pass: functional setup
++0.2 ps at SS, shift setup +374.3 ps, hold +0.0 ps at FF in both modes, with
+0 unconstrained endpoints besides the 8 and 2 behind false ports.
+
+The tile's Liberty against flat timing (``liberty_vs_flat.sh``) passes:
++2.94 ps at most (``u_tile7/row_area[14]``, FF hold), none of 2,512 pins
+over 5 ps, against 12.00 ps on run top-13. The tile pin now has the clock
+driver that the views assume.
+
+Scan shift through this run's chains was not simulated. A later ``make``
+target in the same build folder rebuilt the placement and stitch stages
+after the flow had changed, and rewrote the chain file; the routed
+database and its netlist are as signed off, but the chain order the
+simulation needs was lost with it.

@@ -138,69 +138,68 @@ close $file
 # The SDC propagates every clock once it knows the tree is built. With tiles
 # inside, a copy of it takes the mean arrival over the top's own registers
 # (flow/common/flat_reference.tcl).
+# Full false paths from ports are applied after a first count of the
+# unconstrained endpoints, so that the endpoints they alone leave open
+# (scan_in in the functional mode, the resets in shift) are told apart.
 set ::clock_tree_built 1
+set in [open $sdc]
+set text [read $in]
+close $in
+set sourced 0
+set lines {}
+set false_lines {}
+foreach line [split $text \n] {
+    if {[regexp {^\s*set_false_path\s+-from\s+\[get_ports\s+[^]]+\]\s*$} $line]} {
+        lappend false_lines $line
+        continue
+    }
+    lappend lines $line
+    if {[llength $tiles] && [regexp {^\s*source\s+\S*/sdc\.tcl\s*$} $line]} {
+        lappend lines "source [file normalize flow/common/flat_reference.tcl]"
+        incr sourced
+    }
+}
 if {[llength $tiles]} {
     set ::flat_tiles [lmap tile $tiles {get_full_name $tile}]
-    set in [open $sdc]
-    set text [read $in]
-    close $in
-    set sourced 0
-    set lines {}
-    foreach line [split $text \n] {
-        lappend lines $line
-        if {[regexp {^\s*source\s+\S*/sdc\.tcl\s*$} $line]} {
-            lappend lines "source [file normalize flow/common/flat_reference.tcl]"
-            incr sourced
-        }
-    }
     if {$sourced != 1} {
         fail "$sdc sources sdc.tcl $sourced times, expected once"
         finish
     }
-    set flat_sdc $prefix.sdc
-    set out [open $flat_sdc w]
-    puts $out [join $lines \n]
-    close $out
-    read_sdc $flat_sdc
-} else {
-    read_sdc $sdc
 }
+set flat_sdc $prefix.sdc
+set out [open $flat_sdc w]
+puts $out [join $lines \n]
+close $out
+read_sdc $flat_sdc
 set_propagated_clock [all_clocks]
 
-# checks
-check_setup -verbose -unconstrained_endpoints > $prefix.unconstrained.txt
-# An endpoint whose every startpoint is a port that the SDC sets false
-# from, in both checks (scan_in in the functional mode, the resets in
-# shift), is unconstrained on purpose and is counted apart.
-set false_ports {}
-set file [open $sdc]
-foreach line [split [read $file] \n] {
-    if {[regexp {^\s*set_false_path\s+-from\s+\[get_ports\s+(\{[^\}]*\}|\S+)\]\s*$} $line -> pattern]} {
-        foreach port [get_ports -quiet [string trim $pattern "{}"]] {
-            dict set false_ports [get_full_name $port] 1
+proc unconstrained_endpoints {file} {
+    check_setup -verbose -unconstrained_endpoints > $file
+    set names {}
+    set in [open $file]
+    foreach line [split [read $in] \n] {
+        if {[regexp {^\s+(\S+)$} $line -> name]} {
+            dict set names $name 1
         }
     }
+    close $in
+    return $names
 }
-close $file
+set open_before [unconstrained_endpoints $prefix.unconstrained_before_false.txt]
+foreach line $false_lines {
+    eval $line
+}
+
+# checks
 set unconstrained 0
 set false_only 0
-set file [open $prefix.unconstrained.txt]
-foreach line [split [read $file] \n] {
-    if {![regexp {^\s+(\S+)$} $line -> name]} continue
-    set paths [find_timing_paths -to [get_pins $name] -unconstrained -group_path_count 50 -endpoint_path_count 50]
-    set excused [llength $paths]
-    foreach path $paths {
-        if {![dict exists $false_ports [get_full_name [get_property $path startpoint]]]} {
-            set excused 0
-        }
-    }
-    if {$excused} {
-        incr false_only
-    } else {
+foreach name [dict keys [unconstrained_endpoints $prefix.unconstrained.txt]] {
+    if {[dict exists $open_before $name]} {
         incr unconstrained
+    } else {
+        incr false_only
     }
 }
-close $file
 
 report_checks -path_delay $check -group_path_count 20 -format end > $prefix.endpoints.txt
 report_checks -path_delay $check -fields {fanout cap slew} -format full_clock_expanded > $prefix.paths.txt
