@@ -197,8 +197,10 @@ signoff/pending with its figure.
        top-08 with run tile-15's tile: 6.69 ps at SS on the row bus against
        5 ps; with the views of commit 927a120 on run top-11, 3.72 ps at most,
        0 of 2,512 pins over 5 ps; on run top-13, whose taps also drive a
-       spine branch, 12.00 ps; run top-14 gives each tile pin a BUFx12 of
-       its own at the tap (figure in runs/top-14-row-registers-and-tile-buffers)
+       spine branch, 12.00 ps; run top-14, which gives each tile pin a
+       BUFx12 of its own at the tap: 2.94 ps at most, 0 of 2,512 pins over
+       5 ps, and flat timing passes in both modes (setup +0.2 ps at SS, hold
+       +0.0 ps at FF)
    * - C3
      - The top was routed on an abstract whose outline differed from the
        views that sign-off reads.

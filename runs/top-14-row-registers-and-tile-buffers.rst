@@ -202,7 +202,10 @@ false from their ports in the SDCs. The check now counts such endpoints
 apart.
 Run again with that change, all four sessions pass: functional setup
 +0.2 ps at SS, shift setup +374.3 ps, hold +0.0 ps at FF in both modes, with
-0 unconstrained endpoints besides the 8 and 2 behind false ports.
+0 unconstrained endpoints besides the 8 and 2 behind false ports. The
+check's bad-input mode (clock uncertainty raised over the period) still
+fails with the change: -861.8 ps of setup in its first session, 0
+unconstrained endpoints besides the same 8.
 
 The tile's Liberty against flat timing (``liberty_vs_flat.sh``) passes:
 +2.94 ps at most (``u_tile7/row_area[14]``, FF hold), none of 2,512 pins
