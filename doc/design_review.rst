@@ -176,8 +176,8 @@ signoff/pending with its figure.
        falls to 99.87 ps on 15 pins. Open for the tile's 50 ps budget (late
        arrivals spread 57.5 ps without derates; the latency report's 102.2 ps
        carries OCV), for the top's clock slew, and for 33 spine registers of
-       tap 0 that ended ahead of their branch in run top-14 (fixed in the
-       trunk script since, not yet routed)
+       tap 0 that ended ahead of their branch in run top-14 (moved into their
+       branch since; in run top-15's tree they came out about 80 ps late)
    * - C2
      - The top read 107 ps less setup on the tile's Liberty than flat.
      - high

@@ -508,7 +508,8 @@ These stand in ``signoff/pending`` with their figures, from the runs named.
      - clock slew 99.87 ps at TT on 15 of 9,357 clock pins against 60 ps
        (worst the spine's ``row_centre[97]``); 33 spine registers of tap 0
        clocked ahead of their branch (724 to 781 ps at SS against about
-       830 to 920 ps), fixed in the flow since and not yet routed.
+       830 to 920 ps); the flow now moves them into their branch, where a
+       tree-stage trial (run top-15) put them about 80 ps late instead.
        Sign-off's port skew check passes.
      - top-14
    * - top signal slew

@@ -333,5 +333,16 @@ FF. Overflow and DRC counts come with routing.
      - 0 router, 0 deck
      - 9,121.0 (63,759 cells)
      - :doc:`top-14-row-registers-and-tile-buffers`
+   * - top-15
+     - nms_top
+     - trial of the trunk's fix for sinks left on the tap nets, on run
+       top-14's placement; tree stage, stopped during global route
+     - -5.9 (tree stage)
+     - -0.03
+     - \-
+     - \-
+     - \-
+     - \-
+     - :doc:`top-15-tap-sinks-trial`
 
 The tile's port budgets are derived in :doc:`tile-00-port-budgets`.

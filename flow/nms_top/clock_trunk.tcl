@@ -690,6 +690,12 @@ for {set round 1} {$round <= $::env(TRUNK_ROUNDS)} {incr round} {
     # top-14's first tree: 222 ps for a 164 ps offset on tap 3's branch).
     if {$inserted == 0 || $round > $::env(TRUNK_ROUNDS) / 2} {
         dict for {branch loads} $entries {
+            # padding may have put a chain ahead of an entry in this round
+            if {$branch eq "west"} {
+                set loads [branch_loads [get_pins clock_root/Y] {}]
+            } else {
+                set loads [branch_loads [get_pins clock_tap_$branch/Y] [list clock_tile_$branch/A]]
+            }
             if {$branch eq "west"} {
                 set tap 0
                 set behind {}

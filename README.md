@@ -55,7 +55,9 @@ Open (each with its figure in signoff/pending and doc/integration.rst
 - Top signal slew: 7 pins up to 0.342 ns against 0.32 ns, on the row bus's
   west side behind INVx3 cells at the spine's centre (run top-14).
 - Top clock tree: 33 spine registers of tap 0 hung ahead of their branch in
-  run top-14 (fixed in the trunk script since, not yet in a routed run).
+  run top-14. The trunk script now moves them into their branch, but in a
+  tree-stage trial (run top-15) they came out about 80 ps after the median
+  instead, so this is not yet balanced.
 - Tile clock skew: the late arrivals spread 57.5 ps without derates against
   the plan's 50 ps.
 - Scan shift through run top-14's chains was not run (its chain file was
