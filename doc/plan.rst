@@ -1127,6 +1127,12 @@ top-12):
   does not hold below the gates and on the spine branches: in run top-13
   76 of 504 leaves spanned more than 40 um, up to 157 um below a beat gate,
   and clock slew reached 114.7 ps at TT.
+- A leaf buffer that stands more than half that span (17.5 um) from the
+  centre of its registers' box moves there (since run top-16). On a spine
+  branch the builder puts leaf buffers at its own branch points along the
+  long, thin branch: in run top-14 one stood 75 um east of its 15 registers
+  (which span 16 um), and those 15 clock pins were the only ones over the
+  60 ps limit at TT (99.87 ps).
 - The SRAMs' clock pins join the nearest ungated leaf of the west region.
 - Inside each branch, early subtrees are padded with BUFx4 chains to the
   branch's latest sink (within 17 ps), and then each branch root is delayed

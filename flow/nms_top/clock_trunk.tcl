@@ -425,9 +425,46 @@ foreach leaf $leaves {
         incr index
     }
 }
+
+# Leaf buffers away from their registers
+# On the spine the builder's H-tree places leaf buffers at its own branch
+# points along the long, thin branch, not at their registers. In run top-14
+# clkbuf_4_15__f_clock_spine_3 stood 75 um east of its 15 registers (which
+# span 16 um), and those 15 clock pins were the only ones over sign-off's
+# clock slew limit (99.9 ps at TT). Every leaf buffer, split or kept, that
+# stands more than half of TRUNK_LEAF_SPAN from the centre of its registers'
+# box moves there; the repeaters and delay rounds below see its new wire.
+set recentred 0
+foreach inst [$block getInsts] {
+    if {![string match BUF* [[$inst getMaster] getName]] || [regexp {^clock_(root|west_root|trunk|tap|tile)_} [$inst getName]]} continue
+    set output [[$inst findITerm Y] getNet]
+    if {$output eq "NULL" || [$output getSigType] ne "CLOCK"} continue
+    set xs {}
+    set ys {}
+    set registers 0
+    foreach iterm [$output getITerms] {
+        if {[$iterm isOutputSignal]} continue
+        set load [$iterm getInst]
+        if {[string match SDF* [[$load getMaster] getName]] || [string match DFF* [[$load getMaster] getName]]} {
+            incr registers
+        }
+        lassign [center $load] x y
+        lappend xs $x
+        lappend ys $y
+    }
+    if {$registers < 2} continue
+    set sink_x [expr {([tcl::mathfunc::min {*}$xs] + [tcl::mathfunc::max {*}$xs]) / 2}]
+    set sink_y [expr {([tcl::mathfunc::min {*}$ys] + [tcl::mathfunc::max {*}$ys]) / 2}]
+    lassign [center $inst] x y
+    if {abs($x - $sink_x) + abs($y - $sink_y) > $leaf_span / 2.0} {
+        set box [$inst getBBox]
+        $inst setLocation [dbu [expr {$sink_x - [um [$box getDX]] / 2}]] [dbu [expr {$sink_y - [um [$box getDY]] / 2}]]
+        incr recentred
+    }
+}
 global_connect
 detailed_placement
-puts "trunk wide leaves [llength $leaves], split buffers $split_buffers"
+puts "trunk wide leaves [llength $leaves], split buffers $split_buffers, leaf buffers moved to their registers $recentred"
 
 # output of a buffer or gate whose clock input this pin is
 proc tree_output {pin} {

@@ -190,22 +190,30 @@ $(TOP_BUILD)/6_4_eco.odb: $(TOP_BUILD)/stamps/eco $(TOP_BUILD)/6_3_route.odb
 
 # Routing ECO on the swapped database: hold buffers, slew and setup repair
 # on the routed parasitics, with new routes for the nets it touched only
-# (flow/common/eco_route.tcl, as on the tile).
+# (flow/common/eco_route.tcl, as on the tile). Its functional hold margin is
+# 5 ps: the 20 ps of the earlier stages cover the step from estimated to
+# routed parasitics, and here the parasitics are the routed ones (run top-14's
+# finish stage read the same setup and hold slack as sign-off, +0.2 and
+# +0.0 ps).
+TOP_ECO_HOLD_MARGIN := 5
 .PHONY: top_eco_route
 top_eco_route: $(TOP_BUILD)/6_5_eco_route.odb
 $(TOP_BUILD)/6_5_eco_route.odb: $(TOP_BUILD)/stamps/eco_route $(TOP_BUILD)/6_4_eco.odb
 	@rm -f $@ $(TOP_BUILD)/6_5_eco_route_stopped_nets.txt
 	cd $(ROOT) && for attempt in 1 2 3; do \
-	  env $(TOP_ENV) $(TOP_CTS) $(TOP_ROUTE) SHIFT_HOLD_MARGIN=$(TOP_SHIFT_HOLD_MARGIN) ECO_ROUTE_SOURCE=6_4_eco $(OPENROAD) -no_init -no_splash -threads $(NUM_THREADS) -exit \
+	  env $(TOP_ENV) $(TOP_CTS) $(TOP_ROUTE) HOLD_MARGIN=$(TOP_ECO_HOLD_MARGIN) SHIFT_HOLD_MARGIN=$(TOP_SHIFT_HOLD_MARGIN) ECO_ROUTE_SOURCE=6_4_eco $(OPENROAD) -no_init -no_splash -threads $(NUM_THREADS) -exit \
 	    $(FLOW)/common/eco_route.tcl > $(TOP_BUILD)/logs/6_5_eco_route.log.$$attempt 2>&1; \
 	  status=$$?; cp $(TOP_BUILD)/logs/6_5_eco_route.log.$$attempt $(TOP_BUILD)/logs/6_5_eco_route.log; \
 	  grep -E "ERROR|DRT-0199|^(eco|wns|tns|hold|util|cells|slvt)" $(TOP_BUILD)/logs/6_5_eco_route.log; \
 	  test $$status = 3 || break; \
 	done; test -f $@
 
-# The top finishes from the swap ECO, which keeps every wire, unless
-# TOP_FINISH_SOURCE names the routing ECO.
-TOP_FINISH_SOURCE ?= 6_4_eco
+# The top finishes from the routing ECO. In run top-14, which finished from
+# the swap ECO, sign-off read 7 pins over the 0.32 ns slew limit at SS (up to
+# 0.342 ns, INVx3 cells at the spine's centre driving row bits to tiles 0 to
+# 3), which the global-route stage's repair_design had estimated under its
+# 20% margin; the routing ECO repairs slew on the routed parasitics.
+TOP_FINISH_SOURCE ?= 6_5_eco_route
 
 $(TOP_BUILD)/6_final.odb: $(TOP_BUILD)/stamps/finish $(TOP_BUILD)/$(TOP_FINISH_SOURCE).odb
 	@rm -f $@
@@ -293,7 +301,7 @@ $(eval $(call top_stamp,cts,$(TOP_COMMON) $(FLOW)/common/cts.tcl $(FLOW)/common/
 $(eval $(call top_stamp,global_route,$(TOP_COMMON) $(FLOW)/nms_top/global_route.tcl $(FLOW)/common/shift_hold.tcl $(TOP_VIEWS_SS_FF) $(TOP_SDCS),$(TOP_CTS) $(TOP_SHIFT_HOLD_MARGIN) $(TOP_PLACE)))
 $(eval $(call top_stamp,route,$(TOP_COMMON) $(FLOW)/common/route.tcl $(FLOW)/nms_top/sram_tracks.tcl,$(TOP_ROUTE)))
 $(eval $(call top_stamp,eco,$(TOP_COMMON) $(FLOW)/common/eco.tcl $(FLOW)/common/extract.tcl $(TOP_VIEWS_SS_FF) $(TOP_SDCS),$(TOP_CTS) $(TOP_ROUTE)))
-$(eval $(call top_stamp,eco_route,$(TOP_COMMON) $(FLOW)/common/eco_route.tcl $(FLOW)/common/extract.tcl $(TOP_VIEWS_SS_FF) $(TOP_SDCS),$(TOP_CTS) $(TOP_ROUTE)))
+$(eval $(call top_stamp,eco_route,$(TOP_COMMON) $(FLOW)/common/eco_route.tcl $(FLOW)/common/extract.tcl $(TOP_VIEWS_SS_FF) $(TOP_SDCS),$(TOP_CTS) $(TOP_ROUTE) $(TOP_ECO_HOLD_MARGIN) $(TOP_SHIFT_HOLD_MARGIN)))
 $(eval $(call top_stamp,finish,$(TOP_COMMON) $(FLOW)/common/finish.tcl $(TOP_VIEWS_SS_FF) $(TOP_SDCS),$(TOP_CTS) $(TOP_FINISH_SOURCE) $(FILL_CELLS)))
 $(eval $(call top_stamp,gds,$(KLAYOUT_TECH) $(KIT_GDS_FILES) $(TOP_MACRO_LEFS) $(ROOT)/build/iou_tile/6_final.gds,))
 $(eval $(call top_stamp,views,$(TOP_COMMON) $(FLOW)/common/views.tcl $(TOP_VIEWS_SS_FF) $(TOP_MACRO_LIBS_TT) $(TOP_SDCS),))
