@@ -1086,12 +1086,19 @@ clocked about 10 ps late and have long subtrees. It is already there at the
 tree stage (47.9 ps), since the builder balances only in whole buffer
 stages of about 23 ps.
 
-A balancing script for the tile's tree (chains ahead of early subtrees and
-leaf buffers sized to their target) was tried on run tile-15's placement:
-the spread fell to 15.6 ps at the tree stage and 28.3 ps at global route
-(53.7 ps in run tile-15), the mean insertion rose by 11 ps, and setup after
-repair fell from -9.1 to -19.9 ps at global route. It is kept on the branch
-``tile-clock-balance`` and has not been routed.
+Since run tile-16 the tree stage balances the builder's tree with a script
+of its own (``flow/iou_tile/clock_tree.tcl``): in up to four rounds, a delay
+chain goes ahead of each subtree that ends more than 3 ps before the latest
+register, and each leaf buffer is sized to its registers' target under a
+leaf slew of 50 ps at SS. On run tile-15's placement the spread fell to
+15.6 ps at the tree stage and 28.3 ps at global route (53.7 ps in run
+tile-15), the mean insertion rose by 11 ps, and setup after repair read
+-19.9 ps at global route (-9.1 ps). Routed (run tile-16), the registers'
+late arrivals lie between 303.8 and 336.6 ps, a spread of 32.8 ps against
+the 50 ps budget (latency report's skew 78.0 ps against 102.2 ps), the swap
+ECO meets setup, and the whole sign-off run ends in SIGNOFF PASS. Run
+top-16 was still built on run tile-15's views; the next top run takes run
+tile-16's.
 
 Top clock tree
 ~~~~~~~~~~~~~~

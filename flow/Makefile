@@ -162,7 +162,7 @@ gds: $(BUILD_DIR)/6_final.gds
 views: $(BUILD_DIR)/views/$(TOP).lef
 
 $(eval $(call stamp_rule,stitch,$(COMMON_TCL) $(FLOW)/common/scan_stitch.tcl $(SDC_FUNC),$(SCAN_CHAINS) $(SCAN_PORT_BUFFER)))
-$(eval $(call stamp_rule,cts,$(COMMON_TCL) $(FLOW)/common/cts.tcl $(FLOW)/common/shift_hold.tcl $(SDC_FUNC) $(SDC_SHIFT),$(CTS_SETTINGS)))
+$(eval $(call stamp_rule,cts,$(COMMON_TCL) $(FLOW)/common/cts.tcl $(FLOW)/common/shift_hold.tcl $(SDC_FUNC) $(SDC_SHIFT) $(CTS_TREE_SCRIPT:%=$(ROOT)/%),$(CTS_SETTINGS)))
 $(eval $(call stamp_rule,global_route,$(COMMON_TCL) $(FLOW)/common/global_route.tcl $(FLOW)/common/shift_hold.tcl $(SDC_FUNC) $(SDC_SHIFT),$(CTS_SETTINGS) $(ROUTE_SETTINGS)))
 $(eval $(call stamp_rule,route,$(COMMON_TCL) $(FLOW)/common/route.tcl,$(ROUTE_SETTINGS)))
 $(eval $(call stamp_rule,eco,$(COMMON_TCL) $(FLOW)/common/eco.tcl $(FLOW)/common/extract.tcl $(SDC_FUNC),$(CTS_CORNERS) $(HOLD_MARGIN) $(HELD_TEST_PORTS) $(ROUTE_SETTINGS)))

@@ -132,6 +132,9 @@ insertion 262.0 to 364.2 ps at SS, skew 102.2 ps), the floorplan check
 shift through all four chains and the scan port check. The views' LEF is the
 same file, byte for byte, as the one the top of run top-10 was placed on.
 
+The pictures below now show run tile-16's tile; run tile-15's are in the
+history of ``doc/images`` before run tile-16's record.
+
 .. image:: ../doc/images/iou_tile_routed.png
    :width: 300
 

@@ -67,7 +67,24 @@ CTS_CLUSTER_SIZE := 30
 CTS_CLUSTER_DIAMETER := 20
 HOLD_MARGIN := 5
 export CTS_WIRE_LAYER CTS_BUFFER CTS_CLUSTER_SIZE CTS_CLUSTER_DIAMETER HOLD_MARGIN
-CTS_SETTINGS := $(CTS_CORNERS) $(CTS_WIRE_LAYER) $(CTS_BUFFER) $(CTS_CLUSTER_SIZE) $(CTS_CLUSTER_DIAMETER) $(HOLD_MARGIN) $(HELD_TEST_PORTS)
+# The builder's tree is balanced by the tile's own script, with delay chains
+# ahead of early subtrees and smaller leaf buffers, to within the tolerance
+# (ps) of the latest register. The builder alone left 44 ps between the
+# registers at this stage in run tile-15. Leaves keep their registers' slew
+# under CTS_LEAF_SLEW (ps, SS, placement parasitics), which leaves the routes
+# room under the 60 ps limit at TT.
+CTS_TREE_SCRIPT := flow/iou_tile/clock_tree.tcl
+CTS_BALANCE_ROUNDS := 4
+CTS_BALANCE_TOLERANCE := 3
+CTS_STAGE_DELAY := 22
+CTS_STAGE_MIN := 12
+CTS_DELAY_CELLS := $(foreach size,2 3 4 4f 5 6f 8 10 12 12f 16f,BUFx$(size)_ASAP7_75t_L)
+CTS_LEAF_CELLS := $(foreach size,16f 12f 12 10 8 6f 5 4f 4 3 2,BUFx$(size)_ASAP7_75t_L)
+CTS_LEAF_SLEW := 50
+export CTS_TREE_SCRIPT CTS_BALANCE_ROUNDS CTS_BALANCE_TOLERANCE CTS_STAGE_DELAY CTS_STAGE_MIN
+export CTS_DELAY_CELLS CTS_LEAF_CELLS CTS_LEAF_SLEW
+CTS_SETTINGS := $(CTS_CORNERS) $(CTS_WIRE_LAYER) $(CTS_BUFFER) $(CTS_CLUSTER_SIZE) $(CTS_CLUSTER_DIAMETER) $(HOLD_MARGIN) $(HELD_TEST_PORTS) \
+    $(CTS_BALANCE_ROUNDS) $(CTS_BALANCE_TOLERANCE) $(CTS_STAGE_DELAY) $(CTS_STAGE_MIN) $(CTS_DELAY_CELLS) $(CTS_LEAF_CELLS) $(CTS_LEAF_SLEW)
 
 # routing: signals from M2, M1 only for pin access
 # The lower layers carry most of the detailed router's violations, so global
