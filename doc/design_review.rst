@@ -173,11 +173,15 @@ signoff/pending with its figure.
        (185.2 ps with run top-11's tree), and run top-13, where sign-off's
        port skew check passes; run top-14 (leaves over 35 um split at the
        tree stage): sign-off's port skew check passes again and clock slew
-       falls to 99.87 ps on 15 pins. Open for the tile's 50 ps budget (late
-       arrivals spread 57.5 ps without derates; the latency report's 102.2 ps
-       carries OCV), for the top's clock slew, and for 33 spine registers of
-       tap 0 that ended ahead of their branch in run top-14 (moved into their
-       branch since; in run top-15's tree they came out about 80 ps late)
+       falls to 99.87 ps on 15 pins; run tile-16 (the tile's own balancing
+       script): late arrivals spread 32.8 ps without derates against the 50
+       ps budget, sign-off's port skew 17.7 ps, SIGNOFF PASS. Open for the
+       top's clock slew (run top-16 moves leaf buffers to their registers)
+       and for 33 spine registers of tap 0 that ended ahead of their branch
+       in run top-14 (moved into their branch since; at run top-16's global
+       route they lie inside the other registers' range; run top-15's reading
+       of 80 ps late came from an estimate with the wrong clock wire
+       resistance)
    * - C2
      - The top read 107 ps less setup on the tile's Liberty than flat.
      - high

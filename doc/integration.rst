@@ -508,9 +508,9 @@ These stand in ``signoff/pending`` with their figures, from the runs named.
      - clock slew 99.87 ps at TT on 15 of 9,357 clock pins against 60 ps
        (worst the spine's ``row_centre[97]``); 33 spine registers of tap 0
        clocked ahead of their branch (724 to 781 ps at SS against about
-       830 to 920 ps); the flow now moves them into their branch, where a
-       tree-stage trial (run top-15) put them about 80 ps late instead.
-       Sign-off's port skew check passes.
+       830 to 920 ps); the flow now moves them into their branch, and at
+       run top-16's global route they lie inside the other registers' range
+       (not yet measured routed). Sign-off's port skew check passes.
      - top-14
    * - top signal slew
      - 7 pins at SS up to 0.342 ns against 0.32 ns, INVx3 cells at the
@@ -521,11 +521,12 @@ These stand in ``signoff/pending`` with their figures, from the runs named.
      - not simulated on run top-14, whose chain order file was lost in the
        build folder; sign-off's structure check passes
      - top-14
-   * - tile clock skew
-     - late arrivals spread 57.5 ps at SS without derates against the plan's
-       50 ps (102.2 ps on the latency report, which carries OCV); sign-off's
-       port window passes (14.9 ps)
-     - tile-15
+   * - top on the current tile
+     - the tile's tree is balanced since run tile-16 (late arrivals spread
+       32.8 ps at SS without derates against the plan's 50 ps; SIGNOFF
+       PASS); the top has not yet been built on run tile-16's views, and the
+       tile figures in this document are run tile-15's
+     - tile-16
    * - top power
      - 140.4 mW, with every tile counted at the 11.72 mW of the tile
        bench's busiest tile, so an upper estimate

@@ -344,5 +344,28 @@ FF. Overflow and DRC counts come with routing.
      - \-
      - \-
      - :doc:`top-15-tap-sinks-trial`
+   * - tile-16
+     - iou_tile
+     - tree balanced by the tile's own script (chains ahead of early
+       subtrees, leaves sized); routed (8 passes), swap ECO, GDS, views,
+       whole sign-off run (SIGNOFF PASS); register spread 32.8 ps
+     - +0.41 (signoff, func SS)
+     - 0.0 (signoff)
+     - +2.38 (signoff, FF)
+     - 0
+     - 0 router, 0 deck
+     - 4,569.6 (28,021 cells)
+     - :doc:`tile-16-clock-balance-trial`
+   * - top-16
+     - nms_top
+     - leaf buffers moved to their registers, finish from the routing ECO
+       (5 ps hold margin); on run top-14's placement and run tile-15's views
+     - -54.9 (global route)
+     - -6.06
+     - +5.2 (global route)
+     - 0
+     - 0 router (route)
+     - \-
+     - :doc:`top-16-leaf-buffers-and-routing-eco`
 
 The tile's port budgets are derived in :doc:`tile-00-port-budgets`.

@@ -31,3 +31,13 @@ derates (our own script on ``6_1_cts_func.odb``) run from 878.6 to
 yet balancing them; why the trunk's own rounds read that branch within
 tolerance is not yet known. This run was neither routed nor signed off, and
 run top-14 stays the top of record.
+
+Later reading (run top-16): the script that gave the figures above
+estimated clock wires with the platform's clock wire resistance, while the
+tree stage and the trunk's rounds set the clock wires to M5
+(``set_wire_rc -clock -layer M5`` in ``flow/common/cts.tcl``). Branch 0
+carries its ``return_west_half`` registers over about 250 um from tap 0 to
+the spine's centre, so it gained most from the higher resistance. Read with
+the M5 setting on run top-16's global-route database (same tree code plus
+the leaf moves), the 33 registers sit at 874.0 to 896.2 ps, inside the
+registers' range of 819.6 to 898.8 ps, as the trunk's rounds said.

@@ -20,24 +20,27 @@ copies of the hardened IoU tile `iou_tile` in one row. The specification is
 
 *The routed `nms_top` of run top-14, 724.9 x 145.0 um. Its clock nets are in
 [doc/images/nms_top_clock.png](doc/images/nms_top_clock.png), and the routed
-tile of run tile-15 in [doc/images/iou_tile_routed.png](doc/images/iou_tile_routed.png).*
+tile of run tile-16 in [doc/images/iou_tile_routed.png](doc/images/iou_tile_routed.png).*
 
 ## Status
 
-The design is **not signed off**. The tile signs off: run tile-15 ends its
-whole `signoff run` in SIGNOFF PASS. The top's last whole sign-off run is
-run top-14, which ends in SIGNOFF OPEN. Its 27 checks that pass include
-every timing check, in both modes at every corner (setup +0.2 ps at SS,
-hold +0.0 ps at FF). Clock slew on 15 pins and signal slew on 7 pins stay
-open under their pending rows.
+The design is **not signed off**. The tile signs off: run tile-16, whose
+clock tree the tile's own script balances, ends its whole `signoff run` in
+SIGNOFF PASS. The top's last whole sign-off run is run top-14 (built on run
+tile-15's views), which ends in SIGNOFF OPEN. Its 27 checks that pass
+include every timing check, in both modes at every corner (setup +0.2 ps at
+SS, hold +0.0 ps at FF). Clock slew on 15 pins and signal slew on 7 pins
+stay open under their pending rows. Run top-16, which aims at both, was in
+its routing ECO when this was written ([its record](runs/top-16-leaf-buffers-and-routing-eco.rst)).
 
 Closed:
 - Bit-exact Python model, full RTL of both levels (frozen at commit 688313e,
   two changes since, each for a sign-off finding), the top's testbench and
   the tile's own testbench, unit tests, and signoff's lock, design, bench,
   coverage and mutants at both levels in CI.
-- Tile (run tile-15): SIGNOFF PASS, with GDS, LEF, Liberty per corner,
-  netlist and SPEF.
+- Tile (run tile-16): SIGNOFF PASS, with GDS, LEF, Liberty per corner,
+  netlist and SPEF; its registers' late clock arrivals spread 32.8 ps
+  without derates, within the plan's 50 ps (57.5 ps in run tile-15).
 - Top (run top-14): routed with no violation, and sign-off's slack,
   structure, routing, lvs, macros, rtl, ir, power and port skew checks
   pass, as do drc and levels.
@@ -55,11 +58,11 @@ Open (each with its figure in signoff/pending and doc/integration.rst
 - Top signal slew: 7 pins up to 0.342 ns against 0.32 ns, on the row bus's
   west side behind INVx3 cells at the spine's centre (run top-14).
 - Top clock tree: 33 spine registers of tap 0 hung ahead of their branch in
-  run top-14. The trunk script now moves them into their branch, but in a
-  tree-stage trial (run top-15) they came out about 80 ps after the median
-  instead, so this is not yet balanced.
-- Tile clock skew: the late arrivals spread 57.5 ps without derates against
-  the plan's 50 ps.
+  run top-14. The trunk script now moves them into their branch; at run
+  top-16's global route they lie inside the other registers' range (run
+  top-15's reading of 80 ps late came from an estimate with the wrong clock
+  wire resistance). Not yet measured on a routed top.
+- The top has not yet been built on run tile-16's views.
 - Scan shift through run top-14's chains was not run (its chain file was
   overwritten by a later flow stage in the build folder).
 - Release 1.0 (make signoff and make handoff from an empty build folder,
@@ -69,26 +72,28 @@ Open (each with its figure in signoff/pending and doc/integration.rst
 
 | target | specification | measured | from |
 |---|---|---|---|
-| tile setup at SS (5% OCV, 27 ps uncertainty), routed | slack at least 0 | +0.62 ps | run tile-15, signoff |
-| tile hold at FF, routed | slack at least 0 | +0.42 ps | run tile-15, signoff |
+| tile setup at SS (5% OCV, 27 ps uncertainty), routed | slack at least 0 | +0.41 ps | run tile-16, signoff |
+| tile hold at FF, routed | slack at least 0 | +2.38 ps | run tile-16, signoff |
 | top setup, routed | slack at least 0 | +0.2 ps at SS (func), +374.3 ps (shift) | run top-14, signoff |
 | top hold, routed | slack at least 0 | +0.0 ps at FF (func and shift) | run top-14, signoff |
 | rescore cycles x IoU lanes | at most 8,192 | 8,160 x 1 | bench `+test=workload` |
 | cmax latency | at most 10 cycles | 8 | tests/cmax_latency |
-| tile utilization | 58% | 59.2% routed | run tile-15 |
-| SLVT share | at most 32% of cells | tile 3.2%, top 0.3% | runs tile-15 and top-14 (check_targets) |
+| tile utilization | 58% | 58.6% routed | run tile-16 (check_floorplan) |
+| SLVT share | at most 32% of cells | tile 3.5%, top 0.3% | runs tile-16 and top-14 (check_targets) |
 | outline and channels | 5:1, channels at most 10 um | 5.00:1 (724.9 x 145.0 um), 5.4 um | run top-08 (top_check) |
-| die area | tile at most 8,360 um2, top at most 106,200 um2 | tile 8,266.9 um2; top 105,103 um2 | runs tile-15 and top-14, signoff |
-| cells | tile about 26,000; top at most 117,000 | tile 28,119 routed; top 63,759 routed | runs tile-15 and top-14 |
-| bit slices | scripted registers on their slots after routing | 5,351 of 5,351 in the routed tile | run tile-15 |
-| tile clock | port window 44.45 ps, slew 60 ps at TT; plan: skew 50 ps at SS | port window 14.9 ps, slew 35.5 ps; late arrivals 289.3 to 346.8 ps (spread 57.5 ps) at SS | run tile-15 |
+| die area | tile at most 8,360 um2, top at most 106,200 um2 | tile 8,266.9 um2; top 105,103 um2 | runs tile-16 and top-14, signoff |
+| cells | tile about 26,000; top at most 117,000 | tile 28,021 routed; top 63,759 routed | runs tile-16 and top-14 |
+| bit slices | scripted registers on their slots after routing | 5,351 of 5,351 in the routed tile | run tile-16 |
+| tile clock | port window 44.45 ps, slew 60 ps at TT; plan: skew 50 ps at SS | port skew 17.7 ps, slew 47.2 ps; late arrivals 303.8 to 336.6 ps (spread 32.8 ps) at SS | run tile-16 |
 | top clock | port registers 44.45 ps, clock slew 60 ps at TT | port skew passes; clock slew 99.87 ps on 15 pins; late arrivals 724.4 to 944.4 ps at SS | run top-14 |
-| static IR drop | 0.5% tile, 1.5% top | tile 0.28% and 0.30%; top 1.11% (VDD) and 0.67% (VSS), estimate | runs tile-15 and top-14, signoff |
-| power at the workload, TT | | tile 11.72 mW; top 140.4 mW with every tile at 11.72 mW (upper estimate) | runs tile-15 and top-14, signoff |
-| SIGNOFF PASS at both levels | | tile: SIGNOFF PASS; top: SIGNOFF OPEN (clocks, electrical) | runs tile-15 and top-14 (runs/signoff.csv) |
+| static IR drop | 0.5% tile, 1.5% top | tile 0.27%; top 1.11% (VDD) and 0.67% (VSS), estimate | runs tile-16 and top-14, signoff |
+| power at the workload, TT | | tile 11.60 mW; top 140.4 mW with every tile at run tile-15's 11.72 mW (upper estimate) | runs tile-16 and top-14, signoff |
+| SIGNOFF PASS at both levels | | tile: SIGNOFF PASS; top: SIGNOFF OPEN (clocks, electrical) | run tile-16 and run top-14 (runs/signoff.csv) |
 
-Run tile-15 was built with the flow of commits e6a5ef9 (to its route) and
-43ac0ca (from its ECO on). Run top-14 was built from synthesis with the flow
+Run tile-16 was built from run tile-15's placement (flow of commit e6a5ef9
+to placement) with the flow of commit e7f3efe and the tile's balancing
+script, which the commit that records it adds to the main flow; its
+sign-off figures are in its record and not in runs/signoff.csv. Run top-14 was built from synthesis with the flow
 of commit 9f79470, from its tree on with commit 03c50ea, and its sign-off
 run was recorded in runs/signoff.csv in commit 7ca7c68. Each run has
 a record in [runs/](runs/README.rst). Figures of the top that involve the
