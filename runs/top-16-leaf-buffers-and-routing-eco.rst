@@ -108,4 +108,19 @@ rechecks every region): 1,323 violations after the first pass (36 min) and
 513 after the second. In its third pass the router stopped with DRT-1231 (a
 pin without an access point) on one net, and the stage started again from
 the swap-ECO database with that net's wires taken off as well, as the rule
-provides. That second attempt was running when this record was written.
+provides. The second attempt read the same repairs (144 nets to route),
+reached 1,331 and 513 violations after its first two passes, and stopped in
+its third pass with DRT-1231 as well, on another pin
+(``m_axis_tdata[55]$_DFF_P_/SI``; the first was
+``u_back_end.histogram[451]$_SDFF_PP0_/SE``, on the ``scan_en`` tree). Both
+are scan pins of flops, and both stops came in the third pass, not at pin
+access at the start, so taking the named net's wires off does not reach the
+cause. The third and last attempt was running when this record was
+written; the cause is not yet known.
+
+Two ways round the routing ECO's whole-top route are open for the next
+run: keep the scan pins' hold positive on the routed parasitics without it
+(the shift session's margin at the tree and global-route stages is 5 ps,
+and the scan pins lost about 15 ps from global route to the routed
+database here, against at most 5.4 ps in run top-14), and keep the side
+registers' long row nets under the slew limit before routing.

@@ -30,8 +30,9 @@ SIGNOFF PASS. The top's last whole sign-off run is run top-14 (built on run
 tile-15's views), which ends in SIGNOFF OPEN. Its 27 checks that pass
 include every timing check, in both modes at every corner (setup +0.2 ps at
 SS, hold +0.0 ps at FF). Clock slew on 15 pins and signal slew on 7 pins
-stay open under their pending rows. Run top-16, which aims at both, was in
-its routing ECO when this was written ([its record](runs/top-16-leaf-buffers-and-routing-eco.rst)).
+stay open under their pending rows. Run top-16, which aims at both, is
+routed with no violation, but its routing ECO stopped twice with DRT-1231 on
+scan pins, and its last attempt was running when this was written ([its record](runs/top-16-leaf-buffers-and-routing-eco.rst)).
 
 Closed:
 - Bit-exact Python model, full RTL of both levels (frozen at commit 688313e,
