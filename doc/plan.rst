@@ -1145,8 +1145,14 @@ top-12):
   branch's latest sink (within 17 ps), and then each branch root is delayed
   to its tap's arrival plus the tile's insertion to its port registers. The
   tile's insertion comes from its SS Liberty: the median clock to output of
-  its ``ret_*`` ports less the output stage (119 ps, clock to QN and the
-  output buffers on the routed tile), 299.6 ps for run tile-15.
+  its ``ret_*`` ports less the output stage (clock to QN and the output
+  buffers on the routed tile, timed by ``flow/iou_tile/output_stage.tcl``
+  under the views' conditions: 137.0 ps on run tile-16, 119 ps on run
+  tile-14), which gives 290.7 ps for run tile-16 (inside its Liberty's clock
+  tree paths, 257.9 to 303.7 ps). Run top-16 had used 119 ps with run
+  tile-15's views (299.6 ps); with run tile-16's views the 119 ps put the
+  insertion at 308.7 ps, outside the view's clock tree paths, and the trunk
+  script stopped.
 
 .. list-table::
    :header-rows: 1

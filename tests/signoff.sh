@@ -65,6 +65,7 @@ step liberty-vs-flat-bad must_fail bash tests/flat_timing/liberty_vs_flat.sh --b
 step targets-tile $flow LEVEL=iou_tile check_targets
 step targets-top $flow top_targets
 step targets-bad must_fail $flow LEVEL=iou_tile check_targets CHECK_BAD=slvt
+step targets-top-bad must_fail $flow top_targets CHECK_BAD=block_slew
 step power-split bash tests/power/report.sh build/signoff/iou_tile build/signoff/nms_top
 step power-split-bad must_fail bash tests/power/report.sh build/signoff/iou_tile build/signoff/nms_top --bad
 step slices-top make check_slices

@@ -1,4 +1,5 @@
-# Targets held on a level's routed database: SLVT share, clock skew and insertion delay at SS
+# Targets held on a level's routed database: SLVT share, clock skew and insertion delay at SS,
+# and the transition at the input pins of hardened blocks
 #
 #   make -f flow/Makefile LEVEL=iou_tile check_targets CHECK_ODB=... CHECK_SPEF=...
 source $::env(FLOW)/common/libraries.tcl
@@ -116,6 +117,67 @@ foreach check {setup hold} {
         }
     }
     close $file
+}
+
+# Transition at the input pins of hardened blocks, at SS
+# The tile's Liberty gives its input pins no transition limit, so sign-off
+# does not judge them at the top, while each feeds its port's input buffer
+# inside the tile, which the kit limits to 0.32 ns. They are held here to
+# that limit. The SRAMs' views carry limits of their own, which sign-off
+# judges. CHECK_BAD=block_slew loads every net into a block with 50 fF,
+# which must fail.
+set block_pins 0
+set block_worst 0.0
+set block_worst_pin ""
+set block_over 0
+set block_nets {}
+foreach inst [$block getInsts] {
+    set master [$inst getMaster]
+    if {![$master isBlock] || [string match fakeram* [$master getName]]} continue
+    foreach iterm [$inst getITerms] {
+        if {![$iterm isInputSignal] || [$iterm getNet] eq "NULL"} continue
+        if {[[$iterm getNet] getSigType] in {POWER GROUND CLOCK}} continue
+        lappend block_nets [[$iterm getNet] getName]
+        incr block_pins
+    }
+}
+if {[info exists ::env(CHECK_BAD)] && $::env(CHECK_BAD) eq "block_slew"} {
+    foreach name [lsort -unique $block_nets] {
+        set_load 50 [get_nets $name]
+    }
+    read_spef $spef
+    puts "bad input: [llength [lsort -unique $block_nets]] nets into blocks loaded with 50 fF"
+}
+if {$block_pins} {
+    set file [open $reports/block_input_slew.txt w]
+    foreach inst [$block getInsts] {
+        set master [$inst getMaster]
+        if {![$master isBlock] || [string match fakeram* [$master getName]]} continue
+        foreach iterm [$inst getITerms] {
+            if {![$iterm isInputSignal] || [$iterm getNet] eq "NULL"} continue
+            if {[[$iterm getNet] getSigType] in {POWER GROUND CLOCK}} continue
+            set name [$inst getName]/[[$iterm getMTerm] getName]
+            set slew [get_property [get_pins $name] slew_max]
+            if {$slew eq "" || ![string is double $slew]} {
+                fail "no slew at $name"
+                continue
+            }
+            if {$slew > $block_worst} {
+                set block_worst $slew
+                set block_worst_pin $name
+            }
+            if {$slew > 320.0} {
+                incr block_over
+                puts $file [format "%s %.1f" $name $slew]
+            }
+        }
+    }
+    close $file
+    puts [format "block input slew at SS: %d pins, %d over 320 ps, worst %.1f ps at %s (list: %s)" \
+        $block_pins $block_over $block_worst $block_worst_pin $reports/block_input_slew.txt]
+    if {$block_over} {
+        fail "$block_over block input pins over 320 ps of slew at SS"
+    }
 }
 
 # The latency report's skew sets the derated early arrival against the

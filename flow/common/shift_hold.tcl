@@ -67,6 +67,57 @@ if {[llength $hold_cells]} {
     unset_dont_use $hold_cells
 }
 repair_timing -hold -hold_margin $::env(HOLD_MARGIN)
+
+# Scan hops between clock nets
+# A hop from a register on one clock net to a register on another depends on
+# the skew between the two, which routing moves; a hop inside one leaf does
+# not. After routing, run top-16's shift hold missed on two hops alone, both
+# between branches (-9.4 ps from the west region's feeder to a spine register,
+# -1.8 ps from a gated branch to the west region), while each stage before
+# had left every scan pin 5 ps of margin. With SHIFT_HOLD_CROSS_MARGIN, the
+# scan pins whose worst hold path starts on a register of another clock net
+# are repaired again to that margin, the others being held out of it. A margin
+# of 20 ps on every scan pin took 5,946 delay cells at the top's tree stage
+# (run top-17's first tree), and their legalisation lengthened the front
+# end's wires enough to cost 49 ps of setup.
+if {[info exists ::env(SHIFT_HOLD_CROSS_MARGIN)] && $::env(SHIFT_HOLD_CROSS_MARGIN) ne ""} {
+    set scan_data {}
+    foreach pin [all_registers -data_pins] {
+        if {[get_property $pin lib_pin_name] eq "SI"} {
+            lappend scan_data $pin
+        }
+    }
+    proc clock_net_of {cell} {
+        set pin [get_pins -quiet -of_objects $cell -filter "lib_pin_name == CLK"]
+        if {![llength $pin]} {
+            return ""
+        }
+        set net [get_nets -quiet -of_objects $pin]
+        return [expr {[llength $net] ? [get_full_name $net] : ""}]
+    }
+    set same_net {}
+    set cross 0
+    foreach path [find_timing_paths -path_delay min -to $scan_data -group_path_count [expr {[llength $scan_data] + 1}] -endpoint_path_count 1] {
+        set end [get_property $path endpoint]
+        set start [get_property $path startpoint]
+        set start_cell [get_cells -quiet -of_objects $start]
+        set end_net [clock_net_of [get_cells -of_objects $end]]
+        set start_net [expr {[llength $start_cell] ? [clock_net_of $start_cell] : ""}]
+        if {$end_net ne "" && $end_net eq $start_net} {
+            lappend same_net $end
+        } else {
+            incr cross
+        }
+    }
+    puts "shift hold: [llength $scan_data] SI pins, $cross with a hop from another clock net or a port, margin $::env(SHIFT_HOLD_CROSS_MARGIN) ps"
+    if {[llength $same_net]} {
+        set_false_path -hold -to $same_net
+    }
+    repair_timing -hold -hold_margin $::env(SHIFT_HOLD_CROSS_MARGIN)
+    if {[llength $same_net]} {
+        unset_path_exceptions -hold -to $same_net
+    }
+}
 if {[llength $hold_cells]} {
     set_dont_use $hold_cells
 }

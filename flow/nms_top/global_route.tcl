@@ -57,8 +57,20 @@ set slvt [get_lib_cells */*_ASAP7_75t_SL]
 set_dont_use $slvt
 # The margins cover what detailed routing adds to the global routes: with
 # none, 153 pins broke the slew limit at SS after routing (run top-07), and
-# the top's routed database has no repair of its own.
-repair_design -slew_margin 20 -cap_margin 10
+# the top's routed database has no repair of its own. With a slew margin of
+# 20%, 7 pins still broke the 0.32 ns limit on the routed parasitics in runs
+# top-14 and top-16 (up to 0.342 and 0.349 ns): INVx3 cells at the spine's
+# centre that drive row bits of the west side register to tiles 0 to 3, read
+# under 0.256 ns here and up to 36% slower once routed. The margin is 35%
+# (0.208 ns) for that reason.
+# The tile's Liberty gives its input pins no transition limit, so neither
+# this repair nor sign-off held them to one: on run top-16's routed
+# parasitics about 500 tile input pins read over 0.32 ns at SS, up to 0.65 ns
+# (u_tile7/row_index[2]), and each feeds the input buffer of its port inside
+# the tile. The design's limit of 0.32 ns, the kit's, is set here so that
+# those pins are repaired with the others.
+set_max_transition 320 [current_design]
+repair_design -slew_margin 35 -cap_margin 10
 unset_dont_use $slvt
 foreach pattern $::env(DONT_USE_CELLS) {
     set cells [get_lib_cells -quiet */$pattern]

@@ -124,21 +124,29 @@ $(TOP_BUILD)/5_4_stitch.odb: $(TOP_BUILD)/stamps/stitch $(TOP_BUILD)/5_place.odb
 # tap's tile pin plus the tile's port insertion by delay chains at the
 # branch root. The tile's port insertion is read from its SS Liberty: the
 # median clock to output of its ret_ ports less the output stage
-# (TRUNK_TILE_OUTPUT_STAGE, clock to QN and output buffers, 119 ps at SS on
-# the routed tile of run tile-14). Stations stand at most 75 um apart.
+# (TRUNK_TILE_OUTPUT_STAGE, clock to QN and output buffers: 137.0 ps at SS,
+# the median over the 33 ret_ ports of run tile-16's routed tile, timed by
+# flow/iou_tile/output_stage.tcl as the views are written; it was 119 ps on
+# run tile-14's). Stations stand at most 75 um apart.
 # The scan chains are then reordered by leaf.
 TOP_CTS_SCRIPTS := flow/common/scan_reorder.tcl
 TOP_TRUNK := CTS_TREE_SCRIPT=flow/nms_top/clock_trunk.tcl TRUNK_SHAPE=balanced TRUNK_TILE=iou_tile TRUNK_CORNER=SS \
-    TRUNK_PITCH=75 TRUNK_LEAF_SPAN=35 TRUNK_TILE_OUTPUT_STAGE=119 TRUNK_SPINE_CELLS="u_back_end.u_spine.*" \
+    TRUNK_PITCH=75 TRUNK_LEAF_SPAN=35 TRUNK_TILE_OUTPUT_STAGE=137 TRUNK_SPINE_CELLS="u_back_end.u_spine.*" \
     TRUNK_DELAY_BUFFER=BUFx4_ASAP7_75t_R TRUNK_DELAY_LAST_BUFFER=BUFx12_ASAP7_75t_R TRUNK_DELAY_STEP=33 TRUNK_TOLERANCE=17 TRUNK_ROUNDS=8
 
 # Functional hold is repaired to 20 ps above the limit at the top. In run
 # top-13 the spine's paths between taps (return_east_half to return_merge,
 # launched on tap 6's branch and captured on tap 3's) read +5.0 ps at global
 # route and -21.8 ps at sign-off on the routed parasitics. The shift session
-# keeps 5 ps, since the scan hops passed there.
+# keeps 5 ps on every scan pin, and 20 ps on the scan pins whose hop comes
+# from a register on another clock net (flow/common/shift_hold.tcl): in run
+# top-16 the scan pins read +5.2 ps at global route, and after routing only
+# two hops missed (-9.4 and -1.8 ps), both between branches of the tree.
+# 20 ps on every scan pin took 5,946 delay cells at the tree stage of run
+# top-17's first try and cost the front end 49 ps of setup.
 TOP_HOLD_MARGIN := 20
 TOP_SHIFT_HOLD_MARGIN := 5
+TOP_SHIFT_HOLD_CROSS_MARGIN := 20
 
 # clock tree: the same buffer, wire and leaf size as in the tile
 # The functional hold repairs leave the scan pins to the shift session. The
@@ -152,7 +160,7 @@ TOP_CTS := CTS_CORNERS="SS FF" CORNERS="SS FF" CTS_WIRE_LAYER=M5 CTS_BUFFER=BUFx
 
 
 # shift-mode hold repair in a session of its own after each repair stage
-TOP_SHIFT_HOLD = cd $(ROOT) && env $(TOP_ENV) $(TOP_CTS) HOLD_MARGIN=$(TOP_SHIFT_HOLD_MARGIN) SHIFT_HOLD_SOURCE=$(1)_func SHIFT_HOLD_TARGET=$(1) SHIFT_HOLD_PARASITICS=$(2) \
+TOP_SHIFT_HOLD = cd $(ROOT) && env $(TOP_ENV) $(TOP_CTS) HOLD_MARGIN=$(TOP_SHIFT_HOLD_MARGIN) SHIFT_HOLD_CROSS_MARGIN=$(TOP_SHIFT_HOLD_CROSS_MARGIN) SHIFT_HOLD_SOURCE=$(1)_func SHIFT_HOLD_TARGET=$(1) SHIFT_HOLD_PARASITICS=$(2) \
 	  SHIFT_HOLD_ALLOW_CONGESTION=1 $(OPENROAD) -no_init -no_splash -threads $(NUM_THREADS) -exit $(FLOW)/common/shift_hold.tcl 2>&1 \
 	  | tee $(TOP_BUILD)/logs/$(1)_shift.log | grep -E "ERROR|^(wns|tns|hold|util|cells|slvt)" ; test -f $(TOP_BUILD)/$(1).odb
 
@@ -208,12 +216,13 @@ $(TOP_BUILD)/6_5_eco_route.odb: $(TOP_BUILD)/stamps/eco_route $(TOP_BUILD)/6_4_e
 	  test $$status = 3 || break; \
 	done; test -f $@
 
-# The top finishes from the routing ECO. In run top-14, which finished from
-# the swap ECO, sign-off read 7 pins over the 0.32 ns slew limit at SS (up to
-# 0.342 ns, INVx3 cells at the spine's centre driving row bits to tiles 0 to
-# 3), which the global-route stage's repair_design had estimated under its
-# 20% margin; the routing ECO repairs slew on the routed parasitics.
-TOP_FINISH_SOURCE ?= 6_5_eco_route
+# The top finishes from the swap ECO. The routing ECO (top_eco_route), which
+# repairs slew and hold on the routed parasitics, reroutes over the whole top
+# and stopped twice with DRT-1231 in run top-16; it stays as a stage of its
+# own. The slew and scan hold that it was to mend are kept by margins before
+# the route instead (TOP_SHIFT_HOLD_MARGIN above, the slew margin in
+# flow/nms_top/global_route.tcl).
+TOP_FINISH_SOURCE ?= 6_4_eco
 
 $(TOP_BUILD)/6_final.odb: $(TOP_BUILD)/stamps/finish $(TOP_BUILD)/$(TOP_FINISH_SOURCE).odb
 	@rm -f $@
@@ -297,8 +306,8 @@ $(eval $(call top_stamp,scan,$(TOP_COMMON) $(FLOW)/nms_top/scan.tcl $(FLOW)/comm
 $(eval $(call top_stamp,global_place,$(TOP_COMMON) $(FLOW)/nms_top/global_place.tcl $(TOP_VIEWS_SS_FF) $(TOP_SDCS),$(TOP_PLACE)))
 $(eval $(call top_stamp,place,$(TOP_COMMON) $(FLOW)/common/place.tcl $(ROOT)/$(TOP_SCAN_ENABLE_TREE) $(TOP_VIEWS_SS_FF) $(TOP_SDCS),$(TOP_PLACE)))
 $(eval $(call top_stamp,stitch,$(TOP_COMMON) $(FLOW)/common/scan_stitch.tcl $(TOP_SDCS),$(TOP_SCAN)))
-$(eval $(call top_stamp,cts,$(TOP_COMMON) $(FLOW)/common/cts.tcl $(FLOW)/common/shift_hold.tcl $(FLOW)/nms_top/clock_trunk.tcl $(TOP_CTS_SCRIPTS:%=$(ROOT)/%) $(TOP_VIEWS_SS_FF) $(TOP_SDCS),$(TOP_CTS) $(TOP_SHIFT_HOLD_MARGIN)))
-$(eval $(call top_stamp,global_route,$(TOP_COMMON) $(FLOW)/nms_top/global_route.tcl $(FLOW)/common/shift_hold.tcl $(TOP_VIEWS_SS_FF) $(TOP_SDCS),$(TOP_CTS) $(TOP_SHIFT_HOLD_MARGIN) $(TOP_PLACE)))
+$(eval $(call top_stamp,cts,$(TOP_COMMON) $(FLOW)/common/cts.tcl $(FLOW)/common/shift_hold.tcl $(FLOW)/nms_top/clock_trunk.tcl $(TOP_CTS_SCRIPTS:%=$(ROOT)/%) $(TOP_VIEWS_SS_FF) $(TOP_SDCS),$(TOP_CTS) $(TOP_SHIFT_HOLD_MARGIN) $(TOP_SHIFT_HOLD_CROSS_MARGIN)))
+$(eval $(call top_stamp,global_route,$(TOP_COMMON) $(FLOW)/nms_top/global_route.tcl $(FLOW)/common/shift_hold.tcl $(TOP_VIEWS_SS_FF) $(TOP_SDCS),$(TOP_CTS) $(TOP_SHIFT_HOLD_MARGIN) $(TOP_SHIFT_HOLD_CROSS_MARGIN) $(TOP_PLACE)))
 $(eval $(call top_stamp,route,$(TOP_COMMON) $(FLOW)/common/route.tcl $(FLOW)/nms_top/sram_tracks.tcl,$(TOP_ROUTE)))
 $(eval $(call top_stamp,eco,$(TOP_COMMON) $(FLOW)/common/eco.tcl $(FLOW)/common/extract.tcl $(TOP_VIEWS_SS_FF) $(TOP_SDCS),$(TOP_CTS) $(TOP_ROUTE)))
 $(eval $(call top_stamp,eco_route,$(TOP_COMMON) $(FLOW)/common/eco_route.tcl $(FLOW)/common/extract.tcl $(TOP_VIEWS_SS_FF) $(TOP_SDCS),$(TOP_CTS) $(TOP_ROUTE) $(TOP_ECO_HOLD_MARGIN) $(TOP_SHIFT_HOLD_MARGIN)))
