@@ -40,6 +40,12 @@ if {$routed} {
 } else {
     estimate_parasitics -placement
 }
+# The port budgets count from the mean clock arrival at the time the SDC is
+# read (at_mean_arrival), so the SDC is read again over the parasitics, as
+# the ECO stages and sign-off read it. Read before them, the shift hold from
+# scan_in[0] to u_tile0/scan_in[0] read +89.5 ps on run top-17's global-route
+# database at FF (placement parasitics), and +64.2 ps read after them.
+read_sdc $::env(SDC_SHIFT)
 stage_report ${target}_shift_before
 
 # Only the scan paths are repaired here. A data path is the functional
@@ -47,10 +53,19 @@ stage_report ${target}_shift_before
 # this session would buy its hold with setup that the functional mode lacks
 # (2,570 delay cells on the top's front end in run top-09, which then read
 # -2.2 ns of setup at global route).
+# A hardened block's scan inputs (scan_in*) are scan pins too: in run top-17
+# the tile's scan_in pins were held out of this repair as data pins, and
+# sign-off read -15.4 ps of shift hold at FF from scan_in[0] to
+# u_tile0/scan_in[0] (run tile-16's Liberty asks 14 ps more hold there than
+# run tile-15's).
 set scan_pins {SI SE}
+proc is_scan_pin {pin} {
+    set name [get_property $pin lib_pin_name]
+    return [expr {$name in $::scan_pins || [string match scan_in* $name]}]
+}
 set data_pins {}
 foreach pin [all_registers -data_pins] {
-    if {[get_property $pin lib_pin_name] ni $scan_pins} {
+    if {![is_scan_pin $pin]} {
         lappend data_pins $pin
     }
 }
@@ -83,7 +98,8 @@ repair_timing -hold -hold_margin $::env(HOLD_MARGIN)
 if {[info exists ::env(SHIFT_HOLD_CROSS_MARGIN)] && $::env(SHIFT_HOLD_CROSS_MARGIN) ne ""} {
     set scan_data {}
     foreach pin [all_registers -data_pins] {
-        if {[get_property $pin lib_pin_name] eq "SI"} {
+        set name [get_property $pin lib_pin_name]
+        if {$name eq "SI" || [string match scan_in* $name]} {
             lappend scan_data $pin
         }
     }
@@ -96,24 +112,41 @@ if {[info exists ::env(SHIFT_HOLD_CROSS_MARGIN)] && $::env(SHIFT_HOLD_CROSS_MARG
         return [expr {[llength $net] ? [get_full_name $net] : ""}]
     }
     set same_net {}
-    set cross 0
+    set cross {}
+    set from_port {}
     foreach path [find_timing_paths -path_delay min -to $scan_data -group_path_count [expr {[llength $scan_data] + 1}] -endpoint_path_count 1] {
         set end [get_property $path endpoint]
         set start [get_property $path startpoint]
         set start_cell [get_cells -quiet -of_objects $start]
         set end_net [clock_net_of [get_cells -of_objects $end]]
         set start_net [expr {[llength $start_cell] ? [clock_net_of $start_cell] : ""}]
-        if {$end_net ne "" && $end_net eq $start_net} {
+        if {![llength $start_cell]} {
+            lappend from_port $end
+        } elseif {$end_net ne "" && $end_net eq $start_net} {
             lappend same_net $end
         } else {
-            incr cross
+            lappend cross $end
         }
     }
-    puts "shift hold: [llength $scan_data] SI pins, $cross with a hop from another clock net or a port, margin $::env(SHIFT_HOLD_CROSS_MARGIN) ps"
+    puts "shift hold: [llength $scan_data] SI and block scan_in pins, [llength $cross] with a hop from another clock net, [llength $from_port] from a port, margin $::env(SHIFT_HOLD_CROSS_MARGIN) ps"
     if {[llength $same_net]} {
         set_false_path -hold -to $same_net
     }
     repair_timing -hold -hold_margin $::env(SHIFT_HOLD_CROSS_MARGIN)
+    # Scan pins behind a port get SHIFT_HOLD_PORT_MARGIN. In run top-17 the
+    # tile's scan_in pins, which the scan_in ports drive, read -15.4 ps at FF
+    # at sign-off and about +64 ps on placement parasitics at global route:
+    # the port's budget follows the mean clock arrival, which moved with the
+    # routed clock. At 10 ns the shift setup of these paths has over 3 ns.
+    if {[info exists ::env(SHIFT_HOLD_PORT_MARGIN)] && $::env(SHIFT_HOLD_PORT_MARGIN) ne "" && [llength $from_port]} {
+        if {[llength $cross]} {
+            set_false_path -hold -to $cross
+        }
+        repair_timing -hold -hold_margin $::env(SHIFT_HOLD_PORT_MARGIN)
+        if {[llength $cross]} {
+            unset_path_exceptions -hold -to $cross
+        }
+    }
     if {[llength $same_net]} {
         unset_path_exceptions -hold -to $same_net
     }

@@ -310,19 +310,70 @@ puts "trunk builder buffers removed $unbuffered"
 
 # Sinks on a tap net go back below their branch root. In run top-14's first
 # tree the builder counted 2 of branch 0's 35 sinks, and the other 33 ended
-# on the tap net, ahead of the branch's delay chain.
+# on the tap net, ahead of the branch's delay chain. Each goes onto the leaf
+# net of its branch whose buffer stands nearest, not onto the branch root's
+# net: in run top-17 one such register, u_back_end.u_spine.return_merge[18],
+# hung on clock_spine_3 itself, 213 um from the root buffer, and read
+# 261.87 ps of clock slew at TT. The wide-leaf split below then takes a leaf
+# that this widens.
+proc branch_leaves {net} {
+    set leaves {}
+    set registers 0
+    foreach iterm [$net getITerms] {
+        if {![$iterm isInputSignal]} continue
+        set inst [$iterm getInst]
+        set master [[$inst getMaster] getName]
+        if {[string match BUF* $master]} {
+            set output [[$inst findITerm Y] getNet]
+            if {$output ne "NULL"} {
+                lappend leaves {*}[branch_leaves $output]
+            }
+        } elseif {![string match ICG* $master] && ![[$inst getMaster] isBlock]} {
+            incr registers
+        }
+    }
+    if {$registers} {
+        lappend leaves $net
+    }
+    return $leaves
+}
+proc nearest_leaf {leaves iterm} {
+    lassign [center [$iterm getInst]] x y
+    set best ""
+    set best_distance 0
+    foreach leaf $leaves {
+        foreach driver [$leaf getITerms] {
+            if {![$driver isOutputSignal]} continue
+            lassign [center [$driver getInst]] leaf_x leaf_y
+            set distance [expr {abs($leaf_x - $x) + abs($leaf_y - $y)}]
+            if {$best eq "" || $distance < $best_distance} {
+                set best $leaf
+                set best_distance $distance
+            }
+        }
+    }
+    return $best
+}
 set moved 0
+set moved_to_root 0
 foreach spine_net $spine_nets {
     set tap [lindex [split [$spine_net getName] _] end]
+    set leaves [lsearch -all -inline -not -exact [branch_leaves $spine_net] $spine_net]
     foreach iterm [[$block findNet clock_tap_${tap}_net] getITerms] {
         set name [[$iterm getInst] getName]
         if {![$iterm isInputSignal] || [string match clock_* $name] || [string match clone_* $name]} continue
+        set leaf [nearest_leaf $leaves $iterm]
         $iterm disconnect
-        $iterm connect $spine_net
+        if {$leaf eq ""} {
+            $iterm connect $spine_net
+            incr moved_to_root
+        } else {
+            $iterm connect $leaf
+        }
         incr moved
     }
 }
-puts "trunk sinks moved from tap nets $moved"
+puts "trunk sinks moved from tap nets $moved ($moved_to_root onto a branch root with no leaf)"
 
 # The builder clones a gate whose sinks lie far apart and leaves the clone's
 # clock input open (run top-10's decay gate), so a clone joins its

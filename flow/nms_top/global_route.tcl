@@ -61,16 +61,21 @@ set_dont_use $slvt
 # 20%, 7 pins still broke the 0.32 ns limit on the routed parasitics in runs
 # top-14 and top-16 (up to 0.342 and 0.349 ns): INVx3 cells at the spine's
 # centre that drive row bits of the west side register to tiles 0 to 3, read
-# under 0.256 ns here and up to 36% slower once routed. The margin is 35%
-# (0.208 ns) for that reason.
+# under 0.256 ns here and up to 36% slower once routed. Those nets end on
+# tile pins, where the slew is highest.
 # The tile's Liberty gives its input pins no transition limit, so neither
 # this repair nor sign-off held them to one: on run top-16's routed
 # parasitics about 500 tile input pins read over 0.32 ns at SS, up to 0.65 ns
 # (u_tile7/row_index[2]), and each feeds the input buffer of its port inside
 # the tile. The design's limit of 0.32 ns, the kit's, is set here so that
-# those pins are repaired with the others.
+# those pins are repaired with the others. Run top-17 did so with a 35%
+# margin: 550 buffers and 242 resized cells, whose legalisation cost the
+# front end 40 ps of setup in this stage; it then read no pin over the limit
+# at sign-off and at most 232 ps at the tile pins. A trial of this stage on
+# run top-17's tree with 20% took 446 buffers and 60 resized cells and read
+# -63.1 ps against -75.7 ps, so the margin is 20% again.
 set_max_transition 320 [current_design]
-repair_design -slew_margin 35 -cap_margin 10
+repair_design -slew_margin 20 -cap_margin 10
 unset_dont_use $slvt
 foreach pattern $::env(DONT_USE_CELLS) {
     set cells [get_lib_cells -quiet */$pattern]

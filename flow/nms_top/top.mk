@@ -147,6 +147,10 @@ TOP_TRUNK := CTS_TREE_SCRIPT=flow/nms_top/clock_trunk.tcl TRUNK_SHAPE=balanced T
 TOP_HOLD_MARGIN := 20
 TOP_SHIFT_HOLD_MARGIN := 5
 TOP_SHIFT_HOLD_CROSS_MARGIN := 20
+# Scan pins driven from the scan_in ports (the tiles' scan_in pins and the
+# top's chain heads) take 100 ps: in run top-17 such a pin read +64 ps at
+# global route on placement parasitics and -15.4 ps at sign-off.
+TOP_SHIFT_HOLD_PORT_MARGIN := 100
 
 # clock tree: the same buffer, wire and leaf size as in the tile
 # The functional hold repairs leave the scan pins to the shift session. The
@@ -160,7 +164,7 @@ TOP_CTS := CTS_CORNERS="SS FF" CORNERS="SS FF" CTS_WIRE_LAYER=M5 CTS_BUFFER=BUFx
 
 
 # shift-mode hold repair in a session of its own after each repair stage
-TOP_SHIFT_HOLD = cd $(ROOT) && env $(TOP_ENV) $(TOP_CTS) HOLD_MARGIN=$(TOP_SHIFT_HOLD_MARGIN) SHIFT_HOLD_CROSS_MARGIN=$(TOP_SHIFT_HOLD_CROSS_MARGIN) SHIFT_HOLD_SOURCE=$(1)_func SHIFT_HOLD_TARGET=$(1) SHIFT_HOLD_PARASITICS=$(2) \
+TOP_SHIFT_HOLD = cd $(ROOT) && env $(TOP_ENV) $(TOP_CTS) HOLD_MARGIN=$(TOP_SHIFT_HOLD_MARGIN) SHIFT_HOLD_CROSS_MARGIN=$(TOP_SHIFT_HOLD_CROSS_MARGIN) SHIFT_HOLD_PORT_MARGIN=$(TOP_SHIFT_HOLD_PORT_MARGIN) SHIFT_HOLD_SOURCE=$(1)_func SHIFT_HOLD_TARGET=$(1) SHIFT_HOLD_PARASITICS=$(2) \
 	  SHIFT_HOLD_ALLOW_CONGESTION=1 $(OPENROAD) -no_init -no_splash -threads $(NUM_THREADS) -exit $(FLOW)/common/shift_hold.tcl 2>&1 \
 	  | tee $(TOP_BUILD)/logs/$(1)_shift.log | grep -E "ERROR|^(wns|tns|hold|util|cells|slvt)" ; test -f $(TOP_BUILD)/$(1).odb
 
@@ -306,8 +310,8 @@ $(eval $(call top_stamp,scan,$(TOP_COMMON) $(FLOW)/nms_top/scan.tcl $(FLOW)/comm
 $(eval $(call top_stamp,global_place,$(TOP_COMMON) $(FLOW)/nms_top/global_place.tcl $(TOP_VIEWS_SS_FF) $(TOP_SDCS),$(TOP_PLACE)))
 $(eval $(call top_stamp,place,$(TOP_COMMON) $(FLOW)/common/place.tcl $(ROOT)/$(TOP_SCAN_ENABLE_TREE) $(TOP_VIEWS_SS_FF) $(TOP_SDCS),$(TOP_PLACE)))
 $(eval $(call top_stamp,stitch,$(TOP_COMMON) $(FLOW)/common/scan_stitch.tcl $(TOP_SDCS),$(TOP_SCAN)))
-$(eval $(call top_stamp,cts,$(TOP_COMMON) $(FLOW)/common/cts.tcl $(FLOW)/common/shift_hold.tcl $(FLOW)/nms_top/clock_trunk.tcl $(TOP_CTS_SCRIPTS:%=$(ROOT)/%) $(TOP_VIEWS_SS_FF) $(TOP_SDCS),$(TOP_CTS) $(TOP_SHIFT_HOLD_MARGIN) $(TOP_SHIFT_HOLD_CROSS_MARGIN)))
-$(eval $(call top_stamp,global_route,$(TOP_COMMON) $(FLOW)/nms_top/global_route.tcl $(FLOW)/common/shift_hold.tcl $(TOP_VIEWS_SS_FF) $(TOP_SDCS),$(TOP_CTS) $(TOP_SHIFT_HOLD_MARGIN) $(TOP_SHIFT_HOLD_CROSS_MARGIN) $(TOP_PLACE)))
+$(eval $(call top_stamp,cts,$(TOP_COMMON) $(FLOW)/common/cts.tcl $(FLOW)/common/shift_hold.tcl $(FLOW)/nms_top/clock_trunk.tcl $(TOP_CTS_SCRIPTS:%=$(ROOT)/%) $(TOP_VIEWS_SS_FF) $(TOP_SDCS),$(TOP_CTS) $(TOP_SHIFT_HOLD_MARGIN) $(TOP_SHIFT_HOLD_CROSS_MARGIN) $(TOP_SHIFT_HOLD_PORT_MARGIN)))
+$(eval $(call top_stamp,global_route,$(TOP_COMMON) $(FLOW)/nms_top/global_route.tcl $(FLOW)/common/shift_hold.tcl $(TOP_VIEWS_SS_FF) $(TOP_SDCS),$(TOP_CTS) $(TOP_SHIFT_HOLD_MARGIN) $(TOP_SHIFT_HOLD_CROSS_MARGIN) $(TOP_SHIFT_HOLD_PORT_MARGIN) $(TOP_PLACE)))
 $(eval $(call top_stamp,route,$(TOP_COMMON) $(FLOW)/common/route.tcl $(FLOW)/nms_top/sram_tracks.tcl,$(TOP_ROUTE)))
 $(eval $(call top_stamp,eco,$(TOP_COMMON) $(FLOW)/common/eco.tcl $(FLOW)/common/extract.tcl $(TOP_VIEWS_SS_FF) $(TOP_SDCS),$(TOP_CTS) $(TOP_ROUTE)))
 $(eval $(call top_stamp,eco_route,$(TOP_COMMON) $(FLOW)/common/eco_route.tcl $(FLOW)/common/extract.tcl $(TOP_VIEWS_SS_FF) $(TOP_SDCS),$(TOP_CTS) $(TOP_ROUTE) $(TOP_ECO_HOLD_MARGIN) $(TOP_SHIFT_HOLD_MARGIN)))
