@@ -357,3 +357,82 @@ run named, or by the next tree run of its level.
        on register-tree leaves near the pins, and measure the top's figures
        by flat timing.
      - next tree runs
+
+Findings from runs top-16 and top-17
+------------------------------------
+
+These came from our own probes of run top-16's routed database and from run
+top-17's stages. Each is closed by the run named, or stays open with its
+figure.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 35 8 30 22
+
+   * - id
+     - failing case
+     - severity
+     - fix
+     - covered by
+   * - L1
+     - The tile's Liberty gives its input pins no transition limit, so
+       neither the top's repair nor sign-off holds them to one, while each
+       feeds its port's input buffer inside the tile. Run top-14's final
+       database: 487 of 1,000 tile input pins over 0.32 ns at SS, worst
+       0.655 ns at ``u_tile0/cmax_sq[0]``.
+     - high
+     - The top's global-route stage sets the kit's 0.32 ns on the design
+       before its slew repair; ``check_targets`` holds block input pins to
+       0.32 ns. The tile's own views still carry no limit (open).
+     - run top-17: ``check_targets`` reads none of 1,000 over, worst
+       232.1 ps; sign-off's electrical check passes
+   * - L2
+     - After routing, run top-16's shift hold missed on two scan hops, both
+       between clock nets (-9.4 and -1.8 ps), though every stage before had
+       left 5 ps. A 20 ps margin on every scan pin took 5,946 delay cells
+       and cost the front end 49 ps of setup at global route.
+     - medium
+     - The shift session repairs the 759 scan pins whose hop comes from
+       another clock net to 20 ps, the others to 5 ps.
+     - run top-17: no scan hop between registers misses (sign-off and flat
+       timing); the misses left are L6
+   * - L3
+     - The trunk's tile output stage (119 ps) was run tile-14's; with run
+       tile-16's views it put the tile's insertion outside the view's clock
+       tree paths.
+     - medium
+     - ``flow/iou_tile/output_stage.tcl`` times it as the views are
+       written: 137.0 ps on run tile-16.
+     - run top-17 (tree stage: 290.7 ps, inside 257.9 to 303.7 ps)
+   * - L4
+     - The slew repair at global route moves cells in the west region: with
+       a 35% margin and the tile pins' limit it inserted 550 buffers in 273
+       nets and resized 242 cells, and the front end's worst path went from
+       -36.2 to -75.7 ps in that stage; with 20% and the tile pins' limit,
+       446 buffers and 60 resized cells, -63.1 ps (a trial on the same tree).
+     - medium
+     - The 20% margin with the tile pins' limit for the next run; whether
+       it keeps the 7 spine pins of run top-14 under 0.32 ns once routed is
+       not yet known.
+     - run top-17's global route and its trial (runs/top-17 record)
+   * - L5
+     - The trunk script moved the registers that the builder leaves on a
+       tap net onto the branch root's own net, after the builder ran: in
+       run top-17 one of them, 213 um from the root buffer, read 261.87 ps
+       of clock slew at TT.
+     - medium
+     - Such registers go to the nearest leaf of their branch (commit
+       15e0746).
+     - next top run (sign-off ``clocks``)
+   * - L6
+     - Shift hold at FF misses by up to 15.4 ps at three of the tiles'
+       ``scan_in`` pins (run top-17). The shift repair held those pins out
+       as data pins and read the shift SDC's port budgets before the
+       parasitics (+89.5 ps there, +64.2 ps read after them), and run
+       tile-16's Liberty asks 14 ps more hold at them than run tile-15's.
+     - medium
+     - Block ``scan_in`` pins count as scan pins, the SDC is read again
+       over the parasitics, and scan pins behind a port take 100 ps (commit
+       15e0746).
+     - next top run (sign-off ``slack``, flat timing)
+

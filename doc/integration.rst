@@ -12,10 +12,12 @@ the sizes behind the floorplan are derived in :doc:`plan` for one IoU lane
 (``IOU_LANES = 1``).
 
 The block is not signed off. The figures below come from the tops of runs
-top-11, top-13 and top-14, built with the tile of run tile-15 inside, as
-each figure names. Run top-14 passes every timing check of sign-off and
-ends in SIGNOFF OPEN (clocks and electrical), run tile-15 in SIGNOFF PASS, and what is still open is
-listed at the end. Every figure that involves an SRAM rests on the SRAMs' typical-only views
+top-11, top-13, top-14 and top-17, as each figure names; run top-17 is the
+first built with the tile of run tile-16 inside, which ends in SIGNOFF PASS.
+Run top-17's whole sign-off run ends in SIGNOFF FAIL: the shift mode's hold
+misses at three of the tiles' scan inputs, one clock pin breaks the slew
+limit, and the electrical check failed only because its pending row no
+longer held anything. What is still open is listed at the end. Every figure that involves an SRAM rests on the SRAMs' typical-only views
 and is an estimate.
 
 Floorplan
@@ -388,17 +390,19 @@ since their drops add: 0.5% inside a tile and 1.5% at the top. For IR each
      - run
    * - ``iou_tile``
      - 0.5%
-     - 0.28% (VDD), 0.30% (VSS)
-     - tile-15
+     - 0.27%
+     - tile-16
    * - ``nms_top``
      - 1.5%
-     - 1.11% (7.8 mV, VDD), 0.67% (4.7 mV, VSS), an estimate
-     - top-14
+     - 1.11% (7.8 mV, VDD), 0.67% (4.7 mV, VSS), an estimate; run top-17
+       reads the same 1.11% on the larger rail
+     - top-14, top-17
 
-Power at 889 ps and TT is 11.72 mW for one tile under the tile bench's
-workload, in which that tile folds in almost every slot (run tile-15), and
-140.4 mW for the whole block (run top-14). The block's figure counts every
-tile at that busiest tile's 11.72 mW (93.8 mW for the eight) and the SRAMs
+Power at 889 ps and TT is 11.60 mW for one tile under the tile bench's
+workload, in which that tile folds in almost every slot (run tile-16;
+11.72 mW in run tile-15), and 139.4 mW for the whole block (run top-17;
+140.4 mW in run top-14). The block's figure counts every tile at that
+busiest tile's 11.60 mW (92.8 mW for the eight) and the SRAMs
 only as far as their views state power, so it is an upper estimate for the
 tiles and a lower one for the SRAMs. Under the top bench's own activity one
 tile read 5.43 mW (run tile-13).
@@ -505,32 +509,28 @@ These stand in ``signoff/pending`` with their figures, from the runs named.
      - figure
      - run
    * - top clocks
-     - clock slew 99.87 ps at TT on 15 of 9,357 clock pins against 60 ps
-       (worst the spine's ``row_centre[97]``); 33 spine registers of tap 0
-       clocked ahead of their branch (724 to 781 ps at SS against about
-       830 to 920 ps); the flow now moves them into their branch, and at
-       run top-16's global route they lie inside the other registers' range
-       (not yet measured routed). Sign-off's port skew check passes.
-     - top-14
-   * - top signal slew
-     - 7 pins at SS up to 0.342 ns against 0.32 ns, INVx3 cells at the
-       spine's centre that drive the west side register's row bits to
-       tiles 0 to 3
-     - top-14
-   * - top scan shift
-     - not simulated on run top-14, whose chain order file was lost in the
-       build folder; sign-off's structure check passes
-     - top-14
-   * - top on the current tile
-     - the tile's tree is balanced since run tile-16 (late arrivals spread
-       32.8 ps at SS without derates against the plan's 50 ps; SIGNOFF
-       PASS); the top has not yet been built on run tile-16's views, and the
-       tile figures in this document are run tile-15's
-     - tile-16
+     - clock slew 261.87 ps at TT on 1 of 9,357 clock pins against 60 ps
+       (``u_back_end.u_spine.return_merge[18]``, hung by the trunk script
+       on its branch root's own net, 213 um from the root buffer; the flow
+       now hangs such registers on the nearest leaf, not yet run); late
+       clock arrivals 812.1 to 945.9 ps at SS without derates (spread
+       133.7 ps; 724.4 to 944.4 ps in run top-14). Sign-off's port skew
+       check passes.
+     - top-17
+   * - top shift hold
+     - -15.4 ps at FF from ``scan_in[0]`` to ``u_tile0/scan_in[0]``, 3 of
+       29,217 endpoints; the flow now repairs the tiles' scan_in pins (not
+       yet run). The functional mode and shift setup pass.
+     - top-17
+   * - tile input transition
+     - the tile's Liberty carries no transition limit on its input pins; a
+       top that instantiates it should hold them to 0.32 ns at SS (run
+       top-17: worst 232.1 ps, by our own check)
+     - top-17
    * - top power
-     - 140.4 mW, with every tile counted at the 11.72 mW of the tile
-       bench's busiest tile, so an upper estimate
-     - top-14
+     - 139.4 mW, with every tile counted at the 11.6 mW of run tile-16's
+       busiest tile, so an upper estimate
+     - top-17
    * - SRAM views
      - typical-only Liberty with a 10% derate, and no layout in the kit
      -

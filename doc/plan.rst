@@ -1122,6 +1122,11 @@ top-12):
   the branch root together. The spine branch clocks the registers that face
   the tile through its ports (a register that faces several tiles joins the
   middle one) and the spine unit's other registers nearest the tap.
+- Registers that the builder leaves on a tap net go below their branch
+  root, onto the leaf of that branch whose buffer stands nearest (since
+  commit 15e0746; not yet run). Run top-17 had hung them on the branch
+  root's own net, and one of them, 213 um from the root buffer, read
+  261.87 ps of clock slew at TT.
 - The west region, the spine branches and every gated net below them get
   the tree builder's trees, built with ``clock_tree_synthesis -clk_nets``
   so that the trunk is left alone. The builder's wire repair still buffers
@@ -1477,6 +1482,15 @@ Each tile has four chains. At the top they run through the eight tiles in order,
 from ``scan_in[3:0]`` to ``scan_out[3:0]``. The top's own flops take chains 4 to
 7, with the ``cfg_clk`` flops in a chain of their own. ``scan_out`` is 0 in the
 RTL until the chains are stitched.
+
+Shift hold is repaired in a session of its own after the tree and the global
+route, to three margins (flow/common/shift_hold.tcl, top settings in
+flow/nms_top/top.mk): 5 ps on a hop inside one clock net, 20 ps on a hop
+between clock nets (the only two misses after run top-16's route were such
+hops), and 100 ps on a scan pin driven from a ``scan_in`` port, whose budget
+follows the mean clock arrival (since commit 15e0746, not yet run; run
+top-17 missed by 15.4 ps at FF at the tiles' ``scan_in`` pins, which read
++64 ps at its global route). The tiles' ``scan_in`` pins count as scan pins.
 
 RTL freeze
 ----------

@@ -116,7 +116,11 @@ its third pass with DRT-1231 as well, on another pin
 are scan pins of flops, and both stops came in the third pass, not at pin
 access at the start, so taking the named net's wires off does not reach the
 cause. The third and last attempt was running when this record was
-written; the cause is not yet known.
+written; it was stopped with the session in its second pass (1,331
+violations after its first), and left no
+database. The cause is not known. Run top-17 finishes from the swap ECO
+again and keeps the scan pins' hold and the slew by margins before the
+route (:doc:`top-17-tile16-views-and-margins`).
 
 Two ways round the routing ECO's whole-top route are open for the next
 run: keep the scan pins' hold positive on the routed parasitics without it

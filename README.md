@@ -18,7 +18,7 @@ copies of the hardened IoU tile `iou_tile` in one row. The specification is
 
 <img src="doc/images/nms_top_routed.png" width="800" alt="routed nms_top: west region with the SRAM tiers, spine along the north edge, eight tiles">
 
-*The routed `nms_top` of run top-14, 724.9 x 145.0 um. Its clock nets are in
+*The routed `nms_top` of run top-17, 724.9 x 145.0 um. Its clock nets are in
 [doc/images/nms_top_clock.png](doc/images/nms_top_clock.png), and the routed
 tile of run tile-16 in [doc/images/iou_tile_routed.png](doc/images/iou_tile_routed.png).*
 
@@ -26,13 +26,23 @@ tile of run tile-16 in [doc/images/iou_tile_routed.png](doc/images/iou_tile_rout
 
 The design is **not signed off**. The tile signs off: run tile-16, whose
 clock tree the tile's own script balances, ends its whole `signoff run` in
-SIGNOFF PASS. The top's last whole sign-off run is run top-14 (built on run
-tile-15's views), which ends in SIGNOFF OPEN. Its 27 checks that pass
-include every timing check, in both modes at every corner (setup +0.2 ps at
-SS, hold +0.0 ps at FF). Clock slew on 15 pins and signal slew on 7 pins
-stay open under their pending rows. Run top-16, which aims at both, is
-routed with no violation, but its routing ECO stopped twice with DRT-1231 on
-scan pins, and its last attempt was running when this was written ([its record](runs/top-16-leaf-buffers-and-routing-eco.rst)).
+SIGNOFF PASS. The top of record is now run top-17, the first top built on
+run tile-16's views ([its record](runs/top-17-tile16-views-and-margins.rst)).
+Its whole sign-off run ended in SIGNOFF FAIL: the electrical row in
+signoff/pending no longer had anything to hold (signal slew now passes) and
+the shift mode's hold missed at 3 endpoints. With the pending rows brought
+up to date, those checks read: electrical passes, and two items stay open,
+each with its cause found and its fix in the flow (commit 15e0746), not yet
+run:
+- clock slew: one clock pin at 261.87 ps at TT (run top-14: 15 pins at
+  99.87 ps), a register that the trunk script had hung on a branch root's
+  own net;
+- shift hold at FF: -15.4 ps at 3 of the tile's scan_in pins, from the
+  scan_in ports (flat timing alike, -16.4 ps).
+
+Every other timing check passes in both modes at every corner (setup
++0.29 ps at SS, functional hold +0.06 ps at FF), as do structure, routing,
+lvs, drc, ir, power and port skew.
 
 Closed:
 - Bit-exact Python model, full RTL of both levels (frozen at commit 688313e,
@@ -41,31 +51,35 @@ Closed:
   coverage and mutants at both levels in CI.
 - Tile (run tile-16): SIGNOFF PASS, with GDS, LEF, Liberty per corner,
   netlist and SPEF; its registers' late clock arrivals spread 32.8 ps
-  without derates, within the plan's 50 ps (57.5 ps in run tile-15).
-- Top (run top-14): routed with no violation, and sign-off's slack,
-  structure, routing, lvs, macros, rtl, ir, power and port skew checks
-  pass, as do drc and levels.
-- Flat timing across the hierarchy passes in both modes on run top-14, and
-  the tile's Liberty agrees with it within 2.94 ps on every interface pin.
+  without derates, within the plan's 50 ps.
+- Top (run top-17): routed with no violation (7 passes, 1 h 48 min),
+  setup met by the swap ECO; signal slew passes at sign-off, and the tile's
+  input pins, which its Liberty leaves without a limit, are held to
+  0.32 ns by our own check (worst 232.1 ps; 487 pins over in run top-14,
+  up to 0.655 ns).
+- Flat timing across the hierarchy passes in the functional mode at SS and
+  FF and in the shift mode at SS on run top-17; the tile's Liberty agrees
+  with it within 2.69 ps on every interface pin.
+- Scan shift through all eight chains of the routed top, tiles included
+  (56,441 stages, 0 wrong), the scan port check, the bit slices of all
+  eight tiles and the floorplan checks pass on run top-17.
 - The flow rebuilds every stage of both levels from the content of its
   inputs, on eight threads, and repairs each mode in a session of its own.
 - Own checks, each seen to fail on a bad input: scan shift, the scan port
-  check, SLVT share and clock arrivals, floorplan and bit slices, flat
-  timing, the Liberty check, the power split and the hand-off manifest.
+  check, SLVT share, clock arrivals and block input slew, floorplan and bit
+  slices, flat timing, the Liberty check, the power split and the hand-off
+  manifest.
 
 Open (each with its figure in signoff/pending and doc/integration.rst
 "Open items"):
-- Top clock slew: 99.87 ps at TT against 60 ps on 15 clock pins (run top-14).
-- Top signal slew: 7 pins up to 0.342 ns against 0.32 ns, on the row bus's
-  west side behind INVx3 cells at the spine's centre (run top-14).
-- Top clock tree: 33 spine registers of tap 0 hung ahead of their branch in
-  run top-14. The trunk script now moves them into their branch; at run
-  top-16's global route they lie inside the other registers' range (run
-  top-15's reading of 80 ps late came from an estimate with the wrong clock
-  wire resistance). Not yet measured on a routed top.
-- The top has not yet been built on run tile-16's views.
-- Scan shift through run top-14's chains was not run (its chain file was
-  overwritten by a later flow stage in the build folder).
+- Top clock slew (1 pin) and shift hold (3 endpoints), above; the next top
+  run carries the fixes.
+- The west region's clock tree: its register branch runs about 20 ps ahead
+  of its gated branches at the median, and 5% OCV on its divergent part
+  costs the front end's worst paths about 40 ps (review item C-R5). The swap
+  ECO closes setup, with 221 SLVT cells.
+- The tile's views carry no transition limit on their input pins; the
+  top's flow sets one, and our own check holds them.
 - Release 1.0 (make signoff and make handoff from an empty build folder,
   `signoff run --release`) waits for a top that signs off.
 
@@ -75,30 +89,34 @@ Open (each with its figure in signoff/pending and doc/integration.rst
 |---|---|---|---|
 | tile setup at SS (5% OCV, 27 ps uncertainty), routed | slack at least 0 | +0.41 ps | run tile-16, signoff |
 | tile hold at FF, routed | slack at least 0 | +2.38 ps | run tile-16, signoff |
-| top setup, routed | slack at least 0 | +0.2 ps at SS (func), +374.3 ps (shift) | run top-14, signoff |
-| top hold, routed | slack at least 0 | +0.0 ps at FF (func and shift) | run top-14, signoff |
+| top setup, routed | slack at least 0 | +0.29 ps at SS (func), +371.9 ps (shift) | run top-17, signoff |
+| top hold, routed | slack at least 0 | +0.06 ps at FF (func); -15.4 ps at FF (shift, 3 endpoints, open) | run top-17, signoff |
 | rescore cycles x IoU lanes | at most 8,192 | 8,160 x 1 | bench `+test=workload` |
 | cmax latency | at most 10 cycles | 8 | tests/cmax_latency |
 | tile utilization | 58% | 58.6% routed | run tile-16 (check_floorplan) |
-| SLVT share | at most 32% of cells | tile 3.5%, top 0.3% | runs tile-16 and top-14 (check_targets) |
+| SLVT share | at most 32% of cells | tile 3.5%, top 0.3% (221 of 64,615) | runs tile-16 and top-17 (check_targets) |
 | outline and channels | 5:1, channels at most 10 um | 5.00:1 (724.9 x 145.0 um), 5.4 um | run top-08 (top_check) |
-| die area | tile at most 8,360 um2, top at most 106,200 um2 | tile 8,266.9 um2; top 105,103 um2 | runs tile-16 and top-14, signoff |
-| cells | tile about 26,000; top at most 117,000 | tile 28,021 routed; top 63,759 routed | runs tile-16 and top-14 |
+| die area | tile at most 8,360 um2, top at most 106,200 um2 | tile 8,266.9 um2; top 105,103 um2 | runs tile-16 and top-17, signoff |
+| cells | tile about 26,000; top at most 117,000 | tile 28,021 routed; top 64,615 routed; 225,792 at both levels | runs tile-16 and top-17, signoff |
 | bit slices | scripted registers on their slots after routing | 5,351 of 5,351 in the routed tile | run tile-16 |
 | tile clock | port window 44.45 ps, slew 60 ps at TT; plan: skew 50 ps at SS | port skew 17.7 ps, slew 47.2 ps; late arrivals 303.8 to 336.6 ps (spread 32.8 ps) at SS | run tile-16 |
-| top clock | port registers 44.45 ps, clock slew 60 ps at TT | port skew passes; clock slew 99.87 ps on 15 pins; late arrivals 724.4 to 944.4 ps at SS | run top-14 |
-| static IR drop | 0.5% tile, 1.5% top | tile 0.27%; top 1.11% (VDD) and 0.67% (VSS), estimate | runs tile-16 and top-14, signoff |
-| power at the workload, TT | | tile 11.60 mW; top 140.4 mW with every tile at run tile-15's 11.72 mW (upper estimate) | runs tile-16 and top-14, signoff |
-| SIGNOFF PASS at both levels | | tile: SIGNOFF PASS; top: SIGNOFF OPEN (clocks, electrical) | run tile-16 and run top-14 (runs/signoff.csv) |
+| top clock | port registers 44.45 ps, clock slew 60 ps at TT | port skew passes; clock slew 261.87 ps on 1 pin (open); late arrivals 812.1 to 945.9 ps at SS without derates | run top-17 (signoff, check_targets) |
+| static IR drop | 0.5% tile, 1.5% top | tile 0.27%; top 1.11% (7.8 mV, the larger rail), estimate | runs tile-16 and top-17, signoff |
+| power at the workload, TT | | tile 11.60 mW; top 139.4 mW with every tile at run tile-16's 11.60 mW (upper estimate) | runs tile-16 and top-17, signoff |
+| SIGNOFF PASS at both levels | | tile: SIGNOFF PASS; top: SIGNOFF FAIL (slack: shift hold; electrical: a stale pending row, nothing over), clocks open | runs tile-16 and top-17 (runs/signoff.csv) |
 
 Run tile-16 was built from run tile-15's placement (flow of commit e6a5ef9
 to placement) with the flow of commit e7f3efe and the tile's balancing
-script, which the commit that records it adds to the main flow; its
-sign-off figures are in its record and not in runs/signoff.csv. Run top-14 was built from synthesis with the flow
-of commit 9f79470, from its tree on with commit 03c50ea, and its sign-off
-run was recorded in runs/signoff.csv in commit 7ca7c68. Each run has
-a record in [runs/](runs/README.rst). Figures of the top that involve the
-SRAMs rest on their typical-only views and are estimates.
+script, which commit c80b744 adds to the main flow; its sign-off run was
+repeated in this checkout on the same database (SIGNOFF PASS, the same
+figures). Run top-17 was built from run top-14's stitched placement (flow of
+commit 9f79470 to placement, on run tile-15's views, whose LEF is run
+tile-16's) with the flow of commit 0d4cc30 from its tree on, on run
+tile-16's views; its whole sign-off run and the three checks run again with
+the pending rows of this commit are in its record, and both levels' figures
+in runs/signoff.csv. Each run has a record in [runs/](runs/README.rst).
+Figures of the top that involve the SRAMs rest on their typical-only views
+and are estimates.
 
 ## Building and testing
 
