@@ -432,7 +432,8 @@ figure.
        tile-16's Liberty asks 14 ps more hold at them than run tile-15's.
      - medium
      - Block ``scan_in`` pins count as scan pins, the SDC is read again
-       over the parasitics, and scan pins behind a port take 100 ps (commit
-       15e0746).
+       over the parasitics, and scan pins behind a port take 100 ps (in the
+       flow since run top-17; run top-18's first tree found the 8 such pins
+       only once ports were told apart by name).
      - next top run (sign-off ``slack``, flat timing)
 

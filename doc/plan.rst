@@ -1488,9 +1488,11 @@ route, to three margins (flow/common/shift_hold.tcl, top settings in
 flow/nms_top/top.mk): 5 ps on a hop inside one clock net, 20 ps on a hop
 between clock nets (the only two misses after run top-16's route were such
 hops), and 100 ps on a scan pin driven from a ``scan_in`` port, whose budget
-follows the mean clock arrival (since commit 15e0746, not yet run; run
-top-17 missed by 15.4 ps at FF at the tiles' ``scan_in`` pins, which read
-+64 ps at its global route). The tiles' ``scan_in`` pins count as scan pins.
+follows the mean clock arrival (in the flow since run top-17, not yet run
+through a route; run top-17 missed by 15.4 ps at FF at the tiles'
+``scan_in`` pins, which read +64 ps at its global route). The tiles'
+``scan_in`` pins count as scan pins; the second and third margins apply to
+their own pins only, and the scan enables and output ports keep the first.
 
 RTL freeze
 ----------

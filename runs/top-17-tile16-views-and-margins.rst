@@ -238,7 +238,8 @@ Our own checks on the final database
 Next
 ----
 
-Commit 15e0746 carries the fixes for the three open figures, not yet run:
+Commit 15e0746 and the commit after it carry the fixes for the three open
+figures, not yet run through a route:
 the trunk hangs a tap net's registers on the nearest leaf of their branch;
 the shift session counts the tiles' scan_in pins as scan pins, reads its
 SDC again over the parasitics and repairs scan pins behind a port to 100 ps;
@@ -249,3 +250,12 @@ the global-route slew margin is 20% again, with the tile pins' limit.
 
 .. image:: ../doc/images/nms_top_clock.png
    :width: 600
+
+A tree stage of the next run (run top-18, placed again on run tile-16's
+views) found that the shift session's port margin reached no pin: it told
+ports from registers by ``get_cells``, which gives the top instance for a
+port. With ports told apart by name, its trial on that tree found 8 scan pins
+behind a port (the tile's four ``scan_in`` pins and the heads of chains 4 to
+7); the second and third margins were then limited to their own pins, since
+the 100 ps margin had also reached the scan enables (305 cells).
+

@@ -117,20 +117,37 @@ if {[info exists ::env(SHIFT_HOLD_CROSS_MARGIN)] && $::env(SHIFT_HOLD_CROSS_MARG
     foreach path [find_timing_paths -path_delay min -to $scan_data -group_path_count [expr {[llength $scan_data] + 1}] -endpoint_path_count 1] {
         set end [get_property $path endpoint]
         set start [get_property $path startpoint]
-        set start_cell [get_cells -quiet -of_objects $start]
         set end_net [clock_net_of [get_cells -of_objects $end]]
-        set start_net [expr {[llength $start_cell] ? [clock_net_of $start_cell] : ""}]
-        if {![llength $start_cell]} {
+        # A top-level port's name has no hierarchy separator; get_cells of
+        # a port gives the top instance, not an empty list, so it cannot
+        # tell ports apart (run top-18's first tree counted 0 from a port).
+        if {[string first / [get_full_name $start]] < 0} {
             lappend from_port $end
-        } elseif {$end_net ne "" && $end_net eq $start_net} {
+            continue
+        }
+        set start_net [clock_net_of [get_cells -of_objects $start]]
+        if {$end_net ne "" && $end_net eq $start_net} {
             lappend same_net $end
         } else {
             lappend cross $end
         }
     }
     puts "shift hold: [llength $scan_data] SI and block scan_in pins, [llength $cross] with a hop from another clock net, [llength $from_port] from a port, margin $::env(SHIFT_HOLD_CROSS_MARGIN) ps"
-    if {[llength $same_net]} {
-        set_false_path -hold -to $same_net
+    # Only the classified pins take these margins: the scan enables and the
+    # output ports keep the first repair's (run top-18's first tree gave 305
+    # cells to the port margin, most on SE pins).
+    set held_out $same_net
+    foreach pin [all_registers -data_pins] {
+        if {[get_property $pin lib_pin_name] eq "SE"} {
+            lappend held_out $pin
+        }
+    }
+    if {[llength $held_out]} {
+        set_false_path -hold -to $held_out
+    }
+    set outputs [all_outputs]
+    if {[llength $outputs]} {
+        set_false_path -hold -to $outputs
     }
     repair_timing -hold -hold_margin $::env(SHIFT_HOLD_CROSS_MARGIN)
     # Scan pins behind a port get SHIFT_HOLD_PORT_MARGIN. In run top-17 the
@@ -147,8 +164,11 @@ if {[info exists ::env(SHIFT_HOLD_CROSS_MARGIN)] && $::env(SHIFT_HOLD_CROSS_MARG
             unset_path_exceptions -hold -to $cross
         }
     }
-    if {[llength $same_net]} {
-        unset_path_exceptions -hold -to $same_net
+    if {[llength $held_out]} {
+        unset_path_exceptions -hold -to $held_out
+    }
+    if {[llength $outputs]} {
+        unset_path_exceptions -hold -to $outputs
     }
 }
 if {[llength $hold_cells]} {
