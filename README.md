@@ -32,8 +32,8 @@ Its whole sign-off run ended in SIGNOFF FAIL: the electrical row in
 signoff/pending no longer had anything to hold (signal slew now passes) and
 the shift mode's hold missed at 3 endpoints. With the pending rows brought
 up to date, those checks read: electrical passes, and two items stay open,
-each with its cause found and its fix in the flow (commit 15e0746), not yet
-run:
+each with its cause found and its fix in the flow (commits 15e0746 and
+7dd1c11), not yet run through a route:
 - clock slew: one clock pin at 261.87 ps at TT (run top-14: 15 pins at
   99.87 ps), a register that the trunk script had hung on a branch root's
   own net;
