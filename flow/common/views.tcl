@@ -165,7 +165,24 @@ if {$corner eq "FF"} {
     }
 }
 
-# model with the tables and shifts
+# input transition limit
+# write_timing_model gives the pins no max_transition, so the level above
+# would time the block's inputs at any slew. Each input pin takes the kit's
+# default_max_transition of this corner (320 ps), the limit that the block's
+# own cells and its check tables above were closed against.
+set kit_lib [lindex [glob $::env(LIB_DIR)/asap7sc7p5t_INVBUF_RVT_${corner}_nldm_*.lib] 0]
+set kit [open $kit_lib]
+set input_limit ""
+while {[gets $kit line] >= 0} {
+    if {[regexp {^\s*default_max_transition\s*:\s*([0-9.]+)\s*;} $line -> input_limit]} break
+}
+close $kit
+if {$input_limit eq ""} {
+    error "no default_max_transition in $kit_lib"
+}
+puts "input max_transition $input_limit"
+
+# model with the tables, shifts and input limits
 set model [open $out/${top}_$corner.lib.model]
 set lib [open $out/${top}_$corner.lib.tmp w]
 set pin ""
@@ -227,6 +244,9 @@ while {[gets $model line] >= 0} {
         set line "$head[join $values {, }]$tail"
     }
     puts $lib $line
+    if {[regexp {^(\s*)direction : input;} $line -> indent]} {
+        puts $lib "${indent}max_transition : $input_limit;"
+    }
 }
 close $model
 close $lib
