@@ -24,6 +24,40 @@ foreach master $ties {
     set library [get_name [get_property [lindex [get_lib_cells */$master] 0] library]]
     repair_tie_fanout -separation 1 $library/$master/$port
 }
+
+# clock gates that drive registers themselves
+# The tree stage's setup repair may clone a clock gate (run top-18: the
+# decay unit's, RSZ-0049) and hand the clone registers with no leaf buffer
+# between: that ICGx1 drove 14 registers at 99.6 ps of slew at TT, against
+# 60 ps. Every gate whose output reaches registers directly is sized here
+# for them, one drive step for every five registers (ICGx1 to ICGx5).
+# Marking the gates dont_touch instead stopped the tree stage's repair at
+# the first enable net it had to buffer (RSZ-3006, a trial on run top-18's
+# placement).
+set gates_sized {}
+foreach inst [$block getInsts] {
+    set master [[$inst getMaster] getName]
+    if {![regexp {^ICGx([0-9]+)_ASAP7_75t_(L|R|SL)$} $master -> size flavour]} continue
+    set net [[$inst findITerm GCLK] getNet]
+    if {$net eq "NULL"} continue
+    set registers 0
+    foreach iterm [$net getITerms] {
+        if {![$iterm isInputSignal]} continue
+        set sink [[[$iterm getInst] getMaster] getName]
+        if {![regexp {^(BUF|INV|ICG)} $sink] && ![[[$iterm getInst] getMaster] isBlock]} {
+            incr registers
+        }
+    }
+    set want [expr {min(5, max(1, ($registers + 4) / 5))}]
+    if {$want > $size} {
+        $inst swapMaster [[ord::get_db] findMaster ICGx${want}_ASAP7_75t_$flavour]
+        lappend gates_sized "[$inst getName] ICGx$size to ICGx$want for $registers registers"
+    }
+}
+puts "clock gates sized for the registers they drive [llength $gates_sized]"
+foreach line $gates_sized {
+    puts "  $line"
+}
 detailed_placement
 
 # M2 and M3 carry 2.5 to 4 times the resistance of M6 and M7, and the long
@@ -76,6 +110,81 @@ set_dont_use $slvt
 # -63.1 ps against -75.7 ps, so the margin is 20% again.
 set_max_transition 320 [current_design]
 repair_design -slew_margin 20 -cap_margin 10
+
+# Drivers of the block input pins
+# In run top-18, whose global route repaired with the 20% margin, 2 of the
+# 1,000 tile input pins read over 0.32 ns on the routed parasitics at SS
+# (358.2 ps at u_tile0/row_area[9], the far end of a BUFx2 that drives three
+# tiles' pins): the routed slew came out 40% over this stage's estimate, and
+# a faster flavour of the same buffer gave only 325.4 ps. The nets into the
+# blocks are the spine's longest, so here every buffer or inverter that
+# drives a block input pin whose estimated slew is more than
+# BLOCK_PIN_SLEW_MARGIN percent (default 40) under the limit is sized up in
+# its family and flavour, one step a round, until the pins clear it or the
+# family ends. Clock pins are left to the tree.
+proc block_pins_over {threshold} {
+    set over {}
+    foreach inst [[ord::get_db_block] getInsts] {
+        if {![[$inst getMaster] isBlock]} continue
+        foreach iterm [$inst getITerms] {
+            if {![$iterm isInputSignal] || [$iterm getNet] eq "NULL"} continue
+            if {[[$iterm getNet] getSigType] eq "CLOCK"} continue
+            set pin [get_pins -quiet [$iterm getName]]
+            if {![llength $pin] || [llength [get_property $pin clocks]]} continue
+            set slew [expr {max([get_property $pin slew_max_rise], [get_property $pin slew_max_fall])}]
+            if {$slew > $threshold} {
+                lappend over $pin
+            }
+        }
+    }
+    return $over
+}
+set block_pin_margin [expr {[info exists ::env(BLOCK_PIN_SLEW_MARGIN)] ? $::env(BLOCK_PIN_SLEW_MARGIN) : 40}]
+set block_pin_threshold [expr {320.0 * (100 - $block_pin_margin) / 100}]
+set families {
+    BUF {BUFx2 BUFx3 BUFx4 BUFx4f BUFx5 BUFx6f BUFx8 BUFx10 BUFx12 BUFx12f BUFx16f}
+    INV {INVx1 INVx2 INVx3 INVx4 INVx5 INVx6 INVx8 INVx11 INVx13}
+}
+set block_pin_first [llength [block_pins_over $block_pin_threshold]]
+set sized 0
+set unsized {}
+for {set round 0} {$round < 10} {incr round} {
+    set drivers {}
+    foreach pin [block_pins_over $block_pin_threshold] {
+        set driver [get_pins -quiet -of_objects [get_nets -of_objects $pin] -filter "direction==output"]
+        if {[llength $driver] != 1} {
+            dict set unsized [get_full_name $pin] "no single driver"
+            continue
+        }
+        dict set drivers [get_full_name [get_cells -of_objects $driver]] [get_full_name $pin]
+    }
+    set step 0
+    dict for {name pin} $drivers {
+        set cell [get_cells $name]
+        set master [get_property $cell ref_name]
+        if {![regexp {^((BUF|INV)x[0-9]+f?)_ASAP7_75t_(L|R|SL)$} $master -> size family flavour]} {
+            dict set unsized $pin "driven by $master"
+            continue
+        }
+        set sizes [dict get $families $family]
+        set index [lsearch $sizes $size]
+        if {$index < 0 || $index == [llength $sizes] - 1} {
+            dict set unsized $pin "driven by $master, the largest"
+            continue
+        }
+        set next [lindex [get_lib_cells */[lindex $sizes [expr {$index + 1}]]_ASAP7_75t_$flavour] 0]
+        replace_cell $cell $next
+        incr step
+    }
+    incr sized $step
+    if {!$step} break
+}
+set block_pin_last [block_pins_over $block_pin_threshold]
+puts "block input pins over [format %.0f $block_pin_threshold] ps: $block_pin_first before, [llength $block_pin_last] after $sized driver steps"
+foreach pin $block_pin_last {
+    set name [get_full_name $pin]
+    puts "  block input pin left: $name [format %.1f [get_property $pin slew_max_rise]] ps[expr {[dict exists $unsized $name] ? ", [dict get $unsized $name]" : ""}]"
+}
 unset_dont_use $slvt
 foreach pattern $::env(DONT_USE_CELLS) {
     set cells [get_lib_cells -quiet */$pattern]

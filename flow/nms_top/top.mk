@@ -128,12 +128,10 @@ $(TOP_BUILD)/5_4_stitch.odb: $(TOP_BUILD)/stamps/stitch $(TOP_BUILD)/5_place.odb
 # the median over the 33 ret_ ports of run tile-16's routed tile, timed by
 # flow/iou_tile/output_stage.tcl as the views are written; it was 119 ps on
 # run tile-14's). Stations stand at most 75 um apart.
-# The scan chains are then reordered by leaf, the clock gates are kept from
-# the repairs that follow (flow/nms_top/clock_gates.tcl: run top-18's setup
-# repair cloned a gate into an ICGx1 with 14 registers), and the trunk's nets
-# get the builder's double spacing (flow/nms_top/clock_ndr.tcl: run top-18's
-# routed trunk drifted up to 33 ps from its estimates).
-TOP_CTS_SCRIPTS := flow/common/scan_reorder.tcl flow/nms_top/clock_gates.tcl flow/nms_top/clock_ndr.tcl
+# The scan chains are then reordered by leaf, and the trunk's nets get the
+# builder's double spacing (flow/nms_top/clock_ndr.tcl: run top-18's routed
+# trunk drifted up to 33 ps from its estimates).
+TOP_CTS_SCRIPTS := flow/common/scan_reorder.tcl flow/nms_top/clock_ndr.tcl
 TOP_TRUNK := CTS_TREE_SCRIPT=flow/nms_top/clock_trunk.tcl TRUNK_SHAPE=balanced TRUNK_TILE=iou_tile TRUNK_CORNER=SS \
     TRUNK_PITCH=75 TRUNK_LEAF_SPAN=35 TRUNK_TILE_OUTPUT_STAGE=137 TRUNK_SPINE_CELLS="u_back_end.u_spine.*" \
     TRUNK_DELAY_BUFFER=BUFx4_ASAP7_75t_R TRUNK_DELAY_LAST_BUFFER=BUFx12_ASAP7_75t_R TRUNK_DELAY_STEP=33 TRUNK_TOLERANCE=17 TRUNK_ROUNDS=8
