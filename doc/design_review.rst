@@ -358,11 +358,11 @@ run named, or by the next tree run of its level.
        by flat timing.
      - next tree runs
 
-Findings from runs top-16 and top-17
-------------------------------------
+Findings from runs top-16 to top-18
+-----------------------------------
 
-These came from our own probes of run top-16's routed database and from run
-top-17's stages. Each is closed by the run named, or stays open with its
+These came from our own probes of run top-16's routed database and from runs
+top-17's and top-18's stages and sign-off runs. Each is closed by the run named, or stays open with its
 figure.
 
 .. list-table::
@@ -383,9 +383,13 @@ figure.
      - high
      - The top's global-route stage sets the kit's 0.32 ns on the design
        before its slew repair; ``check_targets`` holds block input pins to
-       0.32 ns. The tile's own views still carry no limit (open).
+       0.32 ns. From commit 14d529f the views give every input pin the
+       kit's 320 ps (a trial on run top-17 with them: 136 pins carry it,
+       and 400 fF on one tile input net makes the top's timing flag
+       ``u_tile0/cmax_valid`` at 608 ps).
      - run top-17: ``check_targets`` reads none of 1,000 over, worst
-       232.1 ps; sign-off's electrical check passes
+       232.1 ps; run top-18: 2 over (L9); the views' limit in the next
+       top run
    * - L2
      - After routing, run top-16's shift hold missed on two scan hops, both
        between clock nets (-9.4 and -1.8 ps), though every stage before had
@@ -423,7 +427,8 @@ figure.
      - medium
      - Such registers go to the nearest leaf of their branch (commit
        15e0746).
-     - next top run (sign-off ``clocks``)
+     - run top-18: closed (33 sinks moved from tap nets, none onto a branch
+       root; sign-off's clock slew reads only L7's pins)
    * - L6
      - Shift hold at FF misses by up to 15.4 ps at three of the tiles'
        ``scan_in`` pins (run top-17). The shift repair held those pins out
@@ -435,5 +440,44 @@ figure.
        over the parasitics, and scan pins behind a port take 100 ps (in the
        flow since run top-17; run top-18's first tree found the 8 such pins
        only once ports were told apart by name).
+     - run top-18: closed (no scan_in pin misses; sign-off and flat timing
+       read only L8's functional endpoints in the shift mode)
+   * - L7
+     - The tree stage's setup repair cloned the decay unit's clock gate
+       (RSZ-0049) and gave the clone, an ICGx1, 14 registers with no leaf
+       buffer: 99.6 ps of clock slew at TT on those pins (run top-18; run
+       top-14's 15 pins at 99.87 ps read alike).
+     - medium
+     - The global-route stage sizes every clock gate that drives registers
+       itself, one drive step for every five registers (the clone: ICGx1 to
+       ICGx3). Marking the gates dont_touch once the tree is built
+       (commit 8b2e67b) stopped the tree stage's repair at the first enable
+       net it had to buffer (RSZ-3006) in a trial on run top-18's
+       placement, and is taken out again.
+     - next top run (sign-off ``clocks``)
+   * - L8
+     - Hold at FF misses by 8.45 ps at 6 endpoints after routing (run
+       top-18), from a spine register on tap 6's branch to one on tap 3's:
+       +26.1 ps on the estimates at global route. The trunk's routed stages
+       towards tap 3 read 6 to 10 ps more each than the estimates it was
+       balanced on (tap 3 33 ps later), those of the east half 3 to 7 ps
+       less. The builder gives its own nets above the leaves double
+       spacing; the trunk's 517 nets had none.
+     - high
+     - The trunk's nets get the builder's double spacing
+       (``flow/nms_top/clock_ndr.tcl``, commit 8b2e67b). The swap ECO can
+       mend no more here: the path's cells are of the slowest flavour
+       already.
      - next top run (sign-off ``slack``, flat timing)
-
+   * - L9
+     - After routing, 2 of the 1,000 tile input pins read over 0.32 ns at
+       SS (358.2 ps at ``u_tile0/row_area[9]``, at the far end of a BUFx2
+       that drives three tiles' pins): the routed slew came out 40% over
+       the global route's estimate, and a faster flavour of that buffer
+       gives 325.4 ps (our probe).
+     - medium
+     - The global-route stage sizes up the buffers and inverters that drive
+       a block input pin whose estimated slew is more than 40% under the
+       limit, and the views' limit (L1) puts the pins into sign-off's
+       electrical check.
+     - next top run (``check_targets``, sign-off ``electrical``)

@@ -12,12 +12,11 @@ the sizes behind the floorplan are derived in :doc:`plan` for one IoU lane
 (``IOU_LANES = 1``).
 
 The block is not signed off. The figures below come from the tops of runs
-top-11, top-13, top-14 and top-17, as each figure names; run top-17 is the
-first built with the tile of run tile-16 inside, which ends in SIGNOFF PASS.
-Run top-17's whole sign-off run ends in SIGNOFF FAIL: the shift mode's hold
-misses at three of the tiles' scan inputs, one clock pin breaks the slew
-limit, and the electrical check failed only because its pending row no
-longer held anything. What is still open is listed at the end. Every figure that involves an SRAM rests on the SRAMs' typical-only views
+top-11, top-13, top-14, top-17 and top-18, as each figure names; run top-18
+is the top of record, placed from synthesis with the tile of run tile-16
+inside, which ends in SIGNOFF PASS. Run top-18's whole sign-off run ends in
+SIGNOFF OPEN: hold at FF misses at six spine registers and 14 clock pins
+break the slew limit, each under its pending row. What is still open is listed at the end. Every figure that involves an SRAM rests on the SRAMs' typical-only views
 and is an estimate.
 
 Floorplan
@@ -394,14 +393,15 @@ since their drops add: 0.5% inside a tile and 1.5% at the top. For IR each
      - tile-16
    * - ``nms_top``
      - 1.5%
-     - 1.11% (7.8 mV, VDD), 0.67% (4.7 mV, VSS), an estimate; run top-17
-       reads the same 1.11% on the larger rail
-     - top-14, top-17
+     - 1.11% (7.8 mV, VDD), 0.67% (4.7 mV, VSS), an estimate; runs top-17
+       and top-18 read the same 1.11% on the larger rail (top-18: 0.57% on
+       VSS)
+     - top-14, top-17, top-18
 
 Power at 889 ps and TT is 11.60 mW for one tile under the tile bench's
 workload, in which that tile folds in almost every slot (run tile-16;
-11.72 mW in run tile-15), and 139.4 mW for the whole block (run top-17;
-140.4 mW in run top-14). The block's figure counts every tile at that
+11.72 mW in run tile-15), and 139.4 mW for the whole block (runs top-17
+and top-18; 140.4 mW in run top-14). The block's figure counts every tile at that
 busiest tile's 11.60 mW (92.8 mW for the eight) and the SRAMs
 only as far as their views state power, so it is an upper estimate for the
 tiles and a lower one for the SRAMs. Under the top bench's own activity one
@@ -509,28 +509,32 @@ These stand in ``signoff/pending`` with their figures, from the runs named.
      - figure
      - run
    * - top clocks
-     - clock slew 261.87 ps at TT on 1 of 9,357 clock pins against 60 ps
-       (``u_back_end.u_spine.return_merge[18]``, hung by the trunk script
-       on its branch root's own net, 213 um from the root buffer; the flow
-       now hangs such registers on the nearest leaf, not yet run); late
-       clock arrivals 812.1 to 945.9 ps at SS without derates (spread
-       133.7 ps; 724.4 to 944.4 ps in run top-14). Sign-off's port skew
-       check passes.
-     - top-17
-   * - top shift hold
-     - -15.4 ps at FF from ``scan_in[0]`` to ``u_tile0/scan_in[0]``, 3 of
-       29,217 endpoints; the flow now repairs the tiles' scan_in pins (not
-       yet run). The functional mode and shift setup pass.
-     - top-17
+     - clock slew 99.6 ps at TT on 14 of 9,357 clock pins against 60 ps
+       (``u_back_end.u_decay_unit.exponent_multiplier[*]``, behind a clock
+       gate that the tree stage's setup repair cloned into an ICGx1 with no
+       leaf buffer; the flow now sizes such gates for their registers, not
+       yet run); late clock arrivals 820.9 to 967.8 ps at SS without
+       derates (spread 146.8 ps). Sign-off's port skew check passes
+       (26.7 ps at SS against 44.45 ps).
+     - top-18
+   * - top hold
+     - -8.45 ps at FF in both modes, 6 of 20,038 functional endpoints,
+       between spine registers on tap 6's and tap 3's branches: the routed
+       trunk towards tap 3 came 33 ps later than its estimates (the flow
+       now gives the trunk's nets double spacing, not yet run). Setup
+       passes in both modes at every corner.
+     - top-18
    * - tile input transition
-     - the tile's Liberty carries no transition limit on its input pins; a
-       top that instantiates it should hold them to 0.32 ns at SS (run
-       top-17: worst 232.1 ps, by our own check)
-     - top-17
+     - the views of run tile-16 carry no transition limit on the tile's
+       input pins; views written from commit 14d529f on carry the kit's
+       320 ps on each. Run top-18 drives 2 of the 1,000 tile input pins
+       over 0.32 ns at SS (358.2 ps at ``u_tile0/row_area[9]``, by our
+       own check); a top that instantiates the tile must hold them to it.
+     - top-18
    * - top power
      - 139.4 mW, with every tile counted at the 11.6 mW of run tile-16's
        busiest tile, so an upper estimate
-     - top-17
+     - top-18
    * - SRAM views
      - typical-only Liberty with a 10% derate, and no layout in the kit
      -
