@@ -168,7 +168,11 @@ for {set round 0} {$round < 10} {incr round} {
         }
         set sizes [dict get $families $family]
         set index [lsearch $sizes $size]
-        if {$index < 0 || $index == [llength $sizes] - 1} {
+        if {$index < 0} {
+            dict set unsized $pin "driven by $master, above the sizes stepped through"
+            continue
+        }
+        if {$index == [llength $sizes] - 1} {
             dict set unsized $pin "driven by $master, the largest"
             continue
         }
