@@ -76,6 +76,26 @@ the routed parasitics (run top-17: -90.2 ps and -35.3 ps), and left setup
 at 0.0 ps and hold at -8.4 ps in the functional mode after 59 setup, 12 hold
 and 5 capture swaps (SLVT cells 135 to 147). The finish stage read the same.
 
+Routing ECO
+-----------
+
+The routing ECO stage (``make -f flow/Makefile top_eco_route``) was run on
+the swap ECO's database while sign-off ran, to see whether it mends hold on
+the routed parasitics. Its first start was stopped by the kernel for want
+of memory 10% into its first routing pass (24.4 GB, beside sign-off and the
+tile's rebuild), and the stage was started again alone. Its repairs: 9
+slew violations, 6 resized cells and 1 buffer; functional hold -8.45 ps at
+the start, with no buffer the resizer would place; the shift session's 7
+hold buffers then left hold at +5.2 ps, with the 67 changed nets estimated
+from placement. Its detailed route over the whole top read 811 and 685
+violations after its first two passes and stopped in the third with
+DRT-1231 on two flop pins that the ECO had not touched
+(``u_back_end.u_feeder.box7[7]/SE`` and
+``u_back_end.u_spine.row_centre[59]/D``), as run top-16's did. The
+stage's rule then started its second attempt with those nets' wires taken
+off as well; it was still routing when this record was written. The top
+finishes from the swap ECO.
+
 Sign-off
 --------
 
@@ -189,3 +209,45 @@ is more than 40% under the limit (a probe on this run's global-route
 database with placement estimates: 19 pins over 192 ps, 11 after 35 size
 steps; those left are driven by the largest buffer already or by a gate,
 and are listed by the stage).
+
+Trial of the fixes to global route
+----------------------------------
+
+The tree and global-route stages were run again on this run's stitched
+placement in a folder of their own, with the trunk's spacing (commit
+8b2e67b), the gate sizing and the block pin driver sizing (commits ec815ca
+and 6b330f6). The tree stage read as run top-18's did (setup -21.2 ps after
+its repair, 62,992 cells, the same clone of the decay gate). At global
+route:
+
+- the cloned decay gate became an ICGx3 for its 14 registers; no other
+  gate drives registers itself;
+- block input pins over 192 ps of estimated slew (40% under the limit): 38
+  after the slew repair, 9 after 30 size steps; 7 of those 9 are driven by
+  a BUFx16f or BUFx24 already (199.9 to 219.6 ps), where the wire, not the
+  driver, sets the slew;
+- setup -53.8 ps (TNS -4.84 ns) after the stage's repairs, against run
+  top-18's -55.7 ps (TNS -4.33 ns); 64,651 cells; no overflow;
+- the global router could not keep the double spacing on the nets into the
+  tiles' clock pins and took it off them one per ten rounds of its overflow
+  repair (GRT-0273, 8 nets, 80 extra rounds); commit 200cdf8 leaves those
+  nets on the default rule (507 nets keep the spacing);
+- the functional hold repair again left endpoints inside its 20 ps margin
+  (-15.8 ps worst, 347 endpoints under the margin, 2 buffers inserted), as
+  in run top-18 (-9.6 ps, 188 endpoints, 3 buffers); the shift session that
+  follows it was still running when this record was written.
+
+Whether the spacing keeps the routed trunk at its estimates is known only
+once the next run is routed.
+
+Pictures
+--------
+
+The routed top and its clock nets (``make -f flow/Makefile top_routed_image``
+on run top-18's final database):
+
+.. image:: ../doc/images/nms_top_routed.png
+   :width: 600
+
+.. image:: ../doc/images/nms_top_clock.png
+   :width: 600
