@@ -1,5 +1,5 @@
 Tile: run tile-16 rebuilt from synthesis in a clean checkout
-===========================================================
+============================================================
 
 Run tile-17 rebuilds the tile from an empty build folder in a fresh clone of
 commit 7f7b54f (``make -f flow/Makefile LEVEL=iou_tile gds views``, every
