@@ -166,8 +166,8 @@ $(eval $(call stamp_rule,cts,$(COMMON_TCL) $(FLOW)/common/cts.tcl $(FLOW)/common
 $(eval $(call stamp_rule,global_route,$(COMMON_TCL) $(FLOW)/common/global_route.tcl $(FLOW)/common/shift_hold.tcl $(SDC_FUNC) $(SDC_SHIFT),$(CTS_SETTINGS) $(ROUTE_SETTINGS)))
 $(eval $(call stamp_rule,route,$(COMMON_TCL) $(FLOW)/common/route.tcl,$(ROUTE_SETTINGS)))
 $(eval $(call stamp_rule,eco,$(COMMON_TCL) $(FLOW)/common/eco.tcl $(FLOW)/common/extract.tcl $(SDC_FUNC),$(CTS_CORNERS) $(HOLD_MARGIN) $(HELD_TEST_PORTS) $(ROUTE_SETTINGS)))
-$(eval $(call stamp_rule,clock_split,$(COMMON_TCL) $(FLOW)/common/eco_route.tcl $(FLOW)/common/clock_split.tcl $(FLOW)/common/extract.tcl $(SDC_FUNC),$(CTS_CORNERS) $(ROUTE_SETTINGS) $(CLOCK_SPLIT_THREADS) $(CLOCK_SPLIT_SLEW) $(CLOCK_SPLIT_SPAN)))
-$(eval $(call stamp_rule,eco_route,$(COMMON_TCL) $(FLOW)/common/eco_route.tcl $(FLOW)/common/extract.tcl $(SDC_FUNC) $(SDC_SHIFT),$(CTS_CORNERS) $(HOLD_MARGIN) $(HELD_TEST_PORTS) $(ROUTE_SETTINGS) $(ECO_ROUTE_THREADS) $(ECO_ROUTE_SOURCE)))
+$(eval $(call stamp_rule,clock_split,$(COMMON_TCL) $(FLOW)/common/eco_route.tcl $(FLOW)/common/clock_gate_sizing.tcl $(FLOW)/common/clock_split.tcl $(FLOW)/common/extract.tcl $(SDC_FUNC),$(CTS_CORNERS) $(ROUTE_SETTINGS) $(CLOCK_SPLIT_THREADS) $(CLOCK_SPLIT_SLEW) $(CLOCK_SPLIT_SPAN)))
+$(eval $(call stamp_rule,eco_route,$(COMMON_TCL) $(FLOW)/common/eco_route.tcl $(FLOW)/common/clock_gate_sizing.tcl $(FLOW)/common/extract.tcl $(SDC_FUNC) $(SDC_SHIFT),$(CTS_CORNERS) $(HOLD_MARGIN) $(HELD_TEST_PORTS) $(ROUTE_SETTINGS) $(ECO_ROUTE_THREADS) $(ECO_ROUTE_SOURCE)))
 $(eval $(call stamp_rule,finish,$(COMMON_TCL) $(FLOW)/common/finish.tcl $(SDC_FUNC),$(FILL_CELLS) $(CTS_CORNERS) $(FINISH_SOURCE)))
 $(eval $(call stamp_rule,gds,$(KLAYOUT_TECH) $(KIT_GDS_FILES),))
 $(eval $(call stamp_rule,views,$(COMMON_TCL) $(FLOW)/common/views.tcl $(SDC_FUNC),$(VIEW_CORNERS) $(VIEW_TAP_CELL) $(BLOCK_LEF_MARGIN)))

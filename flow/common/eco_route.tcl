@@ -146,10 +146,18 @@ if {$split_only} {
 global_route -start_incremental
 
 if {!$split_only} {
+    # clock gates that drive registers themselves
+    source $::env(FLOW)/common/clock_gate_sizing.tcl
+    size_clock_gates $block
+
     # slew and setup in the functional mode
     # A buffered net keeps its routed parasitics until it is routed again, so
     # the resizer still sees the old slew there. Slew is repaired with the global
-    # route stage's margin for that reason.
+    # route stage's margin for that reason. The design's limit of 0.32 ns, the
+    # kit's, is set as in the global-route stage, so that block input pins whose
+    # views carry no limit of their own are held to it too (run top-18: two tile
+    # input pins at up to 358.2 ps on the routed parasitics).
+    set_max_transition 320 [current_design]
     repair_design -slew_margin 20 -cap_margin 10
     repair_timing -setup -repair_tns 100
 
