@@ -286,8 +286,11 @@ global_route -end_incremental -congestion_report_file $build/reports/${target}_c
 # the database (run tile-13's second try froze at 994 violations), so the
 # nets named are written out and the stage starts again from its source with
 # their wires taken off too (the Makefile rule repeats it).
+# The passes end where the route stage's end (DETAILED_ROUTE_END_ITER), for
+# the same reason: at the top, the later passes outgrow the machine's memory.
+set end_iteration [expr {[info exists ::env(DETAILED_ROUTE_END_ITER)] ? [list -droute_end_iter $::env(DETAILED_ROUTE_END_ITER)] : {}}]
 set failed [catch {
-    tee -variable route_log [list detailed_route \
+    tee -variable route_log [list detailed_route {*}$end_iteration \
         -output_drc $build/reports/${target}_drc.rpt \
         -drc_report_iter_step 5 \
         -verbose 1]
