@@ -481,3 +481,21 @@ figure.
        limit, and the views' limit (L1) puts the pins into sign-off's
        electrical check.
      - next top run (``check_targets``, sign-off ``electrical``)
+   * - L10
+     - The shift session's hold repair bought a scan hop's hold ahead of a
+       buffer that the tree stage's setup repair had made to drive the hop
+       and functional logic together: three HB4 cells (340 ps at SS) after
+       ``u_back_end.dmax_valid``, and 23 paths into the decay unit read
+       -270.5 ps at global route (run top-19's first tree). In the shift
+       mode (10 ns) every functional path has setup to spare, so nothing
+       held the resizer back. Run top-12 met the same with four HB4 cells
+       at the front end.
+     - high
+     - At the top each shift-mode hold repair places delay cells on the
+       scan pins' own nets only (``flow/nms_top/shift_hold.tcl``): scan
+       pins below the margin on a shared net get a net of their own, every
+       other net is held for the repair. On run top-19's first tree: the
+       worst of the 23 paths +47.1 ps, shift hold +12.7 ps as before, 302
+       cells more. The tile keeps the unfenced session (its stages hash
+       ``flow/common/shift_hold.tcl``, and its record signs off).
+     - run top-19 (tree and global-route stages)

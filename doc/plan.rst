@@ -1493,6 +1493,15 @@ through a route; run top-17 missed by 15.4 ps at FF at the tiles'
 ``scan_in`` pins, which read +64 ps at its global route). The tiles'
 ``scan_in`` pins count as scan pins; the second and third margins apply to
 their own pins only, and the scan enables and output ports keep the first.
+At the top, each of these repairs places its delay cells on the scan pins'
+own nets only (flow/nms_top/shift_hold.tcl): a scan pin below the margin
+that shares its net with other pins first gets a net of its own behind a
+delay cell, and every net that feeds anything but scan pins is held for the
+repair. In the shift mode every functional path has setup to spare, so the
+resizer otherwise buys a scan hop's hold ahead of a buffer that also drives
+functional logic (run top-19's first tree: three HB4 cells after
+``u_back_end.dmax_valid``, and 23 functional paths at -270.5 ps at global
+route).
 
 RTL freeze
 ----------
