@@ -53,6 +53,20 @@ estimate_parasitics -global_routing
 stage_report 6_2_global_route_unrepaired
 path_groups_report 6_2_global_route_unrepaired
 
+# Clock arrival at every register, before and after this stage's repairs:
+# run top-19's first global route lost 66 ps on the front end's worst paths
+# in the repairs (-43.9 to -110.4 ps), with 186 ps between launch and capture
+# clock, while the tree's arrivals on placement parasitics had not moved.
+proc clock_arrivals_report {file} {
+    set out [open $file w]
+    foreach pin [all_registers -clock_pins] {
+        puts $out "[get_full_name $pin] [get_property $pin arrival_max_rise]"
+    }
+    close $out
+}
+clock_arrivals_report $build/reports/6_2_global_route_unrepaired_clock.txt
+report_checks -path_delay max -group_path_count 3 -endpoint_path_count 1 -format full_clock_expanded -digits 1 > $build/reports/6_2_global_route_unrepaired_clock_paths.txt
+
 # repair with parasitics from the routes
 # Placement repair stops at zero slack on estimates from placement, so the
 # routes' detours and layers are repaired here, each step followed by
@@ -295,6 +309,8 @@ report_checks -path_delay max -group_path_count 10 -endpoint_path_count 1 -field
 report_checks -path_delay min -group_path_count 20 -format end > $build/reports/6_2_global_route_hold.txt
 path_groups_report 6_2_global_route
 stage_report 6_2_global_route
+clock_arrivals_report $build/reports/6_2_global_route_clock.txt
+report_checks -path_delay max -group_path_count 3 -endpoint_path_count 1 -format full_clock_expanded -digits 1 > $build/reports/6_2_global_route_clock_paths.txt
 # the shift mode's hold repair follows in a session of its own
-# (flow/common/shift_hold.tcl)
+# (flow/nms_top/shift_hold.tcl)
 checkpoint 6_2_global_route_func

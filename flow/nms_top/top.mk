@@ -167,7 +167,7 @@ TOP_CTS := CTS_CORNERS="SS FF" CORNERS="SS FF" CTS_WIRE_LAYER=M5 CTS_BUFFER=BUFx
 
 # shift-mode hold repair in a session of its own after each repair stage
 TOP_SHIFT_HOLD = cd $(ROOT) && env $(TOP_ENV) $(TOP_CTS) HOLD_MARGIN=$(TOP_SHIFT_HOLD_MARGIN) SHIFT_HOLD_CROSS_MARGIN=$(TOP_SHIFT_HOLD_CROSS_MARGIN) SHIFT_HOLD_PORT_MARGIN=$(TOP_SHIFT_HOLD_PORT_MARGIN) SHIFT_HOLD_SOURCE=$(1)_func SHIFT_HOLD_TARGET=$(1) SHIFT_HOLD_PARASITICS=$(2) \
-	  SHIFT_HOLD_ALLOW_CONGESTION=1 $(OPENROAD) -no_init -no_splash -threads $(NUM_THREADS) -exit $(FLOW)/nms_top/shift_hold.tcl 2>&1 \
+	  SHIFT_HOLD_ALLOW_CONGESTION=1 $(OPENROAD) -no_init -no_splash -threads $(NUM_THREADS) -exit $(FLOW)/nms_top/$(if $(filter global_routing,$(2)),shift_hold_routed.tcl,shift_hold.tcl) 2>&1 \
 	  | tee $(TOP_BUILD)/logs/$(1)_shift.log | grep -E "ERROR|^(wns|tns|hold|util|cells|slvt)" ; test -f $(TOP_BUILD)/$(1).odb
 
 $(TOP_BUILD)/6_1_cts.odb: $(TOP_BUILD)/stamps/cts $(TOP_BUILD)/5_4_stitch.odb
@@ -313,7 +313,7 @@ $(eval $(call top_stamp,global_place,$(TOP_COMMON) $(FLOW)/nms_top/global_place.
 $(eval $(call top_stamp,place,$(TOP_COMMON) $(FLOW)/common/place.tcl $(ROOT)/$(TOP_SCAN_ENABLE_TREE) $(TOP_VIEWS_SS_FF) $(TOP_SDCS),$(TOP_PLACE)))
 $(eval $(call top_stamp,stitch,$(TOP_COMMON) $(FLOW)/common/scan_stitch.tcl $(TOP_SDCS),$(TOP_SCAN)))
 $(eval $(call top_stamp,cts,$(TOP_COMMON) $(FLOW)/common/cts.tcl $(FLOW)/common/shift_hold.tcl $(FLOW)/nms_top/shift_hold.tcl $(FLOW)/nms_top/clock_trunk.tcl $(TOP_CTS_SCRIPTS:%=$(ROOT)/%) $(TOP_VIEWS_SS_FF) $(TOP_SDCS),$(TOP_CTS) $(TOP_SHIFT_HOLD_MARGIN) $(TOP_SHIFT_HOLD_CROSS_MARGIN) $(TOP_SHIFT_HOLD_PORT_MARGIN)))
-$(eval $(call top_stamp,global_route,$(TOP_COMMON) $(FLOW)/nms_top/global_route.tcl $(FLOW)/common/clock_gate_sizing.tcl $(FLOW)/common/shift_hold.tcl $(FLOW)/nms_top/shift_hold.tcl $(TOP_VIEWS_SS_FF) $(TOP_SDCS),$(TOP_CTS) $(TOP_SHIFT_HOLD_MARGIN) $(TOP_SHIFT_HOLD_CROSS_MARGIN) $(TOP_SHIFT_HOLD_PORT_MARGIN) $(TOP_PLACE)))
+$(eval $(call top_stamp,global_route,$(TOP_COMMON) $(FLOW)/nms_top/global_route.tcl $(FLOW)/common/clock_gate_sizing.tcl $(FLOW)/common/shift_hold.tcl $(FLOW)/nms_top/shift_hold_routed.tcl $(TOP_VIEWS_SS_FF) $(TOP_SDCS),$(TOP_CTS) $(TOP_SHIFT_HOLD_MARGIN) $(TOP_SHIFT_HOLD_CROSS_MARGIN) $(TOP_SHIFT_HOLD_PORT_MARGIN) $(TOP_PLACE)))
 $(eval $(call top_stamp,route,$(TOP_COMMON) $(FLOW)/common/route.tcl $(FLOW)/nms_top/sram_tracks.tcl,$(TOP_ROUTE)))
 $(eval $(call top_stamp,eco,$(TOP_COMMON) $(FLOW)/common/eco.tcl $(FLOW)/common/extract.tcl $(TOP_VIEWS_SS_FF) $(TOP_SDCS),$(TOP_CTS) $(TOP_ROUTE)))
 $(eval $(call top_stamp,eco_route,$(TOP_COMMON) $(FLOW)/common/eco_route.tcl $(FLOW)/common/clock_gate_sizing.tcl $(FLOW)/common/extract.tcl $(TOP_VIEWS_SS_FF) $(TOP_SDCS),$(TOP_CTS) $(TOP_ROUTE) $(TOP_ECO_HOLD_MARGIN) $(TOP_SHIFT_HOLD_MARGIN)))
