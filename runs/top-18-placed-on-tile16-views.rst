@@ -93,8 +93,26 @@ DRT-1231 on two flop pins that the ECO had not touched
 (``u_back_end.u_feeder.box7[7]/SE`` and
 ``u_back_end.u_spine.row_centre[59]/D``), as run top-16's did. The
 stage's rule then started its second attempt with those nets' wires taken
-off as well; it was still routing when this record was written. The top
-finishes from the swap ECO.
+off as well; it was stopped in its first pass to keep the machine for CI.
+The top finishes from the swap ECO.
+
+A later trial ran the stage again on this run's swap-ECO database in a
+folder of its own, by hand (``make top_tcl`` with the stage's settings, six
+threads asked for), with the flow of commit 18d2da0: the routing ECO now
+also sizes the clock gates that drive registers themselves and holds the
+design to the 0.32 ns slew limit, and its passes end where the route
+stage's do. The two nets named by DRT-1231 above were taken off from the
+start. Its repairs: the cloned gate to ICGx3, 11 slew violations (6 cells
+resized, 7 buffers in 5 nets), functional hold -8.4 ps with no buffer the
+resizer would place, and 7 shift hold buffers (hold +5.2 ps); 83 nets to
+route. Its detailed route read 1,092 violations after its first pass
+(40 min, 29.3 GB) and stopped 5 minutes into its second with DRT-1231 on
+``u_back_end.histogram[504]$_SDFF_PP0_/SE``, a pin on the ``scan_en``
+tree that the ECO had not touched. The second attempt was stopped by us
+before its first pass ended, to keep the memory for run top-19's route.
+Five starts on two tops have now stopped with DRT-1231, four of them on
+scan pins of flops; the cause is not known, and the routing ECO stays out
+of the top's flow.
 
 Sign-off
 --------
