@@ -110,8 +110,8 @@ route. Its detailed route read 1,092 violations after its first pass
 ``u_back_end.histogram[504]$_SDFF_PP0_/SE``, a pin on the ``scan_en``
 tree that the ECO had not touched. The second attempt was stopped by us
 before its first pass ended, to keep the memory for run top-19's route.
-Five starts on two tops have now stopped with DRT-1231, four of them on
-scan pins of flops; the cause is not known, and the routing ECO stays out
+Four starts on two tops have now stopped with DRT-1231, naming five pins,
+four of them scan pins of flops; the cause is not known, and the routing ECO stays out
 of the top's flow.
 
 Sign-off
