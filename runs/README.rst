@@ -408,6 +408,18 @@ FF. Overflow and DRC counts come with routing.
      - 0 router, 0 deck
      - 9,277.2 (64,523 cells)
      - :doc:`top-18-placed-on-tile16-views`
+   * - top-19
+     - nms_top
+     - clean rebuild from synthesis on run tile-17's views; fenced shift
+       sessions (tree and global route), clock gate sizing; global route
+       (detailed route ended by the machine's restart, build cache lost)
+     - -110.4 (global route)
+     - -7.31
+     - +8.0 (shift, global route)
+     - 0
+     - \-
+     - \-
+     - :doc:`top-19-clean-rebuild`
 
 The tile's port budgets are derived in :doc:`tile-00-port-budgets`.
 
