@@ -1146,9 +1146,17 @@ top-12):
   (which span 16 um), and those 15 clock pins were the only ones over the
   60 ps limit at TT (99.87 ps).
 - The SRAMs' clock pins join the nearest ungated leaf of the west region.
-- Inside each branch, early subtrees are padded with BUFx4 chains to the
-  branch's latest sink (within 17 ps), and then each branch root is delayed
-  to its tap's arrival plus the tile's insertion to its port registers. The
+- Inside each branch, subtrees are balanced on the median arrival of their
+  sinks, from the leaves up: a subtree whose median lies more than 17 ps
+  before the latest median among its siblings gets a BUFx4 chain (33 ps a
+  cell, a quarter cell short), and each subtree is measured again after the
+  padding inside it. Each branch root is then delayed until the branch's
+  median sink reaches its tap's arrival plus the tile's insertion to its
+  port registers. Up to run top-19 the padding aimed at the latest sink,
+  top down; the west region's register tree (3,463 registers) then spread
+  48 ps below its latest sink while a gated net's registers spread 15 ps,
+  and the gated registers arrived 25 to 40 ps after most of the registers
+  they exchange data with (review item C-R5; run top-20's trials). The
   tile's insertion comes from its SS Liberty: the median clock to output of
   its ``ret_*`` ports less the output stage (clock to QN and the output
   buffers on the routed tile, timed by ``flow/iou_tile/output_stage.tcl``

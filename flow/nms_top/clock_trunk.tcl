@@ -635,12 +635,13 @@ if {[llength $open]} {
 }
 
 # delays
-# Inside each branch, every subtree that ends earlier than its siblings is
-# delayed as a whole by a chain ahead of its buffer or gate, and early sinks
-# on a net by a chain ahead of them. Then each branch's latest sink is
-# brought to its target by a chain at the branch root. A spine branch aims at
-# its tile's clock pin plus the tile's port insertion, and the west branch at
-# the first tile's. Delays are matched without the SDC's derates, which come
+# Inside each branch, every subtree whose sinks arrive earlier than its
+# siblings' (median against the latest median) is delayed as a whole by a
+# chain ahead of its buffer or gate, and early sinks on a net by a chain
+# ahead of them. Then each branch's median sink is brought to its target by a
+# chain at the branch root. A spine branch aims at its tile's clock pin plus
+# the tile's port insertion (itself a median over the tile's ret_ ports),
+# and the west branch at the first tile's. Delays are matched without the SDC's derates, which come
 # back with the SDC at the end.
 unset_timing_derate
 
@@ -672,27 +673,44 @@ proc insert_delay {pins offset last_cell {prefix clock_delay} {round_up 0.5}} {
     return $count
 }
 
-# latest sink below each load, kept for every load on the way
-proc latest_of {loads} {
-    set latest ""
+# Sinks below each load, and the median of their arrivals kept for every load
+# on the way. Subtrees are balanced on that median, the arrival of most of
+# their registers, and not on their latest sink: in run top-20's first trial
+# tree, with balancing on the latest sink, the west region's register tree
+# (3,463 registers) spread 48 ps below its latest sink while a gated net's
+# registers spread 15 ps, so the gated registers arrived 25 to 40 ps after
+# most of the registers they exchange data with (review item C-R5; 42 ps
+# from the beat gates' registers to the score filter's at global route).
+proc arrivals_below {loads} {
+    set values {}
     foreach load $loads {
         set next [tree_output $load]
         if {$next ne ""} {
-            set value [latest_of [tree_loads $next]]
+            set below_load [arrivals_below [tree_loads $next]]
         } elseif {[dict exists $::sinks [get_full_name $load]]} {
             set value [arrival $load]
+            set below_load [expr {$value eq "" ? {} : [list $value]}]
         } else {
             continue
         }
-        if {$value eq ""} continue
-        dict set ::below [get_full_name $load] $value
-        if {$latest eq "" || $value > $latest} {
-            set latest $value
-        }
+        if {![llength $below_load]} continue
+        dict set ::below [get_full_name $load] [median $below_load]
+        lappend values {*}$below_load
     }
-    return $latest
+    return $values
 }
 
+proc bulk_of {loads} {
+    set values [arrivals_below $loads]
+    return [expr {[llength $values] ? [median $values] : ""}]
+}
+
+# Padding runs from the leaves up: each subtree is balanced inside first,
+# its median measured again when that added cells, and only then compared
+# with its siblings. Balanced from the root down on medians measured once a
+# round, the first trial of this rule did not settle: every round's padding
+# inside a subtree raised the median that its siblings had just been padded
+# to, and eight rounds added 1,131 cells with 101 still going in.
 proc pad_loads {all_loads} {
     set loads {}
     foreach load $all_loads {
@@ -703,18 +721,26 @@ proc pad_loads {all_loads} {
     if {![llength $loads]} {
         return 0
     }
-    set latest [tcl::mathfunc::max {*}[lmap load $loads {dict get $::below [get_full_name $load]}]]
     set inserted 0
+    foreach load $loads {
+        set next [tree_output $load]
+        if {$next ne ""} {
+            set inside [pad_loads [tree_loads $next]]
+            if {$inside} {
+                arrivals_below [list $load]
+                incr inserted $inside
+            }
+        }
+    }
+    # the latest median among the siblings is the reference
+    set latest [tcl::mathfunc::max {*}[lmap load $loads {dict get $::below [get_full_name $load]}]]
     set early {}
     foreach load $loads {
         set value [dict get $::below [get_full_name $load]]
-        set next [tree_output $load]
-        if {$next ne ""} {
-            if {$latest - $value > $::tolerance} {
-                incr inserted [insert_delay [list $load] [expr {$latest - $value}] $::delay_buffer clock_delay 0.25]
-            }
-            incr inserted [pad_loads [tree_loads $next]]
-        } elseif {$latest - $value > $::tolerance} {
+        if {$latest - $value <= $::tolerance} continue
+        if {[tree_output $load] ne ""} {
+            incr inserted [insert_delay [list $load] [expr {$latest - $value}] $::delay_buffer clock_delay 0.25]
+        } else {
             lappend early $load
         }
     }
@@ -760,7 +786,7 @@ for {set round 1} {$round <= $::env(TRUNK_ROUNDS)} {incr round} {
     dict set entries west [branch_loads [get_pins clock_root/Y] {}]
     set latest [dict create]
     dict for {branch loads} $entries {
-        dict set latest $branch [latest_of $loads]
+        dict set latest $branch [bulk_of $loads]
     }
     set inserted 0
     dict for {branch loads} $entries {
@@ -768,8 +794,11 @@ for {set round 1} {$round <= $::env(TRUNK_ROUNDS)} {incr round} {
     }
 
     # Branch roots move once padding has settled, since padding moves a
-    # branch's latest sink too. Padding stops a quarter step short, so that
-    # a padded subtree never becomes the latest by more than that. A west
+    # branch's median sink too. Padding stops a quarter step short, so that
+    # a padded subtree never passes its reference by more than that (rounded
+    # to the nearest step, a second trial of the median rule still put in
+    # about 100 cells a round after eight rounds, each overshoot becoming
+    # the next reference). A west
     # branch later than its target delays the trunk instead. A spine branch
     # later than its target loses cells of its root chain, if it has one, and
     # is left so otherwise: a chain at the tile's clock pin would move the
@@ -784,6 +813,7 @@ for {set round 1} {$round <= $::env(TRUNK_ROUNDS)} {incr round} {
             } else {
                 set loads [branch_loads [get_pins clock_tap_$branch/Y] [list clock_tile_$branch/A]]
             }
+            dict set latest $branch [bulk_of $loads]
             if {$branch eq "west"} {
                 set tap 0
                 set behind {}
@@ -798,7 +828,7 @@ for {set round 1} {$round <= $::env(TRUNK_ROUNDS)} {incr round} {
             }
             set target [expr {[lindex $tile_arrival $tap] + $tile_insertion}]
             set offset [expr {$target - [dict get $latest $branch]}]
-            puts [format "trunk round %d %s: target %.1f ps, latest sink %.1f ps" $round $branch $target [dict get $latest $branch]]
+            puts [format "trunk round %d %s: target %.1f ps, median sink %.1f ps" $round $branch $target [dict get $latest $branch]]
             if {$offset > $tolerance} {
                 incr inserted [insert_delay $loads $offset [expr {[llength $loads] > 1 ? $delay_last_buffer : $delay_buffer}]]
             } elseif {$offset < -$tolerance && [llength $behind]} {
