@@ -420,6 +420,29 @@ FF. Overflow and DRC counts come with routing.
      - \-
      - \-
      - :doc:`top-19-clean-rebuild`
+   * - tile-18
+     - iou_tile
+     - clean rebuild from synthesis for the release build (commit 33215f9);
+       routed (8 passes), GDS, views; repeats run tile-17 stage by stage
+     - -19.9 (global route)
+     - -0.04
+     - +2.6 (global route)
+     - 0
+     - 0 router
+     - \- (28,016 cells)
+     - :doc:`top-20-tree-median-trials`
+   * - top-20
+     - nms_top
+     - trials of the tree's balancing rule on run tile-18's tree-stage
+       abstract, to the global route (not routed); the median rule (trial
+       d) goes into the flow
+     - -35.7 (global route, trial d; trial a -51.9)
+     - -2.67 (trial a -6.36)
+     - \-
+     - 1 marker
+     - \-
+     - \-
+     - :doc:`top-20-tree-median-trials`
 
 The tile's port budgets are derived in :doc:`tile-00-port-budgets`.
 
