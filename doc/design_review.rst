@@ -330,7 +330,13 @@ run named, or by the next tree run of its level.
      - Measure the spine registers against the tile's mean arrival, charge
        the OCV, and derive the skew from the FF hold case.
      - run top-12: the OCV on the divergent part shows inside the west
-       region too (about 550 ps, mostly padding); open
+       region too (about 550 ps, mostly padding); runs top-19 and top-20:
+       balanced on their latest sinks, the west region's ungated registers
+       arrive 25 to 40 ps before the gated ones at their median (77 ps at
+       run top-19's global route, its -110.4 ps); the tree now balances
+       subtrees and branches on their median sink (commit bc09833), which
+       in run top-20's trial brings the groups within 40 ps and halves the
+       global route's TNS; run top-21 is the first routed top with it; open
    * - C-R6
      - The trunk was planned on M6 and M7, but M7 runs north to south.
      - low
