@@ -12,11 +12,13 @@ the sizes behind the floorplan are derived in :doc:`plan` for one IoU lane
 (``IOU_LANES = 1``).
 
 The block is not signed off. The figures below come from the tops of runs
-top-11, top-13, top-14, top-17 and top-18, as each figure names; run top-18
-is the top of record, placed from synthesis with the tile of run tile-16
-inside, which ends in SIGNOFF PASS. Run top-18's whole sign-off run ends in
-SIGNOFF OPEN: hold at FF misses at six spine registers and 14 clock pins
-break the slew limit, each under its pending row. What is still open is listed at the end. Every figure that involves an SRAM rests on the SRAMs' typical-only views
+top-11, top-13, top-14, top-17, top-18 and top-21, as each figure names;
+run top-21, the release build's top, is the top of record, placed from
+synthesis with the tile of run tile-18 inside (a rebuild of run tile-16,
+SIGNOFF PASS). Run top-21's whole sign-off run ends in SIGNOFF FAIL: one
+setup and one hold endpoint miss by about 1 ps and one net breaks the
+slew limit by 8.4 ps; under the pending rows of its landing the same
+figures would read SIGNOFF OPEN (not run again). What is still open is listed at the end. Every figure that involves an SRAM rests on the SRAMs' typical-only views
 and is an estimate.
 
 Floorplan
@@ -508,29 +510,24 @@ These stand in ``signoff/pending`` with their figures, from the runs named.
    * - item
      - figure
      - run
-   * - top clocks
-     - clock slew 99.6 ps at TT on 14 of 9,357 clock pins against 60 ps
-       (``u_back_end.u_decay_unit.exponent_multiplier[*]``, behind a clock
-       gate that the tree stage's setup repair cloned into an ICGx1 with no
-       leaf buffer; the flow now sizes such gates for their registers, not
-       yet run); late clock arrivals 820.9 to 967.8 ps at SS without
-       derates (spread 146.8 ps). Sign-off's port skew check passes
-       (26.7 ps at SS against 44.45 ps).
-     - top-18
-   * - top hold
-     - -8.45 ps at FF in both modes, 6 of 20,038 functional endpoints,
-       between spine registers on tap 6's and tap 3's branches: the routed
-       trunk towards tap 3 came 33 ps later than its estimates (the flow
-       now gives the trunk's nets double spacing, not yet run). Setup
+   * - top setup and hold
+     - setup at SS -1.02 ps at one of 20,046 functional endpoints
+       (``s_axis_tdata[144]`` to ``u_front_end.beat1[144]``); hold at FF
+       -1.03 ps at one endpoint in both modes (``m_axis_tready`` to
+       ``u_back_end.u_output_unit.entry_last[1]``), on a path of four RVT
+       cells that only a delay cell can mend. Both are input-port paths,
+       timed from the mean clock arrival. Every other setup and hold check
        passes in both modes at every corner.
-     - top-18
+     - top-21
+   * - top signal slew
+     - 3 register D pins over 0.32 ns at SS (up to 0.3284 ns,
+       ``tile_row[486]``); every other pin within its limit.
+     - top-21
    * - tile input transition
-     - the views of run tile-16 carry no transition limit on the tile's
-       input pins; views written from commit 14d529f on carry the kit's
-       320 ps on each. Run top-18 drives 2 of the 1,000 tile input pins
-       over 0.32 ns at SS (358.2 ps at ``u_tile0/row_area[9]``, by our
-       own check); a top that instantiates the tile must hold them to it.
-     - top-18
+     - the tile's views carry the kit's 320 ps on each input pin (since run
+       tile-17); a top that instantiates the tile must hold them to it. Our
+       own block input slew check reads run top-21 (see its record).
+     - top-21
    * - top power
      - 139.4 mW, with every tile counted at the 11.6 mW of run tile-16's
        busiest tile, so an upper estimate
