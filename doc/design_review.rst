@@ -505,3 +505,24 @@ figure.
        cells more. The tile keeps the unfenced session (its stages hash
        ``flow/common/shift_hold.tcl``, and its record signs off).
      - run top-19 (tree and global-route stages)
+   * - L11
+     - The swap ECO aims at 0 ps on the flow's own extraction, which read
+       run top-21's two worst endpoints 1.0 ps kinder than sign-off
+       (setup 0.0 against -1.02 ps, hold -0.08 against -1.03 ps), and it
+       swaps for timing only, so a net that the routes took 2.6% over the
+       slew limit stays so.
+     - medium
+     - Not yet fixed: the swap ECO should aim at a margin of a few
+       picoseconds and swap the drivers of nets over the slew limit to a
+       faster flavour (same footprint, no wire moves).
+     - run top-21; open
+   * - L12
+     - The global route's functional hold repair stopped after 3 cells
+       for 348 endpoints ("Unable to repair all hold checks within
+       margin") and left ``m_axis_tready`` to ``entry_last[1]`` at
+       -2.51 ps; its four RVT cells leave the swap ECO nothing to slow.
+     - medium
+     - Not yet fixed: find why the repair stops (setup of the drivers
+       shared with other paths, or the input port's path), or mend such a
+       path with a delay cell by the routing ECO.
+     - run top-21; open

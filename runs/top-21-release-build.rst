@@ -204,3 +204,19 @@ check passes at both levels (the top's excerpt):
 
 Run top-18 read 820.9 to 967.8 ps (spread 146.8 ps) and two tile input
 pins over 0.32 ns (358.2 ps).
+
+The power split (``tests/power/report.sh`` on both sign-off folders)
+fails: the top's macro power as the sum of the SRAMs' Liberty power and
+the eight tiles' own-run power comes to 120.5673 mW against sign-off's
+120.5778 mW, 0.0105 mW apart where the check allows 0.01 mW. The sum
+takes each tile's power to 1 uW and sign-off prints the macro figure to
+0.01 mW, so rounding alone can part them by up to 0.009 mW before the
+instance report's own rounding; the tolerance is to be derived from the
+number of rounded terms, and until then the check stays failed and
+listed. Its bad input is seen to fail.
+
+``make handoff`` on this build (``OWN_LOGS=build/own``) wrote both levels'
+hand-off folders and the manifest (``PASS manifest: 26 files``), with the
+bit slices of all eight tiles in the routed top on their slots
+(8 x 5,351 registers). Release 1.0 is not made from it: the top does not
+sign off.

@@ -50,7 +50,10 @@ Run top-18's two misses are gone: hold between the trunk's branches
 the clock tree's skew between the west region's gated and ungated
 registers (review item C-R5), which had cost run top-19 its global route
 (-110.4 ps). Every own check passes on run top-21 but flat timing, which
-reads the same two endpoints (-1.2 ps setup, -1.0 ps hold). The tile
+reads the same two endpoints (-1.2 ps setup, -1.0 ps hold), and the power
+split, whose sum of the tiles' and SRAMs' power misses sign-off's macro
+figure by 0.0105 mW against its 0.01 mW tolerance (rounding; see the
+run's record). The tile
 input pins, which run top-18 drove over 0.32 ns at two pins by our own
 check, now read 231.5 ps at worst.
 
@@ -82,6 +85,8 @@ Closed:
 Open (each with its figure in signoff/pending and doc/integration.rst
 "Open items"):
 - Top setup (-1.02 ps), hold (-1.03 ps) and signal slew (3 pins), above.
+- The power split check's tolerance (0.01 mW) is tighter than the
+  rounding of the figures it adds up; it fails on run top-21 by 0.0105 mW.
 - The routing ECO stage (repairs on the routed database with new routes
   for the nets it changes) has not finished on a top (runs top-16 and
   top-18: DRT-1231); the top finishes from the swap ECO, which cannot add
