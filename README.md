@@ -26,8 +26,8 @@ tile of run tile-16 in [doc/images/iou_tile_routed.png](doc/images/iou_tile_rout
 
 The design is **not signed off**. The tile signs off: run tile-16 ends its
 whole `signoff run` in SIGNOFF PASS, and runs tile-17 and tile-18 rebuilt
-it from synthesis in clean checkouts and repeated it exactly (the same
-stage figures, the same sign-off figures, SIGNOFF PASS). The top of record
+it from synthesis in clean checkouts and repeated its stage and sign-off
+figures (run tile-17 also its netlist and parasitics), SIGNOFF PASS. The top of record
 is now run top-21, the release build's top: placed from synthesis in a
 clean clone with an empty build folder on run tile-18's views, with the
 clock tree balanced on its registers' median arrival
@@ -53,9 +53,8 @@ registers (review item C-R5), which had cost run top-19 its global route
 reads the same two endpoints (-1.2 ps setup, -1.0 ps hold), and the power
 split, whose sum of the tiles' and SRAMs' power misses sign-off's macro
 figure by 0.0105 mW against its 0.01 mW tolerance (rounding; see the
-run's record). The tile
-input pins, which run top-18 drove over 0.32 ns at two pins by our own
-check, now read 231.5 ps at worst.
+run's record). The tile input pins, which run top-18 drove over 0.32 ns
+at two pins by our own check, now read 231.5 ps at worst.
 
 Closed:
 - Bit-exact Python model, full RTL of both levels (frozen at commit 688313e,
@@ -82,8 +81,8 @@ Closed:
   slices, flat timing, the Liberty check, the power split and the hand-off
   manifest.
 
-Open (each with its figure in signoff/pending and doc/integration.rst
-"Open items"):
+Open (the sign-off misses with their figures in signoff/pending and
+doc/integration.rst "Open items", the rest in the runs' records):
 - Top setup (-1.02 ps), hold (-1.03 ps) and signal slew (3 pins), above.
 - The power split check's tolerance (0.01 mW) is tighter than the
   rounding of the figures it adds up; it fails on run top-21 by 0.0105 mW.
