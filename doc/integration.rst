@@ -196,17 +196,18 @@ resets are independent, and neither order nor overlap is required.
      - 4th ``clk`` edge (spine one or two cycles later, tiles three)
      - 4th ``cfg_clk`` edge
    * - stream input ready after the rise
-     - after the configuration reload, 23.6 to 24.9 ns
+     - after the configuration reload (:doc:`interface`, "Resets")
      -
    * - assertion path, as constrained
      - within one ``clk`` period of the port
      - within one ``cfg_clk`` period of the port
 
-The 20 ns covers four ``cfg_clk`` periods and 23 ``clk`` periods. Both resets
-need it because each must also be seen by the other domain through its
-synchronizers (:doc:`plan`, "Minimum reset length"). A core reset needs a
-running register domain to finish, because the stream input waits for the
-configuration reload. While ``cfg_rst_n`` is held, ``s_axis_tready`` stays low.
+Both resets need the 20 ns because each must also be seen by the other domain
+through its synchronizers (:doc:`plan`, "Minimum reset length"). A core reset
+needs a running register domain to finish, because the stream input waits for
+the configuration reload. If a core reset ends while ``cfg_rst_n`` is still
+low, ``s_axis_tready`` stays low until the register domain runs and the reload
+has completed.
 
 With ``scan_mode`` at 1 both synchronizers pass their port straight through, so
 the tester drives the resets directly.
@@ -249,9 +250,9 @@ The data buses are held stable while they cross, and their paths are bounded
 at 889 ps in both directions. An apply reaches the core's active copy about
 25 ``clk`` cycles after the write, and ``APPLY_BUSY`` clears 10 to 11
 ``cfg_clk`` cycles after it. A counter read takes 7 or 8 ``cfg_clk`` cycles to
-``reg_ack``, up to 11 just after a core reset and never more than 16. The chip
-sees none of this at the ports, since every register port signal is on
-``cfg_clk`` alone. :doc:`interface` gives every case, refusals included.
+``reg_ack`` and never more than 16. The chip sees none of this at the ports,
+since every register port signal is on ``cfg_clk`` alone. :doc:`interface`
+gives every case, refusals included.
 
 Port budgets
 ------------
@@ -360,11 +361,11 @@ grid at the bump sites below. The grid inside the block is:
    * - layer
      - straps
    * - M9
-     - 1.6 um wide, a pair every 40 um, the full height of the die
+     - 2.0 um wide, a pair every 40 um, the full height of the die
        (y = 1.071 to 143.919 um). ``VSS`` at x = 10.28 + 40 k um and ``VDD``
        at x = 30.28 + 40 k um (strap centres, k = 0 to 17)
    * - M8
-     - 1.6 um wide, a pair every 20 um
+     - 2.0 um wide, a pair every 6 um
    * - M7
      - 0.544 um wide, a pair every 5.4 um, joined to the tiles' M6 straps and
        the SRAMs' M4 supply stripes

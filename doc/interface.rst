@@ -187,9 +187,9 @@ complete anchor, and 0 for a frame without a complete anchor.
 
 * while the core is in reset, and after it until the core has reloaded its
   configuration from the register domain (see "Resets");
-* from the cycle after a ``tlast`` beat inside a frame is accepted until that
-  frame's last survivor, its end marker and its back-end settings have entered
-  the stores;
+* from the cycle after a ``tlast`` beat inside a frame (a beat with both
+  ``tuser`` and ``tlast`` included) is accepted until that frame's last
+  survivor, its end marker and its back-end settings have entered the stores;
 * when the two-entry survivor buffer in front of the decoder is full, counting a
   push under way and a pending end marker, so it can fall one cycle before the
   buffer is full.
@@ -291,15 +291,16 @@ new transfer with the values then present.
 
    * - access
      - ``reg_ack``
-   * - any register but a core counter, an unused address
+   * - a write to any address, a read of any register but a core counter, an
+       unused address
      - in the cycle after the first cycle with ``reg_req`` high, so a transfer
        takes two cycles
-   * - core counter, core running
-     - 7 to 8 cycles after the request, up to 11 just after a core reset, never
-       more than 16
-   * - core counter, ``STATUS.CORE_RESET`` set
+   * - core counter read, core running
+     - 7 to 8 cycles after the request, up to 11 when it waits for the crossing
+       of a read refused by a core reset, never more than 16
+   * - core counter read, ``STATUS.CORE_RESET`` set
      - in the cycle after the request, with zero and ``READ_REFUSED``
-   * - core counter, core reset during the read
+   * - core counter read, core reset during the read
      - up to 10 cycles after the request, with zero and ``READ_REFUSED``
 
 A counter read returns the counter's value at one core cycle between the
@@ -312,9 +313,11 @@ the background, and a counter read that follows at once waits for it.
 While the register domain is in reset, ``reg_ack`` stays low and requests wait.
 The reset reaches the port logic at the second ``cfg_clk`` edge after
 ``cfg_rst_n`` falls and clears it at the third, so a transfer can still complete
-at any of those first three edges. After
-``cfg_rst_n`` rises, the port logic leaves reset on the fourth ``cfg_clk`` edge,
-and a waiting request is answered from then on.
+at any of those first three edges. A requester reset with the block may drop
+``reg_req`` when ``cfg_rst_n`` falls, and an acknowledge at one of the first
+three edges then answers the dropped request. A request waiting through the
+reset is decoded at the fifth ``cfg_clk`` edge after ``cfg_rst_n`` rises and
+acknowledged in the cycle after.
 
 Registers
 ---------
@@ -340,8 +343,10 @@ Unused bits read 0 and ignore writes. ``SCORE_THRESH`` keeps bits 7:0 and the
      - R, W1C
      - 0
      - bit 0 ``APPLY_BUSY`` (R): the staging set is frozen for an apply or a
-       reload, which includes the whole of a core reset. Bit 1 ``CORE_RESET``
-       (R): the register domain sees the core in reset. Bit 2
+       reload. In a core reset it rises one ``cfg_clk`` cycle after
+       ``CORE_RESET`` and stays until the reload has completed. Bit 1
+       ``CORE_RESET`` (R): the register domain sees the core in reset. It
+       follows the core's reset two to three ``cfg_clk`` cycles late. Bit 2
        ``APPLY_REFUSED`` (W1C): an apply was refused. Bit 3 ``READ_REFUSED``
        (W1C): a core counter read was answered with zero because of a core
        reset. Bits 0 and 1 show the core's state, so they can read 1 right
@@ -435,7 +440,9 @@ Counters
 ~~~~~~~~
 
 The core counters are 32 bits, wrap, and are cleared by a core reset only. Each
-counts a few core cycles after its event:
+counter has counted its event by the second ``clk`` edge after the transfer that
+causes it, and ``DROPPED_BEATS`` then counts the beats of one transfer one a
+cycle.
 
 .. list-table::
    :header-rows: 1
@@ -452,7 +459,7 @@ counts a few core cycles after its event:
    * - ``DROPPED_SURVIVORS``
      - an anchor that passes the filter after 512 others of its frame
    * - ``DROPPED_BEATS``
-     - each beat discarded by the framing rules, one a cycle
+     - each beat discarded by the framing rules
    * - ``ARRAY_CYCLES``
      - set when a frame's rescore ends, to its length from the first cycle of
        slot 0 to the last cycle of the last slot, ``(N - 1) * 32`` for ``N``
@@ -482,7 +489,8 @@ registers only.
 
 An apply is refused, and ``APPLY_REFUSED`` is set, when ``APPLY_BUSY`` or
 ``CORE_RESET`` reads 1 at its write. An apply written in the cycle in which a
-reload falls due is accepted instead and serves as the reload.
+reload falls due is accepted instead, unless ``CORE_RESET`` reads 1, and serves
+as the reload.
 
 A frame uses the active copy that is in force when its first beat is accepted.
 Changing the active copy never affects a frame already started.
@@ -503,8 +511,9 @@ Each port can still complete a transfer at any of the first three edges.
   the core has lost its configuration, while the core is still in reset, so
   ``APPLY_BUSY`` reads 1. The reload restores the last applied set (or the
   reset values if nothing was applied since the register-domain reset).
-  ``s_axis_tready`` stays low until the reload has completed, 23.6 to 24.9 ns
-  after ``rst_n`` rises when the register domain is running.
+  ``s_axis_tready`` stays low until the reload has completed. When the
+  register domain is running, that is 23.1 to 24.9 ns (the 27th or 28th
+  ``clk`` edge) after ``rst_n`` rises.
 * Register-domain reset alone: the registers, the staging set and the status
   bits return to their reset values, and a waiting request is dropped. The core
   keeps its active copy and all traffic runs on. If the reset meets an apply or
@@ -522,10 +531,10 @@ A core reset during a counter read gives either the counter or zero with
 ``READ_REFUSED``, never a mixture.
 
 Minimum reset length: each reset must be held low for at least 20 ns, which is
-four ``cfg_clk`` cycles or 23 ``clk`` cycles at the nominal clocks. This covers
-the reset synchronizers of both domains, the reset registers along the tile
-row, the clock-gate enables, the port registers and the handshakes between the
-domains (see :doc:`plan`).
+four ``cfg_clk`` periods or 22.5 ``clk`` periods at the nominal clocks. This
+covers the reset synchronizers of both domains, the reset registers along the
+tile row, the clock-gate enables, the port registers and the handshakes between
+the domains (see :doc:`plan`).
 
 No port accepts a transfer while the logic behind it is in reset.
 ``s_axis_tready``, ``m_axis_tvalid`` and ``reg_ack`` are low from the third

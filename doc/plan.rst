@@ -28,8 +28,10 @@ streams the rescored candidates in sorted order.
 Only one frame is in the back end at a time. The next frame may enter the front
 end, but its records wait at the stores until the output unit has issued the
 last box read of the frame before. The front end holds only a few survivors
-(two in the buffer and a few in the decoder), so in practice
-frames follow each other at about their ingest time plus their back-end time.
+(two in the buffer and a few in the decoder), so a frame follows the one before
+at roughly its ingest time plus its back-end time. That period is an estimate.
+The specified throughput is the rescore count (``ARRAY_CYCLES`` in
+:doc:`interface`), 8,160 cycles for 256 candidates.
 
 Costs at one lane (``IOU_LANES = 1``) for a frame of ``N`` candidates and
 ``K`` kept survivors:
@@ -931,7 +933,7 @@ Rebuilt on that database, this grid gave an estimated 1.12% (SRAM currents
 from their typical-only model).
 
 Power enters at bump sites on M9, 40 um apart in both directions for each rail,
-with a 16 um pad. On the one-lane die that is three rows and one column on each
+with a 16 um pad. On the one-lane die that is four rows and one column on each
 M9 strap of the rail. The static IR-drop limit of 2% is shared as 0.5% inside
 the tile and 1.5% at the top, since the drops add. At the SS corner's 0.63 V
 that is about 3 mV and 9 mV. For IR each 256x64 SRAM counts 2.0 mW and each
@@ -1296,10 +1298,11 @@ A core reset alone:
   low until the reload.
 
 The register domain sees ``cfg_loaded`` low and requests the reload at once,
-even while the core is still in reset, so ``APPLY_BUSY`` reads 1 during a core
-reset. The reload sends the unchanged staging set, which holds the last applied
-set. The programmed registers and the staging set are kept. ``cfg_loaded`` rises
-23.6 to 24.9 ns after ``rst_n`` rises at the port.
+even while the core is still in reset, so ``APPLY_BUSY`` rises during a core
+reset (:doc:`interface`, "Registers"). The reload sends the unchanged staging
+set, which holds the last applied set. The programmed registers and the staging
+set are kept. ``cfg_loaded`` rises with ``s_axis_tready``, at the time given in
+:doc:`interface` ("Resets").
 
 A register-domain reset alone returns the programmed registers, the staging set
 and the status bits to their reset values and drops any request in progress.
@@ -1317,7 +1320,7 @@ Each reset must stay low at its port until its own domain has been reset
 through every stage without help from the synchronizer's release, and until
 the other domain has seen it where it must. Both chains start when the port
 falls and run side by side, so the longer one sets the length. One figure of
-20 ns (four ``cfg_clk`` periods, 23 ``clk`` periods) covers both resets.
+20 ns covers both resets (:doc:`interface`, "Resets").
 
 For ``cfg_rst_n`` the crossing is the longer chain, at exactly 20 ns:
 
@@ -1414,14 +1417,14 @@ at one core period (889 ps) across the domains.
      - ``cfg_clk`` to ``clk`` and back
      - four-phase ``count_req`` and ``count_ack`` around a held snapshot, the
        counter selected by a held index
-     - 7 to 8 ``cfg_clk`` cycles, up to 11 just after a core reset
+     - 7 to 8 ``cfg_clk`` cycles (other cases in :doc:`interface`,
+       "Register port")
 
 An apply is taken only when the staging set is idle (its request and the
 returning acknowledge both low) and the core is not seen in reset. Otherwise it
-is refused and ``APPLY_REFUSED`` is set. An apply written in the cycle in which
-a reload falls due is accepted and serves as the reload. The staging set must
-not change for 5 ns after its request falls, and the core stops using it within
-about 3.6 ns.
+is refused and ``APPLY_REFUSED`` is set. An apply taken in the cycle in which a
+reload falls due serves as the reload. The staging set must not change for 5 ns
+after its request falls, and the core stops using it within about 3.6 ns.
 
 A counter read is refused with zero if the core-reset status shows reset in any
 cycle from the request until three cycles after the snapshot is captured. That
