@@ -1079,8 +1079,8 @@ arrivals without derates lie between 289.3 and 346.8 ps, a spread of
 it also carries about 31 ps of the 5% OCV on the whole insertion and 13.5 ps
 between the early and late delays of the same stages. Even a tree balanced
 to the picosecond would read about 43 ps on that figure at this insertion.
-``check_targets`` prints both. The groups' mean arrivals lie within 16 ps
-of one another (lane gate 312.0 ps, column data 313.4 ps, free tree
+``check_targets`` prints both and holds the spread of the late arrivals to
+the budget. The groups' mean arrivals lie within 16 ps of one another (lane gate 312.0 ps, column data 313.4 ps, free tree
 317.9 ps, ``cmax`` and ``dmax`` gates 328.2 and 326.3 ps). The spread comes
 from the data gates at the west edge, whose subtrees have one BUFx12 level
 fewer, and from the ``cmax`` and ``dmax`` gates west of x = 25 um, which are
@@ -1191,6 +1191,16 @@ top-12):
      - 568 ps to the taps and 868 ps to the registers at SS in run top-12
        (trunk script's figures, placement parasitics), against the first
        estimate of about 600 ps
+
+The target check judges the three skew budgets on the routed top, flat with
+the tiles' netlists and parasitics, on the late arrivals at SS without
+derates (``flow/nms_top/check_skew.tcl``). A tile's port registers are the
+tile's registers in the fanin and fanout of its signal pins, and the
+registers facing them are the top's registers in the same cones. The west
+region and each spine stage are the top's registers below the west branch
+root and below each tap's spine branch root. The skew inside a group is its
+latest arrival less its earliest, and between two groups the larger of
+either group's latest arrival less the other's earliest.
 
 The trunk costs more than we first estimated (568 ps to the taps, where we
 had assumed one BUFx12 of 25 ps every 70 um), and the tile adds 300 ps, so

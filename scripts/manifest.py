@@ -34,6 +34,7 @@ class Manifest:
         self.root = root
         self.missing = []
         self.mismatches = []
+        self.refused = []
 
     def path(self, name):
         return name if os.path.isabs(name) else os.path.join(self.root, name)
@@ -45,6 +46,12 @@ class Manifest:
 
     def lack(self, field, source, why="missing"):
         self.missing.append(f"{field}: {why} ({self.show(source)})")
+
+    # An own check that failed is a miss of the build, never a figure of it.
+    def verdict(self, field, source, result, summary=""):
+        if result != "PASS":
+            self.refused.append(f"{field}: {result} ({self.show(source)}){': ' + summary if summary else ''}")
+        return result
 
     def text(self, field, source):
         full = self.path(source)
@@ -147,9 +154,11 @@ def target_figures(manifest, level, source):
     body = manifest.text(f"{level} SLVT share and clocks", source)
     if body is None:
         return figures
-    if not re.search(r"^(PASS|FAIL) targets of " + level, body, re.M):
+    verdict = re.search(r"^(PASS|FAIL) targets of " + level, body, re.M)
+    if not verdict:
         manifest.lack(f"{level} SLVT share and clocks", source, "no summary line")
         return figures
+    manifest.verdict(f"{level} targets", source, verdict[1])
     match = re.search(r"^slvt ([0-9.]+) % \((\d+) of (\d+) cells", body, re.M)
     if match:
         figures["slvt_share_pct"] = {"value": float(match[1]), "slvt_cells": int(match[2]),
@@ -163,7 +172,34 @@ def target_figures(manifest, level, source):
     for clock, low, high, skew in clocks:
         figures[f"clock_{clock}_insertion_ps"] = {"min": float(low), "max": float(high), "skew": float(skew),
                                                   "corner": "SS", "source": manifest.show(source)}
+    spreads = re.findall(r"^clock (\S+): late arrival without derates ([-0-9.]+) to ([-0-9.]+) ps over (\d+) registers, "
+                         r"spread ([-0-9.]+) ps(?:, budget ([0-9.]+) ps)?$", body, re.M)
+    if not spreads:
+        manifest.lack(f"{level} clock spread", source, "no late arrival line")
+    for clock, low, high, registers, spread, budget in spreads:
+        entry = {"min": float(low), "max": float(high), "registers": int(registers), "spread": float(spread),
+                 "corner": "SS", "derates": False, "source": manifest.show(source)}
+        if budget:
+            entry["budget"] = float(budget)
+        figures[f"clock_{clock}_late_arrival_ps"] = entry
+    if level == "nms_top":
+        figures.update(skew_figures(manifest, body, source))
     return figures
+
+
+def skew_figures(manifest, body, source):
+    verdict = re.search(r"^(PASS|FAIL) clock skew nms_top SS: (.*)$", body, re.M)
+    groups = re.findall(r"^(pass|FAIL) (.+): ([-0-9.]+) ps, budget ([0-9.]+) ps \((.*)\)$", body, re.M)
+    if not verdict or not groups:
+        manifest.lack("nms_top clock skew budgets", source, f"{len(groups)} group lines and "
+                      f"{'a' if verdict else 'no'} verdict line")
+        return {}
+    manifest.verdict("nms_top clock skew budgets", source, verdict[1], verdict[2])
+    table = {}
+    for result, figure, value, budget, detail in groups:
+        table[figure] = {"result": result.upper(), "skew": float(value), "budget": float(budget), "detail": detail}
+    return {"clock_clk_group_skew_ps": {"corner": "SS", "derates": False, "source": manifest.show(source),
+                                        "groups": table}}
 
 
 def bench_figures(manifest, folder, package):
@@ -199,6 +235,7 @@ def cmax_figure(manifest, source):
     if not match or not verdict:
         manifest.lack("cmax_latency", source, "no cmax_latency or verdict line")
         return {}
+    manifest.verdict("cmax_latency", source, verdict[1])
     return {"cmax_latency_cycles": {"value": int(match[1]), "result": verdict[1],
                                     "source": manifest.show(source)}}
 
@@ -214,6 +251,7 @@ def slice_figures(manifest, source, tiles):
         manifest.lack("bit_slices", source, f"{len(counts)} of {tiles} instance lines and "
                       f"{'a' if verdict else 'no'} verdict line")
         return {}
+    manifest.verdict("bit_slices", source, verdict[1])
     table = {"result": verdict[1], "source": manifest.show(source)}
     for name, orient, x, y, on_slot, registers in counts:
         table[name] = {"orient": orient, "x_um": float(x), "y_um": float(y),
@@ -232,6 +270,7 @@ def flat_figures(manifest, source):
         manifest.lack("flat_timing", source, f"{len(sessions)} of 4 session lines and "
                       f"{'a' if verdict else 'no'} verdict line")
         return {}
+    manifest.verdict("flat_timing", source, verdict[1])
     table = {"result": verdict[1], "source": manifest.show(source)}
     for result, mode, corner, kind, wns, tns, violating in sessions:
         table[f"{mode}_{corner}_{kind}"] = {"result": result, "wns_ps": float(wns), "tns_ps": float(tns),
@@ -243,11 +282,12 @@ def liberty_figure(manifest, source):
     body = manifest.text("liberty_vs_flat", source)
     if body is None:
         return {}
-    lines = re.findall(r"^((PASS|FAIL)\b.*)$", body, re.M)
+    lines = re.findall(r"^((PASS|FAIL) liberty_vs_flat\b.*)$", body, re.M)
     if not lines:
         manifest.lack("liberty_vs_flat", source, "no PASS or FAIL line")
         return {}
     summary, result = lines[-1]
+    manifest.verdict("liberty_vs_flat", source, result, summary.strip())
     return {"result": result, "summary": summary.strip(), "source": manifest.show(source)}
 
 
@@ -259,6 +299,7 @@ def gds_figure(manifest, source):
     if not match:
         manifest.lack("gds_check", source, "no verdict line")
         return {}
+    manifest.verdict("gds_check", source, match[1])
     return {"result": match[1], "summary": match[0], "source": manifest.show(source)}
 
 
@@ -419,14 +460,18 @@ def main():
     for stale in (target, incomplete):
         if os.path.exists(stale):
             os.remove(stale)
-    if manifest.missing or manifest.mismatches:
-        tables.append(("not_recorded", {"missing": manifest.missing, "mismatches": manifest.mismatches}))
+    if manifest.missing or manifest.mismatches or manifest.refused:
+        tables.append(("not_recorded", {"missing": manifest.missing, "mismatches": manifest.mismatches,
+                                        "failed_checks": manifest.refused}))
         write_toml(incomplete, header + " (incomplete: see [not_recorded])", tables)
         for line in manifest.missing:
             print(f"FAIL manifest: {line}")
         for line in manifest.mismatches:
             print(f"FAIL manifest: {line}")
-        print(f"FAIL manifest: {len(manifest.missing)} figures or files missing, {len(manifest.mismatches)} mismatches; "
+        for line in manifest.refused:
+            print(f"FAIL manifest: own check failed, {line}")
+        print(f"FAIL manifest: {len(manifest.missing)} figures or files missing, {len(manifest.mismatches)} mismatches, "
+              f"{len(manifest.refused)} own checks failed; "
               f"nothing written to {manifest.show(target)}, the rest is in {manifest.show(incomplete)}")
         return 1
     write_toml(target, header, tables)

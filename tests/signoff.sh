@@ -49,6 +49,17 @@ step top-signoff signoff run signoff/nms_top.toml --out build/signoff/nms_top
 must_fail() {
     ! "$@"
 }
+
+# fails, and for the reason given
+fails_with() {
+    local reason=$1
+    shift
+    local output
+    output=$("$@" 2>&1)
+    local status=$?
+    echo "$output"
+    [ $status != 0 ] && grep -q -- "$reason" <<< "$output"
+}
 step reset-x bash tests/reset_x/run.sh --strict
 step cmax-latency bash tests/cmax_latency/run.sh
 step tile-floorplan $flow LEVEL=iou_tile check_floorplan CHECK_ODB=build/iou_tile/6_final.odb
@@ -61,11 +72,14 @@ step scan-paths-top bash tests/scan_paths/run.sh build/nms_top/6_final.v
 step scan-paths-bad must_fail bash tests/scan_paths/run.sh build/iou_tile/6_final.v --bad
 step flat-timing bash tests/flat_timing/run.sh nms_top
 step flat-timing-bad must_fail bash tests/flat_timing/run.sh nms_top --bad
+step liberty-vs-flat bash tests/flat_timing/liberty_vs_flat.sh
 step liberty-vs-flat-bad must_fail bash tests/flat_timing/liberty_vs_flat.sh --bad
 step targets-tile $flow LEVEL=iou_tile check_targets
 step targets-top $flow top_targets
 step targets-bad must_fail $flow LEVEL=iou_tile check_targets CHECK_BAD=slvt
+step targets-skew-bad fails_with "FAIL clock clk: skew over all registers" $flow LEVEL=iou_tile check_targets CHECK_BAD=skew
 step targets-top-bad must_fail $flow top_targets CHECK_BAD=block_slew
+step targets-top-skew-bad fails_with "^FAIL clock skew nms_top SS" $flow top_targets CHECK_BAD=skew
 step power-split bash tests/power/report.sh build/signoff/iou_tile build/signoff/nms_top
 step power-split-bad must_fail bash tests/power/report.sh build/signoff/iou_tile build/signoff/nms_top --bad
 step slices-top make check_slices
@@ -73,6 +87,20 @@ step slices-bad must_fail make check_slices TILE_ORIENT=MX
 
 # hand-off package and manifest from this build
 step handoff make handoff OWN_LOGS="$out" CMAX_LOG="$out/cmax-latency.log"
+
+# The manifest of a copy of the package, given a failed Liberty
+# comparison, must refuse it.
+manifest_refuses() {
+    rm -rf build/handoff-bad
+    cp -al build/handoff build/handoff-bad
+    rm -f build/handoff-bad/manifest*.toml
+    python3 scripts/manifest.py --handoff build/handoff-bad --own-logs "$out" --cmax-log "$out/cmax-latency.log" \
+        --liberty-check tests/cases/liberty_vs_flat_fail.txt > "$out/manifest-bad.txt" 2>&1
+    local status=$?
+    cat "$out/manifest-bad.txt"
+    [ $status != 0 ] && grep -q "own check failed, liberty_vs_flat: FAIL" "$out/manifest-bad.txt"
+}
+step manifest-bad manifest_refuses
 
 echo "signoff run: $passed passed, $failed failed${failures[*]:+ (${failures[*]})}"
 test "$failed" = 0

@@ -89,9 +89,7 @@ report_clock_latency -include_internal_latency > $reports/clock_latency.txt
 report_clock_skew -setup > $reports/clock_skew_setup.txt
 report_clock_skew -hold > $reports/clock_skew_hold.txt
 
-# Latency to the registers, as min and max over every register clock pin,
-# from the rising edge. The plan states no budget for skew or insertion
-# delay, so these figures are printed and not judged.
+# latency to the registers, rising edge
 set clocks {}
 set clock ""
 set edge ""
@@ -180,10 +178,33 @@ if {$block_pins} {
     }
 }
 
+# Skew over all registers
 # The latency report's skew sets the derated early arrival against the
 # derated late one, so about 10% of the insertion is OCV and not skew. The
-# spread of the late arrivals without derates is given beside it.
+# tile's budget holds the spread of the late arrivals without derates. The
+# top's budgets are on groups of registers across the tiles' pins and are
+# judged flat (flow/nms_top/check_skew.tcl), so its spread is printed only.
+# CHECK_BAD=skew turns the clock buffer of the latest register into a delay
+# cell in memory, which must fail.
+set skew_budget [expr {$top eq "iou_tile" ? 50.0 : ""}]
 unset_timing_derate
+if {[info exists ::env(CHECK_BAD)] && $::env(CHECK_BAD) eq "skew"} {
+    set latest ""
+    foreach pin [all_registers -clock_pins] {
+        set arrival [get_property $pin arrival_max_rise]
+        if {[string is double -strict $arrival] && ($latest eq "" || $arrival > [lindex $latest 1])} {
+            set latest [list $pin $arrival]
+        }
+    }
+    set driver [[[sta::sta_to_db_pin [lindex $latest 0]] getNet] getFirstOutput]
+    set cell [$driver getInst]
+    set master [[$cell getMaster] getName]
+    if {![regexp {^BUF\w*(_ASAP7_75t_\w+)$} $master -> flavour] || ![$cell swapMaster [[ord::get_db] findMaster HB4xp67$flavour]]} {
+        fail "bad input: the clock driver [$cell getName] of the latest register is a $master, which has no delay twin"
+    } else {
+        puts "bad input: [$cell getName] ($master) before [get_full_name [lindex $latest 0]] swapped to HB4xp67$flavour"
+    }
+}
 set spread {}
 foreach clock [all_clocks] {
     set name [get_full_name $clock]
@@ -205,9 +226,16 @@ foreach clock [lsort [lmap clock [all_clocks] {get_full_name $clock}]] {
         continue
     }
     set arrivals [lsort -real [dict get $spread $clock]]
-    puts [format "clock %s: late arrival without derates %.1f to %.1f ps over %d registers, spread %.1f ps" \
-        $clock [lindex $arrivals 0] [lindex $arrivals end] [llength $arrivals] \
-        [expr {[lindex $arrivals end] - [lindex $arrivals 0]}]]
+    set skew [expr {[lindex $arrivals end] - [lindex $arrivals 0]}]
+    set line [format "clock %s: late arrival without derates %.1f to %.1f ps over %d registers, spread %.1f ps" \
+        $clock [lindex $arrivals 0] [lindex $arrivals end] [llength $arrivals] $skew]
+    if {$skew_budget ne ""} {
+        append line [format ", budget %.1f ps" $skew_budget]
+    }
+    puts $line
+    if {$skew_budget ne "" && $skew > $skew_budget} {
+        fail [format "clock %s: skew over all registers %.1f ps is over the budget of %.1f ps at SS" $clock $skew $skew_budget]
+    }
     if {![dict exists $clocks $clock latency] || ![dict exists $clocks $clock skew]} {
         fail "no register latency for clock $clock in $reports/clock_latency.txt"
         continue

@@ -283,7 +283,10 @@ top_power_sources: $(TOP_BUILD)/power_sources.toml
 .PHONY: top_targets top_flat_timing
 top_targets:
 	cd $(ROOT) && env $(TOP_ENV) CHECK_ODB=$(or $(CHECK_ODB),$(TOP_BUILD)/6_final.odb) CHECK_SPEF=$(or $(CHECK_SPEF),$(TOP_BUILD)/6_final.spef) \
-	  $(OPENROAD) -no_init -no_splash -threads $(NUM_THREADS) -exit $(FLOW)/common/check_targets.tcl
+	  $(OPENROAD) -no_init -no_splash -threads $(NUM_THREADS) -exit $(FLOW)/common/check_targets.tcl; status=$$?; \
+	  env TOP=nms_top CORNER=SS MODE=func REPORT_DIR=build/check_targets/nms_top/skew \
+	  sta -no_init -no_splash -threads $(NUM_THREADS) -exit $(FLOW)/nms_top/check_skew.tcl || status=1; \
+	  test $$status = 0
 top_flat_timing:
 	cd $(ROOT) && bash tests/flat_timing/run.sh nms_top
 

@@ -47,13 +47,6 @@ for session in "SS func" "SS shift" "FF func" "FF shift"; do
   echo "$line"
 done
 
-# tile views against flat timing
-# The hand-off manifest records its verdict from its own report, so it
-# leaves this script's exit status to the sessions above.
-if [ $top = nms_top ] && [ $bad = 0 ]; then
-  bash tests/flat_timing/liberty_vs_flat.sh | tail -n 1
-fi
-
 [ $bad = 1 ] && echo "bad input: SDC copies in $out with the clock uncertainty raised"
 if [ $failed = 1 ]; then
   echo "FAIL: flat timing of $top, reports in $out"
