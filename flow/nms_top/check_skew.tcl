@@ -200,6 +200,7 @@ if {[setting CHECK_BAD ""] eq "skew"} {
 }
 
 # figures
+# Each group is a list of {arrival register} pairs, earliest first.
 proc arrivals {pins} {
     set values {}
     foreach pin $pins {
@@ -208,12 +209,28 @@ proc arrivals {pins} {
             fail "no clock arrival at [get_full_name $pin]"
             continue
         }
-        lappend values $arrival
+        lappend values [list $arrival [get_full_name [get_cells -of_objects $pin]]]
     }
-    return [lsort -real $values]
+    return [lsort -real -index 0 $values]
+}
+proc earliest {group} {
+    return [lindex $group 0 0]
+}
+proc latest_arrival {group} {
+    return [lindex $group end 0]
 }
 proc cross_skew {first second} {
-    return [expr {max([lindex $first end] - [lindex $second 0], [lindex $second end] - [lindex $first 0])}]
+    return [expr {max([latest_arrival $first] - [earliest $second], [latest_arrival $second] - [earliest $first])}]
+}
+proc span {count group} {
+    return [format "%d %s %.1f to %.1f ps" [llength $group] $count [earliest $group] [latest_arrival $group]]
+}
+proc write_group {file group} {
+    set out [open $file w]
+    foreach entry $group {
+        puts $out [format "%.1f %s" {*}$entry]
+    }
+    close $out
 }
 set report [open $prefix.skew.txt w]
 puts $report "Late clock arrivals at SS without derates. Skew inside a group is its latest arrival less its earliest,"
@@ -236,25 +253,28 @@ foreach tile $tile_names {
     }
     set ports [arrivals [lmap name [dict keys [dict get $facing $tile port]] {dict get $clock_pins $name}]]
     set spine [arrivals [lmap name [dict keys [dict get $facing $tile spine]] {dict get $clock_pins $name}]]
+    write_group $prefix.$tile.port.txt $ports
+    write_group $prefix.$tile.facing.txt $spine
     set skew [cross_skew $ports $spine]
     set worst_facing [expr {max($worst_facing, $skew)}]
-    judge "$tile port registers against facing registers" $skew $facing_budget [format \
-        "%d port registers %.1f to %.1f ps, %d facing %.1f to %.1f ps" [llength $ports] [lindex $ports 0] [lindex $ports end] \
-        [llength $spine] [lindex $spine 0] [lindex $spine end]]
+    judge "$tile port registers against facing registers" $skew $facing_budget "[span {port registers} $ports], [span facing $spine]"
 }
 
 set west [arrivals [dict get $groups west]]
-set west_skew [expr {[lindex $west end] - [lindex $west 0]}]
-judge "west region" $west_skew $region_budget [format "%d registers %.1f to %.1f ps" [llength $west] [lindex $west 0] [lindex $west end]]
+write_group $prefix.west.txt $west
+set west_skew [expr {[latest_arrival $west] - [earliest $west]}]
+judge "west region" $west_skew $region_budget "[span registers $west], earliest [lindex $west 0 1], latest [lindex $west end 1]"
 
+foreach tap $stages {
+    write_group $prefix.stage$tap.txt [arrivals [dict get $groups stage$tap]]
+}
 set worst_stage 0.0
 foreach tap [lrange $stages 0 end-1] next [lrange $stages 1 end] {
     set first [arrivals [dict get $groups stage$tap]]
     set second [arrivals [dict get $groups stage$next]]
     set skew [cross_skew $first $second]
     set worst_stage [expr {max($worst_stage, $skew)}]
-    judge "spine stages $tap and $next" $skew $region_budget [format "%d registers %.1f to %.1f ps, %d at %.1f to %.1f ps" \
-        [llength $first] [lindex $first 0] [lindex $first end] [llength $second] [lindex $second 0] [lindex $second end]]
+    judge "spine stages $tap and $next" $skew $region_budget "[span registers $first], [span {at} $second]"
 }
 close $report
 
