@@ -524,6 +524,13 @@ These stand in ``signoff/pending`` with their figures, from the runs named.
      - 3 register D pins over 0.32 ns at SS (up to 0.3284 ns,
        ``tile_row[486]``); every other pin within its limit.
      - top-21
+   * - top clock skew, west region
+     - 65.4 ps against the plan's 50 ps at SS over the 8,547 registers of
+       the west branch, on placement-parasitic estimates of the global-route
+       database (estimate, no routed figure yet). The budgets between each
+       tile and the registers facing it and between neighbouring spine
+       stages pass on the same estimates.
+     - top-22
    * - tile input transition
      - the tile's views carry the kit's 320 ps on each input pin (since run
        tile-17); a top that instantiates the tile must hold them to it. Our

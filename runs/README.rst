@@ -456,6 +456,30 @@ FF. Overflow and DRC counts come with routing.
      - 0 router, 0 deck
      - 9,193.6 (64,912 cells)
      - :doc:`top-21-release-build`
+   * - tile-19
+     - iou_tile
+     - rebuilt from synthesis (commit 4686cfd); routed (8 passes), GDS,
+       views, whole sign-off run (SIGNOFF PASS); skew over all registers
+       judged: 32.8 ps against 50 ps
+     - +0.41 (signoff, func SS)
+     - 0.00
+     - +2.38 (signoff, FF)
+     - 0
+     - 0 router
+     - 4,569.6 (28,021 cells)
+     - :doc:`tile-19-skew-budget`
+   * - top-22
+     - nms_top
+     - rebuilt from synthesis on run tile-19's views, repeating run top-21
+       to the global route; detailed route ended by the stop; skew budgets
+       on the global route's estimates: west region 65.4 ps against 50 ps
+     - -64.1 (global route)
+     - -5.14
+     - +8.0 (shift, global route)
+     - 0
+     - \-
+     - \-
+     - :doc:`top-22-skew-budgets-estimate`
 
 The tile's port budgets are derived in :doc:`tile-00-port-budgets`.
 

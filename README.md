@@ -25,7 +25,7 @@ tile of run tile-16 in [doc/images/iou_tile_routed.png](doc/images/iou_tile_rout
 ## Status
 
 The design is **not signed off**. The tile signs off: run tile-16 ends its
-whole `signoff run` in SIGNOFF PASS, and runs tile-17 and tile-18 rebuilt
+whole `signoff run` in SIGNOFF PASS, and runs tile-17 to tile-19 rebuilt
 it from synthesis in clean checkouts and repeated its stage and sign-off
 figures (run tile-17 also its netlist and parasitics), SIGNOFF PASS. The top of record
 is now run top-21, the release build's top: placed from synthesis in a
@@ -56,14 +56,25 @@ figure by 0.0105 mW against its 0.01 mW tolerance (rounding; see the
 run's record). The tile input pins, which run top-18 drove over 0.32 ns
 at two pins by our own check, now read 231.5 ps at worst.
 
+The target check now holds the plan's clock skew budgets at both levels
+(doc/plan.rst "Tile clock tree" and "Top clock tree"). The tile meets its
+50 ps with a spread of 32.8 ps (run tile-19, routed). Run top-21's database
+was lost with the machine's build cache before its skew could be judged,
+and its rebuild, run top-22, repeated it stage by stage to the global route
+but had not finished its detailed route when this stop ended. On that
+global-route database, with placement-parasitic estimates, the facing
+budget (44.45 ps) and the spine stage budget (50 ps) pass and the west
+region reads 65.4 ps against 50 ps (estimate; [its record](runs/top-22-skew-budgets-estimate.rst)).
+
 Closed:
 - Bit-exact Python model, full RTL of both levels (frozen at commit 688313e,
   two changes since, each for a sign-off finding), the top's testbench and
   the tile's own testbench, unit tests, and signoff's lock, design, bench,
   coverage and mutants at both levels in CI.
-- Tile (run tile-16, rebuilt as runs tile-17 and tile-18): SIGNOFF PASS,
+- Tile (run tile-16, rebuilt as runs tile-17 to tile-19): SIGNOFF PASS,
   with GDS, LEF, Liberty per corner, netlist and SPEF; its registers' late
-  clock arrivals spread 32.8 ps without derates, within the plan's 50 ps.
+  clock arrivals spread 32.8 ps without derates, and the target check holds
+  that to the plan's 50 ps (run tile-19).
 - Top (run top-21): routed with no violation (6 passes), setup met by the
   swap ECO on the flow's extraction; among the checks that pass are drc,
   lvs, routing, clocks (slew, skew and port skew), ir, power, macros, rtl
@@ -77,13 +88,23 @@ Closed:
 - The flow rebuilds every stage of both levels from the content of its
   inputs, on eight threads, and repairs each mode in a session of its own.
 - Own checks, each seen to fail on a bad input: scan shift, the scan port
-  check, SLVT share, clock arrivals and block input slew, floorplan and bit
-  slices, flat timing, the Liberty check, the power split and the hand-off
-  manifest.
+  check, SLVT share, the clock skew budgets of both levels (the top's flat
+  across the tiles) and block input slew, floorplan and bit slices, flat
+  timing, the Liberty check, the power split and the hand-off manifest,
+  which refuses any own check that failed. `make signoff` runs the Liberty
+  check as a step of its own, so a failed comparison fails it.
 
 Open (the sign-off misses with their figures in signoff/pending and
 doc/integration.rst "Open items", the rest in the runs' records):
-- Top setup (-1.02 ps), hold (-1.03 ps) and signal slew (3 pins), above.
+- Top setup (-1.02 ps), hold (-1.03 ps) and signal slew (3 pins), above,
+  each under a pending row for its own item.
+- Top clock skew in the west region: 65.4 ps against the plan's 50 ps on
+  run top-22's global-route estimates; no routed figure yet (the next run
+  is run top-22's detailed route, about four hours on this machine, and its
+  target check). The tree's repair for it is not designed yet.
+- Flat timing fails on the same two endpoints as sign-off, and the hand-off
+  manifest refuses a failed own check, so `make handoff` on run top-21's
+  build would now write only `manifest.incomplete.toml`.
 - The power split check's tolerance (0.01 mW) is tighter than the
   rounding of the figures it adds up; it fails on run top-21 by 0.0105 mW.
 - The routing ECO stage (repairs on the routed database with new routes
@@ -112,11 +133,12 @@ doc/integration.rst "Open items", the rest in the runs' records):
 | die area | tile at most 8,360 um2, top at most 106,200 um2 | tile 8,266.9 um2; top 105,103 um2 | runs tile-18 and top-21, signoff |
 | cells | tile about 26,000; top at most 117,000 | tile 28,021 placed; top 64,912 placed (54,760 as sign-off counts them, buffers and ties aside); 289,080 placed at both levels, fill aside | runs tile-18 and top-21, flow logs and signoff |
 | bit slices | scripted registers on their slots after routing | 5,351 of 5,351 in the routed tile | run tile-16 |
-| tile clock | port window 44.45 ps, slew 60 ps at TT; plan: skew 50 ps at SS | port skew 17.7 ps, slew 47.2 ps; late arrivals 303.8 to 336.6 ps (spread 32.8 ps) at SS | run tile-16 |
+| tile clock | port window 44.45 ps, slew 60 ps at TT; plan: skew over all registers 50 ps at SS | port skew 17.7 ps, slew 47.2 ps; skew (late arrivals without derates) 303.8 to 336.6 ps, 32.8 ps, judged | runs tile-16 and tile-19 (signoff, check_targets) |
 | top clock | port registers 44.45 ps, clock slew 60 ps at TT | port skew 25.5 ps at SS; clock slew 57.6 ps at TT, no pin over; late arrivals 783.5 to 868.8 ps at SS without derates (spread 85.3 ps; run top-18: 146.8 ps) | run top-21 (signoff, check_targets) |
+| top clock skew, plan | tile port registers against the registers facing them 44.45 ps; west region and neighbouring spine stages 50 ps; at SS | facing 27.2 to 39.4 ps; west region 65.4 ps (over); spine stages 15.5 to 47.5 ps; on placement-parasitic estimates of the global-route database, not routed (estimate) | run top-22 (check_skew) |
 | static IR drop | 0.5% tile, 1.5% top | tile 0.27%; top 1.11% (7.78 mV, VDD; VSS 0.67%), estimate | runs tile-16 and top-21, signoff |
 | power at the workload, TT | | tile 11.60 mW; top 139.0 mW with every tile at the tile run's 11.60 mW (upper estimate) | runs tile-18 and top-21, signoff |
-| SIGNOFF PASS at both levels | | tile: SIGNOFF PASS; top: SIGNOFF FAIL (slack, electrical; clocks on its stale pending row only) | runs tile-18 and top-21 (runs/signoff.csv) |
+| SIGNOFF PASS at both levels | | tile: SIGNOFF PASS; top: SIGNOFF FAIL (slack, electrical; clocks on its stale pending row only) | runs tile-18, tile-19 and top-21 (runs/signoff.csv for tile-18 and top-21) |
 
 Runs tile-18 and top-21 are the release build: a clean clone of this
 repository with an empty build folder, the tile from synthesis with commit
@@ -127,7 +149,11 @@ bc09833 (`make -f flow/Makefile top_gds top_views top_power_sources`,
 then its whole `signoff run`); both levels' figures are in
 runs/signoff.csv. The tile's own-check figures (clock arrivals, slot placement) are run
 tile-16's; runs tile-17 and tile-18 repeated its stage and sign-off
-figures. Each run has a record in [runs/](runs/README.rst).
+figures. Run tile-19 rebuilt the tile with commit 4686cfd and repeated them
+again (SIGNOFF PASS); its target check gave the tile's skew figure above.
+Run top-22, on run tile-19's views, repeated run top-21 to the global route;
+the top's skew budget figures are its estimates. Each run has a record in
+[runs/](runs/README.rst).
 Figures of the top that involve the SRAMs rest on their typical-only views
 and are estimates.
 
