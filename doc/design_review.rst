@@ -181,7 +181,10 @@ signoff/pending with its figure.
        in run top-14 (moved into their branch since; at run top-16's global
        route they lie inside the other registers' range; run top-15's reading
        of 80 ps late came from an estimate with the wrong clock wire
-       resistance)
+       resistance). The target check judges the plan's skew budgets at both
+       levels since run tile-19 (32.8 ps against 50 ps); on run top-22's
+       global-route estimates the facing and spine stage budgets pass and
+       the west region reads 65.4 ps against 50 ps, open
    * - C2
      - The top read 107 ps less setup on the tile's Liberty than flat.
      - high
