@@ -55,12 +55,51 @@ netlist and parasitics:
      - \-
      - 65.5 ps (run top-21 routed: 85.3 ps)
 
-The west region misses its budget. 90% of its registers lie within 39 ps
-(851.7 to 890.5 ps). The early tail is the box decoder's sigmoid (313 of the
-registers within 15 ps of the earliest), the late one its lane 0 (108 within
-15 ps of the latest). The trunk script balances each subtree of the west
-branch on its median sink, so the spread inside the subtrees and what is
-left between their medians add up. Tap 7 has no spine branch, since every
+The west region misses its budget, and the miss is already there at the
+tree stage: the same estimate on the tree-stage database gives the same
+figures to 0.1 ps. Tracing each register of the west branch to its first
+clock gate (a scratch script on the same netlist):
+
+.. list-table::
+   :header-rows: 1
+
+   * - subtree below the west branch root
+     - registers
+     - median (ps)
+     - range (ps)
+   * - ungated tree
+     - 3,458
+     - 868.5
+     - 844.6 to 885.8
+   * - box decoder lane gate
+     - 1,141
+     - 873.5
+     - 850.4 to 910.1
+   * - survivor buffer, second gate
+     - 608
+     - 883.4
+     - 862.5 to 898.9
+   * - decay unit gate
+     - 627
+     - 883.6
+     - 867.5 to 895.2
+   * - radix sorter gate
+     - 286
+     - 888.9
+     - 885.1 to 897.2
+
+90% of the registers lie within 39 ps (851.7 to 890.5 ps). The early tail
+is the ungated tree (422 of the registers under 851.7 ps, the box
+decoder's sigmoid stages among them), the late tail mostly the lane gate's
+subtree (180 of those over 890.5 ps). The trunk script balances whole
+subtrees and branches on their median sink and leaves the builder's tree
+inside each subtree as it is, so the lane gate's subtree keeps its own
+59.7 ps and the ungated tree its 41.2 ps. The medians of the 77 gated
+subtrees, nested gates included, lie between 852.5 and 897.5 ps. A repair
+would balance the leaves inside the large subtrees, as the tile's own tree
+script does (a delay ahead of each early leaf, leaf buffers sized to their
+target); it is not built yet, and it changes the tree, so it needs a new
+top run from the tree stage. Tap 7 has no spine branch, since every
 register facing tile 7 joins the tap of the middle tile it faces, so the
 stages are taps 0 to 6.
 

@@ -101,7 +101,11 @@ doc/integration.rst "Open items", the rest in the runs' records):
 - Top clock skew in the west region: 65.4 ps against the plan's 50 ps on
   run top-22's global-route estimates; no routed figure yet (the next run
   is run top-22's detailed route, about four hours on this machine, and its
-  target check). The tree's repair for it is not designed yet.
+  target check). The spread is there from the tree stage: the trunk script
+  balances whole subtrees on their median, and the builder's tree inside
+  the box decoder lane gate's subtree alone spreads 59.7 ps. Balancing the
+  leaves inside the large subtrees, as the tile's tree script does, is the
+  repair; it is not built yet.
 - Flat timing fails on the same two endpoints as sign-off, and the hand-off
   manifest refuses a failed own check, so `make handoff` on run top-21's
   build would now write only `manifest.incomplete.toml`.
