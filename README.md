@@ -43,13 +43,13 @@ and power, and three misses of a few picoseconds stay, each with its cause
   run;
 - signal slew: 3 pins at up to 0.3284 ns against 0.32 ns at SS, on one
   net (`u_back_end.u_spine.row_centre[94]`) that an INVx1 drives 78 um
-  along the spine; the run had no pending row for it.
+  along the spine; the run had no pending row for it (it has one now).
 
 Run top-18's two misses are gone: hold between the trunk's branches
 (-8.45 ps) and clock slew behind a cloned clock gate (99.6 ps), and so is
 the clock tree's skew between the west region's gated and ungated
 registers (review item C-R5), which had cost run top-19 its global route
-(-110.4 ps). Every own check passes on run top-21 but flat timing, which
+(-110.4 ps). Every own check that ran on run top-21 passes but flat timing, which
 reads the same two endpoints (-1.2 ps setup, -1.0 ps hold), and the power
 split, whose sum of the tiles' and SRAMs' power misses sign-off's macro
 figure by 0.0105 mW against its 0.01 mW tolerance (rounding; see the
