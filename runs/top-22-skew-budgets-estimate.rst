@@ -95,7 +95,12 @@ subtree (180 of those over 890.5 ps). The trunk script balances whole
 subtrees and branches on their median sink and leaves the builder's tree
 inside each subtree as it is, so the lane gate's subtree keeps its own
 59.7 ps and the ungated tree its 41.2 ps. The medians of the 77 gated
-subtrees, nested gates included, lie between 852.5 and 897.5 ps. A repair
+subtrees, nested gates included, lie between 852.5 and 897.5 ps. By leaf
+buffer (544 in the west region), the latest are the lane gate's
+``clkbuf_leaf_14_u_front_end.u_box_decoder.lane_clock`` (13 registers,
+907.6 to 910.1 ps) and four more of its leaves at 898.8 to 902.8 ps, and
+the earliest are leaves of the ungated tree at 845.2 to 846.5 ps (30
+registers each). A repair
 would balance the leaves inside the large subtrees, as the tile's own tree
 script does (a delay ahead of each early leaf, leaf buffers sized to their
 target); it is not built yet, and it changes the tree, so it needs a new
