@@ -222,13 +222,26 @@ $(TOP_BUILD)/6_5_eco_route.odb: $(TOP_BUILD)/stamps/eco_route $(TOP_BUILD)/6_4_e
 	  test $$status = 3 || break; \
 	done; test -f $@
 
-# The top finishes from the swap ECO. The routing ECO (top_eco_route), which
+# Clock skew ECO on the swapped database: threshold-voltage swaps of the west
+# branch's clock buffers bring the west region's late arrivals within the
+# plan's 50 ps (flow/nms_top/skew_eco.tcl); no wire moves. The window is the
+# budget less 4 ps, since the stage reads the ECO's extraction and sign-off
+# the finished one.
+TOP_SKEW_ECO := SKEW_ECO_BUDGET=50 SKEW_ECO_MARGIN=4 SKEW_ECO_SETUP_FLOOR=5 SKEW_ECO_HOLD_FLOOR=5 SKEW_ECO_SLEW_LIMIT=60 SKEW_ECO_PORT_WINDOW=40
+.PHONY: top_skew_eco
+top_skew_eco: $(TOP_BUILD)/6_4_skew.odb
+$(TOP_BUILD)/6_4_skew.odb: $(TOP_BUILD)/stamps/skew_eco $(TOP_BUILD)/6_4_eco.odb
+	@rm -f $@
+	cd $(ROOT) && env $(TOP_ENV) $(TOP_CTS) $(TOP_SKEW_ECO) $(OPENROAD) -no_init -no_splash -threads $(NUM_THREADS) -exit $(FLOW)/nms_top/skew_eco.tcl 2>&1 \
+	  | tee $(TOP_BUILD)/logs/6_4_skew.log | grep -E "ERROR|^(swap|skew eco:|before|after|window|port|west|wns|tns|hold|util|cells|slvt)" ; test -f $@
+
+# The top finishes from the skew ECO. The routing ECO (top_eco_route), which
 # repairs slew and hold on the routed parasitics, reroutes over the whole top
 # and stopped twice with DRT-1231 in run top-16; it stays as a stage of its
 # own. The slew and scan hold that it was to mend are kept by margins before
 # the route instead (TOP_SHIFT_HOLD_MARGIN above, the slew margin in
 # flow/nms_top/global_route.tcl).
-TOP_FINISH_SOURCE ?= 6_4_eco
+TOP_FINISH_SOURCE ?= 6_4_skew
 
 $(TOP_BUILD)/6_final.odb: $(TOP_BUILD)/stamps/finish $(TOP_BUILD)/$(TOP_FINISH_SOURCE).odb
 	@rm -f $@
@@ -319,6 +332,7 @@ $(eval $(call top_stamp,cts,$(TOP_COMMON) $(FLOW)/common/cts.tcl $(FLOW)/common/
 $(eval $(call top_stamp,global_route,$(TOP_COMMON) $(FLOW)/nms_top/global_route.tcl $(FLOW)/common/clock_gate_sizing.tcl $(FLOW)/common/shift_hold.tcl $(FLOW)/nms_top/shift_hold_routed.tcl $(TOP_VIEWS_SS_FF) $(TOP_SDCS),$(TOP_CTS) $(TOP_SHIFT_HOLD_MARGIN) $(TOP_SHIFT_HOLD_CROSS_MARGIN) $(TOP_SHIFT_HOLD_PORT_MARGIN) $(TOP_PLACE)))
 $(eval $(call top_stamp,route,$(TOP_COMMON) $(FLOW)/common/route.tcl $(FLOW)/nms_top/sram_tracks.tcl,$(TOP_ROUTE)))
 $(eval $(call top_stamp,eco,$(TOP_COMMON) $(FLOW)/common/eco.tcl $(FLOW)/common/extract.tcl $(TOP_VIEWS_SS_FF) $(TOP_SDCS),$(TOP_CTS) $(TOP_ROUTE)))
+$(eval $(call top_stamp,skew_eco,$(TOP_COMMON) $(FLOW)/nms_top/skew_eco.tcl $(TOP_VIEWS_SS_FF) $(TOP_SDCS),$(TOP_CTS) $(TOP_SKEW_ECO)))
 $(eval $(call top_stamp,eco_route,$(TOP_COMMON) $(FLOW)/common/eco_route.tcl $(FLOW)/common/clock_gate_sizing.tcl $(FLOW)/common/extract.tcl $(TOP_VIEWS_SS_FF) $(TOP_SDCS),$(TOP_CTS) $(TOP_ROUTE) $(TOP_ECO_HOLD_MARGIN) $(TOP_SHIFT_HOLD_MARGIN)))
 $(eval $(call top_stamp,finish,$(TOP_COMMON) $(FLOW)/common/finish.tcl $(TOP_VIEWS_SS_FF) $(TOP_SDCS),$(TOP_CTS) $(TOP_FINISH_SOURCE) $(FILL_CELLS)))
 $(eval $(call top_stamp,gds,$(KLAYOUT_TECH) $(KIT_GDS_FILES) $(TOP_MACRO_LEFS) $(ROOT)/build/iou_tile/6_final.gds,))
