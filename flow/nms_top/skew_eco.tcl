@@ -22,7 +22,9 @@
 #   - setup and hold slack stay above their floors or do not fall,
 #   - clock-pin slew stays under SKEW_ECO_SLEW_LIMIT or does not rise,
 #   - registers on the stream ports' paths stay within SKEW_ECO_PORT_WINDOW
-#     of the port registers' mean (sign-off's port skew), and
+#     of the port registers' mean (sign-off's port skew), and that mean
+#     moves no more than SKEW_ECO_PORT_MEAN_SHIFT from where it was, since
+#     sign-off counts every port budget from the register nearest it, and
 #   - registers facing a tile stay inside the spread that the tile's facing
 #     registers had before (the plan's facing budget).
 # No buffer above the register that the SDC's port budgets count from is
@@ -52,6 +54,7 @@ set setup_floor [setting SKEW_ECO_SETUP_FLOOR 5.0]
 set hold_floor [setting SKEW_ECO_HOLD_FLOOR 5.0]
 set slew_limit [setting SKEW_ECO_SLEW_LIMIT 60.0]
 set port_window [setting SKEW_ECO_PORT_WINDOW 40.0]
+set port_mean_shift [setting SKEW_ECO_PORT_MEAN_SHIFT 0.5]
 set max_swaps [setting SKEW_ECO_MAX_SWAPS 400]
 
 set ::clock_tree_built 1
@@ -197,6 +200,8 @@ if {![llength $port_arrivals]} {
     error "skew eco: no clock arrival at the stream port registers"
 }
 set port_mean [expr {[tcl::mathop::+ {*}$port_arrivals] / [llength $port_arrivals]}]
+set port_count [llength $port_arrivals]
+set port_delta 0.0
 set port_low [expr {$port_mean - $port_window * $derate}]
 set port_high [expr {$port_mean + $port_window * $derate}]
 say [format "port registers: %d, %d below the west root, mean arrival %.1f ps; kept within %.1f to %.1f" \
@@ -305,6 +310,7 @@ proc try_swap {node direction low high} {
     set slew_before [worst_slew $node]
     $inst swapMaster $new
     set reason ""
+    set port_shift 0.0
     foreach name $registers {
         if {![dict exists $::west_set $name]} continue
         set value [arrival $name]
@@ -325,11 +331,17 @@ proc try_swap {node direction low high} {
         }
         if {[dict exists $::port_set $name]} {
             set before [dict get $::arrivals $name]
+            set port_shift [expr {$port_shift + $value - $before}]
             if {($value < $::port_low && $value < $before) || ($value > $::port_high && $value > $before)} {
                 set reason [format "port register %s at %.1f ps" $name $value]
                 break
             }
         }
+    }
+    set mean_before [expr {$::port_delta / $::port_count}]
+    set mean_after [expr {($::port_delta + $port_shift) / $::port_count}]
+    if {$reason eq "" && abs($mean_after) > $::port_mean_shift && abs($mean_after) > abs($mean_before)} {
+        set reason [format "port registers' mean %+.2f ps from the start" $mean_after]
     }
     if {$reason eq ""} {
         set setup_after [worst $pins slack_max]
@@ -347,6 +359,7 @@ proc try_swap {node direction low high} {
         $inst swapMaster $old
         return $reason
     }
+    set ::port_delta [expr {$::port_delta + $port_shift}]
     foreach name $registers {
         if {[dict exists $::west_set $name]} {
             dict set ::arrivals $name [arrival $name]
@@ -506,6 +519,7 @@ foreach round {fullest latest earliest} {
 lassign [lindex [sorted_arrivals] 0] - first
 lassign [lindex [sorted_arrivals] end] - last
 say [format "skew eco: %d swaps, spread %.1f ps with derates against a window of %.1f" $swaps [expr {$last - $first}] $window]
+say [format "skew eco: the port registers' mean moved %+.2f ps with derates" [expr {$port_delta / $port_count}]]
 all_arrivals
 figure after
 plain_figure after

@@ -227,7 +227,7 @@ $(TOP_BUILD)/6_5_eco_route.odb: $(TOP_BUILD)/stamps/eco_route $(TOP_BUILD)/6_4_e
 # plan's 50 ps (flow/nms_top/skew_eco.tcl); no wire moves. The window is the
 # budget less 4 ps, since the stage reads the ECO's extraction and sign-off
 # the finished one.
-TOP_SKEW_ECO := SKEW_ECO_BUDGET=50 SKEW_ECO_MARGIN=4 SKEW_ECO_SETUP_FLOOR=5 SKEW_ECO_HOLD_FLOOR=5 SKEW_ECO_SLEW_LIMIT=60 SKEW_ECO_PORT_WINDOW=40
+TOP_SKEW_ECO := SKEW_ECO_BUDGET=50 SKEW_ECO_MARGIN=4 SKEW_ECO_SETUP_FLOOR=5 SKEW_ECO_HOLD_FLOOR=5 SKEW_ECO_SLEW_LIMIT=60 SKEW_ECO_PORT_WINDOW=40 SKEW_ECO_PORT_MEAN_SHIFT=0.5
 .PHONY: top_skew_eco
 top_skew_eco: $(TOP_BUILD)/6_4_skew.odb
 $(TOP_BUILD)/6_4_skew.odb: $(TOP_BUILD)/stamps/skew_eco $(TOP_BUILD)/6_4_eco.odb
