@@ -182,9 +182,11 @@ signoff/pending with its figure.
        route they lie inside the other registers' range; run top-15's reading
        of 80 ps late came from an estimate with the wrong clock wire
        resistance). The target check judges the plan's skew budgets at both
-       levels since run tile-19 (32.8 ps against 50 ps); on run top-22's
-       global-route estimates the facing and spine stage budgets pass and
-       the west region reads 65.4 ps against 50 ps, open
+       levels since run tile-19 (32.8 ps against 50 ps). On the routed run
+       top-23 the skew ECO (``flow/nms_top/skew_eco.tcl``) takes the west
+       region from 64.8 to 44.9 ps and the spine stages read at most
+       49.6 ps; tile 6 against the registers facing it reads 44.8 ps
+       against 44.45 ps, open
    * - C2
      - The top read 107 ps less setup on the tile's Liberty than flat.
      - high
@@ -517,7 +519,13 @@ figure.
      - medium
      - Not yet fixed: the swap ECO should aim at a margin of a few
        picoseconds and swap the drivers of nets over the slew limit to a
-       faster flavour (same footprint, no wire moves).
+       faster flavour (same footprint, no wire moves). Part of the cause
+       is in ``flow/common/eco.tcl``: its floors are written in seconds
+       (``HOLD_MARGIN * 1e-12``, ``5e-12``) while OpenROAD's pin slacks
+       read in picoseconds (ASAP7's Liberty unit), so both floors are 0 ps
+       in effect. Seen by reading the script and a pin's slack in an
+       OpenROAD session; a fix changes the tile's ECO stage too, so it
+       waits for a run of both levels.
      - run top-21; open
    * - L12
      - The global route's functional hold repair stopped after 3 cells

@@ -12,13 +12,14 @@ the sizes behind the floorplan are derived in :doc:`plan` for one IoU lane
 (``IOU_LANES = 1``).
 
 The block is not signed off. The figures below come from the tops of runs
-top-11, top-13, top-14, top-17, top-18 and top-21, as each figure names;
-run top-21, the release build's top, is the top of record, placed from
-synthesis with the tile of run tile-18 inside (a rebuild of run tile-16,
-SIGNOFF PASS). Run top-21's whole sign-off run ends in SIGNOFF FAIL: one
-setup and one hold endpoint miss by about 1 ps and one net breaks the
-slew limit by 8.4 ps; under the pending rows of its landing the same
-figures would read SIGNOFF OPEN (not run again). What is still open is listed at the end. Every figure that involves an SRAM rests on the SRAMs' typical-only views
+top-11, top-13, top-14, top-17, top-18, top-21 and top-23, as each figure
+names; run top-23 is the top of record, rebuilt from synthesis on the views
+of run tile-19 (a rebuild of run tile-16, SIGNOFF PASS), routed, and
+finished by the swap and skew ECOs. Its whole sign-off run ends in SIGNOFF
+FAIL on two pending rows that no longer covered a miss (since removed); one
+setup endpoint misses by 1.48 ps and one net breaks the slew limit by
+8.4 ps, both open under their rows. What is still open is listed at the
+end. Every figure that involves an SRAM rests on the SRAMs' typical-only views
 and is an estimate.
 
 Floorplan
@@ -511,26 +512,25 @@ These stand in ``signoff/pending`` with their figures, from the runs named.
    * - item
      - figure
      - run
-   * - top setup and hold
-     - setup at SS -1.02 ps at one of 20,046 functional endpoints
-       (``s_axis_tdata[144]`` to ``u_front_end.beat1[144]``); hold at FF
-       -1.03 ps at one endpoint in both modes (``m_axis_tready`` to
-       ``u_back_end.u_output_unit.entry_last[1]``), on a path of four RVT
-       cells that only a delay cell can mend. Both are input-port paths,
-       timed from the mean clock arrival. Every other setup and hold check
-       passes in both modes at every corner.
-     - top-21
+   * - top setup
+     - setup at SS -1.48 ps at one of 20,046 functional endpoints
+       (``s_axis_tdata[144]`` to ``u_front_end.beat1[144]``), an
+       input-port path timed from the register nearest the mean clock
+       arrival. Every other setup check, and every hold check, passes in
+       both modes at every corner (hold +1.26 ps at FF).
+     - top-23
    * - top signal slew
      - 3 register D pins over 0.32 ns at SS (up to 0.3284 ns,
        ``tile_row[486]``); every other pin within its limit.
-     - top-21
-   * - top clock skew, west region
-     - 65.4 ps against the plan's 50 ps at SS over the 8,547 registers of
-       the west branch, on placement-parasitic estimates of the global-route
-       database (estimate, no routed figure yet). The budgets between each
-       tile and the registers facing it and between neighbouring spine
-       stages pass on the same estimates.
-     - top-22
+     - top-23
+   * - top clock skew, tile 6 against the registers facing it
+     - 44.8 ps against the plan's 44.45 ps at SS: two spine registers of
+       the branch that faces tiles 6 and 7 (``return_east_half[11]`` and
+       ``[5]``) arrive at 783.5 and 784.1 ps, 44.8 ps before tile 6's
+       latest port register. The other seven tiles read 24.7 to 39.6 ps,
+       the west region 44.9 ps and neighbouring spine stages at most
+       49.6 ps, within their 50 ps.
+     - top-23
    * - tile input transition
      - the tile's views carry the kit's 320 ps on each input pin (since run
        tile-17); a top that instantiates the tile must hold them to it. Our

@@ -1168,6 +1168,21 @@ top-12):
   tile-15's views (299.6 ps); with run tile-16's views the 119 ps put the
   insertion at 308.7 ps, outside the view's clock tree paths, and the trunk
   script stopped.
+- After the route, the skew ECO (``flow/nms_top/skew_eco.tcl``, stage
+  ``6_4_skew`` after the swap ECO) swaps clock buffers of the west branch
+  between the three threshold-voltage flavours, which share footprint and
+  pins, so that no wire moves. The median balance leaves each large
+  subtree's own spread: the box decoder lane gate's subtree alone spread
+  59.7 ps at run top-22's global route, and the routed west region 64.8 ps
+  in run top-23. The ECO aims at the 50 ps budget less 4 ps, in the
+  window that holds the most registers, and takes the subtree nearest the
+  root that fits. A swap stands only where setup and hold on the cells
+  below it keep 5 ps or do not fall, their clock slew stays under 60 ps,
+  the port registers stay within 40 ps of their mean and that mean within
+  0.5 ps, and the register from which the SDC counts the port budgets does
+  not move (sign-off picks that register again on the finished layout).
+  In run top-23, 13 swaps took the west region to 44.9 ps on the flow's
+  extraction.
 
 .. list-table::
    :header-rows: 1
@@ -1240,10 +1255,11 @@ tree stage at SS, with placement parasitics and no derate:
 
 The trunk meets the stage budget and comes within 5 ps of the facing budget
 at this stage, and on the routed run top-13 sign-off's port skew check
-passes. The west region stays over its budget, since the builder's
-trees of the gated nets are not balanced against each other and the padding
-makes up the rest. Clock slew is not yet within its limit either: at TT on
-the tree of run top-13, 128 of 11,699 clock pins read over 60 ps (worst 129.9
+passes. The west region stayed over its budget at these runs' tree stage,
+since the builder's trees of the gated nets are not balanced against each
+other and the padding makes up the rest; the tree stage still leaves it
+over (the skew ECO above brings it within on the routed top). At TT on the
+tree of run top-13, 128 of 11,699 clock pins read over 60 ps (worst 129.9
 ps on the spine's row registers), on leaves of 30 registers.
 
 The tile's views take off the delay that a BUFx12_ASAP7_75t_L tap adds when

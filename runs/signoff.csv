@@ -18,12 +18,12 @@ nms_top,core_area_um2,103228.38288
 nms_top,die_area_um2,105102.67104
 nms_top,excepted_endpoints,3035
 nms_top,exceptions,18
-nms_top,hold_slack_ns,-0.001033
+nms_top,hold_slack_ns,0.001262
 nms_top,max_delays_ns,15.889
 nms_top,period_ns,0.889
-nms_top,power_mw,139.001563
+nms_top,power_mw,139.005471
 nms_top,rescore_lane_cycles,8160
-nms_top,setup_slack_ns,-0.00102
+nms_top,setup_slack_ns,-0.001478
 nms_top,synth_cells,59267
 nms_top,timed_endpoints,49859
 nms_top,wire_length_um,463313.704

@@ -18,7 +18,7 @@ copies of the hardened IoU tile `iou_tile` in one row. The specification is
 
 <img src="doc/images/nms_top_routed.png" width="800" alt="routed nms_top: west region with the SRAM tiers, spine along the north edge, eight tiles">
 
-*The routed `nms_top` of run top-21, 724.9 x 145.0 um. Its clock nets are in
+*The routed `nms_top` of run top-23, 724.9 x 145.0 um. Its clock nets are in
 [doc/images/nms_top_clock.png](doc/images/nms_top_clock.png), and the routed
 tile of run tile-16 in [doc/images/iou_tile_routed.png](doc/images/iou_tile_routed.png).*
 
@@ -27,44 +27,43 @@ tile of run tile-16 in [doc/images/iou_tile_routed.png](doc/images/iou_tile_rout
 The design is **not signed off**. The tile signs off: run tile-16 ends its
 whole `signoff run` in SIGNOFF PASS, and runs tile-17 to tile-19 rebuilt
 it from synthesis in clean checkouts and repeated its stage and sign-off
-figures (run tile-17 also its netlist and parasitics), SIGNOFF PASS. The top of record
-is now run top-21, the release build's top: placed from synthesis in a
-clean clone with an empty build folder on run tile-18's views, with the
-clock tree balanced on its registers' median arrival
-([its record](runs/top-21-release-build.rst)). Its whole sign-off run ends
-in SIGNOFF FAIL: 27 checks pass, among them drc, lvs, routing, clocks, ir
-and power, and three misses of a few picoseconds stay, each with its cause
-(under this commit's pending rows the same figures would read SIGNOFF OPEN; not run again):
-- setup at SS: -1.02 ps at one endpoint (`s_axis_tdata[144]` to
+figures; run tile-19's build was signed off again at commit 151124a
+(SIGNOFF PASS, 28 checks, the same figures). The top of record is now run
+top-23: run top-22's rebuild from synthesis on run tile-19's views, routed
+with no violation, with the swap ECO and the new skew ECO, which balances
+the west region's clock tree by threshold-voltage swaps of its buffers
+([its record](runs/top-23-skew-eco-routed.rst)). Its whole sign-off run
+at commit 151124a ends in SIGNOFF FAIL: 28 checks pass, among them drc,
+lvs, routing, clocks, ir and power; slack fails only on the two hold rows
+of signoff/pending that had nothing left to cover (since removed), and two
+items stay open under their rows:
+- setup at SS: -1.48 ps at one endpoint (`s_axis_tdata[144]` to
   `u_front_end.beat1[144]`), read as 0.0 ps by the flow's own extraction;
-- hold at FF: -1.03 ps at one endpoint in both modes (`m_axis_tready` to
-  `u_back_end.u_output_unit.entry_last[1]`), four RVT cells that no swap
-  can slow; a delay cell needs the routing ECO, which the flow does not
-  run;
 - signal slew: 3 pins at up to 0.3284 ns against 0.32 ns at SS, on one
   net (`u_back_end.u_spine.row_centre[94]`) that an INVx1 drives 78 um
-  along the spine; the run had no pending row for it (it has one now).
+  along the spine.
 
-Run top-18's two misses are gone: hold between the trunk's branches
-(-8.45 ps) and clock slew behind a cloned clock gate (99.6 ps), and so is
-the clock tree's skew between the west region's gated and ungated
-registers (review item C-R5), which had cost run top-19 its global route
-(-110.4 ps). Every own check that ran on run top-21 passes but flat timing, which
-reads the same two endpoints (-1.2 ps setup, -1.0 ps hold), and the power
-split, whose sum of the tiles' and SRAMs' power misses sign-off's macro
-figure by 0.0105 mW against its 0.01 mW tolerance (rounding; see the
-run's record). The tile input pins, which run top-18 drove over 0.32 ns
-at two pins by our own check, now read 231.5 ps at worst.
+Run top-21's hold miss (-1.03 ps at `entry_last[1]`) is gone: hold reads
++1.26 ps at FF in both modes at that endpoint (the flow's extraction read
+-0.1 ps before the skew ECO and +1.0 ps after it). With the pending file as
+it now stands, sign-off's timing group on the same build (`signoff run
+--only timing`) reads slack OPEN (38 of 39 items) and electrical OPEN (11
+of 13), every failing item under its row; the whole run was not repeated. Every own check that ran on run top-23 passes but three:
+flat timing at SS (setup -1.6 ps, the same endpoint), the power split,
+whose sum of the tiles' and SRAMs' power misses sign-off's macro figure by
+0.0105 mW against its 0.01 mW tolerance (rounding), and one of the plan's
+clock skew budgets, below.
 
-The target check now holds the plan's clock skew budgets at both levels
-(doc/plan.rst "Tile clock tree" and "Top clock tree"). The tile meets its
-50 ps with a spread of 32.8 ps (run tile-19, routed). Run top-21's database
-was lost with the machine's build cache before its skew could be judged,
-and its rebuild, run top-22, repeated it stage by stage to the global route
-but had not finished its detailed route when this stop ended. On that
-global-route database, with placement-parasitic estimates, the facing
-budget (44.45 ps) and the spine stage budget (50 ps) pass and the west
-region reads 65.4 ps against 50 ps (estimate; [its record](runs/top-22-skew-budgets-estimate.rst)).
+The target check holds the plan's clock skew budgets at both levels
+(doc/plan.rst "Tile clock tree" and "Top clock tree"), on the routed
+databases. The tile meets its 50 ps with a spread of 32.8 ps (run tile-19).
+On the top, the skew ECO took the west region from 64.8 to 44.9 ps (budget
+50 ps) with 13 swaps, and the neighbouring spine stages read at most
+49.6 ps (50 ps). Seven tiles meet the 44.45 ps between their port
+registers and the top registers facing them (24.7 to 39.6 ps), and tile 6
+misses it at 44.8 ps: two spine registers of the branch that faces tiles 6
+and 7 arrive 56 ps before that branch's latest, and the skew ECO balances
+only the west branch.
 
 Closed:
 - Bit-exact Python model, full RTL of both levels (frozen at commit 688313e,
@@ -75,16 +74,19 @@ Closed:
   with GDS, LEF, Liberty per corner, netlist and SPEF; its registers' late
   clock arrivals spread 32.8 ps without derates, and the target check holds
   that to the plan's 50 ps (run tile-19).
-- Top (run top-21): routed with no violation (6 passes), setup met by the
-  swap ECO on the flow's extraction; among the checks that pass are drc,
-  lvs, routing, clocks (slew, skew and port skew), ir, power, macros, rtl
-  and structure.
+- Top (run top-23): routed with no violation (6 passes), setup met by the
+  swap ECO on the flow's extraction, hold met at sign-off (+1.26 ps);
+  among the checks that pass are drc, lvs, routing, clocks (slew and port
+  skew), ir, power, macros, rtl and structure.
 - The top's clock tree: a trunk along the spine with a tap per tile, the
-  west region's and the spine's subtrees balanced on their median sink.
+  west region's and the spine's subtrees balanced on their median sink,
+  and after the route the skew ECO, which brings the west region within
+  the plan's 50 ps (44.9 ps in run top-23) without moving a wire.
 - Scan shift through all eight chains of the routed top, tiles included,
   the scan port check, the bit slices of all eight tiles and the floorplan
-  checks pass on run top-21; the tile's Liberty agrees with flat timing
-  within 2.67 ps on every interface pin.
+  checks pass on run top-23 (56,441 stages checked after 11,776 shifts,
+  5,351 of 5,351 registers on their slots in each tile); the tile's Liberty agrees
+  with flat timing within 2.67 ps on every interface pin.
 - The flow rebuilds every stage of both levels from the content of its
   inputs, on eight threads, and repairs each mode in a session of its own.
 - Own checks, each seen to fail on a bad input: scan shift, the scan port
@@ -96,30 +98,33 @@ Closed:
 
 Open (the sign-off misses with their figures in signoff/pending and
 doc/integration.rst "Open items", the rest in the runs' records):
-- Top setup (-1.02 ps), hold (-1.03 ps) and signal slew (3 pins), above,
-  each under a pending row for its own item.
-- Top clock skew in the west region: 65.4 ps against the plan's 50 ps on
-  run top-22's global-route estimates; no routed figure yet (the next run
-  is run top-22's detailed route, about four hours on this machine, and its
-  target check). The spread is there from the tree stage: the trunk script
-  balances whole subtrees on their median, and the builder's tree inside
-  the box decoder lane gate's subtree alone spreads 59.7 ps. Balancing the
-  leaves inside the large subtrees, as the tile's tree script does, is the
-  repair; it is not built yet.
-- Flat timing fails on the same two endpoints as sign-off, and the hand-off
-  manifest refuses a failed own check, so `make handoff` on run top-21's
-  build would now write only `manifest.incomplete.toml`.
+- Top setup (-1.48 ps) and signal slew (3 pins), above, each under a
+  pending row for its own item.
+- Top clock skew between tile 6's port registers and the registers facing
+  them: 44.8 ps against the plan's 44.45 ps (run top-23, routed). Spine
+  stage 6's branch spreads 56.0 ps over its 33 registers; the skew ECO
+  would need the spine branches as groups of their own, with windows from
+  the facing tiles' port registers, and that is not built.
+- Flat timing fails on the same setup endpoint as sign-off, and the
+  hand-off manifest refuses a failed own check, so `make handoff` on run
+  top-23's build would write only `manifest.incomplete.toml`.
 - The power split check's tolerance (0.01 mW) is tighter than the
-  rounding of the figures it adds up; it fails on run top-21 by 0.0105 mW.
+  rounding of the figures it adds up; it fails on run top-23 by 0.0105 mW.
+- The swap ECO (flow/common/eco.tcl) compares OpenROAD's slacks, which
+  read in picoseconds, with floors written in seconds, so its setup and
+  hold floors are 0 ps in effect (doc/design_review.rst L11); a fix
+  reruns the tile's ECO stage too.
 - The routing ECO stage (repairs on the routed database with new routes
   for the nets it changes) has not finished on a top (runs top-16 and
-  top-18: DRT-1231); the top finishes from the swap ECO, which cannot add
-  delay.
+  top-18: DRT-1231); the top finishes from the swap and skew ECOs, which
+  cannot add delay.
+- `make signoff` has not been run whole. Run top-23's stages came from
+  the build cache (run top-22's, from synthesis, to the global route);
+  the sign-off command and the own checks were run one by one on that
+  build. A rebuild of both levels takes about eight hours on this
+  machine (the top's detailed route alone took 4 h 07 min).
 - Release 1.0 (`make signoff` and `make handoff` from an empty build
-  folder, `signoff run --release`) waits for a top that signs off. Run
-  top-21 is the release build's top; its tile and top were built from an
-  empty build folder with the commands of `make signoff`, run stage by
-  stage.
+  folder, `signoff run --release`) waits for a top that signs off.
 
 ## Targets and measured results
 
@@ -127,37 +132,36 @@ doc/integration.rst "Open items", the rest in the runs' records):
 |---|---|---|---|
 | tile setup at SS (5% OCV, 27 ps uncertainty), routed | slack at least 0 | +0.41 ps | run tile-16, signoff |
 | tile hold at FF, routed | slack at least 0 | +2.38 ps | run tile-16, signoff |
-| top setup, routed | slack at least 0 | -1.02 ps at SS (func, 1 endpoint, open), +332.4 ps (shift) | run top-21, signoff |
-| top hold, routed | slack at least 0 | -1.03 ps at FF in both modes (1 endpoint, open) | run top-21, signoff |
+| top setup, routed | slack at least 0 | -1.48 ps at SS (func, 1 endpoint, open), +332.4 ps (shift) | run top-23, signoff |
+| top hold, routed | slack at least 0 | +1.26 ps at FF in both modes | run top-23, signoff |
 | rescore cycles x IoU lanes | at most 8,192 | 8,160 x 1 | bench `+test=workload` |
 | cmax latency | at most 10 cycles | 8 | tests/cmax_latency |
 | tile utilization | 58% | 58.6% routed | run tile-16 (check_floorplan) |
-| SLVT share | at most 32% of cells | tile 3.5%, top 0.3% (170 of 64,898) | runs tile-16 and top-21 (check_targets) |
-| outline and channels | 5:1, channels at most 10 um | 5.00:1 (724.9 x 145.0 um), 5.4 um | run top-21 (top_check) |
-| die area | tile at most 8,360 um2, top at most 106,200 um2 | tile 8,266.9 um2; top 105,103 um2 | runs tile-18 and top-21, signoff |
-| cells | tile about 26,000; top at most 117,000 | tile 28,021 placed; top 64,912 placed (54,760 as sign-off counts them, buffers and ties aside); 289,080 placed at both levels, fill aside | runs tile-18 and top-21, flow logs and signoff |
+| SLVT share | at most 32% of cells | tile 3.5%, top 0.3% (173 of 64,898) | runs tile-16 and top-23 (check_targets) |
+| outline and channels | 5:1, channels at most 10 um | 5.00:1 (724.9 x 145.0 um), 5.4 um | run top-23 (top_check) |
+| die area | tile at most 8,360 um2, top at most 106,200 um2 | tile 8,266.9 um2; top 105,103 um2 | runs tile-18 and top-23, signoff |
+| cells | tile about 26,000; top at most 117,000 | tile 28,021 placed; top 64,912 placed (54,760 as sign-off counts them, buffers and ties aside); 289,080 placed at both levels, fill aside | runs tile-18 and top-23, flow logs and signoff |
 | bit slices | scripted registers on their slots after routing | 5,351 of 5,351 in the routed tile | run tile-16 |
 | tile clock | port window 44.45 ps, slew 60 ps at TT; plan: skew over all registers 50 ps at SS | port skew 17.7 ps, slew 47.2 ps; skew (late arrivals without derates) 303.8 to 336.6 ps, 32.8 ps, judged | runs tile-16 and tile-19 (signoff, check_targets) |
-| top clock | port registers 44.45 ps, clock slew 60 ps at TT | port skew 25.5 ps at SS; clock slew 57.6 ps at TT, no pin over; late arrivals 783.5 to 868.8 ps at SS without derates (spread 85.3 ps; run top-18: 146.8 ps) | run top-21 (signoff, check_targets) |
-| top clock skew, plan | tile port registers against the registers facing them 44.45 ps; west region and neighbouring spine stages 50 ps; at SS | facing 27.2 to 39.4 ps; west region 65.4 ps (over); spine stages 15.5 to 47.5 ps; on placement-parasitic estimates of the global-route database, not routed (estimate) | run top-22 (check_skew) |
-| static IR drop | 0.5% tile, 1.5% top | tile 0.27%; top 1.11% (7.78 mV, VDD; VSS 0.67%), estimate | runs tile-16 and top-21, signoff |
-| power at the workload, TT | | tile 11.60 mW; top 139.0 mW with every tile at the tile run's 11.60 mW (upper estimate) | runs tile-18 and top-21, signoff |
-| SIGNOFF PASS at both levels | | tile: SIGNOFF PASS; top: SIGNOFF FAIL (slack, electrical; clocks on its stale pending row only) | runs tile-18, tile-19 and top-21 (runs/signoff.csv for tile-18 and top-21) |
+| top clock | port registers 44.45 ps, clock slew 60 ps at TT | port skew 23.3 ps at SS (functional); clock slew 57.6 ps at TT, no pin over; late arrivals 783.5 to 868.8 ps at SS without derates (spread 85.3 ps, no budget) | run top-23 (signoff, check_targets) |
+| top clock skew, plan | tile port registers against the registers facing them 44.45 ps; west region and neighbouring spine stages 50 ps; at SS | facing 24.7 to 44.8 ps (tile 6 over by 0.35 ps); west region 44.9 ps after the skew ECO (64.8 ps before); spine stages 15.6 to 49.6 ps; routed | run top-23 (check_skew) |
+| static IR drop | 0.5% tile, 1.5% top | tile 0.27%; top 1.11% (7.78 mV, VDD; VSS 0.67%), estimate | runs tile-16 and top-23, signoff |
+| power at the workload, TT | | tile 11.60 mW; top 139.0 mW with every tile at the tile run's 11.60 mW (upper estimate) | runs tile-18 and top-23, signoff |
+| SIGNOFF PASS at both levels | | tile: SIGNOFF PASS; top: SIGNOFF FAIL (slack on the two stale hold rows since removed; setup and signal slew open under their rows) | tile-19's build and run top-23, both signed off at commit 151124a (runs/signoff.csv) |
 
-Runs tile-18 and top-21 are the release build: a clean clone of this
+Runs tile-18 and top-21 were the release build: a clean clone of this
 repository with an empty build folder, the tile from synthesis with commit
-33215f9 (`make -f flow/Makefile LEVEL=iou_tile gds views`, then its whole
-`signoff run`, SIGNOFF PASS with run tile-16's figures), the top's
-synthesis with commit 33215f9 and every later top stage with commit
-bc09833 (`make -f flow/Makefile top_gds top_views top_power_sources`,
-then its whole `signoff run`); both levels' figures are in
-runs/signoff.csv. The tile's own-check figures (clock arrivals, slot placement) are run
-tile-16's; runs tile-17 and tile-18 repeated its stage and sign-off
-figures. Run tile-19 rebuilt the tile with commit 4686cfd and repeated them
-again (SIGNOFF PASS); its target check gave the tile's skew figure above.
-Run top-22, on run tile-19's views, repeated run top-21 to the global route;
-the top's skew budget figures are its estimates. Each run has a record in
-[runs/](runs/README.rst).
+33215f9 and the top with commits 33215f9 and bc09833, each followed by its
+whole `signoff run`. Run tile-19 rebuilt the tile with commit 4686cfd and
+repeated run tile-16's figures (SIGNOFF PASS); its build was signed off
+again at commit 151124a with the same figures. Run top-22 rebuilt the top
+from synthesis on run tile-19's views with commit 4686cfd, and run top-23
+took it from the detailed route with commit 151124a's flow (`make -f
+flow/Makefile top_route`, then `top_gds top_views top_power_sources`),
+followed by its whole `signoff run` and the own checks one by one; both
+levels' sign-off figures are in runs/signoff.csv. The tile's own-check
+figures (clock arrivals, slot placement) are runs tile-16's and tile-19's.
+Each run has a record in [runs/](runs/README.rst).
 Figures of the top that involve the SRAMs rest on their typical-only views
 and are estimates.
 
