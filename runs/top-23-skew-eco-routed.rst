@@ -133,9 +133,9 @@ at 783.5 ps and ``return_east_half[5]`` at 784.1 ps to
 ``return_east_half[14]`` at 839.5 ps. The two earliest set tile 6's figure
 (its latest port register, 828.3 ps, less 783.5 ps) and nearly set the
 stage budget with stage 5 (833.0 ps less 783.5 ps). The whole top's earliest
-register is the same 783.5 ps as in run top-21, so that run would have
-missed the facing budget by the same margin; the skew ECO does not touch the
-spine branches. Bringing those two registers 1 ps later meets both budgets:
+register is the same 783.5 ps as in run top-21, so that run probably
+missed the facing budget by the same margin (not measured: its database is
+gone); the skew ECO does not touch the spine branches. Bringing those two registers 1 ps later meets both budgets:
 the skew ECO would need the spine branches as groups of their own, with
 windows set by the facing tiles' port registers, which are inside the tile
 and known only flat; it is not built. On the global-route estimate the same
