@@ -316,8 +316,9 @@ The reset reaches the port logic at the second ``cfg_clk`` edge after
 at any of those first three edges. A requester reset with the block may drop
 ``reg_req`` when ``cfg_rst_n`` falls, and an acknowledge at one of the first
 three edges then answers the dropped request. A request waiting through the
-reset is decoded at the fifth ``cfg_clk`` edge after ``cfg_rst_n`` rises and
-acknowledged in the cycle after.
+reset counts as a request whose first cycle ends at the fifth ``cfg_clk`` edge
+after ``cfg_rst_n`` rises, and is acknowledged from there as the table above
+gives (a write or a register read in the cycle after that edge).
 
 Registers
 ---------
