@@ -143,6 +143,10 @@ clean_level:
 # again only the nets it touched.
 .PHONY: stitch cts global_route route eco clock_split eco_route finish gds views
 
+# Swap ECO settings (flow/common/eco.tcl, in ps); a level that sets none
+# takes the script's defaults.
+ECO_SETTINGS = ECO_SETUP_TARGET=$(ECO_SETUP_TARGET) ECO_SETUP_FLOOR=$(ECO_SETUP_FLOOR) ECO_HOLD_FLOOR=$(ECO_HOLD_FLOOR) ECO_SLEW_TARGET=$(ECO_SLEW_TARGET)
+
 # A level that runs the routing ECO finishes from its database instead.
 FINISH_SOURCE ?= 6_4_eco
 ECO_ROUTE_THREADS ?= $(NUM_THREADS)
@@ -165,7 +169,7 @@ $(eval $(call stamp_rule,stitch,$(COMMON_TCL) $(FLOW)/common/scan_stitch.tcl $(S
 $(eval $(call stamp_rule,cts,$(COMMON_TCL) $(FLOW)/common/cts.tcl $(FLOW)/common/shift_hold.tcl $(SDC_FUNC) $(SDC_SHIFT) $(CTS_TREE_SCRIPT:%=$(ROOT)/%),$(CTS_SETTINGS)))
 $(eval $(call stamp_rule,global_route,$(COMMON_TCL) $(FLOW)/common/global_route.tcl $(FLOW)/common/shift_hold.tcl $(SDC_FUNC) $(SDC_SHIFT),$(CTS_SETTINGS) $(ROUTE_SETTINGS)))
 $(eval $(call stamp_rule,route,$(COMMON_TCL) $(FLOW)/common/route.tcl,$(ROUTE_SETTINGS)))
-$(eval $(call stamp_rule,eco,$(COMMON_TCL) $(FLOW)/common/eco.tcl $(FLOW)/common/extract.tcl $(SDC_FUNC),$(CTS_CORNERS) $(HOLD_MARGIN) $(HELD_TEST_PORTS) $(ROUTE_SETTINGS)))
+$(eval $(call stamp_rule,eco,$(COMMON_TCL) $(FLOW)/common/eco.tcl $(FLOW)/common/extract.tcl $(SDC_FUNC),$(CTS_CORNERS) $(HOLD_MARGIN) $(HELD_TEST_PORTS) $(ROUTE_SETTINGS) $(ECO_SETTINGS)))
 $(eval $(call stamp_rule,clock_split,$(COMMON_TCL) $(FLOW)/common/eco_route.tcl $(FLOW)/common/clock_gate_sizing.tcl $(FLOW)/common/clock_split.tcl $(FLOW)/common/extract.tcl $(SDC_FUNC),$(CTS_CORNERS) $(ROUTE_SETTINGS) $(CLOCK_SPLIT_THREADS) $(CLOCK_SPLIT_SLEW) $(CLOCK_SPLIT_SPAN)))
 $(eval $(call stamp_rule,eco_route,$(COMMON_TCL) $(FLOW)/common/eco_route.tcl $(FLOW)/common/clock_gate_sizing.tcl $(FLOW)/common/extract.tcl $(SDC_FUNC) $(SDC_SHIFT),$(CTS_CORNERS) $(HOLD_MARGIN) $(HELD_TEST_PORTS) $(ROUTE_SETTINGS) $(ECO_ROUTE_THREADS) $(ECO_ROUTE_SOURCE)))
 $(eval $(call stamp_rule,finish,$(COMMON_TCL) $(FLOW)/common/finish.tcl $(SDC_FUNC),$(FILL_CELLS) $(CTS_CORNERS) $(FINISH_SOURCE)))
@@ -200,7 +204,7 @@ $(BUILD_DIR)/6_3_route.odb: $(BUILD_DIR)/stamps/route $(BUILD_DIR)/6_2_global_ro
 
 $(BUILD_DIR)/6_4_eco.odb: $(BUILD_DIR)/stamps/eco $(BUILD_DIR)/6_3_route.odb
 	@rm -f $@
-	cd $(ROOT) && CORNERS="$(CTS_CORNERS)" $(OPENROAD_RUN) $(FLOW)/common/eco.tcl 2>&1 | tee $(STAGE_LOG) | grep -E "$(STAGE_LINES)|^eco" ; test -f $@
+	cd $(ROOT) && CORNERS="$(CTS_CORNERS)" $(ECO_SETTINGS) $(OPENROAD_RUN) $(FLOW)/common/eco.tcl 2>&1 | tee $(STAGE_LOG) | grep -E "$(STAGE_LINES)|^eco" ; test -f $@
 
 # A routing ECO stops with status 3 when DRT-1231 names nets to take the
 # wires off as well, and then starts again from its source.

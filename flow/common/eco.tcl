@@ -3,8 +3,31 @@
 # Repair with parasitics extracted from the routes, by threshold-voltage swaps
 # only, so that every wire stays. Without misses the database passes through
 # unchanged.
+#
+# Settings, all in ps as OpenROAD reads ASAP7's times:
+#   ECO_SETUP_TARGET  setup slack that the setup swaps aim at (default 0)
+#   ECO_SETUP_FLOOR   setup slack that a hold swap keeps, or does not lower
+#                     (default 5)
+#   ECO_HOLD_FLOOR    hold slack that a setup or slew swap keeps, or does not
+#                     lower (default HOLD_MARGIN)
+#   ECO_SLEW_TARGET   signal slew that the slew swaps aim at; empty (the
+#                     default) leaves slew alone
+# Slacks read here are in the library's unit, ps; until run top-24 the
+# floors were written in seconds and so stood at 0 ps in effect.
 source $::env(FLOW)/common/libraries.tcl
 source $::env(FLOW)/common/reports.tcl
+
+proc setting {name default} {
+    if {[info exists ::env($name)] && $::env($name) ne ""} {
+        return $::env($name)
+    }
+    return $default
+}
+set setup_target [setting ECO_SETUP_TARGET 0.0]
+set setup_floor [setting ECO_SETUP_FLOOR 5.0]
+set hold_floor [setting ECO_HOLD_FLOOR $::env(HOLD_MARGIN)]
+set slew_target [setting ECO_SLEW_TARGET ""]
+puts "eco settings: setup target $setup_target ps, setup floor $setup_floor ps, hold floor $hold_floor ps, slew target [expr {$slew_target eq {} ? {none} : "$slew_target ps"}]"
 
 set ::clock_tree_built 1
 load_stage 6_3_route
@@ -42,10 +65,10 @@ proc flavour_master {master steps} {
 
 # Output pins of the cells on the worst paths, as names: path objects do
 # not outlive a swap.
-proc path_outputs {delay} {
+proc path_outputs {delay {target 0.0}} {
     set candidates {}
-    foreach path [find_timing_paths -path_delay $delay -group_path_count 500 -slack_max 0] {
-        if {[get_property $path slack] >= 0} continue
+    foreach path [find_timing_paths -path_delay $delay -group_path_count 500 -slack_max $target] {
+        if {[get_property $path slack] >= $target} continue
         foreach point [get_property $path points] {
             set pin [get_property $point pin]
             # Top-level ports are no cell outputs to swap (an output port
@@ -73,15 +96,79 @@ proc swappable {block pin_name port} {
     return $inst
 }
 
+# slew: faster flavours of the drivers of pins over the target, kept where
+# the worst slew on the net falls and hold through the cell stays above the
+# floor. The cells swapped here take no hold swap below.
+proc pin_slew {pin} {
+    set worst 0.0
+    foreach property {slew_max_rise slew_max_fall} {
+        set value [get_property $pin $property]
+        if {[string is double -strict $value] && $value > $worst} {
+            set worst $value
+        }
+    }
+    return $worst
+}
+proc net_slew {net} {
+    set worst 0.0
+    foreach pin [get_pins -quiet -of_objects $net] {
+        set worst [expr {max($worst, [pin_slew $pin])}]
+    }
+    return $worst
+}
+set slew_swaps 0
+set slew_cells [dict create]
+if {$slew_target ne ""} {
+    set drivers [dict create]
+    foreach pin [get_pins -hierarchical *] {
+        if {[get_property $pin direction] ne "input" || [pin_slew $pin] <= $slew_target} continue
+        set net [get_nets -quiet -of_objects $pin]
+        if {![llength $net]} continue
+        foreach other [get_pins -quiet -of_objects $net] {
+            if {[get_property $other direction] eq "output"} {
+                dict set drivers [get_full_name $other] [list [get_full_name $net] [get_property $other lib_pin_name]]
+            }
+        }
+    }
+    puts "eco slew: [dict size $drivers] drivers of pins over $slew_target ps"
+    dict for {pin_name entry} $drivers {
+        lassign $entry net_name port
+        set inst [swappable $block $pin_name $port]
+        if {$inst eq "NULL"} {
+            puts "eco slew: $pin_name not swappable"
+            continue
+        }
+        while {[net_slew [get_nets $net_name]] > $slew_target} {
+            set master [flavour_master [[$inst getMaster] getName] {_ASAP7_75t_R _ASAP7_75t_L _ASAP7_75t_L _ASAP7_75t_SL}]
+            if {$master eq "NULL"} break
+            set old [$inst getMaster]
+            set slew_before [net_slew [get_nets $net_name]]
+            set hold_before [get_property [get_pins $pin_name] slack_min]
+            $inst swapMaster $master
+            set slew_after [net_slew [get_nets $net_name]]
+            set hold_after [get_property [get_pins $pin_name] slack_min]
+            if {$slew_after >= $slew_before || ($hold_after < $hold_floor && $hold_after < $hold_before)} {
+                $inst swapMaster $old
+                puts [format "eco slew: %s kept %s (slew %.1f to %.1f ps, hold %.1f to %.1f ps)" \
+                    $pin_name [$old getName] $slew_before $slew_after $hold_before $hold_after]
+                break
+            }
+            puts [format "eco slew: %s %s to %s, slew %.1f to %.1f ps" $pin_name [$old getName] [$master getName] $slew_before $slew_after]
+            dict set slew_cells [$inst getName] 1
+            incr slew_swaps
+        }
+    }
+}
+puts "eco slew swaps $slew_swaps"
+
 # setup: faster flavours, kept where hold through the cell stays above the
-# margin
-set hold_floor [expr {$::env(HOLD_MARGIN) * 1e-12}]
+# floor
 set setup_swaps 0
 for {set round 0} {$round < 6} {incr round} {
     set swapped 0
-    foreach {pin_name port} [path_outputs max] {
+    foreach {pin_name port} [path_outputs max $setup_target] {
         set pin [get_pins $pin_name]
-        if {[get_property $pin slack_max] >= 0} continue
+        if {[get_property $pin slack_max] >= $setup_target} continue
         set inst [swappable $block $pin_name $port]
         if {$inst eq "NULL"} continue
         set master [flavour_master [[$inst getMaster] getName] {_ASAP7_75t_R _ASAP7_75t_L _ASAP7_75t_L _ASAP7_75t_SL}]
@@ -105,7 +192,7 @@ for {set round 0} {$round < 6} {incr round} {
 puts "eco setup swaps $setup_swaps"
 
 # hold: slower flavours on the short paths, launching flops included, where
-# setup through the cell keeps 5 ps
+# setup through the cell keeps its floor
 set hold_swaps 0
 for {set round 0} {$round < 4} {incr round} {
     set swapped 0
@@ -113,14 +200,14 @@ for {set round 0} {$round < 4} {incr round} {
         set pin [get_pins $pin_name]
         if {[get_property $pin slack_min] >= 0} continue
         set inst [swappable $block $pin_name $port]
-        if {$inst eq "NULL"} continue
+        if {$inst eq "NULL" || [dict exists $slew_cells [$inst getName]]} continue
         set master [flavour_master [[$inst getMaster] getName] {_ASAP7_75t_SL _ASAP7_75t_L _ASAP7_75t_L _ASAP7_75t_R}]
         if {$master eq "NULL"} continue
         set old [$inst getMaster]
         set setup_before [get_property $pin slack_max]
         $inst swapMaster $master
         set pin [get_pins $pin_name]
-        if {[get_property $pin slack_max] < 5e-12 && [get_property $pin slack_max] < $setup_before} {
+        if {[get_property $pin slack_max] < $setup_floor && [get_property $pin slack_max] < $setup_before} {
             $inst swapMaster $old
             continue
         }
@@ -132,10 +219,10 @@ for {set round 0} {$round < 4} {incr round} {
 puts "eco hold swaps $hold_swaps"
 
 # hold misses left: a slower flavour of the capturing register, kept where
-# hold improves and setup at its pins keeps 5 ps. A miss whose path holds no
+# hold improves and setup at its pins keeps its floor. A miss whose path holds no
 # swappable cell but the launching register (a scan path of run tile-15,
 # where the launch's functional fanout had no setup to give) is mended so.
-proc setup_floor {cell} {
+proc worst_setup {cell} {
     set worst 1.0
     foreach pin [get_pins -of_objects $cell] {
         set slack [get_property $pin slack_max]
@@ -161,12 +248,12 @@ foreach endpoint [lsort -unique $endpoints] {
     if {$master eq "NULL"} continue
     set old [$inst getMaster]
     set hold_before [get_property $pin slack_min]
-    set setup_before [setup_floor $cell]
+    set setup_before [worst_setup $cell]
     $inst swapMaster $master
     set pin [get_pins $endpoint]
-    set setup_after [setup_floor [get_cells -of_objects $pin]]
+    set setup_after [worst_setup [get_cells -of_objects $pin]]
     if {[get_property $pin slack_min] <= $hold_before
-        || ($setup_after < 5e-12 && $setup_after < $setup_before)} {
+        || ($setup_after < $setup_floor && $setup_after < $setup_before)} {
         $inst swapMaster $old
         continue
     }

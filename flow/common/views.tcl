@@ -147,6 +147,55 @@ puts "tap $tap_cell into the lumped clock pin, derated: $tap_early ps early, $ta
 unset_timing_derate
 set tap_plain [lindex [lumped_tap_delay] 1]
 puts "tap $tap_cell into the lumped clock pin: $tap_plain ps"
+
+# clock insertion of the port registers
+# The level above balances its registers against this block's port registers
+# (flow/nms_top/skew_eco.tcl), which it sees only through the model. These
+# are the registers in the fan-out of the inputs and the fan-in of the
+# outputs, the clock, scan and tile number pins left out as in
+# flow/nms_top/check_skew.tcl, with their late clock arrivals without
+# derates, counted from the clock pin as the model's arcs are (less the tap's
+# delay into the lumped pin).
+set registers [dict create]
+foreach pin [all_registers -clock_pins] {
+    dict set registers [get_full_name [get_cells -of_objects $pin]] $pin
+}
+set port_inputs {}
+set port_outputs {}
+foreach port [concat [all_inputs] [all_outputs]] {
+    set name [get_full_name $port]
+    if {$name eq "clk" || [string match scan_* $name] || [string match tile_id* $name]} continue
+    if {[get_property $port direction] eq "input"} {
+        lappend port_inputs $port
+    } else {
+        lappend port_outputs $port
+    }
+}
+set ends [concat \
+    [expr {[llength $port_inputs] ? [get_fanout -flat -endpoints_only -from $port_inputs] : {}}] \
+    [expr {[llength $port_outputs] ? [get_fanin -flat -startpoints_only -to $port_outputs] : {}}]]
+set port_arrivals [dict create]
+foreach end $ends {
+    if {[catch {get_cells -quiet -of_objects $end} cell] || ![llength $cell]} continue
+    set name [get_full_name $cell]
+    if {![dict exists $registers $name] || [dict exists $port_arrivals $name]} continue
+    set arrival [get_property [dict get $registers $name] arrival_max_rise]
+    if {![string is double -strict $arrival]} {
+        error "no clock arrival at port register $name"
+    }
+    dict set port_arrivals $name [expr {$arrival - $tap_plain}]
+}
+if {![dict size $port_arrivals]} {
+    error "no port registers found"
+}
+set values [lsort -real [dict values $port_arrivals]]
+set file [open $out/${top}_$corner.port_clock.txt w]
+puts $file "# written by flow/common/views.tcl: late clock arrivals at the port registers, ps from the clock pin, $corner, no derates"
+puts $file [format "registers %d" [llength $values]]
+puts $file [format "min %.2f" [lindex $values 0]]
+puts $file [format "max %.2f" [lindex $values end]]
+close $file
+puts [format "port registers %d, clock insertion %.2f to %.2f ps" [llength $values] [lindex $values 0] [lindex $values end]]
 set shifts {}
 if {$corner eq "FF"} {
     foreach port [all_outputs] {

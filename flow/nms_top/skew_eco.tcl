@@ -29,6 +29,18 @@
 #     registers had before (the plan's facing budget).
 # No buffer above the register that the SDC's port budgets count from is
 # swapped (see below).
+#
+# A second phase then takes the top registers that face a tile (the plan's
+# facing budget, 44.45 ps), on any branch: their arrivals are kept within
+# the budget less the margin of every tile port register they face. This
+# level sees the tiles only through their models, so the port registers'
+# arrivals are the tile's clock pin arrival plus the clock insertion that
+# the tile's views give (SKEW_ECO_TILE_PORT_CLOCK, written by
+# flow/common/views.tcl). Its swaps start at the buffer nearest the
+# register and keep every guard of the first phase; in place of the west
+# window, no register leaves the spread that its branch (the west region or
+# a spine stage) had when the phase began, so that no branch and no pair of
+# neighbouring stages spreads further.
 # Arrivals here carry the SDC's late derate, so the window is the budget
 # times SKEW_ECO_DERATE. The figures without derates, as
 # flow/nms_top/check_skew.tcl judges them, are printed before and after.
@@ -56,6 +68,26 @@ set slew_limit [setting SKEW_ECO_SLEW_LIMIT 60.0]
 set port_window [setting SKEW_ECO_PORT_WINDOW 40.0]
 set port_mean_shift [setting SKEW_ECO_PORT_MEAN_SHIFT 0.5]
 set max_swaps [setting SKEW_ECO_MAX_SWAPS 400]
+set facing_budget [setting SKEW_ECO_FACING_BUDGET 44.45]
+set tile_port_clock [setting SKEW_ECO_TILE_PORT_CLOCK ""]
+
+# clock insertion of the tiles' port registers, from the tile's views
+set insertion_min ""
+set insertion_max ""
+if {$tile_port_clock ne ""} {
+    if {![file readable $tile_port_clock]} {
+        error "skew eco: cannot read $tile_port_clock"
+    }
+    set in [open $tile_port_clock]
+    while {[gets $in line] >= 0} {
+        regexp {^min ([-0-9.]+)$} $line -> insertion_min
+        regexp {^max ([-0-9.]+)$} $line -> insertion_max
+    }
+    close $in
+    if {$insertion_min eq "" || $insertion_max eq ""} {
+        error "skew eco: no min and max insertion in $tile_port_clock"
+    }
+}
 
 set ::clock_tree_built 1
 load_stage $source
@@ -208,6 +240,7 @@ say [format "port registers: %d, %d below the west root, mean arrival %.1f ps; k
     [llength $port_registers] [llength $port_registers_west] $port_mean $port_low $port_high]
 
 set facing_range [dict create]
+set facing_of_tile [dict create]
 set tiles [get_cells -quiet * -filter "ref_name == $::env(TRUNK_TILE)"]
 if {![llength $tiles]} {
     error "skew eco: no $::env(TRUNK_TILE) in the design"
@@ -226,18 +259,19 @@ foreach tile $tiles {
     set names [register_names [concat \
         [expr {[llength $inputs] ? [get_fanin -flat -startpoints_only -to $inputs] : {}}] \
         [expr {[llength $outputs] ? [get_fanout -flat -endpoints_only -from $outputs] : {}}]]]
+    dict set facing_of_tile [get_full_name $tile] $names
     set values [lmap name $names {any_arrival $name}]
     if {![llength $values]} continue
     set low [tcl::mathfunc::min {*}$values]
     set high [tcl::mathfunc::max {*}$values]
     foreach name $names {
         if {![dict exists $clock_pin $name]} continue
+        set range [list $low $high]
         if {[dict exists $facing_range $name]} {
             lassign [dict get $facing_range $name] old_low old_high
-            set low [expr {max($low, $old_low)}]
-            set high [expr {min($high, $old_high)}]
+            set range [list [expr {max($low, $old_low)}] [expr {min($high, $old_high)}]]
         }
-        dict set facing_range $name [list $low $high]
+        dict set facing_range $name $range
     }
 }
 say "west registers facing one of the [llength $tiles] tiles: [dict size $facing_range]"
@@ -388,12 +422,32 @@ proc figure {label} {
     say [format "%s: %d registers, %.1f to %.1f ps, spread %.1f ps with derates" $label [llength $values] \
         [lindex $values 0] [lindex $values end] [expr {[lindex $values end] - [lindex $values 0]}]]
 }
+proc facing_skews {label scale} {
+    # estimated facing skew of each tile, as check_skew.tcl counts it
+    set worst 0.0
+    set lines {}
+    dict for {tile names} $::facing_of_tile {
+        set clock [get_property [get_pins $tile/clk] arrival_max_rise]
+        set port_low [expr {$clock + $::insertion_min * $scale}]
+        set port_high [expr {$clock + $::insertion_max * $scale}]
+        set values [lmap name $names {any_arrival $name}]
+        if {![llength $values]} continue
+        set skew [expr {max($port_high - [tcl::mathfunc::min {*}$values], [tcl::mathfunc::max {*}$values] - $port_low)}]
+        set worst [expr {max($worst, $skew)}]
+        lappend lines [format "%s %.1f" $tile $skew]
+    }
+    say [format "%s: facing skew estimate worst %.1f ps (%s)" $label $worst [join $lines ", "]]
+}
+
 # the figure that check_skew.tcl judges: late arrivals without derates
 proc plain_figure {label} {
     unset_timing_derate
     set values [lsort -real [lmap name $::west {arrival $name}]]
     say [format "%s without derates: %d registers, %.1f to %.1f ps, spread %.1f ps (budget %.1f)" $label [llength $values] \
         [lindex $values 0] [lindex $values end] [expr {[lindex $values end] - [lindex $values 0]}] $::budget]
+    if {$::insertion_min ne ""} {
+        facing_skews "$label without derates" 1.0
+    }
     read_sdc $::env(SDC_FUNC)
     if {[llength $::held]} {
         unset_case_analysis $::held
@@ -520,6 +574,251 @@ lassign [lindex [sorted_arrivals] 0] - first
 lassign [lindex [sorted_arrivals] end] - last
 say [format "skew eco: %d swaps, spread %.1f ps with derates against a window of %.1f" $swaps [expr {$last - $first}] $window]
 say [format "skew eco: the port registers' mean moved %+.2f ps with derates" [expr {$port_delta / $port_count}]]
+
+# Second phase: top registers facing a tile, on every branch
+proc branch_path {pin} {
+    set cells {}
+    for {set depth 0} {$depth < 100} {incr depth} {
+        set driver [driver_of $pin]
+        if {$driver eq ""} {
+            return {}
+        }
+        set cell [get_cells -of_objects $driver]
+        set name [get_full_name $cell]
+        lappend cells $name
+        if {[regexp {^clock_west_root(_split\d+)?$} $name]} {
+            return [list west $cells]
+        }
+        if {[regexp {^clock_spine_root_(\d+)(_split\d+)?$} $name -> tap]} {
+            return [list stage$tap $cells]
+        }
+        if {[regexp {^clock_(root|trunk_\d+|tap_\d+|tile_\d+)$} $name]} {
+            return {}
+        }
+        set pin [clock_input $cell]
+        if {![llength $pin]} {
+            return {}
+        }
+    }
+    return {}
+}
+proc facing_windows {} {
+    # tile port registers: the tile's clock pin plus the views' insertion,
+    # both with the session's derate
+    set windows [dict create]
+    set width [expr {($::facing_budget - $::margin) * $::derate}]
+    dict for {tile names} $::facing_of_tile {
+        set clock [get_property [get_pins $tile/clk] arrival_max_rise]
+        if {![string is double -strict $clock]} {
+            error "skew eco: no clock arrival at $tile/clk"
+        }
+        set port_low [expr {$clock + $::insertion_min * $::derate}]
+        set port_high [expr {$clock + $::insertion_max * $::derate}]
+        dict set windows $tile [list [expr {$port_high - $width}] [expr {$port_low + $width}] $port_low $port_high]
+    }
+    return $windows
+}
+proc try_facing_swap {node direction} {
+    set inst [$::block findInst $node]
+    if {$inst eq "NULL"} {
+        set inst [sta::sta_to_db_inst [get_cells $node]]
+    }
+    set old [$inst getMaster]
+    if {[regexp {^(ICG|DFF|SDF|DHL|DLL|fakeram)} [$old getName]]} {
+        return "not a buffer"
+    }
+    set new [flavour_master [$old getName] [expr {$direction eq "slower" ? $::slower : $::faster}]]
+    if {$new eq "NULL"} {
+        return "no $direction flavour"
+    }
+    set registers [dict get $::all_below $node]
+    set pins {}
+    foreach name [concat $registers [expr {[dict exists $::all_gates_below $node] ? [dict keys [dict get $::all_gates_below $node]] : {}}]] {
+        foreach pin [get_pins -of_objects [get_cells $name]] {
+            lappend pins [get_full_name $pin]
+        }
+    }
+    set setup_before [worst $pins slack_max]
+    set hold_before [worst $pins slack_min]
+    set slew_before 0.0
+    foreach name $registers {
+        set value [get_property [get_pins [dict get $::all_clock_pins $name]] slew_max_rise]
+        if {[string is double -strict $value]} {
+            set slew_before [expr {max($slew_before, $value)}]
+        }
+    }
+    $inst swapMaster $new
+    set reason ""
+    set port_shift 0.0
+    foreach name $registers {
+        set value [any_arrival $name]
+        set before [dict get $::current $name]
+        if {[dict exists $::allowed $name]} {
+            lassign [dict get $::allowed $name] low high
+            if {[outside $value $low $high] > [outside $before $low $high] + 0.05} {
+                set reason [format "%s facing a tile at %.1f ps, outside %.1f to %.1f" $name $value $low $high]
+                break
+            }
+        }
+        lassign [dict get $::group_span [dict get $::group_of $name]] low high
+        if {[outside $value $low $high] > [outside $before $low $high] + 0.05} {
+            set reason [format "%s at %.1f ps, outside its branch's %.1f to %.1f" $name $value $low $high]
+            break
+        }
+        if {[dict exists $::all_port_set $name]} {
+            set port_shift [expr {$port_shift + $value - $before}]
+            if {($value < $::port_low && $value < $before) || ($value > $::port_high && $value > $before)} {
+                set reason [format "port register %s at %.1f ps" $name $value]
+                break
+            }
+        }
+    }
+    set mean_before [expr {$::port_delta / $::port_count}]
+    set mean_after [expr {($::port_delta + $port_shift) / $::port_count}]
+    if {$reason eq "" && abs($mean_after) > $::port_mean_shift && abs($mean_after) > abs($mean_before)} {
+        set reason [format "port registers' mean %+.2f ps from the start" $mean_after]
+    }
+    if {$reason eq ""} {
+        set setup_after [worst $pins slack_max]
+        set hold_after [worst $pins slack_min]
+        set slew_after 0.0
+        foreach name $registers {
+            set value [get_property [get_pins [dict get $::all_clock_pins $name]] slew_max_rise]
+            if {[string is double -strict $value]} {
+                set slew_after [expr {max($slew_after, $value)}]
+            }
+        }
+        if {$setup_after < $::setup_floor && $setup_after < $setup_before - 0.05} {
+            set reason [format "setup %.1f ps (was %.1f)" $setup_after $setup_before]
+        } elseif {$hold_after < $::hold_floor && $hold_after < $hold_before - 0.05} {
+            set reason [format "hold %.1f ps (was %.1f)" $hold_after $hold_before]
+        } elseif {$slew_after > $::slew_limit && $slew_after > $slew_before + 0.05} {
+            set reason [format "clock slew %.1f ps (was %.1f)" $slew_after $slew_before]
+        }
+    }
+    if {$reason ne ""} {
+        $inst swapMaster $old
+        return $reason
+    }
+    set ::port_delta [expr {$::port_delta + $port_shift}]
+    foreach name $registers {
+        dict set ::current $name [any_arrival $name]
+    }
+    say [format "swap %s %s to %s (%d registers)" $node [$old getName] [$new getName] [llength $registers]]
+    return ""
+}
+
+set facing_swaps 0
+if {$tile_port_clock eq ""} {
+    say "skew eco: no tile port clock insertion given, facing phase not run"
+} else {
+    say [format "tile port registers: clock insertion %.2f to %.2f ps from the tile's clock pin (%s)" $insertion_min $insertion_max $tile_port_clock]
+
+    # the tree above every top register, by branch
+    set all_below [dict create]
+    set all_gates_below [dict create]
+    set all_paths [dict create]
+    set group_of [dict create]
+    foreach name [dict keys $all_clock_pins] {
+        set found [branch_path [get_pins [dict get $all_clock_pins $name]]]
+        if {![llength $found]} continue
+        lassign $found group path
+        dict set group_of $name $group
+        dict set all_paths $name $path
+        set gates {}
+        foreach node $path {
+            dict lappend all_below $node $name
+            foreach gate $gates {
+                dict set all_gates_below $node $gate 1
+            }
+            if {[string match ICG* [get_property [get_cells $node] ref_name]]} {
+                lappend gates $node
+            }
+        }
+    }
+    set all_port_set [dict create]
+    foreach name $port_registers {
+        dict set all_port_set $name 1
+    }
+    set facing_locked [dict create]
+    foreach key [array names ::clock_arrival::chosen clk,*] {
+        set name [get_full_name [get_cells -of_objects $::clock_arrival::chosen($key)]]
+        if {[dict exists $all_paths $name]} {
+            foreach node [dict get $all_paths $name] {
+                dict set facing_locked $node 1
+            }
+        }
+    }
+    set current [dict create]
+    set group_span [dict create]
+    dict for {name group} $group_of {
+        set value [any_arrival $name]
+        dict set current $name $value
+        if {[dict exists $group_span $group]} {
+            lassign [dict get $group_span $group] low high
+            dict set group_span $group [list [expr {min($low, $value)}] [expr {max($high, $value)}]]
+        } else {
+            dict set group_span $group [list $value $value]
+        }
+    }
+    set windows [facing_windows]
+    set allowed [dict create]
+    dict for {tile names} $facing_of_tile {
+        lassign [dict get $windows $tile] low high port_low port_high
+        say [format "%s: port registers %.1f to %.1f ps, facing registers kept within %.1f to %.1f (with derates)" $tile $port_low $port_high $low $high]
+        foreach name $names {
+            if {![dict exists $group_of $name]} continue
+            set window [list $low $high]
+            if {[dict exists $allowed $name]} {
+                lassign [dict get $allowed $name] old_low old_high
+                set window [list [expr {max($low, $old_low)}] [expr {min($high, $old_high)}]]
+            }
+            dict set allowed $name $window
+        }
+    }
+    facing_skews "facing before, with derates" $derate
+    set refused [dict create]
+    for {set pass 0} {$pass < 4 && $swaps + $facing_swaps < $max_swaps} {incr pass} {
+        set kept 0
+        set outside_names [lmap name [dict keys $allowed] {
+            lassign [dict get $allowed $name] low high
+            if {[outside [dict get $current $name] $low $high] <= 0.05} continue
+            set name
+        }]
+        if {![llength $outside_names]} break
+        say "facing pass $pass: [llength $outside_names] registers outside their windows"
+        foreach name $outside_names {
+            foreach node [dict get $all_paths $name] {
+                lassign [dict get $allowed $name] low high
+                set value [dict get $current $name]
+                if {[outside $value $low $high] <= 0.05} break
+                set direction [expr {$value < $low ? "slower" : "faster"}]
+                if {[dict exists $refused $node,$direction] || [dict exists $facing_locked $node]} continue
+                set reason [try_facing_swap $node $direction]
+                if {$reason ne ""} {
+                    dict set refused $node,$direction 1
+                    puts "skew eco: $node $direction refused: $reason"
+                    continue
+                }
+                incr facing_swaps
+                incr kept
+                dict unset refused $node,slower
+                dict unset refused $node,faster
+            }
+        }
+        if {!$kept} break
+    }
+    set left [lmap name [dict keys $allowed] {
+        lassign [dict get $allowed $name] low high
+        if {[outside [dict get $current $name] $low $high] <= 0.05} continue
+        format "%s %.1f (%.1f to %.1f)" $name [dict get $current $name] $low $high
+    }]
+    say "skew eco: $facing_swaps facing swaps, [llength $left] facing registers left outside their windows[expr {[llength $left] ? ": [lrange $left 0 4]" : ""}]"
+    facing_skews "facing after, with derates" $derate
+    set swaps [expr {$swaps + $facing_swaps}]
+}
+
+say [format "skew eco: the port registers' mean moved %+.2f ps with derates, both phases" [expr {$port_delta / $port_count}]]
 all_arrivals
 figure after
 plain_figure after

@@ -197,9 +197,17 @@ $(TOP_BUILD)/6_3_route.odb: $(TOP_BUILD)/stamps/route $(TOP_BUILD)/6_2_global_ro
 	cd $(ROOT) && env $(TOP_ENV) $(TOP_ROUTE) $(OPENROAD) -no_init -no_splash -threads $(NUM_THREADS) -exit $(FLOW)/common/route.tcl 2>&1 \
 	  | tee $(TOP_BUILD)/logs/6_3_route.log | grep -E "ERROR|DRT-0199|DRT-0267" ; test -f $@
 
+# Swap ECO settings (flow/common/eco.tcl), in ps. Run top-23's sign-off read
+# -1.48 ps of setup where the ECO's own extraction read 0.0 (an input port
+# path), so setup swaps aim at +4 ps. Signal slew: sign-off read 328 ps
+# against its 320 ps limit on one net (an INVx1 driving 78 um, run top-23),
+# where the ECO's reading stayed under the limit, so slew swaps aim at
+# 290 ps. The hold floor is 5 ps, as for the routing ECO below (routed
+# parasitics), not the 20 ps of the earlier stages.
+TOP_ECO := ECO_SETUP_TARGET=4 ECO_SETUP_FLOOR=5 ECO_HOLD_FLOOR=5 ECO_SLEW_TARGET=290
 $(TOP_BUILD)/6_4_eco.odb: $(TOP_BUILD)/stamps/eco $(TOP_BUILD)/6_3_route.odb
 	@rm -f $@
-	cd $(ROOT) && env $(TOP_ENV) $(TOP_CTS) $(TOP_ROUTE) $(OPENROAD) -no_init -no_splash -threads $(NUM_THREADS) -exit $(FLOW)/common/eco.tcl 2>&1 \
+	cd $(ROOT) && env $(TOP_ENV) $(TOP_CTS) $(TOP_ROUTE) $(TOP_ECO) $(OPENROAD) -no_init -no_splash -threads $(NUM_THREADS) -exit $(FLOW)/common/eco.tcl 2>&1 \
 	  | tee $(TOP_BUILD)/logs/6_4_eco.log | grep -E "ERROR|DRT-0199|^(eco|wns|tns|hold|util|cells|slvt)" ; test -f $@
 
 # Routing ECO on the swapped database: hold buffers, slew and setup repair
@@ -227,13 +235,18 @@ $(TOP_BUILD)/6_5_eco_route.odb: $(TOP_BUILD)/stamps/eco_route $(TOP_BUILD)/6_4_e
 # plan's 50 ps (flow/nms_top/skew_eco.tcl); no wire moves. The window is the
 # budget less 4 ps, since the stage reads the ECO's extraction and sign-off
 # the finished one.
-TOP_SKEW_ECO := SKEW_ECO_BUDGET=50 SKEW_ECO_MARGIN=4 SKEW_ECO_SETUP_FLOOR=5 SKEW_ECO_HOLD_FLOOR=5 SKEW_ECO_SLEW_LIMIT=60 SKEW_ECO_PORT_WINDOW=40 SKEW_ECO_PORT_MEAN_SHIFT=0.5
+# Its second phase keeps the top registers facing each tile within the
+# plan's facing budget (44.45 ps, less the same margin) of the tile's port
+# registers, whose clock insertion the tile's views give.
+TOP_TILE_PORT_CLOCK := $(TILE_VIEWS)/iou_tile_SS.port_clock.txt
+TOP_SKEW_ECO := SKEW_ECO_BUDGET=50 SKEW_ECO_MARGIN=4 SKEW_ECO_SETUP_FLOOR=5 SKEW_ECO_HOLD_FLOOR=5 SKEW_ECO_SLEW_LIMIT=60 SKEW_ECO_PORT_WINDOW=40 SKEW_ECO_PORT_MEAN_SHIFT=0.5 \
+    SKEW_ECO_FACING_BUDGET=44.45 SKEW_ECO_TILE_PORT_CLOCK=$(TOP_TILE_PORT_CLOCK)
 .PHONY: top_skew_eco
 top_skew_eco: $(TOP_BUILD)/6_4_skew.odb
 $(TOP_BUILD)/6_4_skew.odb: $(TOP_BUILD)/stamps/skew_eco $(TOP_BUILD)/6_4_eco.odb
 	@rm -f $@
 	cd $(ROOT) && env $(TOP_ENV) $(TOP_CTS) $(TOP_SKEW_ECO) $(OPENROAD) -no_init -no_splash -threads $(NUM_THREADS) -exit $(FLOW)/nms_top/skew_eco.tcl 2>&1 \
-	  | tee $(TOP_BUILD)/logs/6_4_skew.log | grep -E "ERROR|^(swap|skew eco:|before|after|window|port|west|wns|tns|hold|util|cells|slvt)" ; test -f $@
+	  | tee $(TOP_BUILD)/logs/6_4_skew.log | grep -E "ERROR|^(swap|skew eco:|before|after|window|port|west|facing|tile port|u_tile|wns|tns|hold|util|cells|slvt)" ; test -f $@
 
 # The top finishes from the skew ECO. The routing ECO (top_eco_route), which
 # repairs slew and hold on the routed parasitics, reroutes over the whole top
@@ -331,8 +344,8 @@ $(eval $(call top_stamp,stitch,$(TOP_COMMON) $(FLOW)/common/scan_stitch.tcl $(TO
 $(eval $(call top_stamp,cts,$(TOP_COMMON) $(FLOW)/common/cts.tcl $(FLOW)/common/shift_hold.tcl $(FLOW)/nms_top/shift_hold.tcl $(FLOW)/nms_top/clock_trunk.tcl $(TOP_CTS_SCRIPTS:%=$(ROOT)/%) $(TOP_VIEWS_SS_FF) $(TOP_SDCS),$(TOP_CTS) $(TOP_SHIFT_HOLD_MARGIN) $(TOP_SHIFT_HOLD_CROSS_MARGIN) $(TOP_SHIFT_HOLD_PORT_MARGIN)))
 $(eval $(call top_stamp,global_route,$(TOP_COMMON) $(FLOW)/nms_top/global_route.tcl $(FLOW)/common/clock_gate_sizing.tcl $(FLOW)/common/shift_hold.tcl $(FLOW)/nms_top/shift_hold_routed.tcl $(TOP_VIEWS_SS_FF) $(TOP_SDCS),$(TOP_CTS) $(TOP_SHIFT_HOLD_MARGIN) $(TOP_SHIFT_HOLD_CROSS_MARGIN) $(TOP_SHIFT_HOLD_PORT_MARGIN) $(TOP_PLACE)))
 $(eval $(call top_stamp,route,$(TOP_COMMON) $(FLOW)/common/route.tcl $(FLOW)/nms_top/sram_tracks.tcl,$(TOP_ROUTE)))
-$(eval $(call top_stamp,eco,$(TOP_COMMON) $(FLOW)/common/eco.tcl $(FLOW)/common/extract.tcl $(TOP_VIEWS_SS_FF) $(TOP_SDCS),$(TOP_CTS) $(TOP_ROUTE)))
-$(eval $(call top_stamp,skew_eco,$(TOP_COMMON) $(FLOW)/nms_top/skew_eco.tcl $(TOP_VIEWS_SS_FF) $(TOP_SDCS),$(TOP_CTS) $(TOP_SKEW_ECO)))
+$(eval $(call top_stamp,eco,$(TOP_COMMON) $(FLOW)/common/eco.tcl $(FLOW)/common/extract.tcl $(TOP_VIEWS_SS_FF) $(TOP_SDCS),$(TOP_CTS) $(TOP_ROUTE) $(TOP_ECO)))
+$(eval $(call top_stamp,skew_eco,$(TOP_COMMON) $(FLOW)/nms_top/skew_eco.tcl $(TOP_VIEWS_SS_FF) $(TOP_TILE_PORT_CLOCK) $(TOP_SDCS),$(TOP_CTS) $(TOP_SKEW_ECO)))
 $(eval $(call top_stamp,eco_route,$(TOP_COMMON) $(FLOW)/common/eco_route.tcl $(FLOW)/common/clock_gate_sizing.tcl $(FLOW)/common/extract.tcl $(TOP_VIEWS_SS_FF) $(TOP_SDCS),$(TOP_CTS) $(TOP_ROUTE) $(TOP_ECO_HOLD_MARGIN) $(TOP_SHIFT_HOLD_MARGIN)))
 $(eval $(call top_stamp,finish,$(TOP_COMMON) $(FLOW)/common/finish.tcl $(TOP_VIEWS_SS_FF) $(TOP_SDCS),$(TOP_CTS) $(TOP_FINISH_SOURCE) $(FILL_CELLS)))
 $(eval $(call top_stamp,gds,$(KLAYOUT_TECH) $(KIT_GDS_FILES) $(TOP_MACRO_LEFS) $(ROOT)/build/iou_tile/6_final.gds,))
