@@ -14,10 +14,14 @@ HEADER = ['instance', 'cell', 'internal_w', 'switching_w', 'leakage_w', 'total_w
 STANDARD_CELL = re.compile(r'_ASAP7_75t_(R|L|SL)$')
 SRAM = re.compile(r'fakeram')
 OWN_RUN = re.compile(r'each (\S+) counts with the ([0-9.]+) mW of its own run')
+DECIMALS = re.compile(r'\.([0-9]+)$')
 NO_OWN_RUN = re.compile(r'the power of (.+) is only what Liberty')
 
-# Figures are printed to 0.01 mW and a note gives a block's power to 1 uW, so
-# sums must close within this.
+# The sums are made of figures that the report gives unrounded, so they must
+# close within this. The note that names a block's own run rounds its power
+# (to 11.6 mW for 11.6013 in run top-23), so each copy counts with the
+# unrounded power of that run, read from the block's own folder, and the
+# note must agree with it within its last printed digit.
 TOLERANCE_MW = 0.01
 
 
@@ -103,7 +107,13 @@ def close(label, left, right, folder):
         raise CannotRun(f'{folder}: {label}: {left:.4f} mW against {right:.4f} mW')
 
 
-def split_level(folder, root):
+def note_rounding(text):
+    # half a unit of the last digit that the note prints
+    match = DECIMALS.search(text)
+    return 0.5 * 10 ** -(len(match.group(1)) if match else 0)
+
+
+def split_level(folder, root, block_power):
     report, figures, notes, total_text = read_report(folder)
     name = report.get('name', '?')
     liberty_mw, copies = read_instances(folder)
@@ -111,7 +121,15 @@ def split_level(folder, root):
     close('instances against internal, switching and leakage',
           sum(liberty_mw.values()), sum(figures[part] for part in LIBERTY_PARTS), folder)
 
-    own_run = {match.group(1): float(match.group(2)) for match in map(OWN_RUN.search, notes) if match}
+    own_run = {}
+    for match in filter(None, map(OWN_RUN.search, notes)):
+        cell, text = match.group(1), match.group(2)
+        if cell not in block_power:
+            raise CannotRun(f'{folder}: each {cell} counts with its own run, and no sign-off folder of {cell} is given')
+        exact = block_power[cell]
+        if abs(float(text) - exact) > note_rounding(text) + 1e-9:
+            raise CannotRun(f'{folder}: each {cell} counts with {text} mW, its run reads {exact:.4f} mW')
+        own_run[cell] = exact
     added = read_macro_mw(name, root)
     srams = [cell for cell in copies if SRAM.match(cell)]
     blocks = [cell for cell in copies if not STANDARD_CELL.search(cell) and cell not in srams]
@@ -222,7 +240,11 @@ def main():
         if args.bad_copy:
             write_bad_copy(args.folders[0], args.bad_copy)
             return 0
-        levels = [split_level(folder, Path('.')) for folder in args.folders]
+        block_power = {}
+        for folder in args.folders:
+            report, figures = read_report(folder)[:2]
+            block_power[report.get('name', '?')] = figures['power']
+        levels = [split_level(folder, Path('.'), block_power) for folder in args.folders]
         check_levels(levels)
     except (CannotRun, OSError, ValueError, KeyError, tomllib.TOMLDecodeError) as error:
         print(f'FAIL: {error}')
