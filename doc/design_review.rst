@@ -186,7 +186,13 @@ signoff/pending with its figure.
        top-23 the skew ECO (``flow/nms_top/skew_eco.tcl``) takes the west
        region from 64.8 to 44.9 ps and the spine stages read at most
        49.6 ps; tile 6 against the registers facing it reads 44.8 ps
-       against 44.45 ps, open
+       against 44.45 ps. Run top-24: the skew ECO's second phase keeps the
+       registers facing each tile within the budget less 4 ps of that
+       tile's port registers (their insertion from the tile's views). Two
+       swaps on spine stage 6 take tile 6 to 37.3 ps. On the routed top,
+       every tile now reads 24.7 to 37.3 ps against 44.45 ps, the west
+       region 44.9 ps and the spine stages 15.6 to 42.0 ps against 50 ps.
+       Closed
    * - C2
      - The top read 107 ps less setup on the tile's Liberty than flat.
      - high
@@ -517,16 +523,19 @@ figure.
        swaps for timing only, so a net that the routes took 2.6% over the
        slew limit stays so.
      - medium
-     - Not yet fixed: the swap ECO should aim at a margin of a few
-       picoseconds and swap the drivers of nets over the slew limit to a
-       faster flavour (same footprint, no wire moves). Part of the cause
-       is in ``flow/common/eco.tcl``: its floors are written in seconds
-       (``HOLD_MARGIN * 1e-12``, ``5e-12``) while OpenROAD's pin slacks
-       read in picoseconds (ASAP7's Liberty unit), so both floors are 0 ps
-       in effect. Seen by reading the script and a pin's slack in an
-       OpenROAD session; a fix changes the tile's ECO stage too, so it
-       waits for a run of both levels.
-     - run top-21; open
+     - Part of the cause was in ``flow/common/eco.tcl``. Its floors were
+       written in seconds (``HOLD_MARGIN * 1e-12``, ``5e-12``), while
+       OpenROAD's pin slacks read in picoseconds (ASAP7's Liberty unit), so
+       both floors were 0 ps in effect. Fixed at commit 63b7040: the floors
+       are settings in ps. The ECO aims setup at a target (+4 ps at the
+       top), and a first phase swaps the drivers of pins over a slew target
+       (290 ps at the top) to a faster flavour. The tile's ECO, rerun with
+       the defaults, made the same swaps, and its netlist and views came out
+       identical. At the top (run top-24), the INVx1 on
+       ``u_spine.row_centre[94]`` went to LVT, 328.4 to 269.1 ps on the
+       ECO's extraction. Sign-off then read setup +2.29 ps and slew at
+       most 0.2799 ns.
+     - run top-21; closed in run top-24
    * - L12
      - The global route's functional hold repair stopped after 3 cells
        for 348 endpoints ("Unable to repair all hold checks within

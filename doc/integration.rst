@@ -11,16 +11,16 @@ supplies. Its behaviour at the ports and registers is in :doc:`interface`, and
 the sizes behind the floorplan are derived in :doc:`plan` for one IoU lane
 (``IOU_LANES = 1``).
 
-The block is not signed off. The figures below come from the tops of runs
-top-11, top-13, top-14, top-17, top-18, top-21 and top-23, as each figure
-names; run top-23 is the top of record, rebuilt from synthesis on the views
-of run tile-19 (a rebuild of run tile-16, SIGNOFF PASS), routed, and
-finished by the swap and skew ECOs. Its whole sign-off run ends in SIGNOFF
-FAIL on two pending rows that no longer covered a miss (since removed); one
-setup endpoint misses by 1.48 ps and one net breaks the slew limit by
-8.4 ps, both open under their rows. What is still open is listed at the
-end. Every figure that involves an SRAM rests on the SRAMs' typical-only views
-and is an estimate.
+The block signs off: run top-24, the top of record, ends its whole
+sign-off run in SIGNOFF PASS. It was rebuilt from synthesis on the views of
+run tile-19 (a rebuild of run tile-16, SIGNOFF PASS), routed (run top-23)
+and finished by the swap and skew ECOs. Sign-off at SS reads setup
++2.29 ps, and at FF hold +1.26 ps. The figures below come from the tops of
+runs top-11, top-13, top-14, top-17, top-18, top-21, top-23 and top-24, as
+each figure names. Run top-24's stages before the ECO are those of runs
+top-22 and top-23, kept in the build cache, not rebuilt at its commit.
+What is still open is listed at the end. Every figure that involves an
+SRAM rests on the SRAMs' typical-only views and is an estimate.
 
 Floorplan
 ---------
@@ -504,7 +504,11 @@ those delays with its own reference, for example with the arrivals given under
 Open items
 ----------
 
-These stand in ``signoff/pending`` with their figures, from the runs named.
+``signoff/pending`` has no rows since run top-24. Run top-23's misses
+(setup -1.48 ps at SS on one input-port path, 3 pins over the signal slew
+limit, tile 6 against its facing registers at 44.8 ps) pass in run top-24:
+setup +2.29 ps, signal slew at most 0.2799 ns against 0.32 ns, and tile 6
+at 37.3 ps against 44.45 ps. These remain:
 
 .. list-table::
    :header-rows: 1
@@ -512,34 +516,23 @@ These stand in ``signoff/pending`` with their figures, from the runs named.
    * - item
      - figure
      - run
-   * - top setup
-     - setup at SS -1.48 ps at one of 20,046 functional endpoints
-       (``s_axis_tdata[144]`` to ``u_front_end.beat1[144]``), an
-       input-port path timed from the register nearest the mean clock
-       arrival. Every other setup check, and every hold check, passes in
-       both modes at every corner (hold +1.26 ps at FF).
-     - top-23
-   * - top signal slew
-     - 3 register D pins over 0.32 ns at SS (up to 0.3284 ns,
-       ``tile_row[486]``); every other pin within its limit.
-     - top-23
-   * - top clock skew, tile 6 against the registers facing it
-     - 44.8 ps against the plan's 44.45 ps at SS: two spine registers of
-       the branch that faces tiles 6 and 7 (``return_east_half[11]`` and
-       ``[5]``) arrive at 783.5 and 784.1 ps, 44.8 ps before tile 6's
-       latest port register. The other seven tiles read 24.7 to 39.6 ps,
-       the west region 44.9 ps and neighbouring spine stages at most
-       49.6 ps, within their 50 ps.
-     - top-23
    * - tile input transition
      - the tile's views carry the kit's 320 ps on each input pin (since run
        tile-17); a top that instantiates the tile must hold them to it. Our
-       own block input slew check reads run top-21 (see its record).
-     - top-21
+       own block input slew check reads 231.5 ps at worst over the tiles'
+       1,000 input pins, none over.
+     - top-24
+   * - timing margins
+     - thin at both levels: setup +2.29 ps and hold +1.26 ps at the top,
+       setup +0.41 ps and hold +2.38 ps in the tile (flat timing of the
+       whole top: setup +0.4 ps, inside tile 3, and hold +1.3 ps). The
+       top's SDC already carries 27 ps of setup and 8 ps of hold
+       uncertainty and a 5% derate.
+     - tile-16, top-24
    * - top power
-     - 139.4 mW, with every tile counted at the 11.6 mW of run tile-16's
+     - 139.0 mW, with every tile counted at the 11.60 mW of run tile-19's
        busiest tile, so an upper estimate
-     - top-18
+     - top-24
    * - SRAM views
      - typical-only Liberty with a 10% derate, and no layout in the kit
      -

@@ -1183,6 +1183,19 @@ top-12):
   not move (sign-off picks that register again on the finished layout).
   In run top-23, 13 swaps took the west region to 44.9 ps on the flow's
   extraction.
+- A second phase of the same ECO takes the top registers that face a
+  tile, on any branch. The top sees a tile only through its model, so the
+  tile's views give the clock insertion of its port registers
+  (``flow/common/views.tcl``, 286.78 to 301.41 ps at SS for run tile-19).
+  The ECO adds that to the tile's clock pin arrival. Each facing register
+  is kept within the facing budget less 4 ps of the port registers of
+  every tile it faces. The phase starts at the buffer nearest the
+  register and keeps the first phase's guards, and no register may leave
+  the spread that its branch (the west region or a spine stage) had before
+  the phase, so no branch and no pair of neighbouring stages spreads
+  further. In run top-24, two leaf buffers of spine stage 6 went from LVT
+  to RVT. That brought its two earliest registers 7.6 ps later, and tile 6
+  against its facing registers went from 44.8 to 37.3 ps (flat, routed).
 
 .. list-table::
    :header-rows: 1

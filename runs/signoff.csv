@@ -21,9 +21,9 @@ nms_top,exceptions,18
 nms_top,hold_slack_ns,0.001262
 nms_top,max_delays_ns,15.889
 nms_top,period_ns,0.889
-nms_top,power_mw,139.005471
+nms_top,power_mw,139.00278
 nms_top,rescore_lane_cycles,8160
-nms_top,setup_slack_ns,-0.001478
+nms_top,setup_slack_ns,0.002292
 nms_top,synth_cells,59267
 nms_top,timed_endpoints,49859
 nms_top,wire_length_um,463313.704
